@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the plan and the
+requirements alone, with nothing run. Each row gives a failing case that was
+shown, its severity, the fix in the plan or specification, and the test or
+run that covers it. The outcome column says what that test or run has shown
+so far, and names the run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - O1
+     - A learn to bucket *b* enters in cycle *c* and a lookup of the same
+       address in *c* + 1. With the learn's update reaching the buffer only at
+       the end of its stage 4, the lookup read the old word and was dropped
+       with reason 6, and two learns one cycle apart both chose one way.
+     - serious
+     - The update is formed in stage 3 and enters the buffer at the end of
+       that cycle. Stage 2 compares with the buffer and with the update in
+       stage 3.
+     - Testbench ``hazards``: learn then lookup at gaps 1, 2 and 3; two
+       learns to one bucket at gap 1. Pipeline model.
+     - not run
+   * - O2
+     - A descriptor accepted in L1 presented its macro address in the M slot,
+       where a maintenance access collided with it on the single-port macro.
+     - serious
+     - The schedule is defined at the macro port (stage 2), and
+       ``desc_ready`` at the lane pins is that schedule one cycle earlier.
+     - Assertion in the lane that one macro cycle has one requester;
+       testbench with write-back, aging and host access under full traffic.
+     - not run
+   * - O3
+     - A host write of a binding word while a learn of that bucket was
+       pending was undone by the later write-back, and a 32-bit write into a
+       64-bit word overwrote a learn written back in between.
+     - serious
+     - The buffer is the only writer of the binding macros. Host binding
+       changes are staged and committed as one bucket update; host reads take
+       the pending entry's words.
+     - Testbench ``hazards``: host read and remove of a bucket with a learn
+       and with an aging step pending.
+     - not run
+   * - O4
+     - Hashing subscriber and interface ID into 256 buckets lost about 19
+       bindings a lane at 512, and put another subscriber's copy of an
+       interface ID in the same bucket only 1 time in 256.
+     - serious
+     - The bucket is the CRC-8 of the interface ID alone. A learn into a full
+       bucket is refused and never evicts a valid binding. The specification
+       states the expected fill (824 of 1,024 ways).
+     - Testbench fill test against the stated figure.
+     - not run
+   * - O5
+     - An ordinary NS for the gateway (target ``fe80::1``) learned its
+       target, so every subscriber gained a binding for ``::1``.
+     - serious
+     - The source is classified in stage 2. The ND target is learned only for
+       duplicate address detection or an NA whose source equals its target.
+     - Testbench: ordinary NS to ``fe80::1`` creates no binding, and a later
+       packet from that address is dropped.
+     - not run
+   * - L1
+     - ``core_rst_n`` falls with ``desc_valid`` and ``desc_ready`` high, and
+       the synchronous resets act late, so descriptors accepted after the
+       reset edge never get a verdict. A read acknowledged just before a core
+       reset lost its data.
+     - serious
+     - ``desc_ready`` and ``evt_valid`` are gated at the pins by the
+       synchronizer output. The host side holds ``reg_ack`` and the read data
+       until ``reg_req`` falls.
+     - Testbench ``resets``: each reset in mid-traffic; core reset in each
+       phase of a read.
+     - not run
+   * - L2
+     - A copy of the lane's slot counter at the top was released at another
+       reset-tree depth, so half the descriptors reached the lane in M slots.
+     - serious
+     - No copy: the lane's own ``desc_ready`` returns through one register,
+       and forward (2) plus return (1) is one slot period.
+     - Assertion at every lane that a relayed valid never meets a low ready;
+       resets with lanes released in different cycles.
+     - not run
+   * - L3
+     - ``reg_rst_n`` falls while a write waits for its lane's M slot, the host
+       then drives new address and data, and the lane writes them.
+     - serious
+     - The core copies the request's fields when it sees the synchronized
+       request, and an access that reached the core completes.
+     - Testbench ``resets``: register reset in each phase of a write, then
+       read back.
+     - not run
+   * - L4
+     - During an NS flood learns took every entry that write-back freed, so
+       aging stopped, and write-back got one M cycle in three.
+     - minor
+     - One entry is reserved for aging and host commands. Write-back takes
+       every M cycle that nobody else wants, and waiting requesters take
+       turns. A skipped aging step is counted and reported.
+     - Testbench ``aging``: NS flood with aging running. Pipeline model
+       (bounded wait).
+     - not run
+   * - B1
+     - Seven 16.72 x 42 um macros in two columns put four in one column, and
+       turning them puts their M4 pins on a horizontal edge.
+     - serious
+     - Two columns of three with the pins facing inward, and the seventh at
+       the far end of the logic region. The outline is derived from that.
+     - Lane floorplan run and the floorplan check (macros legal, 53% at the
+       start of placement).
+     - not run
+   * - B2
+     - A 55 um spine holds about 2,260 wires at 70% use, but 2,576 descriptor
+       wires enter it at its west end.
+     - serious
+     - Spine height from the west-end cut: at least 64 um, planned at 75 um.
+     - Top global route: overflow by region.
+     - not run
+   * - B3
+     - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
+       window that includes the fill or the clear fails it.
+     - minor
+     - The rate is measured over whole slot periods from the first
+       acceptance after the clear, with at least 3,000 lookups a lane.
+     - Testbench ``workload``.
+     - not run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - The plan's rule actions said "learn from the ND target (DAD and NS)",
+       against its stage 2, which learns the source of an ordinary NS. A
+       lane built from the actions would bind a neighbour's target to the
+       sender. DAD and ordinary NS have the same header key, so no rule could
+       separate them.
+     - serious
+     - One action, learn. Stage 2 alone chooses the address, from the message
+       type and an unspecified source.
+     - Testbench: ordinary NS with a target of another subscriber binds
+       nothing for the target.
+     - not run
+   * - R2
+     - An NA with target ``fe80::9`` (bound) and a source outside the prefix
+       refreshed the binding of its target and passed, so its source was
+       never validated.
+     - serious
+     - An NA learns only when its source equals its target. Otherwise its
+       source is checked as for any packet.
+     - Testbench: NA with a differing source is dropped with reason 5 or 6.
+     - not run
+   * - R3
+     - The registered per-way matches kept for duplicate refusal come a cycle
+       after the learn has entered the buffer, so the ECO could only correct
+       the verdict, not stop the write.
+     - serious
+     - The per-way matches are separate nets in stage 3, and the buffer-write
+       enable is one AND term that the ECO can extend. Stage 3 slack at lane
+       freeze must leave room for that gate.
+     - Lane timing at freeze; the ECO run.
+     - not run
+   * - R4
+     - Host writes of a binding through the 32-bit port took several
+       accesses, and a learn between them was overwritten or attached to the
+       wrong subscriber.
+     - serious
+     - Interface ID, subscriber and kind are staged in registers, and one
+       command inserts or removes the binding as a single bucket update, with
+       the lane choosing the way.
+     - Testbench: host insert racing a learn into one bucket.
+     - not run
+   * - R5
+     - No verdict was defined for a packet whose learn fails, and one reading
+       passed packets with unvalidated sources.
+     - serious
+     - The verdict table covers every learn outcome. Only link-local and
+       WAN-link addresses learn. Apart from duplicate address detection, a
+       packet whose source is neither bound nor inside the prefix is dropped.
+     - Testbench: each learn outcome with its verdict and reason.
+     - not run

@@ -1,0 +1,348 @@
+Penang-SAV implementation plan
+==============================
+
+Penang-SAV validates the IPv6 source address of every packet on eight
+400GbE subscriber ports of a BNG line card. It is built as a top level,
+``sav_top``, that holds eight copies of one hardened lane partition,
+``sav_lane``. Each lane checks one port for 512 sessions and holds seven
+``fakeram_256x64`` macros, so the design has 56 macros. The process is ASAP7
+and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V, 100 C.
+
+The pins, formats, registers and the outcome of every request collision are
+given in the *Penang-SAV interface* document. This plan gives the structure
+that produces them: the lane pipeline, the memories, the top's units, the
+clocks and resets, the floorplan and the power grid.
+
+Lane
+----
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A lane accepts a descriptor in two of every three cycles. The schedule is
+defined at the macro port, where stage 2 presents its address. A slot counter
+runs freely from the cycle in which the lane leaves reset and marks the macro
+cycles L0, L1 and M. Lookups use L0 and L1. The M cycle serves write-back of
+pending writes, aging reads and host access to the macros. ``desc_ready`` at
+the lane pins is a register output that shows the same schedule one cycle
+earlier, so an accepted descriptor always reaches stage 2 in an L cycle. The
+lane never lowers ``desc_ready`` for any other reason while it runs.
+
+Pipeline
+~~~~~~~~
+
+Stages are counted at the lane pins. A descriptor on the pins in cycle *c*
+gives its verdict on the pins in cycle *c* + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - Capture the descriptor in the input register.
+   * - 2
+     - Classify the header key (ternary match of all rules, lowest index
+       wins). Put the source and the ND target into classes (unspecified,
+       link-local, WAN link, other) and choose the learn or lookup address.
+       Hash the interface IDs of both the source and the target and select
+       the bucket, so that the address path to the macros holds one 8-bit
+       mux after the CRC. Present the addresses to the prefix macro and the
+       five binding macros. Compare the bucket with every pending-write entry
+       and with the update of the operation in stage 3, and register the
+       bypass select.
+   * - 3
+     - SRAM read cycle. Read the prefix word and the five binding words, and
+       take the pending entry's words in place of the macro words where the
+       bypass select says so. Compare the four ways (interface ID,
+       subscriber, kind, valid), select the hit way or the lowest invalid
+       way, and do the masked prefix compare. Form the update of a learn,
+       aging step or host command and write it into the pending-write buffer
+       at the end of the cycle. Register the results.
+   * - 4
+     - Form the verdict and register it at the output pins.
+
+A learn in stage 3 in cycle *t* is in the buffer at the start of *t* + 1, and
+the operation behind it in stage 2 in cycle *t* has already registered a
+bypass select that points at that entry. A lookup that enters the lane the
+cycle after a learn to its bucket therefore sees that binding, and two learns
+one cycle apart pick different ways. The bypass select is used only when the
+entry is still valid and still holds the bucket, so a learn that ends without
+writing leaves the later operation on the macro data, which is then current.
+
+Stage 3 timing
+~~~~~~~~~~~~~~
+
+Stage 3 holds the read-compare-write loop over the five binding macros and
+cannot be pipelined further. At the slow corner the macro gives its data
+218 ps after the clock (typical-only view, derated by 10% to 240 ps). With
+1,120 ps of period, 35 ps of setup uncertainty, 5% derates on the logic and
+the flop setup, about 780 ps remain for the bypass mux, the 64-bit compare,
+the way select and the merge into the buffer entry. The per-way interface-ID
+match and subscriber match are separate nets, and the buffer-write enable is
+one AND term after the way select, so that the late change can add its
+refusal term there.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Contents
+     - Address
+   * - 2 x prefix
+     - 512 prefix words (prefix bits 127:72, length, valid, learn flag)
+     - subscriber bit 8 selects the macro, bits 7:0 the word
+   * - 4 x interface ID
+     - way *w* of bucket *b* in macro *w*, word *b*
+     - bucket
+   * - 1 x metadata
+     - 4 ways x (subscriber 9, kind 1, valid 1, age 5)
+     - bucket
+
+The bucket is the CRC-8 of the interface ID alone, so every binding of one
+interface ID, for any subscriber, lies in one bucket. The late change relies
+on that. The macros have no write mask, so every learn and every aging step is
+a read-modify-write of its bucket. After reset the lane writes zero to every
+word of the prefix and metadata macros, one word per cycle for 256 cycles, and
+keeps ``desc_ready`` low until that is done.
+
+Pending writes and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Learns, aging steps and host binding commands update the binding macros
+through a pending-write buffer of four entries, keyed by bucket. The buffer is
+the only writer of the metadata and interface-ID macros. Each entry holds the
+whole new metadata word, the interface IDs of the ways that it changes and a
+mask of those ways. There is at most one entry per bucket. An update of a
+bucket that already has an entry, or that is in stage 3, reads the entry in
+place of the macro data and merges into it. A host read of a binding or
+metadata word goes through stage 3 too, so it returns the pending data.
+
+One entry is written back in an M cycle: the metadata word and the changed
+interface IDs, each in its own macro. If the operation in stage 3 merges into
+the entry that is written back in the same cycle, the entry stays valid with
+the merged data and is written again later.
+
+An M cycle goes to write-back unless an aging step or a host access is
+waiting. Waiting requesters, write-back among them when it has an entry, take
+turns, so none waits more than three M cycles. One entry is reserved for aging
+steps and host commands: a learn may allocate an entry only while two are
+free. A learn that cannot get an entry is dropped, counted and reported. An
+aging step that cannot get one is skipped, counted and reported, and a host
+command completes with the result "not applied".
+
+Aging
+~~~~~
+
+An aging step uses an M cycle like a lookup: stage 2 presents the bucket to
+the five binding macros and stage 3 ages every valid way, invalidates the
+lowest way that has reached ``AGE_LIMIT`` and reports it with its interface
+ID. At most one way expires in a step, so the other ways at the limit expire
+in later sweeps.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Descriptor stations
+     - A capture register for each lane's bus at the west edge and a relay
+       register beside each lane. Lane *n*'s ``desc_ready`` comes back to the
+       west strip through one register and drives ``desc_ready[n]``.
+   * - Verdict stations
+     - A relay register beside each lane and an output register at the east
+       edge.
+   * - Register port
+     - Four-phase request and acknowledge on ``reg_clk``, carried into
+       ``core_clk`` by synchronizers
+   * - Register bus
+     - One request at a time to the selected lane, and its acknowledge back,
+       through registers in the spine
+   * - Aging sweeper
+     - Steps through the 256 buckets at ``AGE_INTERVAL`` and sends each
+       bucket to all lanes. It waits until every lane has finished the step.
+   * - Event merge
+     - Round-robin over the lanes' event queues into one valid/ready
+       stream, with the lane number inserted
+   * - Reset synchronizers and tree
+     - One synchronizer for each reset, and three registered stages from the
+       core synchronizer to each lane
+
+The forward path of a descriptor (2 cycles) and the return path of the ready
+(1 cycle) add up to one slot period, so ``desc_ready[n]`` at the pin shows the
+lane's readiness for the cycle in which the descriptor will arrive, whatever
+the lane's slot phase or its depth in the reset tree. No copy of the lane's
+slot counter is kept at the top. An assertion checks that a relayed valid
+never meets a low lane ready outside reset.
+
+The latency from a descriptor pin to the verdict pin of the same lane is
+2 (top) + 4 (lane) + 2 (top) = 8 cycles, one under the limit of 9. The lane
+rate is 2/3 of 893 MHz, 595.24 M lookups/s, which is 400GbE at 64-byte
+frames.
+
+Register port
+~~~~~~~~~~~~~
+
+The core synchronizes ``reg_req`` with a two-stage ``sav_sync`` and copies
+``reg_wr``, ``reg_addr`` and ``reg_wdata`` into its own registers in the cycle
+that it sees the synchronized request rise. The host holds them stable until
+the acknowledge, so the copy is a qualified crossing. The core's acknowledge
+is synchronized into ``reg_clk`` in the same way, and ``reg_rdata`` is
+captured from the core's read-data hold register, which has no reset and is
+stable while the acknowledge is high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Loads
+   * - ``core_clk``
+     - 1.12 ns
+     - 10 ns
+     - Lanes, stations, register bus, sweeper, event merge
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - Register port (``reg_clk`` side), about 70 flops in the south strip
+
+The clocks are asynchronous. Every crossing is a ``sav_sync`` or data held
+stable by a synchronized handshake, and is bounded in the constraints by a
+maximum delay of one ``core_clk`` period without clock latency.
+
+Every functional flop has a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous reset. Each reset is asserted asynchronously and
+released through a two-stage synchronizer in its own domain (the only
+asynchronous-reset flops). The outputs that complete a transfer
+(``desc_ready``, ``evt_valid``) are gated at the pins by the synchronizer
+output, which falls with the reset pin.
+
+The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles: 2 for the
+synchronizer, 3 for the reset tree, 1 for the lane's own reset register, and
+the rest so that the synchronous resets hold for at least 8 cycles, enough to
+empty the 2-stage stations and the 4-stage lane pipeline. The minimum length
+of ``reg_rst_n`` is 4 ``reg_clk`` cycles: 2 for the synchronizer, and 2 in
+which ``reg_req`` is low, which the core (at 9 ``core_clk`` cycles for each
+``reg_clk`` cycle) sees through its own synchronizer before the reset ends.
+
+Scan
+----
+
+Scan flops replace the functional flops after synthesis. Each lane has four
+chains on ``core_clk``. The top joins lane *n*'s four chains and the top's own
+``core_clk`` flops near lane *n* into chain *n* (0 to 7), and puts its
+``reg_clk`` flops into chain 8. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage. The reset synchronizers' flops are not scanned.
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+A ``fakeram_256x64`` is 16.72 x 42 um with all its pins on its left edge, on
+M4. Four macros in one column (168 um) would not fit the lane's height, and a
+turned macro would put its M4 pins on a horizontal edge. The macros therefore
+stand in two columns of three along the lane's west and east edges, the west
+column flipped so that both columns' pins face the logic between them, and
+the seventh macro stands at the north end of the logic region. The
+interface-ID and metadata macros sit nearest the compare logic.
+
+With 24,000 cells of about 0.14 um2 each (3,300 um2) and seven macros
+(4,916 um2), 53% utilization at the start of placement needs about
+15,500 um2, which a 99 x 157 um lane gives. Three macros take 126 um of
+height, and the rest is the band along the spine edge that holds the input
+and verdict registers. The pins are on the south edge (the spine edge), on
+vertical layers: descriptor pins spread along it, verdict pins at its east
+end.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - West strip
+     - about 55 um wide
+     - Descriptor pins and capture registers, and the vertical routes that
+       bring the buses into the spine
+   * - Spine
+     - about 75 um high
+     - Descriptor and verdict routes, relay registers, register bus, aging
+       sweeper, event merge
+   * - Gap between lanes 0 and 1
+     - 44 um
+     - The 40 x 40 um monitor keep-out at the north edge, centred one third of
+       the way across, with 2 um clearance, and routes and relays below it
+   * - Gaps between lanes 1 and 2, and 2 and 3
+     - 12 um
+     - Plain channels
+   * - East strip
+     - about 12 um
+     - Verdict output registers and pins
+   * - South strip
+     - about 15 um
+     - Register port, reset synchronizers, event output registers, clock
+       and scan pins
+
+The lanes sit in two rows of four. The top row (lanes 0 to 3, west to east)
+is placed R0 and the bottom row (lanes 4 to 7) MX, so that every lane's pins
+face the spine. The die is then 55 + 4 x 99 + 44 + 2 x 12 + 12 = 531 um wide
+and 2 x 157 + 75 + 15 + 6 = 410 um high, near 535 x 410 um (1.3:1). The width
+of the west strip puts the monitor gap's centre at 55 + 99 + 22 = 176 um, one
+third of the die width (177 um) within a micron.
+
+Every descriptor wire enters the spine at its west end, because above a lane
+the top has only M7, which is vertical. That cut carries about 2,620 wires
+(2,576 descriptor wires plus clock, scan and reset). M2 (six free tracks a
+row), M4 and M6 give about 41 tracks per um at 70% use, so the spine needs at
+least 64 um. 75 um leaves room for the relay registers' pin access and the
+power via stacks.
+
+Power
+-----
+
+The lane's grid uses M1 and M2 rails and M5 and M6 straps, with its power
+pins on M6. The top's grid uses M8 and M9 straps, which join the lanes' M6
+pins and the top's own rails by via stacks. The static IR-drop limit of 3%
+per rail is shared as 1% in the lane and 2% at the top, since the two drops
+add. The power analysis uses 2.0 mW for each SRAM (an estimate, because the
+macro has a typical-only view).
+
+The top is fed from an assumed flip-chip bump array above the block: bumps of
+each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each bump a
+16 um pad on M9 that feeds the straps under it. At about 1.6 W/mm2 this
+pitch keeps the top's share under 2%; the power run checks it.
+
+Layers and cells
+----------------
+
+The lane routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. SLVT cells are at most 25% of the cells at each level, measured by a
+project script. The classifier size ``CLASSIFIER_RULES`` is set after the
+first synthesis so that the lane comes nearest 24,000 cells.
+
+Late change
+-----------
+
+Duplicate-address refusal will be added as an ECO on the routed lane: a learn
+whose interface ID is already bound to another subscriber in the same bucket
+is refused and reported with reason code 7. The frozen RTL prepares for it:
+the per-way interface-ID match and subscriber match are separate nets in
+stage 3 with registered copies for stage 4, reason code 7 is never produced,
+and the counter address 0x047 is reserved for refusals. The ECO keeps the
+outline, pins and macro placement and moves at most 5% of the standard cells.
