@@ -453,8 +453,9 @@ Only one way expires in a step, so other ways at the limit expire in later
 sweeps. An ``AGE_LIMIT`` of 0 stops the lane from aging. A step that needs a
 new pending-write entry and finds none free is not applied, and is counted
 and reported with an aging-skipped event. One entry is kept for aging and
-register updates, so a step is skipped only when register updates hold that
-entry too.
+register updates, so a flood of learns alone cannot stop aging, but a step can
+still be skipped when learns hold the other entries and the previous step or a
+host command still holds the kept one.
 
 Aging, learns and register updates of one bucket take effect in the order in
 which they reach the lane's SRAM read cycle, and each sees the result of

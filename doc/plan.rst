@@ -134,6 +134,44 @@ free. A learn that cannot get an entry is dropped, counted and reported. An
 aging step that cannot get one is skipped, counted and reported, and a host
 command completes with the result "not applied".
 
+Buffer rules settled by the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline of stages 2 and 3, the pending-write buffer, write-back and the
+M-cycle arbiter are model-checked in Murphi (``make model``). The model
+settles these rules, which the RTL follows:
+
+- Free entries are counted at the start of the cycle. An entry freed by
+  write-back in an M cycle cannot be allocated in that cycle.
+- When no entry holds the bucket but the operation in stage 3 does, stage 2
+  points its select at the entry that stage 3 will allocate.
+- A learn or host insert that finds its binding writes age 0 even when the age
+  is already 0, so it needs an entry. Without one the learn is dropped (the
+  binding stays, so a later row of the verdict table still passes it).
+- An aging step of a bucket with no valid way writes nothing, and is never
+  skipped.
+- A refused insert and a remove that finds nothing form no update, so they
+  never return the result "not applied".
+- Write-back takes the valid entries in turn by a rotating pointer. The
+  arbiter rotates write-back, aging and host access.
+- A way invalidated inside an entry loses its bit in the changed-way mask.
+- An entry merged into in the cycle in which it is written back stays valid
+  with its full mask and is written again.
+
+The model runs at 2 buckets of 2 ways, 2 buffer entries with one reserved and
+an age limit of 1, which is the smallest size at which two learns, a learn
+and an aging step, and a learn and a write-back collide on one bucket. At that
+size a full table and a skipped aging step cannot occur, so they are left to
+the testbench. It leaves out verdicts, the prefix macro, events, counters,
+host reads, resets and the clear. It checks that every operation in stage 3
+sees the bucket that a table updated in stage-3 order holds, that the macro
+merged with the buffer always equals that table, that no learn evicts a valid
+binding, and that aging and host requests are served within three M cycles.
+Four planted faults (no compare with the stage-3 update, freeing an entry
+merged in its write-back cycle, an unguarded bypass select, and writing
+unchanged interface IDs) each end in a counterexample, and each is a case of
+the testbench.
+
 Aging
 ~~~~~
 
