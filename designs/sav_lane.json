@@ -1,0 +1,68 @@
+{
+  "top": "sav_lane",
+  "files": [
+    "rtl/lane/sav_lane_pkg.sv",
+    "rtl/common/sav_sram_256x64.sv",
+    "rtl/common/sav_clock_gate.sv",
+    "rtl/lane/sav_lane_schedule.sv",
+    "rtl/lane/sav_lane_classifier.sv",
+    "rtl/lane/sav_lane_address.sv",
+    "rtl/lane/sav_lane_binding.sv",
+    "rtl/lane/sav_lane_pending.sv",
+    "rtl/lane/sav_lane_events.sv",
+    "rtl/lane/sav_lane_counters.sv",
+    "rtl/lane/sav_lane_regs.sv",
+    "rtl/lane/sav_lane_verdict.sv",
+    "rtl/lane/sav_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.12, "target_ns": 1.12}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "sav_tb",
+    "instance": "dut.g_lane[0].u_lane",
+    "files": [
+      "rtl/common/sav_sync.sv",
+      "rtl/common/sav_reset_sync.sv",
+      "rtl/top/sav_top_skid_buffer.sv",
+      "rtl/top/sav_top_lane_station.sv",
+      "rtl/top/sav_top_reg_host.sv",
+      "rtl/top/sav_top_reg_core.sv",
+      "rtl/top/sav_top_age_sweeper.sv",
+      "rtl/top/sav_top_event_merge.sv",
+      "rtl/top/sav_top.sv",
+      "tb/sav_ref_model.sv",
+      "tb/sav_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=fill",
+      "+test=learn",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=full",
+      "+test=aging",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/sav_ref_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": ["constraints/sav_lane.sdc"]
+  },
+  "goal": {"figure": "bench_mlookups_per_s", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": ["A Protocol Processing Accelerator based on Low-Power NAND-type TCAMs, Section II (TCAM fundamentals)"]
+  }
+}

@@ -1,0 +1,90 @@
+# Bump feed points for the top power run
+
+# Read the inputs
+# BUMP_DB is the top database with its power grid, and the TOML lines go to
+# BUMP_TOML. The bump array is the
+# plan's: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and y,
+# each bump a 16 um pad on M9 that feeds the straps under it.
+set database $::env(BUMP_DB)
+set output $::env(BUMP_TOML)
+set pitch 50.0
+set pad 16.0
+set layer_name M9
+puts "bump_sources: $database"
+
+read_db $database
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
+
+# Collect the straps of one net on the bump layer
+proc straps {block net_name layer_name} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    puts "bump_sources: no net $net_name"
+    exit 1
+  }
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] ne $layer_name} continue
+      lappend found [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  return $found
+}
+
+# Place feed points for every bump of one rail
+# A point goes on each strap under the pad. Where the strap pitch leaves a
+# pad with none, the nearest strap takes its point.
+proc feed_points {straps first_x first_y pitch pad die_x die_y} {
+  set points {}
+  for {set y $first_y} {$y + $pad / 2 <= $die_y} {set y [expr {$y + $pitch}]} {
+    for {set x $first_x} {$x + $pad / 2 <= $die_x} {set x [expr {$x + $pitch}]} {
+      set under {}
+      set nearest {}
+      set nearest_distance 1e9
+      foreach strap $straps {
+        lassign $strap left low right high
+        if {$y < $low || $y > $high} continue
+        set centre [expr {($left + $right) / 2.0}]
+        if {$right >= $x - $pad / 2 && $left <= $x + $pad / 2} {
+          lappend under $centre
+        }
+        if {abs($centre - $x) < $nearest_distance} {
+          set nearest_distance [expr {abs($centre - $x)}]
+          set nearest $centre
+        }
+      }
+      if {![llength $under] && $nearest ne ""} {
+        set under [list $nearest]
+      }
+      foreach centre [lsort -real -unique $under] {
+        lappend points [format {["M9", %.3f, %.3f]} $centre $y]
+      }
+    }
+  }
+  return $points
+}
+
+# Write the TOML lines
+set stream [open $output w]
+foreach {net first} [list VDD [expr {$pitch / 2}] VSS $pitch] {
+  set found [straps $block $net $layer_name]
+  if {![llength $found]} {
+    puts "bump_sources: $net has no strap on $layer_name"
+    exit 1
+  }
+  set points [feed_points $found $first $first $pitch $pad $die_x $die_y]
+  puts "bump_sources: $net, [llength $found] straps, [llength $points] feed points"
+  puts $stream "sources.$net = \["
+  for {set i 0} {$i < [llength $points]} {incr i 4} {
+    puts $stream "  [join [lrange $points $i [expr {$i + 3}]] {, }],"
+  }
+  puts $stream "\]"
+}
+close $stream
+puts "bump_sources: wrote $output"

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+
+# Each case must make its check print its own FAIL verdict and exit 1. A
+# crash or a pass fails this script.
+set -u
+cd "$(dirname "$0")/.."
+cases=tests/cases
+scratch=${TMPDIR:-/tmp}/penang-sav-cases.$$
+mkdir -p "$scratch"
+trap 'rm -rf "$scratch"' EXIT
+
+passed=0
+failed=0
+
+expect_failure() {
+  local name=$1 verdict=$2
+  shift 2
+  echo "case $name"
+  "$@" >"$scratch/$name.log" 2>&1
+  local status=$?
+  grep -E '^(FAIL|slvt_share: |check_floorplan: )' "$scratch/$name.log" | sed 's/^/  /'
+  if [[ $status -eq 1 ]] && grep -qx "$verdict" "$scratch/$name.log"; then
+    echo "  failed as expected"
+    passed=$((passed + 1))
+  else
+    echo "  expected '$verdict' and exit 1, got exit $status:"
+    tail -5 "$scratch/$name.log" | sed 's/^/  | /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Lane floorplan and settings
+expect_failure lane_floorplan "check_floorplan: FAIL" \
+  env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_lane CHECK_DB=$cases/lane_bad_floorplan.def CHECK_CONFIG=$cases/lane_bad_layers.mk \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Top floorplan and settings
+expect_failure top_floorplan "check_floorplan: FAIL" \
+  env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_top CHECK_DB=$cases/top_bad_floorplan.def CHECK_CONFIG=$cases/top_bad_layers.mk \
+  CHECK_LEFS=$cases/sav_lane_outline.lef openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# SLVT share
+expect_failure slvt_share "slvt_share: FAIL" \
+  env SLVT_INPUT=$cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
