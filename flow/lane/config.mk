@@ -1,0 +1,82 @@
+# Lane partition flow settings
+
+LANE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LANE_SCRIPTS := $(LANE_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = sav_lane
+export DESIGN_NICKNAME = sav_lane
+
+# Sources
+export VERILOG_FILES = $(LANE_ROOT)/rtl/lane/sav_lane_pkg.sv \
+  $(filter-out %/sav_lane_pkg.sv,$(sort $(wildcard $(LANE_ROOT)/rtl/lane/*.sv))) \
+  $(sort $(wildcard $(LANE_ROOT)/rtl/common/*.sv))
+export SDC_FILE = $(LANE_ROOT)/constraints/sav_lane.sdc
+export LANE_SDC = $(SDC_FILE)
+
+# SRAM macro views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners and threshold voltages
+# The first Vt listed gives the flops, ties and taps. SLVT is kept out
+# until timing needs it, because the lane may hold at most 25% SLVT cells.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1120
+# ABC runs its speed script. On this lane the area script gave 18% more
+# cells and 270 ps less slack before placement.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# Three 42 um macros stand in each column, so the core is 126 um of macros
+# plus the south band for the port registers. The synthesized cells take
+# 2,731 um2 by their LEF sizes, scan flops add 285 um2 and taps 58 um2.
+# With 4,916 um2 of macros the core holds 7,990 um2, and 53% needs
+# 15,075 um2. The lane keeps the planned width of 99.036 um (whole sites)
+# and takes a height of 153.36 um, a multiple of both the 0.27 um row and
+# the 0.048 um M4 pitch, so that macros flush with the north edge have
+# their pins on track. That gives 15,081 um2 of core. The core starts
+# 1.08 um (four rows) above the south edge to keep the rails clear of the
+# pins.
+export DIE_AREA = 0 0 99.036 153.36
+export CORE_AREA = 0 1.08 99.036 153.36
+export FOOTPRINT_TCL = $(LANE_SCRIPTS)/lane_pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_SCRIPTS)/lane_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(LANE_SCRIPTS)/lane_pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/check_constraints.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so timing is repaired only after the
+# SDC has been read again in the post-CTS hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_SCRIPTS)/lane_post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Run
+export OR_SEED = 1
+export NUM_CORES = 8

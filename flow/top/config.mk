@@ -1,0 +1,49 @@
+# Penang-SAV top level
+
+export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+LANE_VIEWS = $(PROJECT_DIR)/build/flow_top/lane_views
+
+export DESIGN_NAME = sav_top
+export DESIGN_NICKNAME = sav_top
+export PLATFORM = asap7
+
+# Design sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                       $(PROJECT_DIR)/rtl/common/sav_sync.sv \
+                       $(PROJECT_DIR)/rtl/common/sav_reset_sync.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/sav_top_func.sdc
+
+# Lane abstract
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/sav_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/sav_lane_slow.lib
+
+# Corners: synthesis at the slow corner, placement at slow and fast
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sav_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sav_lane_fast.lib
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan, derived from the lane outline
+export DIE_AREA = $(shell tclsh $(TOP_DIR)/die_area.tcl $(LANE_VIEWS)/sav_lane.lef die)
+export CORE_AREA = $(shell tclsh $(TOP_DIR)/die_area.tcl $(LANE_VIEWS)/sav_lane.lef core)
+export FOOTPRINT_TCL = $(TOP_DIR)/pin_place.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/lane_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing: signals up to M7, power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/power_layer_rc.tcl

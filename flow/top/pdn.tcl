@@ -1,0 +1,24 @@
+# Top power grid
+
+# Connect every VDD and VSS pin, lanes included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M9, supply pins on M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+
+# Spread the via cuts of the stacks, because pdngen's default arrays break the V6 and V8 spacing rules
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch {0.34 0.08}
+
+# Put the M8 straps in the lane grid, because M8 in the core grid sits parallel to the M2 rails and pdngen
+# then fails to repair the channels between them (PDN-0179)
+define_pdn_grid -name lanes -macro -cells sav_lane -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch {0.114 0.114}
