@@ -292,7 +292,6 @@ module sav_lane
     );
   end
 
-`ifndef SYNTHESIS
   // Check that one requester uses the macros in each cycle
   always @(posedge core_clk) begin
     if (!reset) begin
@@ -304,7 +303,6 @@ module sav_lane
       else $error("sav_lane: a maintenance access outside the M slot");
     end
   end
-`endif
 
   // Stage 3 registers
   operation_t    s3_operation;
@@ -376,6 +374,7 @@ module sav_lane
   logic             any_free;
   logic             update_wanted;
   logic             update_enable;
+  logic             aging_expired;
   metadata_word_t   update_meta;
   logic [3:0]       update_insert;
 
@@ -392,7 +391,7 @@ module sav_lane
 
   logic [2:0] candidate_select;
 
-  assign candidate_select = {~lookup_now, lookup_now & source_unspecified, lookup_now & ~source_unspecified};
+  assign candidate_select = {aging_grant | register_binding, lookup_now & source_unspecified, lookup_now & ~source_unspecified};
 
   sav_lane_pending u_pending (
     .clk              (core_clk),
@@ -447,6 +446,7 @@ module sav_lane
     .any_free       (any_free),
     .update_wanted  (update_wanted),
     .update_enable  (update_enable),
+    .age_expire     (aging_expired),
     .update_meta    (update_meta),
     .update_insert  (update_insert)
   );
@@ -466,9 +466,10 @@ module sav_lane
   logic            learn_refreshed;
   logic            learn_learned;
   logic            learn_full;
-  logic            aging_expired;
   logic            aging_skipped;
   logic [1:0]      expire_way;
+  logic [8:0]      expired_subscriber;
+  logic [63:0]     expired_iid;
   event_kind_t     event_kind;
   logic [1:0]      event_way;
   command_result_t command_result;
@@ -477,9 +478,18 @@ module sav_lane
   assign learn_refreshed = update_enable & any_hit;
   assign learn_learned = update_enable & ~any_hit;
   assign learn_full = ~any_hit & ~any_free;
-  assign aging_expired = update_enable & |way_expire;
   assign aging_skipped = update_wanted & ~entry_available;
   assign expire_way = way_index(way_expire);
+
+  // Take the expired way with its one-hot select
+  always_comb begin
+    expired_subscriber = '0;
+    expired_iid = '0;
+    for (int w = 0; w < 4; w++) begin
+      expired_subscriber = expired_subscriber | (meta[w].subscriber & {9{way_expire[w]}});
+      expired_iid = expired_iid | (iid[w] & {64{way_expire[w]}});
+    end
+  end
 
   always_comb begin
     event_way = 2'd0;
@@ -588,8 +598,8 @@ module sav_lane
     s4_event_valid <= learn_take | (s3_age & (aging_expired | aging_skipped));
     s4_event_kind <= event_kind;
     s4_event_way <= event_way;
-    s4_event_subscriber <= s3_age ? (aging_expired ? {3'd0, meta[expire_way].subscriber} : 12'd0) : s3_subscriber;
-    s4_event_iid <= s3_age ? (aging_expired ? iid[expire_way] : 64'd0) : s3_key_iid;
+    s4_event_subscriber <= s3_age ? (aging_expired ? {3'd0, expired_subscriber} : 12'd0) : s3_subscriber;
+    s4_event_iid <= s3_age ? (aging_expired ? expired_iid : 64'd0) : s3_key_iid;
     s4_bucket <= s3_bucket;
     s4_command_result <= command_result;
     s4_read_data <= s3_high ? read_word[63:32] : read_word[31:0];

@@ -32,6 +32,7 @@ module sav_lane_binding
   output logic                  any_free,
   output logic                  update_wanted,
   output logic                  update_enable,
+  output logic                  age_expire,
   output metadata_word_t        update_meta,
   output logic [3:0]            update_insert
 );
@@ -44,6 +45,7 @@ module sav_lane_binding
   logic [3:0] way_at_limit;
   logic [3:0] refresh;
   logic [3:0] invalidate;
+  logic       age_update;
   logic       any_valid;
   logic       aging_enabled;
   logic [4:0] age_threshold;
@@ -106,13 +108,17 @@ module sav_lane_binding
     end
   end
 
-  // Every change below is gated by this one enable
   assign update_enable = update_wanted & entry_available;
 
-  assign refresh = way_hit & {4{update_enable & (learn | insert)}};
-  assign update_insert = way_free & {4{update_enable & (learn | insert) & ~any_hit}};
-  assign invalidate = (way_hit & {4{update_enable & remove}})
-                    | (way_expire & {4{update_enable & age}});
+  // Gate each change with its own terms rather than with the enable, so that
+  // the late way compare meets them in the last gate. A hit or free way
+  // implies the update is wanted, so the result is the same.
+  assign age_update = age & aging_enabled & any_valid & entry_available;
+  assign age_expire = age_update & |way_expire;
+  assign refresh = way_hit & {4{(learn | insert) & entry_available}};
+  assign update_insert = way_free & {4{(learn | insert) & entry_available & ~any_hit}};
+  assign invalidate = (way_hit & {4{remove & entry_available}})
+                    | (way_expire & {4{age_update}});
 
   // Form the new metadata word
   for (genvar w = 0; w < 4; w++) begin : g_update
@@ -120,7 +126,7 @@ module sav_lane_binding
 
     always_comb begin
       field = meta[w];
-      if (update_enable && age && way_valid[w] && way_below_limit[w]) begin
+      if (age_update && way_valid[w] && way_below_limit[w]) begin
         field.age = meta[w].age + 5'd1;
       end
       if (refresh[w]) begin

@@ -54,20 +54,25 @@ module sav_lane_pending
   logic [ENTRIES-1:0]           writeback_select;
   logic [1:0]                   writeback_pointer;
 
-  logic                         forward_hit;
-  metadata_word_t               forward_meta;
-  logic [3:0][63:0]             forward_iid;
-  logic [3:0]                   forward_changed;
-  metadata_word_t               existing_meta;
-  logic [3:0][63:0]             existing_iid;
-  logic [3:0]                   existing_changed;
-  logic [3:0][63:0]             merged_iid;
+  logic [ENTRIES-1:0]           select_if_kept;
+  logic [ENTRIES-1:0]           select_if_written;
 
-  // Present the forwarded words, registered at the end of stage 2
-  assign bypass_hit = forward_hit;
-  assign bypass_meta = forward_meta;
-  assign bypass_iid = forward_iid;
-  assign bypass_changed = forward_changed & {4{forward_hit}};
+  // Use the registered select only while its entry is valid. A valid entry
+  // never changes its bucket, so this also proves that it holds the bucket.
+  assign select_valid = select_q & entry_valid;
+  assign bypass_hit = |select_valid;
+
+  // Mux the selected entry from flops, ahead of the macro data
+  always_comb begin
+    bypass_meta = '0;
+    bypass_iid = '0;
+    bypass_changed = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      bypass_meta = bypass_meta | (entry_meta[i] & {64{select_q[i]}});
+      bypass_iid = bypass_iid | (entry_iid[i] & {256{select_q[i]}});
+      bypass_changed = bypass_changed | (entry_changed[i] & {4{select_valid[i]}});
+    end
+  end
 
   // Count free entries and pick the lowest one
   assign free = ~entry_valid;
@@ -81,7 +86,6 @@ module sav_lane_pending
   // Keep one entry back from learns for aging and host updates
   assign entry_available = bypass_hit | (update_is_learn ? free_two : free_one);
 
-  assign select_valid = select_q & entry_valid;
   assign target = bypass_hit ? select_valid : allocate;
 
   // Compare every candidate bucket with the entries and with the update in flight, then select.
@@ -97,70 +101,47 @@ module sav_lane_pending
     end
   end
 
+  // Point at the entry that the update in flight will allocate or merge into
   assign select_next = existing | (target & {ENTRIES{update_match}});
 
-  // Select the words of a matching entry
-  always_comb begin
-    existing_meta = '0;
-    existing_iid = '0;
-    existing_changed = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      existing_meta = existing_meta | (entry_meta[i] & {64{existing[i]}});
-      existing_iid = existing_iid | (entry_iid[i] & {256{existing[i]}});
-      existing_changed = existing_changed | (entry_changed[i] & {4{existing[i]}});
-    end
-  end
-
-  for (genvar w = 0; w < 4; w++) begin : g_merge
-    assign merged_iid[w] = update_insert[w] ? update_iid : bypass_iid[w];
-  end
-
-  // Forward the update in flight when it holds the same bucket, so that stage 3 starts from flops
   always_ff @(posedge clk) begin
     if (reset) begin
       select_q <= '0;
-      forward_hit <= 1'b0;
     end else begin
       select_q <= select_next;
-      forward_hit <= (|existing) | (update_match & (bypass_hit | update_enable));
-    end
-  end
-
-  logic forward_clk;
-
-  sav_clock_gate u_forward_gate (
-    .clk        (clk),
-    .enable     ((|existing) | update_match),
-    .test_enable(scan_en),
-    .gated_clk  (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    if (update_match) begin
-      forward_meta <= update_meta;
-      forward_iid <= merged_iid;
-      forward_changed <= bypass_changed | update_insert;
-    end else begin
-      forward_meta <= existing_meta;
-      forward_iid <= existing_iid;
-      forward_changed <= existing_changed;
     end
   end
 
   assign entry_write = target & {ENTRIES{update_enable}};
 
   // Choose the write-back entry, round-robin from the pointer
-  always_comb begin
+  function automatic logic [ENTRIES-1:0] round_robin(input logic [ENTRIES-1:0] valid, input logic [1:0] pointer);
+    logic [ENTRIES-1:0] chosen;
     logic found;
     logic [1:0] index;
+    chosen = '0;
     found = 1'b0;
-    writeback_select = '0;
     for (int k = 0; k < ENTRIES; k++) begin
-      index = writeback_pointer + 2'(k);
-      if (entry_valid[index] && !found) begin
-        writeback_select[index] = 1'b1;
+      index = pointer + 2'(k);
+      if (valid[index] && !found) begin
+        chosen[index] = 1'b1;
         found = 1'b1;
       end
+    end
+    return chosen;
+  endfunction
+
+  // Register the choice a cycle early, so that the macro write data comes from flops through one
+  // AND-OR. It is exact after any cycle without a write-back, because then only the update can
+  // add a valid entry and the pointer stays. Write-backs are never granted in consecutive cycles.
+  assign select_if_kept = round_robin(entry_valid, writeback_pointer);
+  assign select_if_written = round_robin(entry_valid | target, writeback_pointer);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writeback_select <= '0;
+    end else begin
+      writeback_select <= update_enable ? select_if_written : select_if_kept;
     end
   end
 
@@ -239,7 +220,7 @@ module sav_lane_pending
 
       sav_clock_gate u_iid_gate (
         .clk        (clk),
-        .enable     (entry_write[i] & update_insert[w]),
+        .enable     (target[i] & update_insert[w]),
         .test_enable(scan_en),
         .gated_clk  (iid_clk)
       );
@@ -252,21 +233,25 @@ module sav_lane_pending
     end
   end
 
-`ifndef SYNTHESIS
-  logic writeback_last;
-
-  always @(posedge clk) begin
-    writeback_last <= writeback_grant;
-  end
-
-  // Check that no two entries hold one bucket, and that the forwarded hit agrees with the entries.
-  // The cycle after a write-back is skipped, because no op follows a write-back into stage 3.
+  // Check the early write-back choice and the bypass select
   always @(posedge clk) begin
     if (!reset) begin
-      if (!writeback_last) begin
-        assert (forward_hit == |select_valid)
-        else $error("sav_lane_pending: forwarded hit %0d, entry select %b", forward_hit, select_valid);
+      if (writeback_grant) begin
+        assert (writeback_select == round_robin(entry_valid, writeback_pointer))
+        else $error("sav_lane_pending: write-back choice %b, entries %b", writeback_select, entry_valid);
       end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (select_valid[i] && update_possible) begin
+          assert (entry_bucket[i] == update_bucket)
+          else $error("sav_lane_pending: entry %0d holds bucket %0d, not %0d", i, entry_bucket[i], update_bucket);
+        end
+      end
+    end
+  end
+
+  // Check that no two entries hold one bucket
+  always @(posedge clk) begin
+    if (!reset) begin
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
           assert (!(entry_valid[i] && entry_valid[j] && entry_bucket[i] == entry_bucket[j]))
@@ -275,6 +260,5 @@ module sav_lane_pending
       end
     end
   end
-`endif
 
 endmodule

@@ -153,13 +153,38 @@ package sav_lane_pkg;
   localparam logic [1:0] RULE_FIELD_ACTION = 2'd2;
 
   // CRC-8, x^8 + x^2 + x + 1, fed from bit 63 down
-  function automatic logic [7:0] crc8(input logic [63:0] data);
+  function automatic logic [7:0] crc8_serial(input logic [63:0] data);
     logic [7:0] crc;
     logic feedback;
     crc = 8'h00;
     for (int i = 63; i >= 0; i--) begin
       feedback = crc[7] ^ data[i];
       crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  // Find the data bits that feed each CRC bit
+  function automatic logic [7:0][63:0] crc8_taps();
+    logic [7:0][63:0] taps;
+    logic [7:0] column;
+    for (int i = 0; i < 64; i++) begin
+      column = crc8_serial(64'd1 << i);
+      for (int j = 0; j < 8; j++) begin
+        taps[j][i] = column[j];
+      end
+    end
+    return taps;
+  endfunction
+
+  localparam logic [7:0][63:0] CRC8_TAPS = crc8_taps();
+
+  // Hash with one parity tree per bit. The serial form above synthesizes
+  // as a chain about 20 XOR gates deep, so it is kept for the taps only.
+  function automatic logic [7:0] crc8(input logic [63:0] data);
+    logic [7:0] crc;
+    for (int j = 0; j < 8; j++) begin
+      crc[j] = ^(data & CRC8_TAPS[j]);
     end
     return crc;
   endfunction
