@@ -297,13 +297,54 @@ column flipped so that both columns' pins face the logic between them, and
 the seventh macro stands at the north end of the logic region. The
 interface-ID and metadata macros sit nearest the compare logic.
 
-With 24,000 cells of about 0.14 um2 each (3,300 um2) and seven macros
-(4,916 um2), 53% utilization at the start of placement needs about
-15,500 um2, which a 99 x 157 um lane gives. Three macros take 126 um of
-height, and the rest is the band along the spine edge that holds the input
-and verdict registers. The pins are on the south edge (the spine edge), on
-vertical layers: descriptor pins spread along it, verdict pins at its east
-end.
+With 28 classifier rules the lane synthesizes to about 23,900 cells, which
+take about 3,450 um2, and scan flops and taps add about 430 um2. With the
+seven macros (4,916 um2) the core holds about 8,800 um2, so 53% utilization at
+the start of placement needs about 16,600 um2. The lane is 103.248 um wide
+(1,912 sites) and 162 um high, a multiple of both the 0.27 um row and the
+0.048 um M4 pitch, so that a macro flush with the north edge has its pins on
+track. The core starts 1.08 um above the south edge, which keeps the rails
+clear of the pins, and holds 16,615 um2. Three macros take 126 um of height,
+and the rest is the band along the spine edge that holds the input and
+verdict registers.
+
+The pins are on the south edge (the spine edge), on M3 and M5 in turn, from
+west to east: ``desc_ready``, ``desc_valid``, ``desc_data``, the reset, scan
+and clock pins, the register bus, the aging pins, the event pins and the
+verdict pins.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+One lane SDC serves all eight placements, so each budget is set by the lane
+placement that is worst for it. The descriptor, register-bus and aging inputs
+come from relay registers beside every lane, and the verdict, register-bus and
+aging outputs go to relay registers beside it, so their wires are short in
+every placement. The event merge and the west strip are far from some lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Budget (ps)
+     - Worst placement
+   * - ``desc_*``, ``rbus_valid``, ``rbus_wr``, ``rbus_addr``,
+       ``rbus_wdata``, ``age_valid``, ``age_bucket``, ``core_rst_n``,
+       ``scan_in``
+     - 250 in
+     - Relay register beside the lane
+   * - ``vrd_*``, ``rbus_ack``, ``rbus_rdata``, ``age_done``, ``scan_out``
+     - 250 out
+     - Relay register beside the lane
+   * - ``evt_valid``, ``evt_data`` out, ``evt_ready`` in
+     - 450
+     - Event merge up to about 200 um away
+   * - ``desc_ready``
+     - 750 out
+     - West strip, up to about 460 um away from lane 3 and lane 7
+   * - ``scan_en``
+     - 500 in
+     - South pin
 
 Top
 ~~~
@@ -339,10 +380,29 @@ Top
 
 The lanes sit in two rows of four. The top row (lanes 0 to 3, west to east)
 is placed R0 and the bottom row (lanes 4 to 7) MX, so that every lane's pins
-face the spine. The die is then 55 + 4 x 99 + 44 + 2 x 12 + 12 = 531 um wide
-and 2 x 157 + 75 + 15 + 6 = 410 um high, near 535 x 410 um (1.3:1). The width
-of the west strip puts the monitor gap's centre at 55 + 99 + 22 = 176 um, one
-third of the die width (177 um) within a micron.
+face the spine. Lane columns sit on a 0.432 um grid, which keeps the lanes on
+the cell site and their pins on the M3 and M5 tracks. The monitor gap is
+rounded up to keep its clearance and the plain channels down, to 11.664 um,
+to keep them within 12 um. The west strip is sized so that the monitor gap is
+centred one third of the way across:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (um)
+   * - West strip
+     - 58.752
+   * - Lane columns (x)
+     - 58.752, 206.064, 320.976, 435.888
+   * - Gaps
+     - 44.064, 11.664, 11.664, and an east strip of 12.096
+   * - Rows (y)
+     - bottom row 15.12, spine 177.12 to 252.18, top row 252.18
+   * - Die
+     - 551.232 x 420.12 (1.31:1)
+   * - Monitor keep-out
+     - centred at x = 184.03, against a third of the width at 183.74
 
 Every descriptor wire enters the spine at its west end, because above a lane
 the top has only M7, which is vertical. That cut carries about 2,620 wires
@@ -372,7 +432,7 @@ Layers and cells
 The lane routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. SLVT cells are at most 25% of the cells at each level, measured by a
 project script. The classifier size ``CLASSIFIER_RULES`` is set after the
-first synthesis so that the lane comes nearest 24,000 cells.
+first synthesis so that the lane comes nearest 24,000 cells. It is 28.
 
 Late change
 -----------

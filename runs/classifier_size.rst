@@ -29,11 +29,37 @@ flow's synthesis statistics.
      - 30,376
      - 8,790
 
-Each rule costs about 340 cells. The value 10 comes nearest the estimate of
-24,000 cells (152 over) and is set in the lane package. The top's own cells
-are counted when the top is synthesized with the lanes as black boxes.
+Each rule cost about 340 cells, and the value 10 came nearest the estimate
+of 24,000 cells (152 over), so it was set first.
 
-These counts come from the RTL before the timing fixes of the first placed
-run, so the lane's final count will differ. The top-level estimate (16,000)
-and the lane estimate (24,000) are the specification's, and their locked
-ceilings are twice that.
+Second count
+------------
+
+The first placed run changed the synthesis settings (ABC's speed script in
+place of its area script, see the lane placement record), and the timing fixes
+of stage 2 and stage 3 changed the RTL. At 10 rules the lane then synthesized
+to 19,528 cells, 19% under the estimate, so the count was repeated with the
+final settings and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLASSIFIER_RULES``
+     - Lane cells after synthesis
+     - Area (um2)
+   * - 10
+     - 19,528
+     - 7,550
+   * - 20
+     - 22,177
+     - 7,960
+   * - 24
+     - 23,171
+     - 8,120
+   * - 28
+     - 23,875
+     - 8,270
+
+With the speed script a rule costs about 210 cells. The value 28 comes
+nearest 24,000 (125 under) and is set in the lane package. The lane outline
+was derived again from it (see the plan, section Lane outline).

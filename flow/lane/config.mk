@@ -38,17 +38,17 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 # Three 42 um macros stand in each column, so the core is 126 um of macros
-# plus the south band for the port registers. The synthesized cells take
-# 2,731 um2 by their LEF sizes, scan flops add 285 um2 and taps 58 um2.
-# With 4,916 um2 of macros the core holds 7,990 um2, and 53% needs
-# 15,075 um2. The lane keeps the planned width of 99.036 um (whole sites)
-# and takes a height of 153.36 um, a multiple of both the 0.27 um row and
-# the 0.048 um M4 pitch, so that macros flush with the north edge have
-# their pins on track. That gives 15,081 um2 of core. The core starts
-# 1.08 um (four rows) above the south edge to keep the rails clear of the
-# pins.
-export DIE_AREA = 0 0 99.036 153.36
-export CORE_AREA = 0 1.08 99.036 153.36
+# plus the south band for the port registers. With 28 classifier rules the
+# synthesized cells take about 3,450 um2 by their LEF sizes, scan flops add
+# about 370 um2 and taps about 60 um2. With 4,916 um2 of macros the core
+# holds about 8,800 um2, and 53% needs about 16,600 um2. The lane is
+# 103.248 um wide (1,912 sites) and 162 um high, a multiple of both the
+# 0.27 um row and the 0.048 um M4 pitch, so that macros flush with the
+# north edge have their pins on track. That gives 16,615 um2 of core and
+# keeps the die near 1.3:1. The core starts 1.08 um (four rows) above the
+# south edge to keep the rails clear of the pins.
+export DIE_AREA = 0 0 103.248 162
+export CORE_AREA = 0 1.08 103.248 162
 export FOOTPRINT_TCL = $(LANE_SCRIPTS)/lane_pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_SCRIPTS)/lane_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_replace.tcl

@@ -19,13 +19,19 @@ proc snap_up {value grid} {
   expr {round(ceil($value / $grid - 1e-6)) * $grid}
 }
 
+proc snap_down {value grid} {
+  expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
+
 # Size the west strip so that the monitor gap is centred a third of the way across
 set west_strip [snap_up [expr {($lane_width + 2 * $channel_width + $east_strip - $monitor_gap / 2) / 2}] $x_grid]
 
 # Place lane columns west to east
+# Round the monitor gap up to keep its clearance, and the plain channels down to keep them within 12 um
 set column_x [list $west_strip]
-foreach gap [list $monitor_gap $channel_width $channel_width] {
-  lappend column_x [snap_up [expr {[lindex $column_x end] + $lane_width + $gap}] $x_grid]
+lappend column_x [snap_up [expr {$west_strip + $lane_width + $monitor_gap}] $x_grid]
+foreach gap [list $channel_width $channel_width] {
+  lappend column_x [snap_down [expr {[lindex $column_x end] + $lane_width + $gap}] $x_grid]
 }
 set die_width [snap_up [expr {[lindex $column_x end] + $lane_width + $east_strip}] $x_grid]
 

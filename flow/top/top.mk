@@ -44,3 +44,4 @@ top-gpl: top-floorplan
 
 top-place: top-floorplan
 	$(TOP_FLOW) do-place
+	$(TOP_FLOW) do-3_6_place_repair_timing

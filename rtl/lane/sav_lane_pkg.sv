@@ -3,7 +3,7 @@
 package sav_lane_pkg;
 
   // Rule count, 8 to 32, set here and never at an instance
-  parameter int CLASSIFIER_RULES = 10;
+  parameter int CLASSIFIER_RULES = 28;
 
   localparam int RULE_INDEX_WIDTH = $clog2(CLASSIFIER_RULES);
 

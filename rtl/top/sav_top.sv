@@ -32,6 +32,8 @@ module sav_top (
 );
 
   logic              core_rst_sync_n;
+  logic              west_rst_sync_n;
+  logic              east_rst_sync_n;
   logic              core_rst_root_n;
   logic              core_rst_spine_n;
   logic              reg_rst_sync_n;
@@ -91,6 +93,20 @@ module sav_top (
     .rst_out_n(core_rst_sync_n)
   );
 
+  // Release the pin gates through synchronizers of their own at the west and east edges
+  // The single synchronizer in the south strip could not reach every desc_ready pin within a cycle.
+  sav_reset_sync u_west_reset_sync (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_out_n(west_rst_sync_n)
+  );
+
+  sav_reset_sync u_east_reset_sync (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_out_n(east_rst_sync_n)
+  );
+
   // Copy the core reset into reg_clk so the port can hold back an acknowledge from before the reset
   sav_reset_sync u_core_reset_reg_sync (
     .clk      (reg_clk),
@@ -118,11 +134,11 @@ module sav_top (
   end
 
   // Gate desc_ready with the synchronizer so it falls with the reset pin
-  assign desc_ready = desc_ready_return & {8{core_rst_sync_n}};
+  assign desc_ready = desc_ready_return & {8{west_rst_sync_n}};
 
   // Register verdicts at the east edge
   always_ff @(posedge core_clk) begin
-    vrd_valid <= relay_vrd_valid & {8{core_rst_sync_n}};
+    vrd_valid <= relay_vrd_valid & {8{east_rst_sync_n}};
     vrd_data <= relay_vrd_data;
   end
 
