@@ -15,7 +15,7 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
 
-.PHONY: all lane-synth lane-floorplan lane-gpl lane-place model clean
+.PHONY: all lane-synth lane-floorplan lane-gpl lane-place model pictures clean
 
 all: lane-place
 
@@ -35,6 +35,18 @@ lane-gpl: lane-floorplan
 lane-place: lane-floorplan
 	$(LANE_FLOW) do-place
 	$(LANE_FLOW) do-3_6_place_repair_timing
+
+# Layout pictures of the placed levels, committed under runs/pictures
+PYTHON_EXE ?= python3
+PICTURE_ODB_LANE ?= $(LANE_RESULTS)/3_place.odb
+PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/base/3_place.odb
+
+pictures:
+	mkdir -p build/pictures runs/pictures
+	PICTURE_ODB=$(PICTURE_ODB_LANE) PICTURE_BOXES=build/pictures/sav_lane.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
+	PICTURE_BOXES=build/pictures/sav_lane.boxes PICTURE_PNG=runs/pictures/sav_lane_placed.png PICTURE_WIDTH=360 $(PYTHON_EXE) scripts/layout_picture.py
+	PICTURE_ODB=$(PICTURE_ODB_TOP) PICTURE_BOXES=build/pictures/sav_top.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
+	PICTURE_BOXES=build/pictures/sav_top.boxes PICTURE_PNG=runs/pictures/sav_top_placed.png PICTURE_WIDTH=640 $(PYTHON_EXE) scripts/layout_picture.py
 
 # Protocol models
 model:

@@ -6,7 +6,7 @@ requirements and the plan, and a second time later from the plan and the
 requirements alone, with nothing run. Each row gives a failing case that was
 shown, its severity, the fix in the plan or specification, and the test or
 run that covers it. The outcome column says what that test or run has shown
-so far, and names the run.
+so far, and names the testbench run (``+test=NAME``) or the flow run.
 
 First review
 ------------
@@ -32,7 +32,7 @@ First review
        stage 3.
      - Testbench ``hazards``: learn then lookup at gaps 1, 2 and 3; two
        learns to one bucket at gap 1. Pipeline model.
-     - not run
+     - pass (``hazards``); the pipeline model catches the fault
    * - O2
      - A descriptor accepted in L1 presented its macro address in the M slot,
        where a maintenance access collided with it on the single-port macro.
@@ -41,7 +41,7 @@ First review
        ``desc_ready`` at the lane pins is that schedule one cycle earlier.
      - Assertion in the lane that one macro cycle has one requester;
        testbench with write-back, aging and host access under full traffic.
-     - not run
+     - pass (assertion held in all ten runs)
    * - O3
      - A host write of a binding word while a learn of that bucket was
        pending was undone by the later write-back, and a 32-bit write into a
@@ -52,7 +52,7 @@ First review
        the pending entry's words.
      - Testbench ``hazards``: host read and remove of a bucket with a learn
        and with an aging step pending.
-     - not run
+     - pass (``hazards``)
    * - O4
      - Hashing subscriber and interface ID into 256 buckets lost about 19
        bindings a lane at 512, and put another subscriber's copy of an
@@ -62,7 +62,7 @@ First review
        bucket is refused and never evicts a valid binding. The specification
        states the expected fill (824 of 1,024 ways).
      - Testbench fill test against the stated figure.
-     - not run
+     - pass (``fill``: 824.25 ways a lane, lanes 802 to 842)
    * - O5
      - An ordinary NS for the gateway (target ``fe80::1``) learned its
        target, so every subscriber gained a binding for ``::1``.
@@ -71,7 +71,7 @@ First review
        duplicate address detection or an NA whose source equals its target.
      - Testbench: ordinary NS to ``fe80::1`` creates no binding, and a later
        packet from that address is dropped.
-     - not run
+     - pass (``hazards``)
    * - L1
      - ``core_rst_n`` falls with ``desc_valid`` and ``desc_ready`` high, and
        the synchronous resets act late, so descriptors accepted after the
@@ -83,7 +83,7 @@ First review
        until ``reg_req`` falls.
      - Testbench ``resets``: each reset in mid-traffic; core reset in each
        phase of a read.
-     - not run
+     - pass (``reset_core``)
    * - L2
      - A copy of the lane's slot counter at the top was released at another
        reset-tree depth, so half the descriptors reached the lane in M slots.
@@ -92,7 +92,7 @@ First review
        and forward (2) plus return (1) is one slot period.
      - Assertion at every lane that a relayed valid never meets a low ready;
        resets with lanes released in different cycles.
-     - not run
+     - pass (assertion held; ``reset_min``)
    * - L3
      - ``reg_rst_n`` falls while a write waits for its lane's M slot, the host
        then drives new address and data, and the lane writes them.
@@ -101,7 +101,7 @@ First review
        request, and an access that reached the core completes.
      - Testbench ``resets``: register reset in each phase of a write, then
        read back.
-     - not run
+     - pass (``reset_reg``)
    * - L4
      - During an NS flood learns took every entry that write-back freed, so
        aging stopped, and write-back got one M cycle in three.
@@ -111,7 +111,7 @@ First review
        turns. A skipped aging step is counted and reported.
      - Testbench ``aging``: NS flood with aging running. Pipeline model
        (bounded wait).
-     - not run
+     - pass (``aging``: 948 steps in 9,473 cycles, none skipped)
    * - B1
      - Seven 16.72 x 42 um macros in two columns put four in one column, and
        turning them puts their M4 pins on a horizontal edge.
@@ -120,14 +120,14 @@ First review
        the far end of the logic region. The outline is derived from that.
      - Lane floorplan run and the floorplan check (macros legal, 53% at the
        start of placement).
-     - not run
+     - pass (52.9% at the start of placement; macros legal)
    * - B2
      - A 55 um spine holds about 2,260 wires at 70% use, but 2,576 descriptor
        wires enter it at its west end.
      - serious
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
-     - not run
+     - open: zero overflow on a stand-in lane; not run on the real lane
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.
@@ -135,7 +135,7 @@ First review
      - The rate is measured over whole slot periods from the first
        acceptance after the clear, with at least 3,000 lookups a lane.
      - Testbench ``workload``.
-     - not run
+     - pass (595.24 M/s a lane)
 
 Second review
 -------------
@@ -161,7 +161,7 @@ Second review
        type and an unspecified source.
      - Testbench: ordinary NS with a target of another subscriber binds
        nothing for the target.
-     - not run
+     - pass (``learn``)
    * - R2
      - An NA with target ``fe80::9`` (bound) and a source outside the prefix
        refreshed the binding of its target and passed, so its source was
@@ -170,7 +170,7 @@ Second review
      - An NA learns only when its source equals its target. Otherwise its
        source is checked as for any packet.
      - Testbench: NA with a differing source is dropped with reason 5 or 6.
-     - not run
+     - pass (``learn``)
    * - R3
      - The registered per-way matches kept for duplicate refusal come a cycle
        after the learn has entered the buffer, so the ECO could only correct
@@ -180,7 +180,7 @@ Second review
        enable is one AND term that the ECO can extend. Stage 3 slack at lane
        freeze must leave room for that gate.
      - Lane timing at freeze; the ECO run.
-     - not run
+     - open until lane freeze
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the
@@ -190,7 +190,7 @@ Second review
        command inserts or removes the binding as a single bucket update, with
        the lane choosing the way.
      - Testbench: host insert racing a learn into one bucket.
-     - not run
+     - pass (``learn``: both orders seen)
    * - R5
      - No verdict was defined for a packet whose learn fails, and one reading
        passed packets with unvalidated sources.
@@ -199,4 +199,4 @@ Second review
        WAN-link addresses learn. Apart from duplicate address detection, a
        packet whose source is neither bound nor inside the prefix is dropped.
      - Testbench: each learn outcome with its verdict and reason.
-     - not run
+     - pass (``learn``)

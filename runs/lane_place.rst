@@ -75,3 +75,42 @@ at ``evt_ready`` into the event queue (+68.0 ps). The run took 11 minutes.
 Not checked in these runs: clock tree, routing and hold with a real clock.
 ``check_power_grid`` at global placement runs with ``-floorplanning``, so it
 checks supply connections by net, not by via.
+
+28 rules
+--------
+
+After the classifier was set to 28 rules (see the record of the classifier
+size), the outline was derived again at 103.248 x 162 um, and the project's
+floorplan check read 52.935% at the start of placement (8,794.9 of
+16,614.7 um2). The run kept every other setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+   * - Global placement
+     - 0 or better
+     - 0
+   * - Resizing
+     - +31.2
+     - 0
+   * - Detailed placement
+     - +23.0
+     - 0
+   * - Post-placement repair
+     - +20.4
+     - 0
+
+The worst path is unchanged in kind::
+
+   Startpoint: u_pending.select_q[1]$_SDFF_PP0_
+   Endpoint: u_pending.entry_meta[239]$_DFF_P_
+             22.98   slack (MET)
+
+After the repair the lane holds 23,989 standard cells besides 2,078 taps
+(2,128 of them buffers), 3,858 um2 by LEF size, and no SLVT cell. The worst
+hold slack with ideal clocks is -0.09 ps, at a write-back data pin of an
+interface-ID macro, which the hold repair after the clock tree must fix along
+with the macro's 50 ps hold.

@@ -40,6 +40,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
+
+# Let legalization move a cell up to about 100 um. Long-wire buffers that the
+# resizer drops over a lane must reach the nearest free row in a strip or gap.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
