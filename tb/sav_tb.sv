@@ -1051,6 +1051,19 @@ module sav_tb;
     dead_sub[lane] = 12'(400 + lane);
   endtask
 
+  // Two learning subscribers, 0x0aa on prefix macro 0 and 0x155 on macro 1, whose bits are complements
+  task automatic configure_pair(int lane);
+    bit [11:0] subs [2];
+    lane_wan[lane] = {16'h2a0b, 8'(lane), 8'h5a, 32'h0};
+    lane_write(lane, ADDR_WAN_PREFIX_LO, lane_wan[lane][31:0]);
+    lane_write(lane, ADDR_WAN_PREFIX_HI, lane_wan[lane][63:32]);
+    subs = '{12'h0aa, 12'h155};
+    foreach (subs[i]) begin
+      sub_prefix[lane][subs[i]] = {16'h2a02, 8'(lane), subs[i][7:0], 8'(i), rng.next32() & 16'hffff};
+      write_prefix(lane, subs[i], make_prefix_word(sub_prefix[lane][subs[i]], 6'd56, 1'b1, 1'b1));
+    end
+  endtask
+
   // Read every counter of a lane at a quiet moment
   task automatic check_counters(int lane);
     bit [31:0] data;
@@ -1519,6 +1532,14 @@ module sav_tb;
     note($sformatf("learn: %0d inserts took effect before the racing learn, %0d after it or in an order read back",
                    model.lanes[0].races_command_first, model.lanes[0].races_learn_first));
 
+    // Binding keys and prefix lengths in every lane
+    for (int l = 0; l < LANES; l++) begin
+      note($sformatf("learn: binding keys and prefix lengths in lane %0d", l));
+      configure_pair(l);
+      check_bind_key(l);
+      check_prefix_lengths(l);
+    end
+
     drain_events();
     check_counters(0);
   endtask
@@ -1824,6 +1845,7 @@ module sav_tb;
     bit [7:0] bucket;
     bit [63:0] iid;
     bit [11:0] sub;
+    string burst_patterns [6] = '{"LLLDL", "DLLLDL", "LLLDLLDL", "DLLLDLLDL", "LLDLLDLLDL", "DLLDLLDLLDL"};
     int before_loss [LANES];
     int learned_before [LANES];
     longint dropped_before [LANES];
@@ -1848,20 +1870,16 @@ module sav_tb;
     end
 
     // Floods of new learns at full rate run out of pending-write entries
-    note("full: learn floods in lanes 0 to 3");
-    for (int l = 0; l < 4; l++) begin
+    note("full: learn floods in every lane");
+    for (int l = 0; l < LANES; l++) begin
       dropped_before[l] = model.lanes[l].count_total[COUNT_LEARN_DROPPED];
       profile[l] = (l % 2 == 0) ? PROFILE_DAD_FLOOD : PROFILE_NS_FLOOD;
-      auto_traffic[l] = 1;
-    end
-    for (int l = 4; l < LANES; l++) begin
-      profile[l] = PROFILE_LOOKUP;
       auto_traffic[l] = 1;
     end
     wait_cycles(600);
     stop_traffic();
     drain_events();
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       lane_check(l, ADDR_COUNT_BASE + 12'(COUNT_LEARN_DROPPED));
       lane_check(l, ADDR_COUNT_BASE + 12'(COUNT_LEARNED));
       note($sformatf("full: lane %0d dropped %0d learns in the flood", l,
@@ -1919,6 +1937,17 @@ module sav_tb;
     evt_ready_percent = 100;
     drain_events();
     for (int l = 0; l < LANES; l += 3) check_counters(l);
+
+    // Run learn bursts that leave two entries free at every learn, in either slot phase
+    note("full: learn bursts from idle lanes");
+    foreach (burst_patterns[p]) begin
+      for (int l = 0; l < LANES; l++) learn_burst(l, burst_patterns[p]);
+      drain_lanes();
+    end
+
+    note("full: learn churn on few buckets");
+    churn_rounds(10);
+    drain_events();
   endtask
 
   // Aging
@@ -2087,6 +2116,185 @@ module sav_tb;
       lane_check(l, ADDR_COUNT_BASE + 12'(COUNT_AGING_SKIPPED));
       lane_check(l, ADDR_COUNT_BASE + 12'(COUNT_EXPIRED));
     end
+  endtask
+
+  // Write a lane register while the lane is idle, without pausing traffic or waiting for a race to settle
+  task automatic quiet_write(int lane, bit [11:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    reg_raw(1, lane_address(lane, address), data, rdata);
+    model.lanes[lane].apply_write(address, data);
+  endtask
+
+  // Rules of every lane
+
+  task automatic sweep_rules(int lane, int rules);
+    bit [31:0] value [$];
+    bit [31:0] mask [$];
+    bit [31:0] key;
+    bit [127:0] source;
+    bit [11:0] sub;
+    int bit_index;
+
+    // Write every field with a top byte of its own, so that no rule matches another's key
+    for (int r = 0; r < rules; r++) begin
+      bit_index = r % 24;
+      value.push_back({8'(9 * r + 1), 24'(rng.next32())} & ~(32'h1 << bit_index));
+      mask.push_back(32'hff00_0000 | (rng.next32() & 24'hff_ffff) | (32'h1 << bit_index));
+      quiet_write(lane, ADDR_RULE_BASE + 12'(4 * r), value[r]);
+      quiet_write(lane, ADDR_RULE_BASE + 12'(4 * r + 1), mask[r]);
+      quiet_write(lane, ADDR_RULE_BASE + 12'(4 * r + 2), 32'(1 + (r + lane) % 3));
+    end
+
+    // Send a key that differs only in bits the mask ignores, then one that differs in a compared bit
+    for (int r = 0; r < rules; r++) begin
+      sub = (r % 2 == 0) ? 12'h0aa : 12'h155;
+      key = value[r] ^ (rng.next32() & ~mask[r]);
+      source = link_local(rng.next64());
+      send(lane, build(lane, sub, key, source, source), 4);
+      key = value[r] ^ (32'h1 << (r % 24));
+      source = link_local(rng.next64());
+      send_expect(lane, build(lane, sub, key, source, source), 0, REASON_NO_BINDING, 4);
+    end
+    drain_lanes();
+    lane_check(lane, ADDR_RULE_BASE + 12'(4 * (rules - 1)));
+  endtask
+
+  // Subscribers on both prefix macros and the staged binding key of every lane
+
+  task automatic check_bind_key(int lane);
+    bit [63:0] iid_wan;
+    bit [63:0] iid_local;
+    bit [2:0] result;
+
+    // Check that other writes leave BIND_KEY alone
+    lane_write(lane, ADDR_BIND_KEY, {19'h0, 1'b1, 3'h0, 9'h155});
+    lane_write(lane, ADDR_PREFIX_STAGE, 32'h0000_1eaf);
+    lane_write(lane, ADDR_COUNT_BASE + 12'(COUNT_LOOKUPS), 32'h0);
+    lane_write(lane, ADDR_BIND_CMD, 32'h0000_0007);
+    lane_write(lane, ADDR_PREFIX_BASE + 12'h0aa * 2, 32'h0000_0000);
+    lane_check(lane, ADDR_BIND_KEY);
+
+    // Insert a WAN-link binding for 0x155 and a link-local one for 0x0aa
+    iid_wan = rng.next64();
+    iid_local = rng.next64();
+    bind_command(lane, iid_wan, 9'h155, 1'b1, 1, result);
+    if (result != RESULT_INSERTED) fail($sformatf("lane %0d insert of %016h gave result %0d", lane, iid_wan, result));
+    bind_command(lane, iid_local, 9'h0aa, 1'b0, 1, result);
+    if (result != RESULT_INSERTED) fail($sformatf("lane %0d insert of %016h gave result %0d", lane, iid_local, result));
+
+    // Look each up with its own key and with the other kind and subscriber
+    send_expect(lane, build(lane, 12'h155, key_data(), wan_address(lane, iid_wan), 0), 1, REASON_BINDING);
+    send_expect(lane, build(lane, 12'h155, key_data(), link_local(iid_wan), 0), 0, REASON_NO_BINDING);
+    send_expect(lane, build(lane, 12'h0aa, key_data(), wan_address(lane, iid_wan), 0), 0, REASON_NO_BINDING);
+    send_expect(lane, build(lane, 12'h0aa, key_data(), link_local(iid_local), 0), 1, REASON_BINDING);
+    send_expect(lane, build(lane, 12'h0aa, key_data(), wan_address(lane, iid_local), 0), 0, REASON_NO_BINDING);
+    send_expect(lane, build(lane, 12'h155, key_data(), link_local(iid_local), 0), 0, REASON_NO_BINDING);
+    drain_lanes();
+
+    // Remove the WAN-link binding again
+    bind_command(lane, iid_wan, 9'h155, 1'b1, 2, result);
+    if (result != RESULT_REMOVED) fail($sformatf("lane %0d removal of %016h gave result %0d", lane, iid_wan, result));
+    send_expect(lane, build(lane, 12'h155, key_data(), wan_address(lane, iid_wan), 0), 0, REASON_NO_BINDING);
+    drain_lanes();
+  endtask
+
+  // Prefix lengths around the 56-bit limit, on both macros
+
+  task automatic check_prefix_lengths(int lane);
+    int lengths [$];
+    bit [55:0] prefix;
+    bit [127:0] source;
+    bit [11:0] sub;
+    int length;
+
+    lengths = '{0, 52, 56, 57, 63};
+    foreach (lengths[i]) begin
+      sub = 12'((i % 2) * 256 + 40 + i);
+      prefix = {rng.next32(), rng.next32()};
+      sub_prefix[lane][sub] = prefix;
+      write_prefix(lane, sub, make_prefix_word(prefix, 6'(lengths[i]), 1'b1, 1'b0));
+    end
+
+    // Read the words of macro 1 back twice, since a read must never write the macro
+    foreach (lengths[i]) begin
+      sub = 12'((i % 2) * 256 + 40 + i);
+      lane_check(lane, ADDR_PREFIX_BASE + 12'(2 * sub + 1));
+      if (i % 2 == 1) begin
+        lane_check(lane, ADDR_PREFIX_BASE + 12'(2 * sub));
+        lane_check(lane, ADDR_PREFIX_BASE + 12'(2 * sub + 1));
+      end
+    end
+
+    // Flip the first bit past the prefix, then the last bit of it
+    foreach (lengths[i]) begin
+      sub = 12'((i % 2) * 256 + 40 + i);
+      length = (lengths[i] > 56) ? 56 : lengths[i];
+      source = {sub_prefix[lane][sub], rng.next64(), 8'(rng.next32())};
+      source[127:96] = (length == 0) ? 32'h2001_0db8 : source[127:96];
+      if (length < 56) source[127 - length] = ~source[127 - length];
+      send_expect(lane, build(lane, sub, key_data(), source, 0), 1, REASON_PREFIX);
+      if (length > 0) begin
+        source = {sub_prefix[lane][sub], rng.next64(), 8'(rng.next32())};
+        source[128 - length] = ~source[128 - length];
+        send_expect(lane, build(lane, sub, key_data(), source, 0), 0, REASON_OUTSIDE);
+      end
+    end
+    drain_lanes();
+  endtask
+
+  // Learn burst from an idle lane, L a new learn and D a plain lookup
+  task automatic learn_burst(int lane, string pattern);
+    bit [11:0] sub;
+    bit [127:0] source;
+    sub = lane_subs[lane][0];
+    wait_cycles(30);
+    foreach (pattern[i]) begin
+      if (pattern[i] == "L") begin
+        do source = link_local(rng.next64()); while (free_ways(lane, crc8(source[63:0])) < 2);
+        send_expect(lane, build(lane, sub, key_ns(), source, link_local(64'h1)), 1, REASON_BINDING);
+      end else begin
+        send(lane, build(lane, sub, key_data(), outside_address(), 0));
+      end
+    end
+  endtask
+
+  // Learn churn on few buckets at full rate
+  task automatic churn_rounds(int rounds);
+    bit [63:0] iids [LANES][$];
+    bit [63:0] round_iids [$];
+    bit [7:0] buckets [6];
+    bit [11:0] sub;
+    int pick;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sub = lane_subs[l][round % 2];
+        foreach (buckets[b]) do buckets[b] = 8'(rng.below(256)); while (free_ways(l, buckets[b]) < WAYS);
+        round_iids.delete();
+        for (int i = 0; i < 18; i++) round_iids.push_back(iid_in_bucket(buckets[i % 6]));
+        round_iids.shuffle();
+        foreach (round_iids[i]) begin
+          send(l, build(l, sub, key_ns(), link_local(round_iids[i]), link_local(64'h1)));
+          if (rng.percent(30)) begin
+            pick = rng.below(i + 1);
+            send(l, build(l, sub, key_ns(), link_local(round_iids[pick]), link_local(64'h1)));
+          end
+        end
+        foreach (round_iids[i]) begin
+          send(l, build(l, sub, key_data(), link_local(round_iids[i]), 0));
+          iids[l].push_back(round_iids[i]);
+        end
+      end
+      drain_lanes();
+    end
+    drain_events();
+
+    // Look every binding up again once the writes have settled
+    note("full: looking up every churned binding");
+    for (int l = 0; l < LANES; l++) begin
+      foreach (iids[l][i]) send(l, build(l, lane_subs[l][(i / 18) % 2], key_data(), link_local(iids[l][i]), 0));
+    end
+    drain_lanes();
   endtask
 
   // Register map
@@ -2274,6 +2482,13 @@ module sav_tb;
     for (int c = 1; c < COUNTERS; c += 2) lane_write(5, ADDR_COUNT_BASE + 12'(c), 32'h0);
     check_counters(5);
     check_counters(4);
+
+    // Every rule of every lane
+    for (int l = 0; l < LANES; l++) begin
+      note($sformatf("registers: sweeping the %0d rules of lane %0d", rules, l));
+      configure_pair(l);
+      sweep_rules(l, rules);
+    end
   endtask
 
 
@@ -2340,7 +2555,7 @@ module sav_tb;
     model = new();
     note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns));
 
-    watchdog_ns = 150_000;
+    watchdog_ns = 400_000;
     fork
       begin
         #(watchdog_ns * 1ns);
