@@ -72,3 +72,13 @@ otherwise. The records hold the reports' lines, the diagnosis and the fix.
      - not run
      - 4,569
      - Top placement runs
+   * - Top on the 28-rule lane (162 um high)
+     - top
+     - placement repair
+     - +0.1
+     - 0
+     - not read
+     - not run
+     - not run
+     - 4,381
+     - Top placement runs
