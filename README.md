@@ -35,8 +35,9 @@ Figures are from commit d2184e8 (RTL, constraints and flow scripts as run) and t
 | SLVT share | at most 25% at each level | 0% lane, 0% top | `scripts/slvt_share.tcl` |
 | Setup and hold, both modes, SS and FF, extracted | met | not run | open |
 | Static IR drop | 1% lane, 2% top | not run | open |
+| Line and branch coverage | at least 90% each | 99.14% and 99.14% (top configuration) | `signoff run --only coverage` |
 | DRC, LVS, antennas | clean | not run | open |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 of 30 and 18 of 20; top MUTANTS_TOP | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 of 30 and 18 of 20; top 24 of 30 (open) and 20 of 20 | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
@@ -50,7 +51,7 @@ placement, power grid and scan flop replacement.
 Open, each with its figure in `signoff/pending`: scan chain stitching, clock
 trees, routing, GDS, hand-off views beyond the placed lane's abstract, the
 whole `signoff` run at both levels, flat timing, the scan shift and
-four-state simulations, static IR drop, coverage, RTL freeze, and the late
+four-state simulations, static IR drop, the top's mutant score, RTL freeze, and the late
 change (duplicate-address refusal) as an ECO.
 
 ## Using the repository
