@@ -37,7 +37,7 @@ Figures are from commit d2184e8 (RTL, constraints and flow scripts as run) and t
 | Static IR drop | 1% lane, 2% top | not run | open |
 | Line and branch coverage | at least 90% each | 99.14% and 99.14% (top configuration) | `signoff run --only coverage` |
 | DRC, LVS, antennas | clean | not run | open |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 of 30 and 18 of 20; top 24 of 30 (open) and 20 of 20 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 of 30 and 18 of 20; top 25 of 30 (open), control draw passed | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
