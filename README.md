@@ -68,7 +68,8 @@ The test command, which CI runs on a clean checkout, is:
 It checks the lock, runs the design and bench checks and the mutants at both
 levels, takes the lane through global placement, runs `signoff --early` at
 both levels and the project's floorplan, scan and SLVT checks, and ends with
-a line `N passed, N failed`. It takes about CI_MINUTES minutes.
+a line `N passed, N failed`. It took 50 minutes on 15 cores shared with other runs, most of it in the two
+mutant runs.
 
 | Make target | What it builds |
 |---|---|
