@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME := $(CURDIR)/build/flow
+STAGE := scripts/stage.sh
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so
 # the list must come from make's command line.
@@ -14,46 +15,72 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
+LANE_CONFIG := flow/lane/config.mk Makefile
 
-.PHONY: all lane-synth lane-floorplan lane-gpl lane-place model pictures clean
+.PHONY: all lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final \
+  model pictures clean
 
-all: lane-place
+all: signoff
 
 # Lane partition
-# Each target reruns its stages with do-*, because ORFS judges its inputs
-# by date, and dates across checkouts mean nothing.
+# Each stage runs when its inputs' content changed (scripts/stage.sh), and
+# then reruns its ORFS steps with do-*, since ORFS judges inputs by date.
+lane: lane-final
+
 lane-synth:
-	rm -f $(LANE_RESULTS)/1_*
-	$(LANE_FLOW) synth
+	$(STAGE) lane-synth $(LANE_CONFIG) rtl/lane rtl/common -- \
+	  sh -c 'rm -f $(LANE_RESULTS)/1_* && $(LANE_FLOW) synth'
 
 lane-floorplan: lane-synth
-	$(LANE_FLOW) do-floorplan
+	$(STAGE) lane-floorplan build/stamps/lane-synth $(LANE_CONFIG) constraints/sav_lane.sdc \
+	  flow/scripts/lane_pins.tcl flow/scripts/lane_floorplan.tcl flow/scripts/scan_replace.tcl \
+	  flow/scripts/lane_pdn.tcl -- \
+	  $(LANE_FLOW) do-floorplan
 
+# Global placement alone, for CI
 lane-gpl: lane-floorplan
-	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(STAGE) lane-gpl build/stamps/lane-floorplan $(LANE_CONFIG) flow/scripts/lane_post_gpl.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl -- \
+	  $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-floorplan
-	$(LANE_FLOW) do-place
-	$(LANE_FLOW) do-3_6_place_repair_timing
+	$(STAGE) lane-place build/stamps/lane-floorplan $(LANE_CONFIG) flow/scripts/lane_post_gpl.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl -- \
+	  $(LANE_FLOW) do-place
 
-# Layout pictures of the placed levels, committed under runs/pictures
+lane-cts: lane-place
+	$(STAGE) lane-cts build/stamps/lane-place $(LANE_CONFIG) flow/scripts/sram_clock.tcl \
+	  flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl -- \
+	  $(LANE_FLOW) do-cts
+
+lane-route: lane-cts
+	$(STAGE) lane-route build/stamps/lane-cts $(LANE_CONFIG) -- \
+	  $(LANE_FLOW) do-route
+
+lane-final: lane-route
+	$(STAGE) lane-final build/stamps/lane-route $(LANE_CONFIG) -- \
+	  sh -c '$(LANE_FLOW) do-finish && $(LANE_FLOW) do-gds'
+
+# Layout pictures, committed under runs/pictures
 PYTHON_EXE ?= python3
-PICTURE_ODB_LANE ?= $(LANE_RESULTS)/3_place.odb
-PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/base/3_place.odb
+PICTURE_STAGE ?= routed
+PICTURE_ODB_LANE ?= $(LANE_RESULTS)/6_final.odb
+PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/base/6_final.odb
 
 pictures:
 	mkdir -p build/pictures runs/pictures
 	PICTURE_ODB=$(PICTURE_ODB_LANE) PICTURE_BOXES=build/pictures/sav_lane.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
-	PICTURE_BOXES=build/pictures/sav_lane.boxes PICTURE_PNG=runs/pictures/sav_lane_placed.png PICTURE_WIDTH=360 $(PYTHON_EXE) scripts/layout_picture.py
+	PICTURE_BOXES=build/pictures/sav_lane.boxes PICTURE_PNG=runs/pictures/sav_lane_$(PICTURE_STAGE).png PICTURE_WIDTH=360 $(PYTHON_EXE) scripts/layout_picture.py
 	PICTURE_ODB=$(PICTURE_ODB_TOP) PICTURE_BOXES=build/pictures/sav_top.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
-	PICTURE_BOXES=build/pictures/sav_top.boxes PICTURE_PNG=runs/pictures/sav_top_placed.png PICTURE_WIDTH=640 $(PYTHON_EXE) scripts/layout_picture.py
+	PICTURE_BOXES=build/pictures/sav_top.boxes PICTURE_PNG=runs/pictures/sav_top_$(PICTURE_STAGE).png PICTURE_WIDTH=640 $(PYTHON_EXE) scripts/layout_picture.py
 
 # Protocol models
 model:
 	$(MAKE) -C model
 
 -include flow/top/top.mk
+-include tb/sims.mk
 
 clean:
-	rm -rf $(WORK_HOME)/results/asap7/sav_lane $(WORK_HOME)/logs/asap7/sav_lane \
+	rm -rf build/stamps $(WORK_HOME)/results/asap7/sav_lane $(WORK_HOME)/logs/asap7/sav_lane \
 	  $(WORK_HOME)/objects/asap7/sav_lane $(WORK_HOME)/reports/asap7/sav_lane

@@ -9,7 +9,11 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold scan_en to the mode, so that only shift mode times the chains
-set_case_analysis $scan_enable [get_ports scan_en]
+# The flow's own constraints leave it free, so that one run repairs capture
+# and shift paths alike.
+if {$scan_enable ne "free"} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -73,9 +77,7 @@ set_false_path -hold -from $register_inputs -to [get_clocks core_clk]
 
 # The acknowledge crosses back into reg_clk through a two-stage sav_sync, and the read data is held
 # while the acknowledge is high. Bound both to one core period, with no hold check.
-set core_responses [get_cells {u_reg_core.core_ack* u_reg_core.core_rdata*}]
-set_max_delay -ignore_clock_latency $core_period -from $core_responses -to [get_clocks reg_clk]
-set_false_path -hold -from $core_responses -to [get_clocks reg_clk]
+source constraints/sav_top_responses.sdc
 
 # Resets are asserted asynchronously and released through sav_reset_sync in each domain.
 # Bound the reset wires to one core period, with no removal check.

@@ -1,7 +1,7 @@
 # Lane partition flow settings
 
 LANE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-LANE_SCRIPTS := $(LANE_ROOT)/flow/scripts
+export LANE_SCRIPTS := $(LANE_ROOT)/flow/scripts
 
 export PLATFORM = asap7
 export DESIGN_NAME = sav_lane
@@ -60,17 +60,20 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/check_constraints.tcl
+# Scan chains are stitched by location once the flops have places, then
+# the constraint, macro and supply checks run.
+export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_post_gpl.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 export TNS_END_PERCENT = 100
 
 # Clock tree
 # Port budgets follow the built tree, so timing is repaired only after the
 # SDC has been read again in the post-CTS hook.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LANE_SCRIPTS)/lane_pre_cts.tcl
 export POST_CTS_TCL = $(LANE_SCRIPTS)/lane_post_cts.tcl
 
 # Routing

@@ -16,9 +16,16 @@ set scan_net [$scan_port getNet]
 
 set replaced 0
 set refused {}
+set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    # No scan flop has an asynchronous reset, so the reset synchronizers
+    # stay off the chains.
+    if {[string match DFFASRHQN* $master_name]} {
+      lappend kept [$inst getName]
+      continue
+    }
     if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
       lappend refused "[$inst getName] ($master_name)"
     }
@@ -57,4 +64,4 @@ if {[llength $refused]} {
 if {$replaced == 0} {
   utl::error FLW 925 "scan_replace: no flop was replaced"
 }
-utl::info FLW 926 "scan_replace: $replaced flops replaced by SDFH, SE on [$scan_net getName]"
+utl::info FLW 926 "scan_replace: $replaced flops replaced by SDFH, SE on [$scan_net getName], [llength $kept] reset synchronizer flops left off the chains"

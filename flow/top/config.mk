@@ -13,11 +13,14 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
                        $(PROJECT_DIR)/rtl/common/sav_sync.sv \
                        $(PROJECT_DIR)/rtl/common/sav_reset_sync.sv
-export SDC_FILE = $(PROJECT_DIR)/constraints/sav_top_func.sdc
+# The flow's constraints leave scan_en free, so that shift paths are repaired too
+export SDC_FILE = $(PROJECT_DIR)/constraints/sav_top_flow.sdc
+export TOP_SDC = $(SDC_FILE)
 
 # Lane abstract
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/sav_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sav_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/sav_lane.gds
 
 # Corners: synthesis at the slow corner, placement at slow and fast
 export CORNER = WC
@@ -38,6 +41,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# Scan flops replace the flops once the floorplan stands
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/top_post_floorplan.tcl
+
 # Placement
 export PLACE_DENSITY = 0.45
 
@@ -46,8 +52,26 @@ export PLACE_DENSITY = 0.45
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/top_post_gpl.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so timing is repaired only after the
+# SDC has been read again in the post-CTS hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/top_pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/top_post_cts.tcl
 
 # Routing: signals up to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/power_layer_rc.tcl
+
+# Run
+# The stage reports cost minutes at this size; sign-off gives the figures.
+export SKIP_REPORT_METRICS = 1
+export OR_SEED = 1

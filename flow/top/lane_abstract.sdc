@@ -5,3 +5,9 @@ create_clock -name core_clk -period 1120 [get_ports core_clk]
 
 # Outputs see the relay registers beside the lane
 set_load 5 [all_outputs]
+
+# On-chip variation, as in the lane's own constraints
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]

@@ -19,7 +19,23 @@ puts "lane-abstract: reading $::env(LANE_ODB)"
 read_db $::env(LANE_ODB)
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed lane, and estimate a placed one
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  puts "lane-abstract: extracting parasitics"
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {$corner eq "slow"} {
+    write_spef $views/sav_lane.spef
+    puts "lane-abstract: wrote $views/sav_lane.spef"
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model and, once, the outline
 write_timing_model -library_name sav_lane_$corner $views/sav_lane_$corner.lib
@@ -27,4 +43,6 @@ puts "lane-abstract: wrote $views/sav_lane_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sav_lane.lef
   puts "lane-abstract: wrote $views/sav_lane.lef"
+  write_verilog $views/sav_lane.v
+  puts "lane-abstract: wrote $views/sav_lane.v"
 }

@@ -3,23 +3,37 @@
 TOP_WORK = $(CURDIR)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sav_top/base
 LANE_VIEWS = $(TOP_WORK)/lane_views
-LANE_ODB ?= $(CURDIR)/build/flow/results/asap7/sav_lane/base/3_place.odb
+LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS with '=', so the list goes on make's command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_THREADS ?= 8
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=4 \
+  NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: lane-abstract top-synth top-floorplan top-gpl top-place
+TOP_CONFIG := flow/top/config.mk flow/top/top.mk Makefile
 
-# Lane views from the placed lane, one OpenROAD session per corner
-lane-abstract:
+.PHONY: lane-abstract top top-synth top-floorplan top-gpl top-place top-cts top-route top-final
+
+# Lane views for the top, one OpenROAD session per corner
+# They come from the routed lane unless LANE_ODB names another database,
+# as CI does with the lane's global placement.
+LANE_ABSTRACT_DEPS ?= $(if $(filter command line,$(origin LANE_ODB)),,lane-final)
+
+lane-abstract: $(LANE_ABSTRACT_DEPS)
 	@test -f $(LANE_ODB) || { echo "lane-abstract: $(LANE_ODB) not found"; exit 1; }
+	$(STAGE) lane-abstract $(LANE_ODB) flow/top/lane_abstract.tcl flow/top/lane_abstract.sdc -- \
+	  $(MAKE) lane-abstract-run
+
+.PHONY: lane-abstract-run
+lane-abstract-run:
+	rm -rf $(LANE_VIEWS)
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  echo "lane-abstract: $$corner"; \
@@ -29,19 +43,44 @@ lane-abstract:
 	    > $(LANE_VIEWS)/lane_abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_VIEWS)/lane_abstract_$$corner.log; exit 1; }; \
 	done
+	if [ -f $(LANE_GDS) ]; then cp $(LANE_GDS) $(LANE_VIEWS)/sav_lane.gds; fi
+	cp constraints/sav_lane.sdc $(LANE_VIEWS)/sav_lane.sdc
 
-# Top stages. Each reruns its steps with do-*, because ORFS judges its inputs by date.
+# Top stages
+# The top starts from whatever lane views lane-abstract wrote last.
+top: top-final
+
 top-synth:
 	@test -f $(LANE_VIEWS)/sav_lane.lef || { echo "top-synth: no lane views, run make lane-abstract"; exit 1; }
-	rm -f $(TOP_RESULTS)/1_*
-	$(TOP_FLOW) synth
+	$(STAGE) top-synth build/stamps/lane-abstract $(TOP_CONFIG) rtl/top rtl/common -- \
+	  sh -c 'rm -f $(TOP_RESULTS)/1_* && $(TOP_FLOW) synth'
 
 top-floorplan: top-synth
-	$(TOP_FLOW) do-floorplan
+	$(STAGE) top-floorplan build/stamps/top-synth $(TOP_CONFIG) constraints/sav_top.sdc \
+	  constraints/sav_top_flow.sdc flow/top/die_area.tcl flow/top/pin_place.tcl flow/top/lane_place.tcl \
+	  flow/top/regions.tcl flow/top/pdn.tcl flow/top/top_post_floorplan.tcl flow/scripts/scan_replace.tcl \
+	  constraints/sav_top_responses.sdc -- \
+	  $(TOP_FLOW) do-floorplan
 
 top-gpl: top-floorplan
-	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(STAGE) top-gpl build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl \
+	  flow/scripts/scan_stitch.tcl -- \
+	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-floorplan
-	$(TOP_FLOW) do-place
-	$(TOP_FLOW) do-3_6_place_repair_timing
+	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl \
+	  flow/scripts/scan_stitch.tcl -- \
+	  $(TOP_FLOW) do-place
+
+top-cts: top-place
+	$(STAGE) top-cts build/stamps/top-place $(TOP_CONFIG) flow/top/top_pre_cts.tcl \
+	  flow/top/top_post_cts.tcl -- \
+	  $(TOP_FLOW) do-cts
+
+top-route: top-cts
+	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) -- \
+	  $(TOP_FLOW) do-route
+
+top-final: top-route
+	$(STAGE) top-final build/stamps/top-route $(TOP_CONFIG) flow/top/power_layer_rc.tcl -- \
+	  sh -c '$(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds'
