@@ -25,6 +25,11 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold every net to the cells' own slew limit. The lane's views give their
+# pins no limit, so without it the wires from a lane to a far port stay
+# unbuffered.
+set_max_transition 320 [current_design]
+
 # Count port budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

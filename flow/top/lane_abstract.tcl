@@ -21,13 +21,15 @@ read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract a routed lane, and estimate a placed one
+# The clock is propagated, so that the model carries the lane's insertion
+# delay at its clock pin for the top's tree.
+set_propagated_clock [all_clocks]
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
   puts "lane-abstract: extracting parasitics"
-  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   if {$corner eq "slow"} {
     write_spef $views/sav_lane.spef
