@@ -283,6 +283,37 @@ chains on ``core_clk``. The top joins lane *n*'s four chains and the top's own
 synchronizer's first stage. The reset synchronizers' flops are not scanned.
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
+The flow swaps every ``DFFHQN`` for the ``SDFH`` of the same drive and Vt
+after the floorplan, with ``SI`` tied to its own ``D``, and stitches the
+chains once global placement has given the flops their places. ``SDFH`` has
+only ``QN``, so each flop inverts the chain. In the lane the flops behind one
+clock gate are kept together, because a shift path from one gated branch to
+another needs hold buffers for the 60 to 100 ps between them. The lane's
+flops are swept in bands of four rows and cut into four chains of 1,275 or
+1,276 flops. At the top, the ``core_clk`` flops are cut from west to east into
+eight groups of 977 or 978, and chain *n* runs from ``scan_in[n]`` through the
+group nearest lane *n* and then through the lane's chains 0 to 3. Chain 8
+holds the 35 ``reg_clk`` flops. The flow's constraints leave ``scan_en``
+free, so that shift paths are repaired at the functional period.
+
+Clock trees
+-----------
+
+The lane's tree is built by the flow's tree builder, with the clock gates
+and the SRAMs on its macro tree. The registers' insertion delay at the slow
+corner is about 310 ps on average (the routed lane's view gives 265 ps early
+and 351 ps late at its clock pin). The SRAMs stay on the tree builder's own
+tree: hung on the nearest leaf of either tree they were clocked from wires
+up to 105 um long, and hold failed by 104 to 232 ps.
+
+At the top the tree builder balances its registers to the lanes' insertion
+delay, so the top's registers sit near 750 ps. It feeds the eight lanes
+through long wires, so after the tree each lane's clock pin gets a buffer
+beside it and as many more as bring the pin to the registers' median arrival
+less the lane's own mean insertion delay. The lanes' output pins are each
+buffered beside the pin after placement, because the resizer does not buffer
+a net that a lane's timing view drives.
+
 Floorplan
 ---------
 

@@ -44,5 +44,19 @@ expect_failure top_floorplan "check_floorplan: FAIL" \
 expect_failure slvt_share "slvt_share: FAIL" \
   env SLVT_INPUT=$cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
 
+# Flat timing and clock tree on a two-lane netlist
+# Each reads the slow corner's Liberty, which takes about 15 s.
+expect_failure flat_timing "flat_timing: FAIL" \
+  env FLAT_WORK=$scratch/flat FLAT_MODES=func FLAT_CORNERS=slow \
+  FLAT_TOP_NETLIST=$cases/flat_top.v FLAT_LANE_NETLIST=$cases/flat_lane.v \
+  FLAT_TOP_SPEF_SLOW=$cases/flat_top.spef FLAT_LANE_SPEF_SLOW=$cases/flat_lane.spef \
+  FLAT_SDC_FUNC=$cases/flat_impossible.sdc sta -no_splash -exit scripts/flat_timing.tcl
+
+expect_failure clock_tree "clock_tree: FAIL" \
+  env CLOCK_WORK=$scratch/clock CLOCK_VIEWS=flat CLOCK_MODES=func CLOCK_CORNERS=slow \
+  FLAT_TOP_NETLIST=$cases/flat_top.v FLAT_LANE_NETLIST=$cases/clock_skewed_lane.v \
+  FLAT_TOP_SPEF_SLOW=$cases/flat_top.spef FLAT_LANE_SPEF_SLOW=$cases/clock_skewed_lane.spef \
+  FLAT_SDC_FUNC=$cases/clock_case.sdc sta -no_splash -exit scripts/clock_tree.tcl
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

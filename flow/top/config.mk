@@ -53,6 +53,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/top_post_gpl.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/top_pre_resize.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0

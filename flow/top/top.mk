@@ -68,7 +68,7 @@ top-gpl: top-floorplan
 	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-floorplan
-	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl \
+	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl flow/top/top_pre_resize.tcl \
 	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_FLOW) do-place
 

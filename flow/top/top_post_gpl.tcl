@@ -76,3 +76,4 @@ utl::info FLW 954 "top scan: chain 8 has [llength $elements] flops"
 set removed [::scan_stitch::sweep_ties]
 ::scan_stitch::check_all_stitched
 utl::info FLW 955 "top scan: [llength $core_flops] core_clk and [llength $reg_flops] reg_clk flops on 9 chains, $removed tie cells removed"
+

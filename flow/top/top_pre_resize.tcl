@@ -1,0 +1,29 @@
+# Top hook before the placement repair: lane outputs
+
+# Runs before the stage estimates parasitics, since buffers inserted with
+# estimated parasitics stop the flow (EST-0104).
+set block [ord::get_db_block]
+set lanes {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend lanes [$block findInst "g_lane\\\[$lane\\\].u_lane"]
+}
+
+# Buffer every lane output beside its pin
+# The resizer does not buffer a net that a lane's timing view drives, so
+# such a net to a far load kept a slew of several ns. With a buffer at the
+# pin, the repair after placement can treat the rest of the net.
+set lane_buffers 0
+for {set lane 0} {$lane < 8} {incr lane} {
+  set inst [lindex $lanes $lane]
+  set offset [expr {[$inst getOrient] eq "MX" ? 1.5 : -1.5}]
+  foreach pin [get_pins "g_lane\\\[$lane\\\].u_lane/*" -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location $location \
+      -buffer_name lane_out_${lane}_$lane_buffers -net_name lane_out_${lane}_$lane_buffers
+    incr lane_buffers
+  }
+}
+utl::info FLW 956 "top lanes: $lane_buffers lane outputs buffered beside their pins"

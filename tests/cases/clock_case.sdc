@@ -1,0 +1,13 @@
+# Clock tree case on the two-lane netlist
+
+set_units -time ps -capacitance fF
+
+# Core clock at the functional period
+create_clock -name core_clk -period 1120 [get_ports core_clk]
+
+# Ports
+set_input_delay -clock core_clk -max 400 [get_ports {top_in[*]}]
+set_input_delay -clock core_clk -min 40 [get_ports {top_in[*]}]
+set_output_delay -clock core_clk 0 [get_ports {top_out[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {top_in[*]}]
+set_load 5 [all_outputs]
