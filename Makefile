@@ -17,10 +17,16 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
 LANE_CONFIG := flow/lane/config.mk Makefile
 
-.PHONY: all lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final \
+.PHONY: all signoff lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final \
   model pictures clean
 
 all: signoff
+
+# Every level to GDS, then sign-off and the project's own checks
+signoff: lane-final
+	$(MAKE) lane-abstract
+	$(MAKE) top-final
+	bash scripts/signoff_all.sh
 
 # Lane partition
 # Each stage runs when its inputs' content changed (scripts/stage.sh), and

@@ -101,6 +101,7 @@ module sav_tb;
   observed_t observed [LANES][$];
   bit        evt_stalled;
   bit        loss_pending [LANES];
+  int        loss_alias [LANES];
   bit [95:0] evt_stalled_data;
   int        events_seen [LANES];
   int        events_loss_flags [LANES];
@@ -509,6 +510,18 @@ module sav_tb;
             break;
           end
           result = lane_model.expected[0].compare(seen.bits[94:0]);
+
+          // Take the later copy of an event that the last loss flag matched twice
+          if (result == 0 && loss_alias[l] > 0 && loss_alias[l] < lane_model.expected.size()
+              && lane_model.expected[loss_alias[l]].compare(seen.bits[94:0]) != 0) begin
+            repeat (loss_alias[l]) begin
+              lane_model.count(COUNT_EVENTS_LOST);
+              void'(lane_model.expected.pop_front());
+            end
+            result = lane_model.expected[0].compare(seen.bits[94:0]);
+          end
+          loss_alias[l] = 0;
+
           if (result == 0) begin
             fail($sformatf("lane %0d event %s, expected %s", l, event_text(seen.bits),
                            event_text({1'b0, lane_model.expected[0].bits})));
@@ -537,6 +550,16 @@ module sav_tb;
           break;
         end
         loss_pending[l] = 0;
+
+        // Repeated refreshes give equal events, so the loss may have taken the copy matched here or a later one.
+        // Keep the distance to the next equal copy until the following event settles which.
+        loss_alias[l] = 0;
+        for (int j = found + 1; j < lane_model.expected.size(); j++) begin
+          if (lane_model.expected[j].compare(seen.bits[94:0]) != 0) begin
+            loss_alias[l] = j - found;
+            break;
+          end
+        end
         for (int j = 0; j < found; j++) begin
           lane_model.count(COUNT_EVENTS_LOST);
           void'(lane_model.expected.pop_front());
@@ -566,6 +589,7 @@ module sav_tb;
     for (int l = 0; l < LANES; l++) begin
       ready_running[l] = 0;
       loss_pending[l] = 0;
+      loss_alias[l] = 0;
       observed[l].delete();
     end
     evt_stalled = 0;
@@ -949,26 +973,35 @@ module sav_tb;
   int           reg_tickets;
   int           reg_served;
   bit [31:0]    reg_answer [int];
+  event         reg_pushed;
+  event         reg_done;
+  realtime      reg_fall_time;
 
+  always @(negedge reg_clk) reg_fall_time = $realtime;
+
+  // Start a request in the reg_clk cycle in which it is queued when that cycle has just begun, so that
+  // back-to-back accesses leave no idle cycle between the fall of reg_ack and the next reg_req
   initial begin
     reg_request_t request;
     bit [31:0] rdata;
+    bit aligned;
     reg_tickets = 0;
     reg_served = 0;
     while (model == null) @(negedge core_clk);
     forever begin
-      @(negedge reg_clk);
-      if (reg_queue.size() == 0) continue;
+      if (reg_queue.size() == 0) @(reg_pushed);
       request = reg_queue.pop_front();
       rdata = 0;
+      aligned = reg_clk == 1'b0 && reg_fall_time == $realtime;
       case (request.kind)
-        REQUEST_RAW: host_raw(request.write, request.address, request.data, rdata, request.hold, 1);
-        REQUEST_WRITE: host_write(request.address, request.data, 1);
-        REQUEST_READ: host_read(request.address, rdata, request.check, 1);
-        default: host_command(request.address, request.data, rdata, 1);
+        REQUEST_RAW: host_raw(request.write, request.address, request.data, rdata, request.hold, aligned);
+        REQUEST_WRITE: host_write(request.address, request.data, aligned);
+        REQUEST_READ: host_read(request.address, rdata, request.check, aligned);
+        default: host_command(request.address, request.data, rdata, aligned);
       endcase
       reg_answer[reg_served] = rdata;
       reg_served++;
+      -> reg_done;
     end
   end
 
@@ -978,7 +1011,8 @@ module sav_tb;
     ticket = reg_tickets;
     reg_tickets++;
     reg_queue.push_back('{kind: kind, write: write, address: address, data: data, hold: hold, check: check});
-    while (reg_served <= ticket) @(negedge reg_clk);
+    -> reg_pushed;
+    while (reg_served <= ticket) @(reg_done);
     rdata = reg_answer[ticket];
     reg_answer.delete(ticket);
   endtask
@@ -1078,6 +1112,7 @@ module sav_tb;
     compare_events(1);
     for (int l = 0; l < LANES; l++) begin
       if (model.lanes[l].expected.size() > 0) loss_pending[l] = 1;
+      loss_alias[l] = 0;
       while (model.lanes[l].expected.size() > 0) begin
         model.lanes[l].count(COUNT_EVENTS_LOST);
         void'(model.lanes[l].expected.pop_front());
@@ -1945,6 +1980,13 @@ module sav_tb;
       drain_lanes();
     end
 
+    note("full: write-back bursts with a merge in the write-back cycle");
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LANES; l++) writeback_burst(l);
+      drain_lanes();
+      wait_cycles(30);
+    end
+
     note("full: learn churn on few buckets");
     churn_rounds(10);
     drain_events();
@@ -2158,6 +2200,22 @@ module sav_tb;
     end
     drain_lanes();
 
+    // Invert every mask and probe again, so that each mask and value bit is seen both compared and ignored
+    for (int r = 0; r < rules; r++) begin
+      mask[r] = ~mask[r];
+      quiet_write(lane, ADDR_RULE_BASE + 12'(4 * r + 1), mask[r]);
+    end
+    for (int r = 0; r < rules; r++) begin
+      sub = (r % 2 == 0) ? 12'h155 : 12'h0aa;
+      key = value[r] ^ ~mask[r];
+      source = link_local(rng.next64());
+      send(lane, build(lane, sub, key, source, source), 4);
+      key = value[r] ^ (mask[r] & (~mask[r] + 32'd1));
+      source = link_local(rng.next64());
+      send(lane, build(lane, sub, key, source, source), 4);
+    end
+    drain_lanes();
+
     // Read every value back, and one other field of each rule in turn
     for (int r = 0; r < rules; r++) begin
       lane_read(lane, ADDR_RULE_BASE + 12'(4 * r), data);
@@ -2262,6 +2320,37 @@ module sav_tb;
         send(lane, build(lane, sub, key_data(), outside_address(), 0));
       end
     end
+  endtask
+
+  // Fill three pending-write entries, refresh the third binding in the M cycle that writes its entry back,
+  // then learn three more at full rate. The merged entry must leave the buffer at the next M cycle, or the
+  // last learn finds one entry free and is dropped. The plain lookup in front waits for a free slot pair,
+  // so the first learn always takes the second slot of a pair.
+  task automatic writeback_burst(int lane);
+    bit [11:0] sub;
+    bit [127:0] sources [6];
+    bit [7:0] buckets [6];
+    bit taken;
+
+    sub = lane_subs[lane][0];
+    for (int i = 0; i < 6; i++) begin
+      do begin
+        buckets[i] = 8'(rng.below(256));
+        taken = free_ways(lane, buckets[i]) < 2;
+        for (int j = 0; j < i; j++) if (buckets[j] == buckets[i]) taken = 1;
+      end while (taken);
+      sources[i] = link_local(iid_in_bucket(buckets[i]));
+    end
+
+    send(lane, build(lane, sub, key_data(), outside_address(), 0));
+    send_expect(lane, build(lane, sub, key_ns(), sources[0], link_local(64'h1)), 1, REASON_BINDING, 0, 1);
+    for (int i = 1; i < 3; i++)
+      send_expect(lane, build(lane, sub, key_ns(), sources[i], link_local(64'h1)), 1, REASON_BINDING);
+    for (int i = 0; i < 3; i++) send(lane, build(lane, sub, key_data(), outside_address(), 0));
+    send_expect(lane, build(lane, sub, key_ns(), sources[2], link_local(64'h1)), 1, REASON_BINDING);
+    send(lane, build(lane, sub, key_data(), outside_address(), 0));
+    for (int i = 3; i < 6; i++)
+      send_expect(lane, build(lane, sub, key_ns(), sources[i], link_local(64'h1)), 1, REASON_BINDING);
   endtask
 
   // Learn churn on few buckets at full rate
@@ -2534,6 +2623,7 @@ module sav_tb;
     for (int l = 0; l < LANES; l++) begin
       presenting[l] = 0;
       loss_pending[l] = 0;
+      loss_alias[l] = 0;
       pause[l] = 0;
       auto_traffic[l] = 0;
       profile[l] = PROFILE_WORKLOAD;

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+#
+# make signoff builds both levels to GDS first and then runs this. Each
+# level's sign-off run empties its folder, so its netlist and parasitics
+# are kept under build/signoff_keep for the flat checks that follow.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+lane_flow=build/flow/results/asap7/sav_lane/base
+top_flow=build/flow_top/results/asap7/sav_top/base
+keep=build/signoff_keep
+passed=0
+failed=0
+timings=()
+
+step() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  echo
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    timings+=("$(printf 'pass  %-30s %6d s' "$name" $((SECONDS - begin)))")
+  else
+    failed=$((failed + 1))
+    timings+=("$(printf 'FAIL  %-30s %6d s' "$name" $((SECONDS - begin)))")
+  fi
+}
+
+# Keep a level's netlist and parasitics from its sign-off run
+keep_views() {
+  local level=$1
+  rm -rf "$keep/$level"
+  mkdir -p "$keep/$level"
+  cp build/signoff/$level/layout/final.v "$keep/$level/final.v" &&
+    cp build/signoff/$level/parasitics/SS.spef build/signoff/$level/parasitics/FF.spef "$keep/$level/"
+}
+
+# Sign-off runs
+# signoff exits 0 for OPEN, so the verdict line decides the step.
+signoff_level() {
+  local level=$1
+  signoff run signoff/$level.toml --record | tee build/signoff_$level.log
+  tail -1 build/signoff_$level.log | grep -q '^SIGNOFF PASS'
+}
+
+floorplan_check() {
+  CHECK_LEVEL=$1 CHECK_DB=$2 CHECK_CONFIG=$3 openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+}
+
+slvt_check() {
+  SLVT_INPUT=$1 openroad -no_splash -exit scripts/slvt_share.tcl
+}
+
+flat_timing() {
+  FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/sav_lane/final.v \
+    FLAT_TOP_SPEF_SLOW=$keep/sav_top/SS.spef FLAT_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
+    FLAT_LANE_SPEF_SLOW=$keep/sav_lane/SS.spef FLAT_LANE_SPEF_FAST=$keep/sav_lane/FF.spef \
+    sta -no_splash -exit scripts/flat_timing.tcl
+}
+
+clock_trees() {
+  FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/sav_lane/final.v \
+    FLAT_TOP_SPEF_SLOW=$keep/sav_top/SS.spef FLAT_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
+    FLAT_LANE_SPEF_SLOW=$keep/sav_lane/SS.spef FLAT_LANE_SPEF_FAST=$keep/sav_lane/FF.spef \
+    CLOCK_LANE_SPEF_SLOW=$keep/sav_lane/SS.spef CLOCK_LANE_SPEF_FAST=$keep/sav_lane/FF.spef \
+    CLOCK_TOP_SPEF_SLOW=$keep/sav_top/SS.spef CLOCK_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
+    sta -no_splash -exit scripts/clock_tree.tcl
+}
+
+step "sav_lane sign-off" signoff_level sav_lane
+step "sav_lane views kept" keep_views sav_lane
+step "sav_top sign-off" signoff_level sav_top
+step "sav_top views kept" keep_views sav_top
+
+step "lane floorplan and scan" floorplan_check sav_lane $lane_flow/3_3_place_gp.odb flow/lane/config.mk
+step "top floorplan and scan" floorplan_check sav_top $top_flow/3_3_place_gp.odb flow/top/config.mk
+step "lane SLVT share" slvt_check $lane_flow/6_final.odb
+step "top SLVT share" slvt_check $top_flow/6_final.odb
+step "flat timing" flat_timing
+step "clock trees" clock_trees
+step "lane scan shift" make scan-sim-lane SCAN_LANE_ODB=$PWD/$lane_flow/6_final.odb
+step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_flow/6_final.odb SCAN_TOP_ODB=$PWD/$top_flow/6_final.odb
+step "four-state reset" make four-state
+step "own checks on bad inputs" bash scripts/check_cases.sh
+step "simulation checks on bad inputs" make sims-cases
+
+echo
+echo "=== summary"
+printf '%s\n' "${timings[@]}"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
