@@ -48,6 +48,12 @@ Second run
    * - Lane, third run
      - 30
      - 18
+   * - Top, fourth run (inverted masks, write-back bursts)
+     - 27
+     - 20
+   * - Lane, fourth run
+     - 30
+     - 19
 
 For the third run each rule's probe key differs from the value in every bit
 that the mask ignores, and in the rule's own compared bit for the miss, and
@@ -66,3 +72,20 @@ Coverage on the same testbench was 99.14% of lines (692 of 698) and of
 branches (344 of 347). What was not reached lies in the core side of the
 register port (``sav_top_reg_core``), in the arms that serve a request that
 is still live after a core reset.
+
+For the fourth run the testbench writes every rule again with its mask
+inverted and probes it, so each mask and value bit is seen both compared and
+ignored, and drives write-back bursts in every lane in which the third of
+three pending entries is refreshed in the cycle it is written back. Both new
+checks were seen to fail on their mutants (the mask bit and the write-back
+pointer). The top catches 27 of 30 (bar 26) and passes. The three survivors:
+
+- A lane station's ``desc_out_valid`` without its reset. The captured
+  ``desc_valid & desc_ready`` holds it low, since ``desc_ready`` is low
+  through the west gate and the lane's own reset, for any reset longer than
+  about 6 cycles, which the 16-cycle minimum covers.
+- The east reset synchronizer's first stage stuck at 1. The gate opens a
+  cycle early, but the station's verdict valid stays in reset at least 5
+  cycles after release, so ``vrd_valid`` is the same at the pin.
+- Bit 16 of a table-full counter, which needs 65,536 table-full events
+  (about 98,000 cycles of learns), beyond the bench's 40 s budget.
