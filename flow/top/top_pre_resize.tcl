@@ -27,3 +27,22 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 utl::info FLW 956 "top lanes: $lane_buffers lane outputs buffered beside their pins"
+
+# Buffer the scan ports beside their pins
+# The stitched chains join the ports straight to flops and lanes across the
+# die, and the resizer leaves a net on a port unbuffered.
+set port_buffers 0
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  if {$net eq ""} {
+    utl::error FLW 958 "top scan: no net on [get_full_name $port]"
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location $location \
+    -buffer_name scan_port_$port_buffers -net_name scan_port_$port_buffers
+  incr port_buffers
+}
+utl::info FLW 957 "top scan: $port_buffers scan ports buffered beside their pins"
