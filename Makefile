@@ -12,7 +12,7 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
   WORK_HOME=$(WORK_HOME) \
   FLOW_HOME=$(FLOW_HOME) \
-  DONT_USE_CELLS='$(LANE_DONT_USE)'
+  DONT_USE_CELLS="$(LANE_DONT_USE)"
 
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
 LANE_CONFIG := flow/lane/config.mk Makefile

@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOP_WORK) \
   FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)'
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_CONFIG := flow/top/config.mk flow/top/top.mk Makefile
 
