@@ -127,7 +127,9 @@ First review
      - serious
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
-     - open: zero overflow on a stand-in lane; not run on the real lane
+     - open: the first global route of the real top overflowed (30,391
+       after ten extra passes), 123 of it in the spine and the rest in the
+       channels and over the lanes (Top global route)
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

@@ -3,7 +3,8 @@ Lane clock tree runs
 
 The lane has one clock, core_clk, with 105 clock gates (ICGx1) in front of
 about two thirds of its 5,103 flops, and seven SRAMs. The tree was built on
-the placed lane of commit ee5875f with the flow's clock_tree_synthesis, the
+the placed lane with the flow scripts of commit ee5875f, and for the last
+run of commit f1f6ee5, with the flow's clock_tree_synthesis, the
 clock wires estimated on M5, and timing repaired in the post-tree hook after
 the SDC had been read again with the tree built.
 

@@ -44,3 +44,11 @@ global placement, where parasitics were already estimated::
     [ERROR EST-0104] inconsistent parasitics state
 
 so the buffers go in before the placement repair's own estimate.
+
+The lane views that this tree was balanced to came from the lane's clock
+tree stage, with wires estimated. The routed lane's own sign-off later
+measured a mean insertion delay of 334 ps at SS against the 308 ps that the
+balance assumed, and the views written from the routed lane with OpenROAD's
+extraction gave only 151 to 251 ps (Lane route and sign-off). The next top
+run takes its views from the lane's sign-off parasitics and balances to
+those.

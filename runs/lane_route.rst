@@ -1,0 +1,91 @@
+Lane route and sign-off
+=======================
+
+The lane of commit f1f6ee5 went from its clock tree (setup +1.7 ps, hold at
+the 12 ps margin) through global and detailed routing, fill and GDS with the
+flow's settings, signals on M2 to M6.
+
+Global routing had no overflow (280,871 um of wire), and the flow's repair
+after it left setup at -1.3 ps. Detailed routing ran its 64 passes and ended
+with 4 markers::
+
+    [INFO DRT-0199]   Number of violations = 4.
+    Viol/Layer          M4
+    Metal Spacing        4
+
+Each lies where the lowest data output pin (``rd_out[0]``) of an SRAM, on
+its bottom edge, meets the obstruction of the SRAM stacked right below it,
+in both macro columns. The stacked SRAMs need a gap of at least one M4
+spacing, which the next floorplan gives them.
+
+The whole sign-off run of ``signoff/sav_lane.toml`` on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Verdict
+   * - Setup, func, SS
+     - -12.8 ps, 16 of 10,829 endpoints, 89.4 ps in all
+     - open
+   * - Hold, every mode and corner
+     - +7.3 ps
+     - pass
+   * - Slew limit (320 ps)
+     - 56 pins over at SS, worst 391.7 ps
+     - open
+   * - Buffers at ports
+     - ``scan_out[0]`` to ``scan_out[2]`` meet logic with no buffer
+     - open
+   * - Routing rules
+     - 4 M4 spacing markers (above)
+     - open
+   * - RTL against the final netlist
+     - 186 registers of the event queue unmatched or misaligned
+     - open
+   * - Port skew, func, SS
+     - 25.8 ps (at most 56)
+     - pass
+   * - Clock pin slew, TT
+     - 43.4 ps (at most 60)
+     - pass
+   * - Static IR drop, VDD and VSS
+     - 0.57% and 0.55% (at most 1%)
+     - pass
+   * - Power, workload, TT
+     - 37.81 mW
+     - pass
+   * - DRC deck, LVS trace, antennas
+     - 0, 0 opens and shorts, 0
+     - pass
+   * - Bench on the RTL and on both netlists, coverage, mutants
+     - 100% lines and branches; 30 of 30 and 19 of 20 mutants
+     - pass
+   * - Final netlist against the synthesized one
+     - proved equal
+     - pass
+
+The first run failed on the open list as well, because it still held rows
+for checks that had no database before; the list now holds the four items
+above with their figures.
+
+The event queue is an unpacked array of packed structs (``event_t entry
+[DEPTH]``). The synthesized and final netlists name its registers
+``entry[0..1][0..185]``, and the RTL ``entry[0..3][0..92]``, so the check
+that compares the final netlist with the RTL pairs them wrongly. The final
+netlist is proved equal to the synthesized one, and the bench passes on
+both netlists. Declaring the queue as a packed array, or renaming the flops
+in synthesis, would give both the same names.
+
+The scan ports ``scan_out[0]`` to ``scan_out[2]`` are joined straight to the
+last flop's ``QN`` net, which also feeds logic. The stitching will put a
+buffer at each scan port, as the top's does. The slew misses are on nets
+that the repairs after routing do not revisit.
+
+The lane's views for the top were written from this database in one
+session a corner, with parasitics from OpenROAD's own extraction. They give
+151 to 251 ps from the clock pin to the registers at SS, while the lane's
+own sign-off measures a mean of 334 ps there. The views are to be written
+from the sign-off run's parasitics before the top's tree is balanced to
+them.

@@ -1,0 +1,24 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands since commit d82bd21 (28 classifier rules,
+the lane's stage 2 and stage 3 paths shortened, west and east copies of the
+core reset synchronizer). From here on an RTL change needs a reason from a
+report, a review row or a failing test, named in its commit and recorded
+here.
+
+The first full pass made no RTL change. What it showed about the RTL:
+
+- The lane closes setup and hold after its clock tree (+1.7 ps, hold at
+  the 12 ps margin, Lane clock tree runs). Its tightest paths are the clock
+  gates' enables in the pending-write buffer and the classifier, which lose
+  60 to 100 ps to the gates' early clock.
+- The top's worst path after its tree is the event merge (-96.0 ps at the
+  skid buffer of lane 0, Top clock tree runs). Its round-robin picks one of
+  eight buffers spread along the spine and muxes 93 bits into one output
+  buffer in the same cycle. If placement cannot close it, the merge is the
+  first candidate for an extra register stage; the order between lanes is
+  free in the specification, so a stage of pairwise merges changes no rule.
+- The testbench catches 27 of 30 mutants at the top and 30 of 30 in the
+  lane, and coverage is 99.14% of lines and branches at the top and 100% in
+  the lane.

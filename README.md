@@ -12,72 +12,96 @@ power-grid and scan scripts.
 
 ![Placed top level: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out (red)](runs/pictures/sav_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size at the
-specification's clock. Clock trees, routing, GDS and the full `signoff` run
-are open.
+![Routed lane](runs/pictures/sav_lane_routed.png)
+
+The design is **not signed off**. The lane has been taken through every
+stage to GDS. The top has been taken through placement, scan stitching and
+its clock tree, and its first global route overflowed (30,391 after ten
+extra passes, mostly in the channels between lanes and over the lanes), so
+the top has no routed database, GDS or whole `signoff` run yet. The RTL is
+frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures are from commit d2184e8 (RTL, constraints and flow scripts as run) and the runs named in the last column
-(records in `runs/`).
+Figures name the run that made them (records in `runs/`). The lane's flow
+ran on commit f1f6ee5 and the top's last run on commit e7fd516; the RTL is
+that of commit d82bd21 in both.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
-| Lane cells | planned 24,000, at most 48,000 | 23,875 after synthesis, 23,989 placed (2,078 taps besides) | lane, 28 rules |
-| Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis, 30,522 placed (17,990 taps besides) | top placement |
+| Lane cells | planned 24,000, at most 48,000 | 23,875 after synthesis | lane synthesis, 28 rules |
+| Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
-| Monitor keep-out | 40 x 40 um, north edge, a third across | centred at 184.03 um of 551.232 um | top floorplan |
-| Lane setup slack at placement, slow corner | no worse than -56 ps at this stage | +20.4 ps | lane, 28 rules |
-| Top setup slack at placement, slow corner | no worse than -56 ps at this stage | +0.1 ps after repair (-83.5 ps before) | top placement |
+| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +1.7 ps, hold at the 12 ps margin (3,380 hold buffers) | Lane clock tree runs |
+| Lane global route | no overflow | 0 | lane route |
+| Lane detailed route | no violation | 4 M4 spacing markers at stacked SRAMs | Lane route and sign-off |
+| Lane setup and hold, both modes, SS and FF, extracted | met | setup -12.8 ps (16 endpoints), hold +7.3 ps | Lane route and sign-off |
+| Lane static IR drop | at most 1% | 0.57% VDD, 0.55% VSS | Lane route and sign-off |
+| Lane DRC deck, LVS trace, antennas | clean | 0, 0, 0 | Lane route and sign-off |
+| Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
+| Lane sign-off | SIGNOFF PASS | LANE_VERDICT | `signoff run signoff/sav_lane.toml` |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -96.0 ps (event merge), hold met (9,854 hold buffers) | Top clock tree runs |
+| Top global route | no overflow | 30,391 after ten extra passes, 123 of it in the spine | Top global route |
+| Top sign-off, flat timing, top IR drop | met | not run: no routed top | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top | `scripts/slvt_share.tcl` |
-| Setup and hold, both modes, SS and FF, extracted | met | not run | open |
-| Static IR drop | 1% lane, 2% top | not run | open |
-| Line and branch coverage | at least 90% each | 99.14% and 99.14% (top configuration) | `signoff run --only coverage` |
-| DRC, LVS, antennas | clean | not run | open |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 of 30 and 18 of 20; top 25 of 30 (open), control draw passed | `signoff run --only mutants` |
+| Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane), top 8 of 6,080 to 6,081 and one of 35 (placed top); all flush | `make scan-sim-lane`, `make scan-sim-top` |
+| Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane |
+| No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the Murphi model of the lane's
-read-modify-write pipeline, the RTL of both levels, the reference model and
-the ten-run testbench, constraints for both modes at both levels, and the
-flow through placement at both levels with the floorplan, macro and pin
-placement, power grid and scan flop replacement.
+read-modify-write pipeline, the RTL of both levels (frozen), the reference
+model and the ten-run testbench with coverage and mutants at both levels,
+constraints for both modes at both levels, scan stitching by location at
+both levels, the lane's flow to GDS, and the project's own checks (floorplan
+and scan, SLVT share, flat timing, clock tree latency and skew, scan shift
+and four-state simulations), each seen to fail on a bad input.
 
-Open, each with its figure in `signoff/pending`: scan chain stitching, clock
-trees, routing, GDS, hand-off views beyond the placed lane's abstract, the
-whole `signoff` run at both levels, flat timing, the scan shift and
-four-state simulations, static IR drop, the top's mutant score, RTL freeze, and the late
-change (duplicate-address refusal) as an ECO.
+Open, each with its figure in `signoff/pending`: the lane's sign-off items
+listed there, the top's global route overflow (review row B2) and with it
+the top's routing, GDS, whole `signoff` run, IR drop at the bumps and the
+flat timing and clock tree checks across the hierarchy, the top's setup
+slack after its tree (-96.0 ps at the event merge), and the late change
+(duplicate-address refusal) as an ECO.
 
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `/opt/orfs/flow` with
-its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, and, for
+its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3, and, for
 `make model`, the Debian package `rumur`.
 
 The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It checks the lock, runs the design and bench checks and the mutants at both
-levels, takes the lane through global placement, runs `signoff --early` at
-both levels and the project's floorplan, scan and SLVT checks, and ends with
-a line `N passed, N failed`. It took 50 minutes on 15 cores shared with other runs, most of it in the two
-mutant runs.
+It checks the lock, runs the design and bench checks, coverage and the
+mutants at both levels in the background, takes the lane through global
+placement, runs `signoff --early` at both levels, the project's floorplan,
+scan and SLVT checks, the four-state simulation and the bad-input cases, and
+ends with a line `N passed, N failed`. It took 37 minutes (2,195 s) on a clean clone of commit 0fdd9b5, on 15 cores shared with the flow runs, most of it the top's mutant run.
 
 | Make target | What it builds |
 |---|---|
-| `make lane-place` | Lane from RTL through placement (`build/flow`) |
+| `make signoff` (or `make`) | Both levels to GDS, then `signoff` at both levels and the project's own checks (`scripts/signoff_all.sh`) |
+| `make lane` | Lane from RTL to GDS (`build/flow`), stage by stage: `lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-final` |
 | `make lane-gpl` | Lane through global placement, as in CI |
-| `make lane-abstract` | Lane LEF and Liberty at SS, TT and FF, one corner a session |
-| `make top-place` | Top through placement on the lane's views (`build/flow_top`) |
+| `make lane-abstract` | Lane views for the top from the routed lane: LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF, SDC and GDS |
+| `make top` | Top from synthesis to GDS on the lane's views (`build/flow_top`), stage by stage: `top-synth` to `top-final` |
+| `make scan-sim-lane`, `make scan-sim-top` | Scan shift simulation through every chain of the layout netlists |
+| `make four-state` | Four-state reset simulation in Icarus |
+| `make sims-cases` | The two simulations on their bad inputs |
 | `make model` | The Murphi model and its planted faults |
 | `make pictures` | The layout pictures in `runs/pictures` |
+
+A stage runs again only when the content of its inputs changed
+(`scripts/stage.sh`), since dates mean nothing across checkouts.
 
 `build/` is where every result goes. It may be a link to a cache folder.
