@@ -23,10 +23,13 @@ LANE_CONFIG := flow/lane/config.mk Makefile
 all: signoff
 
 # Every level to GDS, then sign-off and the project's own checks
+# The lane is signed off first, so that its views for the top carry the
+# sign-off run's own parasitics.
 signoff: lane-final
-	$(MAKE) lane-abstract
+	bash scripts/signoff_all.sh lane
+	$(MAKE) lane-abstract LANE_SPEF_DIR=$(CURDIR)/build/signoff_keep/sav_lane
 	$(MAKE) top-final
-	bash scripts/signoff_all.sh
+	bash scripts/signoff_all.sh top
 
 # Lane partition
 # Each stage runs when its inputs' content changed (scripts/stage.sh), and

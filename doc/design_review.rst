@@ -129,7 +129,8 @@ First review
      - Top global route: overflow by region.
      - open: the first global route of the real top overflowed (30,391
        after ten extra passes), 123 of it in the spine and the rest in the
-       channels and over the lanes (Top global route)
+       channels and over the lanes, on nets that the placer chained from
+       channel to channel across the lanes (Top global route)
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

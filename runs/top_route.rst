@@ -49,6 +49,37 @@ go round through the spine. The placement puts top cells (relay registers,
 hold buffers and their repairs) in the channels and strips as well as in the
 spine.
 
+A trial session on the same database, with layer adjustments of 0.3 on M2
+and 0.05 on M3 to M7 and congestion allowed, ended after its extra passes
+at::
+
+    M2             2459502        704458           28.64%             4 /  1 / 52433
+    M3             3697347        756175           20.45%             0 /  9 / 9665
+    M4             3148050        760427           24.16%             4 /  0 / 10627
+    M5             2701654        266900            9.88%             0 /  5 / 1876
+    M6             2266942        248102           10.94%             2 /  0 / 499
+    M7             1953389         46729            2.39%             0 /  4 / 522
+    Total         16226884       2782791           17.15%            10 / 19 / 75622
+
+Its report put 18,144 of the overflow over the lanes, 4,049 in the channels
+and 8 in the spine. M5 to M7 carry 2 to 11% of their tracks, so the long
+routes have room, and the overflow sits on M2 to M4 in cells over the lanes,
+where the top has no track of those layers at all. The nets over the lanes in the stock run's report are 747 in all, and of
+the 400 worst, 384 are two-pin nets from the placement's repair buffers,
+and only 3 touch a lane. The worst run across a lane from one channel to
+the next, for example::
+
+    net25567: desc_capture_data[2353] at (427.9, 131.1)  place25568 (BUFx3) at (314.7, 130.0)
+    net24715: desc_capture_data[2011] at (313.5, 120.3)  place24716 (BUFx3) at (202.4, 119.2)
+
+The placer put descriptor capture registers and their buffers in the
+channels between the south row's lanes, beside the lanes that they feed,
+and the repair then chained them from channel to channel. Such a net has no
+horizontal track (the lanes block M2 to M6 and M8 is power), so every one
+overflows. The next run keeps the top's cells out of the channels below the
+spine edge, so that the descriptor registers and their buffers sit in the
+spine and the west strip.
+
 Not run: detailed routing, fill and GDS of the top, and with them the top's
 whole sign-off run. The next run keeps the top's cells out of the channels
 and strips except where a lane's own pins need them, and is judged at

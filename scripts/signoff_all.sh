@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the project's own checks
 #
-# make signoff builds both levels to GDS first and then runs this. Each
-# level's sign-off run empties its folder, so its netlist and parasitics
-# are kept under build/signoff_keep for the flat checks that follow.
+# make signoff runs this in two phases: 'lane' after the lane's GDS, and
+# 'top' after the top's. Each level's sign-off run empties its folder, so
+# its netlist and parasitics are kept under build/signoff_keep for the lane
+# views and the flat checks that follow. The lane phase keeps its step
+# results for the top phase's summary and never stops make.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -70,8 +72,23 @@ clock_trees() {
     sta -no_splash -exit scripts/clock_tree.tcl
 }
 
-step "sav_lane sign-off" signoff_level sav_lane
-step "sav_lane views kept" keep_views sav_lane
+phase=${1:-all}
+if [[ $phase == lane || $phase == all ]]; then
+  step "sav_lane sign-off" signoff_level sav_lane
+  step "sav_lane views kept" keep_views sav_lane
+  mkdir -p "$keep"
+  printf '%s\n' "${timings[@]}" >"$keep/lane.timings"
+  echo "$passed $failed" >"$keep/lane.counts"
+  [[ $phase == lane ]] && exit 0
+else
+  if [[ -f $keep/lane.counts ]]; then
+    read -r passed failed <"$keep/lane.counts"
+    mapfile -t timings <"$keep/lane.timings"
+  else
+    step "sav_lane sign-off results" false
+  fi
+fi
+
 step "sav_top sign-off" signoff_level sav_top
 step "sav_top views kept" keep_views sav_top
 

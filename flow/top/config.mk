@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.45
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/top_pre_gpl.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/top_post_gpl.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/top_pre_resize.tcl
 

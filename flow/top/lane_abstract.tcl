@@ -28,7 +28,12 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
+set spef_tag [dict get {slow SS typical TT fast FF} $corner]
+if {$routed && [info exists ::env(LANE_SPEF_DIR)]} {
+  # Take the lane sign-off run's own parasitics of this corner
+  puts "lane-abstract: reading $::env(LANE_SPEF_DIR)/$spef_tag.spef"
+  read_spef $::env(LANE_SPEF_DIR)/$spef_tag.spef
+} elseif {$routed} {
   puts "lane-abstract: extracting parasitics"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   if {$corner eq "slow"} {

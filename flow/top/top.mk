@@ -23,12 +23,14 @@ TOP_CONFIG := flow/top/config.mk flow/top/top.mk Makefile
 
 # Lane views for the top, one OpenROAD session per corner
 # They come from the routed lane unless LANE_ODB names another database,
-# as CI does with the lane's global placement.
+# as CI does with the lane's global placement. With LANE_SPEF_DIR they
+# take the lane sign-off run's parasitics (SS, TT and FF), which is what
+# make signoff does.
 LANE_ABSTRACT_DEPS ?= $(if $(filter command line,$(origin LANE_ODB)),,lane-final)
 
 lane-abstract: $(LANE_ABSTRACT_DEPS)
 	@test -f $(LANE_ODB) || { echo "lane-abstract: $(LANE_ODB) not found"; exit 1; }
-	$(STAGE) lane-abstract $(LANE_ODB) flow/top/lane_abstract.tcl flow/top/lane_abstract.sdc -- \
+	$(STAGE) lane-abstract $(LANE_ODB) $(if $(LANE_SPEF_DIR),$(LANE_SPEF_DIR)) flow/top/lane_abstract.tcl flow/top/lane_abstract.sdc -- \
 	  $(MAKE) lane-abstract-run
 
 .PHONY: lane-abstract-run
@@ -37,7 +39,7 @@ lane-abstract-run:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  echo "lane-abstract: $$corner"; \
-	  LANE_CORNER=$$corner LANE_ODB=$(LANE_ODB) LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_CORNER=$$corner LANE_ODB=$(LANE_ODB) LANE_VIEWS=$(LANE_VIEWS) $(if $(LANE_SPEF_DIR),LANE_SPEF_DIR=$(LANE_SPEF_DIR)) \
 	  LANE_SDC=$(CURDIR)/flow/top/lane_abstract.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -threads 4 -no_splash -exit $(CURDIR)/flow/top/lane_abstract.tcl \
 	    > $(LANE_VIEWS)/lane_abstract_$$corner.log 2>&1 \
@@ -45,6 +47,7 @@ lane-abstract-run:
 	done
 	if [ -f $(LANE_GDS) ]; then cp $(LANE_GDS) $(LANE_VIEWS)/sav_lane.gds; fi
 	cp constraints/sav_lane.sdc $(LANE_VIEWS)/sav_lane.sdc
+	$(if $(LANE_SPEF_DIR),cp $(LANE_SPEF_DIR)/SS.spef $(LANE_VIEWS)/sav_lane.spef)
 
 # Top stages
 # The top starts from whatever lane views lane-abstract wrote last.
@@ -68,7 +71,7 @@ top-gpl: top-floorplan
 	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-floorplan
-	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl flow/top/top_pre_resize.tcl \
+	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_pre_gpl.tcl flow/top/top_post_gpl.tcl flow/top/top_pre_resize.tcl \
 	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_FLOW) do-place
 
