@@ -67,8 +67,15 @@ The whole sign-off run of ``signoff/sav_lane.toml`` on this database:
      - pass
 
 The first run failed on the open list as well, because it still held rows
-for checks that had no database before; the list now holds the four items
-above with their figures.
+for checks that had no database before. With the list holding the four
+items above with their figures, a second run ended::
+
+    SIGNOFF OPEN sav_lane (not signed off): 25 passed; open: rtl, routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks on the routed lane: the scan shift simulation
+passes (4 chains of 1,275 and 1,276 flops), and the clock tree check passes
+with an insertion delay of 301 to 368 ps (mean 334) at SS and 177 to 221 ps
+at FF, 66 ps of skew, and port registers within 25.8 ps of the mean.
 
 The event queue is an unpacked array of packed structs (``event_t entry
 [DEPTH]``). The synthesized and final netlists name its registers

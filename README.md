@@ -42,7 +42,7 @@ that of commit d82bd21 in both.
 | Lane static IR drop | at most 1% | 0.57% VDD, 0.55% VSS | Lane route and sign-off |
 | Lane DRC deck, LVS trace, antennas | clean | 0, 0, 0 | Lane route and sign-off |
 | Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
-| Lane sign-off | SIGNOFF PASS | LANE_VERDICT | `signoff run signoff/sav_lane.toml` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 4 open (setup, slew and scan port buffers, routing markers, event queue register names) | `signoff run signoff/sav_lane.toml`, Lane route and sign-off |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -96.0 ps (event merge), hold met (9,854 hold buffers) | Top clock tree runs |
 | Top global route | no overflow | 30,391 after ten extra passes, 123 of it in the spine | Top global route |
 | Top sign-off, flat timing, top IR drop | met | not run: no routed top | open |
