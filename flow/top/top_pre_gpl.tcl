@@ -3,7 +3,8 @@
 # Keep the top's cells out of the gaps between neighbouring lanes of a row.
 # A net between two gaps has no horizontal track, since the lanes block M2
 # to M6 and M8 carries power, so the router pushed such nets across the
-# lanes. Taps are already placed, so the gaps' rows keep them.
+# lanes. The blockages are soft: global placement keeps out, while the
+# gaps' own taps stay legal for the detailed placer's check (DPL-0033).
 set block [ord::get_db_block]
 set rows {}
 foreach inst [$block getInsts] {
@@ -17,7 +18,8 @@ dict for {row_y lanes} $rows {
   for {set i 1} {$i < [llength $lanes]} {incr i} {
     set left [lindex $lanes [expr {$i - 1}]]
     set right [lindex $lanes $i]
-    odb::dbBlockage_create $block [lindex $left 1] $row_y [lindex $right 0] [lindex $right 2]
+    set blockage [odb::dbBlockage_create $block [lindex $left 1] $row_y [lindex $right 0] [lindex $right 2]]
+    $blockage setSoft
     incr blockages
   }
 }

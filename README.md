@@ -31,7 +31,7 @@ that of commit d82bd21 in both.
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
-| Lane cells | planned 24,000, at most 48,000 | 23,875 after synthesis | lane synthesis, 28 rules |
+| Lane cells | planned 24,000, at most 48,000 | 23,868 after synthesis | lane sign-off (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
@@ -40,13 +40,13 @@ that of commit d82bd21 in both.
 | Lane detailed route | no violation | 4 M4 spacing markers at stacked SRAMs | Lane route and sign-off |
 | Lane setup and hold, both modes, SS and FF, extracted | met | setup -12.8 ps (16 endpoints), hold +7.3 ps | Lane route and sign-off |
 | Lane static IR drop | at most 1% | 0.57% VDD, 0.55% VSS | Lane route and sign-off |
-| Lane DRC deck, LVS trace, antennas | clean | 0, 0, 0 | Lane route and sign-off |
+| Lane DRC deck and LVS trace | clean | 0 markers, 0 opens or shorts (ASAP7 has no antenna rules) | Lane route and sign-off |
 | Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 4 open (setup, slew and scan port buffers, routing markers, event queue register names) | `signoff run signoff/sav_lane.toml`, Lane route and sign-off |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -96.0 ps (event merge), hold met (9,854 hold buffers) | Top clock tree runs |
 | Top global route | no overflow | 30,391 after ten extra passes, 123 of it in the spine | Top global route |
 | Top sign-off, flat timing, top IR drop | met | not run: no routed top | open |
-| SLVT share | at most 25% at each level | 0% lane, 0% top | `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane), top 8 of 6,080 to 6,081 and one of 35 (placed top); all flush | `make scan-sim-lane`, `make scan-sim-top` |
@@ -60,16 +60,19 @@ table (`doc/design_review.rst`), the Murphi model of the lane's
 read-modify-write pipeline, the RTL of both levels (frozen), the reference
 model and the ten-run testbench with coverage and mutants at both levels,
 constraints for both modes at both levels, scan stitching by location at
-both levels, the lane's flow to GDS, and the project's own checks (floorplan
-and scan, SLVT share, flat timing, clock tree latency and skew, scan shift
-and four-state simulations), each seen to fail on a bad input.
+both levels, the lane's flow to GDS, and the scripts of the project's own
+checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
+skew, scan shift and four-state simulations), each seen to fail on a bad
+input. Flat timing has not run on the design, because there is no routed
+top.
 
 Open, each with its figure in `signoff/pending`: the lane's sign-off items
 listed there, the top's global route overflow (review row B2) and with it
 the top's routing, GDS, whole `signoff` run, IR drop at the bumps and the
 flat timing and clock tree checks across the hierarchy, the top's setup
-slack after its tree (-96.0 ps at the event merge), and the late change
-(duplicate-address refusal) as an ECO.
+slack after its tree (-96.0 ps at the event merge), a whole `make signoff`
+run from a clean checkout, and the late change (duplicate-address refusal)
+as an ECO.
 
 ## Using the repository
 
@@ -103,5 +106,8 @@ ends with a line `N passed, N failed`. It took 37 minutes (2,195 s) on a clean c
 
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts.
+`make signoff` has not yet been run whole from a clean checkout: the runs
+recorded in `runs/` ran its stages one at a time, and the top would stop at
+global route.
 
 `build/` is where every result goes. It may be a link to a cache folder.
