@@ -127,10 +127,10 @@ First review
      - serious
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
-     - open: the first global route of the real top overflowed (30,391
-       after ten extra passes), 123 of it in the spine and the rest in the
-       channels and over the lanes, on nets that the placer chained from
-       channel to channel across the lanes (Top global route)
+     - pass at global route: with the gaps between lanes kept free of the
+       top's cells, the top routed globally with no overflow (Top global
+       route, second run); the first run, with cells in the gaps, overflowed
+       by 30,391
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

@@ -143,4 +143,14 @@ diagnosis and the fix.
      - not run
      - 4,905
      - Top clock tree runs, Top global route
+   * - Top, gaps between lanes blocked, sign-off lane views
+     - top
+     - global route
+     - -108.6 after the tree
+     - -6.2
+     - +15.0 after the tree
+     - 0
+     - not run
+     - not read
+     - Top global route
 

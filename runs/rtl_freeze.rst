@@ -13,12 +13,14 @@ The first full pass made no RTL change. What it showed about the RTL:
   the 12 ps margin, Lane clock tree runs). Its tightest paths are the clock
   gates' enables in the pending-write buffer and the classifier, which lose
   60 to 100 ps to the gates' early clock.
-- The top's worst path after its tree is the event merge (-96.0 ps at the
-  skid buffer of lane 0, Top clock tree runs). Its round-robin picks one of
-  eight buffers spread along the spine and muxes 93 bits into one output
-  buffer in the same cycle. If placement cannot close it, the merge is the
-  first candidate for an extra register stage; the order between lanes is
-  free in the specification, so a stage of pairwise merges changes no rule.
+- The top's worst paths after its tree are the event merge (-96.0 ps at
+  the skid buffer of lane 0 in the first run) and the descriptor capture
+  registers (-108.6 ps in the second, Top global route). The merge's
+  round-robin picks one of eight buffers spread along the spine and muxes
+  93 bits into one output buffer in the same cycle. If placement cannot
+  close it, the merge is the first candidate for an extra register stage;
+  the order between lanes is free in the specification, so a stage of
+  pairwise merges changes no rule.
 - The testbench catches 27 of 30 mutants at the top and 30 of 30 in the
   lane, and coverage is 99.14% of lines and branches at the top and 100% in
   the lane.

@@ -80,7 +80,55 @@ overflows. The next run keeps the top's cells out of the channels below the
 spine edge, so that the descriptor registers and their buffers sit in the
 spine and the west strip.
 
-Not run: detailed routing, fill and GDS of the top, and with them the top's
-whole sign-off run. The next run keeps the top's cells out of the channels
+Second run
+----------
+
+Soft placement blockages now cover the gaps between neighbouring lanes of
+each row (``flow/top/top_pre_gpl.tcl``), over the monitor gap and both plain
+channels, and the lane views carry the lane sign-off run's parasitics. The
+first try used hard blockages, and the detailed placer's check then failed
+on the taps already standing in the gaps::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+
+so the blockages of that run's resized database were made soft by a one-off
+session before detailed placement, as the hook now makes them from the
+start. Global placement kept the top's cells in the spine, along the lanes'
+pin edges, and in the west strip. After the tree (setup -108.6 ps at a
+descriptor capture register, TNS -6.2 ns over 313 endpoints, hold met with
+9,566 buffers), global routing ended without overflow after 20 extra
+passes::
+
+    [INFO GRT-0096] Final congestion report:
+    M2             2629258        696591           26.49%             0 /  0 /  0
+    M3             2952736        664502           22.50%             0 /  0 /  0
+    M4             2560033        704894           27.53%             0 /  0 /  0
+    M5             2206007        257712           11.68%             0 /  0 /  0
+    M6             1748109        307812           17.61%             0 /  0 /  0
+    M7             1492968         32362            2.17%             0 /  0 /  0
+    Total         13589111       2663873           19.60%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1617862 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gaps between lanes
+     - Overflow
+     - Setup after the tree (ps)
+   * - First
+     - open to placement
+     - 30,391 after ten extra passes, stopped
+     - -96.0
+   * - Second
+     - soft blockages
+     - 0 after 20 extra passes
+     - -108.6
+
+The router's repair after global routing was still running when this was
+written, and detailed routing, fill and GDS of the top were not run in this
+pass, so the top has no whole sign-off run yet.
+
+The next run keeps the top's cells out of the channels
 and strips except where a lane's own pins need them, and is judged at
 global route.

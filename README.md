@@ -10,21 +10,21 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Placed top level: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out (red)](runs/pictures/sav_top_placed.png)
+![Placed top level before its clock tree: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out and the blockages between lanes (red)](runs/pictures/sav_top_placed.png)
 
-![Routed lane](runs/pictures/sav_lane_routed.png)
+![Routed lane: SRAMs (blue outlines), flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
-stage to GDS. The top has been taken through placement, scan stitching and
-its clock tree, and its first global route overflowed (30,391 after ten
-extra passes, mostly in the channels between lanes and over the lanes), so
-the top has no routed database, GDS or whole `signoff` run yet. The RTL is
-frozen (`runs/rtl_freeze.rst`).
+stage to GDS and a whole `signoff` run (SIGNOFF OPEN, four checks open).
+The top has been taken through placement, scan stitching, its clock tree
+and global routing, which has no overflow once the gaps between lanes are
+kept free of the top's cells. Its detailed routing, GDS and whole `signoff`
+run have not been run yet. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). The lane's flow
-ran on commit f1f6ee5 and the top's last run on commit e7fd516; the RTL is
+ran on commit f1f6ee5 and the top's last run on commit fb43e23; the RTL is
 that of commit d82bd21 in both.
 
 | Target | Specification | Measured | Run |
@@ -43,9 +43,9 @@ that of commit d82bd21 in both.
 | Lane DRC deck and LVS trace | clean | 0 markers, 0 opens or shorts (ASAP7 has no antenna rules) | Lane route and sign-off |
 | Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 4 open (setup, slew and scan port buffers, routing markers, event queue register names) | `signoff run signoff/sav_lane.toml`, Lane route and sign-off |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -96.0 ps (event merge), hold met (9,854 hold buffers) | Top clock tree runs |
-| Top global route | no overflow | 30,391 after ten extra passes, 123 of it in the spine | Top global route |
-| Top sign-off, flat timing, top IR drop | met | not run: no routed top | open |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -108.6 ps (a descriptor capture register; 313 endpoints, -6.2 ns), hold met (9,566 hold buffers) | Top global route, second run |
+| Top global route | no overflow | 0 (first run, with cells between lanes: 30,391) | Top global route |
+| Top detailed route, sign-off, flat timing, IR drop at the bumps | met | not run | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
@@ -63,14 +63,13 @@ constraints for both modes at both levels, scan stitching by location at
 both levels, the lane's flow to GDS, and the scripts of the project's own
 checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
 skew, scan shift and four-state simulations), each seen to fail on a bad
-input. Flat timing has not run on the design, because there is no routed
-top.
+input. Flat timing has not run on the design, because the top is not
+routed in detail yet.
 
-Open, each with its figure in `signoff/pending`: the lane's sign-off items
-listed there, the top's global route overflow (review row B2) and with it
-the top's routing, GDS, whole `signoff` run, IR drop at the bumps and the
-flat timing and clock tree checks across the hierarchy, the top's setup
-slack after its tree (-96.0 ps at the event merge), a whole `make signoff`
+Open, each with its figure in `signoff/pending`: the lane's four open
+sign-off items, the top's detailed routing, GDS, whole `signoff` run, IR
+drop at the bumps and the flat timing and clock tree checks across the
+hierarchy, the top's setup slack after its tree (-108.6 ps), a whole `make signoff`
 run from a clean checkout, and the late change (duplicate-address refusal)
 as an ECO.
 
@@ -89,7 +88,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 37 minutes (2,195 s) on a clean clone of commit 0fdd9b5, on 15 cores shared with the flow runs, most of it the top's mutant run.
+ends with a line `N passed, N failed`. It took 30 minutes (1,817 s) on a clean clone of commit 3e5daec, on 15 cores shared with the flow runs, most of it the top's mutant run.
 
 | Make target | What it builds |
 |---|---|
@@ -107,7 +106,7 @@ ends with a line `N passed, N failed`. It took 37 minutes (2,195 s) on a clean c
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts.
 `make signoff` has not yet been run whole from a clean checkout: the runs
-recorded in `runs/` ran its stages one at a time, and the top would stop at
-global route.
+recorded in `runs/` ran its stages one at a time, and the top's stages after
+global routing have not run.
 
 `build/` is where every result goes. It may be a link to a cache folder.
