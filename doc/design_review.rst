@@ -127,10 +127,11 @@ First review
      - serious
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
-     - pass at global route: with the gaps between lanes kept free of the
-       top's cells, the top routed globally with no overflow (Top global
-       route, second run); the first run, with cells in the gaps, overflowed
-       by 30,391
+     - open: with the gaps between lanes kept free of the top's cells, the
+       top's first global route reached no overflow after 20 extra passes,
+       but the incremental route after the flow's repair failed (GRT-0232);
+       the first run, with cells in the gaps, overflowed by 30,391 (Top
+       global route)
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

@@ -145,7 +145,7 @@ diagnosis and the fix.
      - Top clock tree runs, Top global route
    * - Top, gaps between lanes blocked, sign-off lane views
      - top
-     - global route
+     - global route, failed after repair (GRT-0232)
      - -108.6 after the tree
      - -6.2
      - +15.0 after the tree

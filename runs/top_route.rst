@@ -122,12 +122,24 @@ passes::
      - -96.0
    * - Second
      - soft blockages
-     - 0 after 20 extra passes
+     - 0 after 20 extra passes; the incremental route after the repair
+       failed (GRT-0232)
      - -108.6
 
-The router's repair after global routing was still running when this was
-written, and detailed routing, fill and GDS of the top were not run in this
-pass, so the top has no whole sign-off run yet.
+The flow's repair after global routing then buffered 26 nets, and the
+incremental route of the nets that it and the legalizer had changed
+stopped the stage::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first solution had reached zero overflow only in its twentieth extra
+pass, so the top routes with almost no margin, and the repair's few changes
+were enough to tip it. Detailed routing, fill and GDS of the top were not
+run in this pass, so the top has no whole sign-off run yet. The next run
+gives global routing more room where the lanes' pins meet the spine, where
+M2 to M4 are 26 to 28% used over the die and far more at the pin edges, for
+example with the router's layer adjustments on M5 to M7, which carry 2 to
+18% of their tracks.
 
 The next run keeps the top's cells out of the channels
 and strips except where a lane's own pins need them, and is judged at

@@ -16,10 +16,11 @@ power-grid and scan scripts.
 
 The design is **not signed off**. The lane has been taken through every
 stage to GDS and a whole `signoff` run (SIGNOFF OPEN, four checks open).
-The top has been taken through placement, scan stitching, its clock tree
-and global routing, which has no overflow once the gaps between lanes are
-kept free of the top's cells. Its detailed routing, GDS and whole `signoff`
-run have not been run yet. The RTL is frozen (`runs/rtl_freeze.rst`).
+The top has been taken through placement, scan stitching and its clock
+tree. Its global route reaches no overflow once the gaps between lanes are
+kept free of the top's cells, but with so little margin that the flow's
+incremental route after its repair fails on congestion, so the top's
+detailed routing, GDS and whole `signoff` run have not been run yet. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ that of commit d82bd21 in both.
 | Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 4 open (setup, slew and scan port buffers, routing markers, event queue register names) | `signoff run signoff/sav_lane.toml`, Lane route and sign-off |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -108.6 ps (a descriptor capture register; 313 endpoints, -6.2 ns), hold met (9,566 hold buffers) | Top global route, second run |
-| Top global route | no overflow | 0 (first run, with cells between lanes: 30,391) | Top global route |
+| Top global route | no overflow | 0 after 20 extra passes, but the incremental route after the flow's repair failed on congestion (GRT-0232); first run, with cells between lanes: 30,391 | Top global route |
 | Top detailed route, sign-off, flat timing, IR drop at the bumps | met | not run | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
@@ -67,7 +68,7 @@ input. Flat timing has not run on the design, because the top is not
 routed in detail yet.
 
 Open, each with its figure in `signoff/pending`: the lane's four open
-sign-off items, the top's detailed routing, GDS, whole `signoff` run, IR
+sign-off items, the top's routing margin (review row B2), its detailed routing, GDS, whole `signoff` run, IR
 drop at the bumps and the flat timing and clock tree checks across the
 hierarchy, the top's setup slack after its tree (-108.6 ps), a whole `make signoff`
 run from a clean checkout, and the late change (duplicate-address refusal)
