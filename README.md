@@ -89,7 +89,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 30 minutes (1,817 s) on a clean clone of commit 3e5daec, on 15 cores shared with the flow runs, most of it the top's mutant run.
+ends with a line `N passed, N failed`. It took 28 minutes (1,691 s) on a clean clone of commit 4bc60a2, on 15 cores shared with the flow runs, most of it the top's mutant run.
 
 | Make target | What it builds |
 |---|---|
