@@ -54,7 +54,7 @@ lane-gpl: lane-floorplan
 
 lane-place: lane-floorplan
 	$(STAGE) lane-place build/stamps/lane-floorplan $(LANE_CONFIG) flow/scripts/lane_post_gpl.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl -- \
+	  flow/scripts/scan_stitch.tcl flow/scripts/check_constraints.tcl flow/scripts/lane_pre_resize.tcl -- \
 	  $(LANE_FLOW) do-place
 
 lane-cts: lane-place

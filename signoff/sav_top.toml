@@ -23,7 +23,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "sav_lane"
 lef = "build/flow_top/lane_views/sav_lane.lef"
-gds = "build/flow/results/asap7/sav_lane/base/6_final.gds"
+gds = "build/flow_top/lane_views/sav_lane.gds"
 lib = { slow = "build/flow_top/lane_views/sav_lane_slow.lib", typical = "build/flow_top/lane_views/sav_lane_typical.lib", fast = "build/flow_top/lane_views/sav_lane_fast.lib" }
 
 # Clock, reset and scan pins in the functional mode

@@ -63,10 +63,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan chains are stitched by location once the flops have places, then
 # the constraint, macro and supply checks run.
 export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_post_gpl.tcl
+# Scan output ports get their own buffers before the placement repair
+export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/lane_pre_resize.tcl
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
+# A setup margin of 15 ps, since the lane's first sign-off run missed setup
+# at SS by 12.8 ps where the flow's own repair stopped at 0.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 12
+# Repair slew to 20% under the 320 ps limit: extraction after routing gives
+# longer wires than the estimate, and that run found 56 pins over the limit.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -77,8 +84,17 @@ export PRE_CTS_TCL = $(LANE_SCRIPTS)/lane_pre_cts.tcl
 export POST_CTS_TCL = $(LANE_SCRIPTS)/lane_post_cts.tcl
 
 # Routing
+# Signals on M2 to M5. M6 carries only the supply straps, so that the
+# top can route across the lane on M6 between them: with M6 used for
+# signals the lane's abstract blocked it whole, above a lane the top had
+# only M7, and the top's incremental global route failed (GRT-0232).
+# The lane's first run used 3.8% of M6 and 18% of M4.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
+
+# Stop detailed routing after 20 passes; the first run left its last 4
+# markers at pass 5 and spent 59 more passes on them.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Run
 export OR_SEED = 1

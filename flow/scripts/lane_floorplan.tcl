@@ -49,9 +49,14 @@ set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set west_x $core_x_low
 set east_x [expr {$core_x_high - $macro_width}]
+# Stacked macros stand 2.16 um apart, a multiple of both the 0.27 um row
+# and the 0.048 um M4 pitch, so that their pins stay on track. Abutted, the
+# rd_out[0] pin on a macro's south edge left 4 M4 spacing markers against
+# the macro below it after detailed routing.
+set stack_gap 2.16
 set rows {}
 foreach row {2 1 0} {
-  lappend rows [expr {$core_y_high - ($row + 1) * $macro_height}]
+  lappend rows [expr {$core_y_high - ($row + 1) * $macro_height - $row * $stack_gap}]
 }
 set centre_x [expr {$site_width * round(($core_x_low + $core_x_high - $macro_width) / 2 / $site_width)}]
 set top_y [lindex $rows 2]

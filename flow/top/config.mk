@@ -59,6 +59,10 @@ export PRE_RESIZE_TCL = $(TOP_DIR)/top_pre_resize.tcl
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+# Repair slew to 20% under the 320 ps limit, because extraction after
+# routing gives longer wires than the estimate that the repair sees; the
+# lane's sign-off run found 56 pins over the limit with no margin.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -71,6 +75,19 @@ export POST_CTS_TCL = $(TOP_DIR)/top_post_cts.tcl
 # Routing: signals up to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# No repair between the global route and the detailed route. In the run of
+# commit fb43e23 the global route reached no overflow, but the incremental
+# route after the flow's repair_design stopped with GRT-0232: above a lane
+# the top has only M7, and a net between two gaps cannot be rerouted
+# incrementally. Timing and slew are repaired after the clock tree, and the
+# last misses by the scripted ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Stop detailed routing after 20 passes, where the lane's run had left its
+# last 4 markers by pass 5 and spent 59 more passes on them. Leftover
+# markers are in the route report and sign-off's drc.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/power_layer_rc.tcl
 
 # Run

@@ -44,11 +44,64 @@ if {$routed && [info exists ::env(LANE_SPEF_DIR)]} {
   estimate_parasitics -placement
 }
 
+# Open M6 in the outline for the top's routes across the lane
+# The lane routes signals on M2 to M5 and has only its supply straps on M6,
+# which are its supply pins and stay in the outline as such. The bloated
+# abstract blocks the whole layer, which leaves the top no horizontal layer
+# above a lane, so the M6 obstruction is taken out once it is shown that
+# no net but the supplies has a shape on M6.
+proc open_m6 {lef} {
+  # Count M6 shapes among the signal nets' wires, from a DEF of the lane
+  set def [file join [file dirname $lef] open_m6_check.def]
+  write_def $def
+  set in [open $def]
+  set in_nets 0
+  set signal_shapes 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {[regexp {^END NETS} $line]} { set in_nets 0 }
+    if {$in_nets} { incr signal_shapes [regexp -all {\mM6\M} $line] }
+  }
+  close $in
+  file delete $def
+  if {$signal_shapes} {
+    error "lane-abstract: $signal_shapes signal shapes on M6, so M6 stays blocked"
+  }
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out {}
+  set in_obs 0
+  set removed 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^\s*LAYER\s+M6\s*;} $line]} {
+      # Skip the layer line and its rectangles
+      while {[regexp {^\s*RECT\s} [lindex $lines [expr {$i + 1}]]]} {
+        incr i
+        incr removed
+      }
+      continue
+    }
+    lappend out $line
+  }
+  if {$removed == 0} {
+    error "lane-abstract: no M6 obstruction found in $lef"
+  }
+  set f [open $lef w]
+  puts -nonewline $f [join $out "\n"]
+  close $f
+  puts "lane-abstract: opened M6 in the outline ($removed rectangle(s) removed), with no signal shape on M6"
+}
+
 # Write the timing model and, once, the outline
 write_timing_model -library_name sav_lane_$corner $views/sav_lane_$corner.lib
 puts "lane-abstract: wrote $views/sav_lane_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sav_lane.lef
+  open_m6 $views/sav_lane.lef
   puts "lane-abstract: wrote $views/sav_lane.lef"
   write_verilog $views/sav_lane.v
   puts "lane-abstract: wrote $views/sav_lane.v"

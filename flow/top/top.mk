@@ -8,7 +8,7 @@ LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS with '=', so the list goes on make's command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -66,12 +66,12 @@ top-floorplan: top-synth
 	  $(TOP_FLOW) do-floorplan
 
 top-gpl: top-floorplan
-	$(STAGE) top-gpl build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl \
+	$(STAGE) top-gpl build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_post_gpl.tcl flow/top/port_registers.tcl \
 	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-floorplan
-	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_pre_gpl.tcl flow/top/top_post_gpl.tcl flow/top/top_pre_resize.tcl \
+	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_pre_gpl.tcl flow/top/top_post_gpl.tcl flow/top/port_registers.tcl flow/top/top_pre_resize.tcl \
 	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_FLOW) do-place
 

@@ -1,4 +1,6 @@
-# Top hook after global placement: scan chains
+# Top hook after global placement: port registers, then scan chains
+
+source [file join $::env(TOP_DIR) port_registers.tcl]
 
 source [file join $::env(TOP_DIR) .. scripts scan_stitch.tcl]
 ::scan_stitch::init

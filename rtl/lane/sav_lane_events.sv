@@ -17,8 +17,11 @@ module sav_lane_events
 
   localparam int DEPTH = 4;
 
-  // Entry 0 drives the pins, later entries shift down
-  event_t           entry [DEPTH];
+  // Entry 0 drives the pins, later entries shift down. A packed array, so
+  // that the netlist names its registers as the RTL does: as an unpacked
+  // array synthesis named them entry[0..1][0..185] for the RTL's
+  // entry[0..3][0..92], and the sign-off name match paired them wrongly.
+  event_t [DEPTH-1:0] entry;
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] remaining;
   logic [DEPTH-1:0] fill;
