@@ -58,7 +58,7 @@ lane-place: lane-floorplan
 	  $(LANE_FLOW) do-place
 
 lane-cts: lane-place
-	$(STAGE) lane-cts build/stamps/lane-place $(LANE_CONFIG) flow/scripts/sram_clock.tcl \
+	$(STAGE) lane-cts build/stamps/lane-place $(LANE_CONFIG) \
 	  flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl -- \
 	  $(LANE_FLOW) do-cts
 

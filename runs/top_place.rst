@@ -86,3 +86,36 @@ run.
 
 Not run: global routing on the real lane (the spine's overflow by region,
 design-review row B2), the clock tree and hold with a real clock.
+
+Port registers beside their pins
+--------------------------------
+
+Run of commit e9752dd and later, on the lane views of the lane's second
+run. The top run of commit fb43e23 missed setup by 108.6 ps after its tree.
+A session on its ``4_cts.odb`` with placement parasitics gave -150.4 ps at
+SS, and the worst paths all ended on descriptor capture registers::
+
+    Startpoint: desc_data[2445] (input port clocked by core_clk)
+    Endpoint: desc_capture_data[2445]$_DFF_P_
+    ... wire29711/Y (BUFx16f_ASAP7_75t_L)  cap 53.2 fF
+               596.0  197.4 1854.3 ^ desc_capture_data[2445]$_DFF_P_/D
+                     -116.5 1703.9   library setup time
+                            -150.4   slack (VIOLATED)
+
+The register serves a pin on the west edge (x 0, y 36.4 um) but stood far
+to the east: of the 2,560 capture registers, 1,163 were in the west strip
+(x under 50 um) and the others spread up to x 500 um, pulled towards the
+lanes by timing-driven global placement. Of the 192 verdict output
+registers, 81 were in the east strip. The plan puts both in their strips.
+
+``flow/top/port_registers.tcl`` now moves each capture, ready-return and
+verdict register (2,776) to the height of its own pin, in four columns
+along the edge, after global placement and before scan stitching. The first
+run with it moved only the registers and missed setup by 615 ps after the
+tree: global placement had already put chains of up to twelve buffers on
+each net, along the way to the register's old place, and they stayed there.
+The script now also takes out every buffer between a register and its pin.
+In the hook after global placement this pass found only 348 buffers, though
+the same pass on the written ``3_3_place_gp.odb`` found 6,738 more; the
+cause was not found. The hook before the placement repair runs the pass
+again on the database as that stage reads it, and took out the 6,738.

@@ -8,6 +8,13 @@
 # after its clock tree. Each register is moved here to the height of its own
 # pin, in one of four columns along the edge, and detailed placement makes it
 # legal. Scan stitching, which follows, then sees the final locations.
+#
+# Timing-driven global placement has by then put buffers on the nets, along
+# the path to the register's old place: a first run that moved only the
+# registers kept chains of up to twelve buffers running east and back, and
+# missed setup by 614 ps. So each buffer between a register and its pin is
+# taken out, and a gate between them (the reset gating of desc_ready and
+# vrd_valid) moves beside the pin with the register.
 
 namespace eval ::port_registers {
   # Register name pattern and the port that it serves, with the expected count
@@ -21,6 +28,57 @@ namespace eval ::port_registers {
   # Column pitch and the number of columns along the edge (um)
   variable column_pitch 1.512
   variable columns 4
+}
+
+# The only driver of a net, or NULL
+proc ::port_registers::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc ::port_registers::is_buffer {inst} {
+  expr {[string match BUF* [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"}
+}
+
+# Loads of a net: input pins and ports
+proc ::port_registers::load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# Buffers that feed a pin, each driving nothing else, nearest first
+proc ::port_registers::buffers_before {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [load_count $net] == 1} {
+    set drv [driver $net]
+    if {$drv eq "NULL" || ![is_buffer [$drv getInst]]} break
+    lappend chain [$drv getInst]
+    set net [[[$drv getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Take a buffer out: its loads move to its input net
+proc ::port_registers::unbuffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  foreach bterm [$out getBTerms] {
+    $bterm disconnect
+    $bterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
 }
 
 proc ::port_registers::place_all {} {
@@ -45,6 +103,7 @@ proc ::port_registers::place_all {} {
   }
 
   set moved 0
+  set removed 0
   foreach group $groups {
     lassign $group base port side expected
     set count 0
@@ -68,6 +127,43 @@ proc ::port_registers::place_all {} {
       set y [expr {min(max($y - $height / 2, $core_y1), $core_y2 - $height)}]
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
+      # Buffers and a gate between the register and its pin
+      if {[$bterm getIoType] eq "INPUT"} {
+        set chain [buffers_before [$inst findITerm D]]
+      } else {
+        set chain {}
+        set net [$bterm getNet]
+        # Buffers before the port
+        while {[load_count $net] == 1} {
+          set drv [driver $net]
+          if {$drv eq "NULL" || ![is_buffer [$drv getInst]]} break
+          lappend chain [$drv getInst]
+          set net [[[$drv getInst] findITerm A] getNet]
+        }
+        # A gate that drives only the port moves beside it, and the
+        # buffers between it and the register go
+        set drv [driver $net]
+        if {$drv ne "NULL" && [$drv getInst] ne $inst && [load_count $net] == 1} {
+          set gate [$drv getInst]
+          $gate setLocation [ord::microns_to_dbu [expr {$x - 1.0}]] [ord::microns_to_dbu $y]
+          $gate setPlacementStatus PLACED
+          foreach gate_in [$gate getITerms] {
+            if {[$gate_in isInputSignal] && [$gate_in getNet] ne "NULL"} {
+              set before [buffers_before $gate_in]
+              if {[llength $before]} {
+                set source [driver [[[lindex $before end] findITerm A] getNet]]
+                if {$source ne "NULL" && [$source getInst] eq $inst} {
+                  lappend chain {*}$before
+                }
+              }
+            }
+          }
+        }
+      }
+      foreach buffer $chain {
+        unbuffer $buffer
+        incr removed
+      }
       incr count
     }
     if {$count != $expected} {
@@ -75,7 +171,7 @@ proc ::port_registers::place_all {} {
     }
     incr moved $count
   }
-  utl::info FLW 963 "port registers: $moved registers moved beside their pins"
+  utl::info FLW 963 "port registers: $moved registers moved beside their pins, $removed buffers taken out between them"
 }
 
 ::port_registers::place_all

@@ -15,7 +15,22 @@ report_checks -path_delay min -format end -group_path_count 5
 # Repair slew on the nets that the lanes drive, then setup and hold on the
 # built tree
 repair_design_helper
-repair_timing_helper
+
+# Hold delay cells for the descriptor inputs
+# The capture registers stand beside their pins, and the inputs' minimum
+# delay is 0 from the mean clock arrival, so each capture register needs
+# about 120 ps more data delay at FF than its pin gives: the late clock
+# with its 5% derate at a leaf against the early mean. The first run with
+# the registers at their pins stopped with RSZ-0060 after 12,574 BUFx2
+# hold buffers. The platform bars the HB delay cells with *xp*; HB4xp67
+# gives about 36 ps at FF against 13 ps for BUFx2, so they are freed for
+# this repair, and the buffer limit is raised from 20% to 60% of the cells.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+if {[llength $hold_cells] < 4} {
+  utl::error FLW 975 "top repair: HB delay cells not found"
+}
+unset_dont_use $hold_cells
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 report_checks -path_delay max -format end -group_path_count 5

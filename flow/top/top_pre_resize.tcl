@@ -1,4 +1,11 @@
-# Top hook before the placement repair: lane outputs
+# Top hook before the placement repair: port registers, lane outputs
+
+# The port registers again. In the hook after global placement, the pass
+# that takes out the buffers between a register and its pin found only 348
+# of them, though on the written database the same pass finds 6,738 more;
+# the cause was not found. Run on the database as this stage reads it, the
+# pass is complete, and the registers stay where that hook put them.
+source [file join $::env(TOP_DIR) port_registers.tcl]
 
 # Runs before the stage estimates parasitics, since buffers inserted with
 # estimated parasitics stop the flow (EST-0104).
