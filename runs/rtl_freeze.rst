@@ -7,7 +7,25 @@ core reset synchronizer). From here on an RTL change needs a reason from a
 report, a review row or a failing test, named in its commit and recorded
 here.
 
-The first full pass made no RTL change. What it showed about the RTL:
+Changes after the freeze
+------------------------
+
+- Commit e9752dd, ``rtl/lane/sav_lane_events.sv``: the event queue's four
+  entries are a packed array (``event_t [DEPTH-1:0] entry``) in place of an
+  unpacked one. Reason: the lane's second sign-off run failed its ``rtl``
+  check on 186 of 5,104 registers, all in this queue, because synthesis
+  named the unpacked array's registers ``entry[0..1][0..185]`` where the RTL
+  reads ``entry[0..3][0..92]``, and the check paired them by name with the
+  wrong bits. The logic is unchanged. A Yosys run of the module alone on
+  the new RTL names its registers ``entry[0..371]``; in the lane's
+  synthesized netlist entry 0, which drives ``evt_data``, is named after
+  that port. After the change the lane's bench (13 of 13), coverage (3 of 3)
+  and mutants (2 of 2 items) passed, and the top's bench (14 of 14), in
+  ``signoff run --only`` runs on the working tree.
+
+What the first full pass showed about the RTL
+---------------------------------------------
+
 
 - The lane closes setup and hold after its clock tree (+1.7 ps, hold at
   the 12 ps margin, Lane clock tree runs). Its tightest paths are the clock

@@ -144,3 +144,48 @@ example with the router's layer adjustments on M5 to M7, which carry 2 to
 The next run keeps the top's cells out of the channels
 and strips except where a lane's own pins need them, and is judged at
 global route.
+
+Third run: port registers at their pins
+---------------------------------------
+
+Commit 53b07cd. The capture and verdict registers stood at their pins'
+height (Top placement runs, Port registers beside their pins), and hold was
+repaired with the HB delay cells. After the tree, setup was -43.8 ps at one
+endpoint (``desc_ready[6]``, whose reset gate had stayed 150 um east of its
+pin) and hold was met with 8,493 cells. No repair ran between global and
+detailed routing. Global routing did not converge: the congestion report's
+count of overflowing gcells grew from 11,443 at the fifth extra pass to
+17,903 at the tenth, and the run was stopped at the fourteenth. The worst
+region was vertical, in and beside the channel between lanes 5 and 6 near
+the spine (x 275 to 350 um, y 125 to 175 um), and the nets with the most
+overflowing gcells were two-pin nets between long-wire buffers of the
+placement repair, for example::
+
+    net37375: wire37375/A (BUFx3) at (312.768, 122.58)  wire37376/Y (BUFx3) at (201.636, 113.13)
+
+The repair strings buffers along the straight line from a capture register
+in the west strip to its relay register beside a lane. The detailed placer
+put each buffer in the nearest free row, which was often in a gap between
+two lanes at the height where the line crossed them, so that the net
+between two such buffers had to cross a lane, where the top has no
+horizontal layer.
+
+Fourth run: no rows in the gaps
+-------------------------------
+
+The floorplan now cuts every row in the six gaps between neighbouring lanes
+(``flow/top/lane_place.tcl``; 3,466 rows), so that no cell of the top can
+stand there. The placement repair then inserted 17,022 buffers, many of
+them over the lanes, and the detailed placer was still moving them into
+the spine and strips after more than 20 minutes (against 3 minutes before),
+when the run was stopped.
+
+Fifth run: the west registers at the spine's west end
+-----------------------------------------------------
+
+The 2,576 west registers (capture, valid and ready-return) now stand in a
+block at the west end of the spine (x 1.4 to 56.8 um, y 179.1 to 250.2 um),
+in their pins' order from north to south. A register's wire from its pin
+runs along the west strip, and its wire to the lane along the spine, which
+is the plan's route for the descriptor buses; the reset gates of
+``desc_ready`` stand at their pins.

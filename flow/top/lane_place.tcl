@@ -40,31 +40,69 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 puts [format "lane_place: monitor keep-out at (%.3f, %.3f), blocked from (%.3f, %.3f) to (%.3f, %.3f)" $monitor_x $monitor_y \
   [expr {$x1 / double($micron)}] [expr {$y1 / double($micron)}] [expr {$x2 / double($micron)}] [expr {$y2 / double($micron)}]]
 
+# Cut the rows that cross a box, keeping their parts west and east of it
+proc cut_rows {block x1 y1 x2 y2} {
+  set cut_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y2 && [$box yMax] > $y1 && [$box xMin] < $x2 && [$box xMax] > $x1} {
+      lappend cut_rows $row
+    }
+  }
+  foreach row $cut_rows {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set orientation [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {$row_x + (($x2 - $row_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($row_end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $spacing
+    }
+  }
+  return [llength $cut_rows]
+}
+
 # Cut the rows under the keep-out, because tapcell only cuts rows around macros and would put taps inside it
-set cut_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $y2 && [$box yMax] > $y1 && [$box xMin] < $x2 && [$box xMax] > $x1} {
-    lappend cut_rows $row
+set count [cut_rows $block $x1 $y1 $x2 $y2]
+puts "lane_place: cut $count rows under the keep-out"
+
+# Cut the rows in the gaps between neighbouring lanes of a row
+# Above a lane the top has no horizontal layer, since the lanes block M2
+# to M6. Buffers that the placement repair strings along a long net were
+# legalized into these gaps at the height where the net crossed a lane, so
+# the net had to cross the lane (top run of commit 53b07cd: global route
+# overflow at the channel between lanes 5 and 6 grew from 11,443 to 17,903
+# gcells from the fifth to the tenth extra pass). With no rows in the gaps
+# every top cell stands in the spine or the strips, where the nets have
+# tracks both ways. The soft blockages of the hook before global placement
+# did not bind the repair's buffers.
+set lanes_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sav_lane"} continue
+  set box [$inst getBBox]
+  dict lappend lanes_by_row [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set gaps 0
+set gap_rows 0
+dict for {row_y lanes} $lanes_by_row {
+  set lanes [lsort -integer -index 0 $lanes]
+  for {set i 1} {$i < [llength $lanes]} {incr i} {
+    set left [lindex $lanes [expr {$i - 1}]]
+    set right [lindex $lanes $i]
+    incr gap_rows [cut_rows $block [lindex $left 1] $row_y [lindex $right 0] [lindex $right 2]]
+    incr gaps
   }
 }
-foreach row $cut_rows {
-  set box [$row getBBox]
-  set site [$row getSite]
-  set spacing [$row getSpacing]
-  set orientation [$row getOrient]
-  set name [$row getName]
-  lassign [$row getOrigin] row_x row_y
-  set row_end [$box xMax]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($x1 - $row_x) / $spacing}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $spacing
-  }
-  set east_x [expr {$row_x + (($x2 - $row_x + $spacing - 1) / $spacing) * $spacing}]
-  set east_sites [expr {($row_end - $east_x) / $spacing}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $spacing
-  }
+if {$gaps != 6} {
+  error "lane_place: found $gaps gaps between lanes, expected 6"
 }
-puts "lane_place: cut [llength $cut_rows] rows under the keep-out"
+puts "lane_place: cut $gap_rows rows in the $gaps gaps between lanes"

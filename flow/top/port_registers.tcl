@@ -5,9 +5,11 @@
 # global placement pulled 1,397 of the 2,560 capture registers up to 450 um
 # east, towards the lanes, so the last wire into each of them ran over 100 um
 # with 596 ps of slew, and the top missed setup by 150 ps at the slow corner
-# after its clock tree. Each register is moved here to the height of its own
-# pin, in one of four columns along the edge, and detailed placement makes it
-# legal. Scan stitching, which follows, then sees the final locations.
+# after its clock tree. Each verdict register is moved here to the height
+# of its own pin, in one of four columns along the east edge, and the west
+# registers to a block at the west end of the spine (below); detailed
+# placement makes them legal. Scan stitching, which follows, then sees the
+# final locations.
 #
 # Timing-driven global placement has by then put buffers on the nets, along
 # the path to the register's old place: a first run that moved only the
@@ -102,6 +104,65 @@ proc ::port_registers::place_all {} {
     }
   }
 
+  # West registers stand in a block at the west end of the spine
+  # Every descriptor wire enters the spine at its west end (doc/plan.rst,
+  # Floorplan), and above a lane the top has no horizontal layer. With the
+  # registers at their pins' height, the placement repair strung the wires
+  # to the relay registers beside the lanes straight across the lanes, and
+  # legalizing its 17,022 buffers into the spine took over half an hour
+  # (run of commit 53b07cd with the gaps' rows cut). In a block at the
+  # spine's west end, each register's wire from its pin runs down or up the
+  # west strip and its wire to the lane runs along the spine; the longer
+  # pin wire also adds to the inputs' hold margin. The block is filled
+  # north to south in the pins' order, so that lane 0's registers are at
+  # its north edge.
+  set west_edge 1e9
+  set spine_y1 -1e9
+  set spine_y2 1e9
+  set core_mid [expr {($core_y1 + $core_y2) / 2}]
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "sav_lane"} continue
+    set box [$lane getBBox]
+    set west_edge [expr {min($west_edge, [ord::dbu_to_microns [$box xMin]])}]
+    if {[ord::dbu_to_microns [$box yMax]] < $core_mid} {
+      set spine_y1 [expr {max($spine_y1, [ord::dbu_to_microns [$box yMax]])}]
+    } else {
+      set spine_y2 [expr {min($spine_y2, [ord::dbu_to_microns [$box yMin]])}]
+    }
+  }
+  set west_list {}
+  foreach group $groups {
+    lassign $group base port side expected
+    if {$side ne "west"} continue
+    foreach key [array names found "$base,*"] {
+      set bit [lindex [split $key ,] 1]
+      set bterm [$block findBTerm "$port\[$bit\]"]
+      if {$bterm eq "NULL"} continue
+      set box [$bterm getBBox]
+      lappend west_list [list $found($key) [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  set west_list [lsort -real -decreasing -index 1 $west_list]
+  set block_x1 [expr {$core_x1 + 0.3}]
+  set block_x2 [expr {$west_edge - 2.0}]
+  set block_y1 [expr {$spine_y1 + 2.0}]
+  set block_y2 [expr {$spine_y2 - 2.0}]
+  set per_row [expr {int(($block_x2 - $block_x1) / 2.3)}]
+  set grid_rows [expr {([llength $west_list] + $per_row - 1) / $per_row}]
+  set row_pitch [expr {($block_y2 - $block_y1 - 0.27) / max(1, $grid_rows - 1)}]
+  set column_step [expr {($block_x2 - $block_x1 - 1.5) / max(1, $per_row - 1)}]
+  array set west_xy {}
+  set k 0
+  foreach item $west_list {
+    set inst [lindex $item 0]
+    set west_xy([$inst getName]) [list \
+      [expr {$block_x1 + ($k % $per_row) * $column_step}] \
+      [expr {$block_y2 - 0.27 - ($k / $per_row) * $row_pitch}]]
+    incr k
+  }
+  utl::info FLW 964 [format "port registers: %d west registers in a block of %d by %d from (%.1f, %.1f) to (%.1f, %.1f)" \
+    $k $per_row $grid_rows $block_x1 $block_y1 $block_x2 $block_y2]
+
   set moved 0
   set removed 0
   foreach group $groups {
@@ -119,12 +180,13 @@ proc ::port_registers::place_all {} {
       set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
       set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
       set column [expr {$bit % $columns}]
+      set port_y $y
       if {$side eq "west"} {
-        set x [expr {$core_x1 + 0.216 + $column * $column_pitch}]
+        lassign $west_xy([$inst getName]) x y
       } else {
         set x [expr {$core_x2 - 0.216 - $width - $column * $column_pitch}]
+        set y [expr {min(max($y - $height / 2, $core_y1), $core_y2 - $height)}]
       }
-      set y [expr {min(max($y - $height / 2, $core_y1), $core_y2 - $height)}]
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
       # Buffers and a gate between the register and its pin
@@ -140,12 +202,20 @@ proc ::port_registers::place_all {} {
           lappend chain [$drv getInst]
           set net [[[$drv getInst] findITerm A] getNet]
         }
-        # A gate that drives only the port moves beside it, and the
-        # buffers between it and the register go
+        # The gate that drives the port moves beside it, and the buffers
+        # between it and the register go. The port net may have other
+        # loads: desc_ready also enables the capture of desc_valid, beside
+        # the same pin. (In the run of commit 53b07cd the gate of
+        # desc_ready[6] stayed 150 um east, which gave -43.8 ps.)
         set drv [driver $net]
-        if {$drv ne "NULL" && [$drv getInst] ne $inst && [load_count $net] == 1} {
+        if {$drv ne "NULL" && [$drv getInst] ne $inst && ![[[$drv getInst] getMaster] isSequential]} {
           set gate [$drv getInst]
-          $gate setLocation [ord::microns_to_dbu [expr {$x - 1.0}]] [ord::microns_to_dbu $y]
+          if {$side eq "west"} {
+            set gate_x [expr {$core_x1 + 0.3}]
+          } else {
+            set gate_x [expr {$x - 1.0}]
+          }
+          $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu [expr {min(max($port_y, $core_y1), $core_y2 - 0.27)}]]
           $gate setPlacementStatus PLACED
           foreach gate_in [$gate getITerms] {
             if {[$gate_in isInputSignal] && [$gate_in getNet] ne "NULL"} {
