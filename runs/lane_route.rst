@@ -96,3 +96,85 @@ session a corner, with parasitics from OpenROAD's own extraction. They give
 own sign-off measures a mean of 334 ps there. The views are to be written
 from the sign-off run's parasitics before the top's tree is balanced to
 them.
+
+Lane run 3: fixes for the second sign-off run's misses
+------------------------------------------------------
+
+Commit e9752dd, from synthesis, on 8 threads beside the top's runs. What
+changed, each for an item of the second sign-off run:
+
+- the event queue is a packed array (RTL change after the freeze, recorded
+  in RTL freeze);
+- each ``scan_out`` port gets its own buffer before the placement repair
+  (``flow/scripts/lane_pre_resize.tcl``: 4 buffers);
+- the stacked SRAMs stand 2.16 um apart;
+- a setup margin of 15 ps and a slew margin of 20% in the flow's repairs;
+- signals on M2 to M5 only, so that M6 holds only the supply straps and the
+  lane's outline can leave M6 open for the top (``flow/top/lane_abstract.tcl``
+  checks for signal shapes on M6 first; on the second run's lane it
+  stopped, as it should, on 535 of them);
+- at most 20 detailed-route passes.
+
+After the tree the repair took setup from -189.4 ps to +15.3 ps and met
+hold with 3,854 buffers. Global routing needed extra passes without M6 and
+ended with no overflow (M2 34%, M3 46%, M4 22%, M5 22%). Detailed routing
+took 2 h 03 min and stopped at 2 markers from the fourth pass on::
+
+    violation type: Short
+        srcs: net:g_iid_macro\[3\].u_sram.rdata\[13\] net:VSS
+        bbox = (86.5760, 78.1440) - (86.6270, 78.1680) on Layer M4
+
+The whole sign-off run (``signoff run signoff/sav_lane.toml --record``)
+then ended::
+
+    SIGNOFF FAIL sav_lane (not signed off): 23 passed; failed: rtl, lvs, electrical; open: routing, slack
+
+``rtl`` and ``electrical`` failed only because their open rows were no
+longer needed: the register names now match, and no pin is over the slew
+limit and every scan port has its buffer. The rows were taken out.
+``lvs`` found the router's short (VSS to ``rdata[13]`` on V4 at 86.604,
+78.156 um), which is listed open with the routing markers. Setup at SS in
+func is -10.6 ps at 4 endpoints (22.4 ps in all), from
+``u_pending.select_q[3]`` to a clock gate's enable, against -12.8 ps at 16
+endpoints before; hold is +8.3 ps; power 37.89 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane run 2
+     - Lane run 3
+   * - Setup, func, SS (ps)
+     - -12.8 (16 endpoints)
+     - -10.6 (4 endpoints)
+   * - Hold (ps)
+     - +7.3
+     - +8.3
+   * - Pins over the slew limit
+     - 56
+     - 0
+   * - Detailed-route markers
+     - 4 (M4 spacing at abutted SRAMs)
+     - 2 (one short at an SRAM pin)
+   * - rtl check
+     - fails on the event queue's names
+     - passes
+   * - Cell area (um2)
+     - 4,493
+     - 4,558
+   * - Wire length (um)
+     - 226,948
+     - 244,297
+
+The top of this session was built on the views of lane run 2; the views of
+run 3 have not been written.
+
+An ECO script (``flow/scripts/eco.tcl``) was tried on lane run 2's routed
+database with its sign-off parasitics. It read the same slack as sign-off
+(-12.81 ps, hold +5.21 ps), repaired 14 slew nets, setup to +15.3 ps and hold
+(43 buffers) with those parasitics, and legalized 91 new or changed cells
+with the rest held. Its detailed route of the 185 changed nets then found
+1,649 markers in its first pass on the whole lane and stopped in the third
+with DRT-1231 (no access point) at ``u_classifier.g_rule[10].mask[14]/D``,
+a pin on a net that the ECO had not touched, after more than an hour. The
+script is not part of the flow.

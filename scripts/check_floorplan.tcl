@@ -106,7 +106,17 @@ if {$level eq "sav_lane"} {
 # Check the routing layer setting
 if {[dict exists $settings MAX_ROUTING_LAYER]} {
   set layer [dict get $settings MAX_ROUTING_LAYER]
-  judge max_routing_layer [expr {$layer eq $top_layer}] $layer $top_layer
+  if {$level eq "sav_lane"} {
+    # The partition owns M1 to M6. Its signals may stop below M6, which then
+    # holds only its supply straps and pins.
+    if {![regexp {^M([0-9])$} $layer -> layer_number]} {
+      unread max_routing_layer "MAX_ROUTING_LAYER $layer is not a metal layer"
+    } else {
+      judge max_routing_layer [expr {$layer_number >= 2 && $layer_number <= 6}] $layer "at most $top_layer"
+    }
+  } else {
+    judge max_routing_layer [expr {$layer eq $top_layer}] $layer $top_layer
+  }
 } else {
   unread max_routing_layer "$config sets no MAX_ROUTING_LAYER"
 }

@@ -84,6 +84,14 @@ export MAX_ROUTING_LAYER = M7
 # last misses by the scripted ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Let the global route end with overflow and leave it to the detailed
+# router. In the top's fifth run (commit d495efd) the overflow fell from
+# 4,771 gcells at the fifth extra pass to 716 at the fifteenth, and the
+# route then stopped after thirty (GRT-0116); 580 of those 716 gcells have
+# no track at all in the net's direction: a lane (M2 to M6 blocked) or the
+# monitor keep-out (M1 to M7). The overflow at the end is in the route's log.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Stop detailed routing after 20 passes, where the lane's run had left its
 # last 4 markers by pass 5 and spent 59 more passes on them. Leftover
 # markers are in the route report and sign-off's drc.
