@@ -91,6 +91,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # no track at all in the net's direction: a lane (M2 to M6 blocked) or the
 # monitor keep-out (M1 to M7). The overflow at the end is in the route's log.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/top_pre_grt.tcl
 
 # Stop detailed routing after 20 passes, where the lane's run had left its
 # last 4 markers by pass 5 and spent 59 more passes on them. Leftover

@@ -81,7 +81,7 @@ top-cts: top-place
 	  $(TOP_FLOW) do-cts
 
 top-route: top-cts
-	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) -- \
+	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) flow/top/top_pre_grt.tcl -- \
 	  $(TOP_FLOW) do-route
 
 top-final: top-route
