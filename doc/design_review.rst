@@ -128,10 +128,15 @@ First review
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
      - open: with the gaps between lanes kept free of the top's cells, the
-       top's first global route reached no overflow after 20 extra passes,
+       top's second global route reached no overflow after 20 extra passes,
        but the incremental route after the flow's repair failed (GRT-0232);
-       the first run, with cells in the gaps, overflowed by 30,391 (Top
-       global route)
+       the first run, with cells in the gaps, overflowed by 30,391. With
+       the port registers at their pins, the repair's buffers stood in the
+       gaps and the route diverged (third run); with no rows in the gaps
+       and the capture registers in a block at the spine's west end, 716
+       gcells overflowed after thirty extra passes (fifth run), and 147
+       with congestion allowed (sixth run), most of them in places with no
+       track in the net's direction (Top global route)
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

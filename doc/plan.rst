@@ -436,7 +436,13 @@ centred one third of the way across:
      - centred at x = 184.03, against a third of the width at 183.74
 
 Every descriptor wire enters the spine at its west end, because above a lane
-the top has only M7, which is vertical. That cut carries about 2,620 wires
+the top has only M7, which is vertical. (Since the lane's run of commit
+e9752dd the lane routes its signals on M2 to M5 and keeps M6 for its
+straps, and its outline leaves M6 open between them, so a top built on its
+views also has M6 above a lane.) The capture registers stand in a block at
+the west end of the spine, in their pins' order from north to south, so
+that a wire from a pin runs along the west strip and a wire to a lane along
+the spine; the verdict output registers stand at their pins. That cut carries about 2,620 wires
 (2,576 descriptor wires plus clock, scan and reset). M2 (six free tracks a
 row), M4 and M6 give about 41 tracks per um at 70% use, so the spine needs at
 least 64 um. 75 um leaves room for the relay registers' pin access and the
@@ -460,7 +466,8 @@ pitch keeps the top's share under 2%; the power run checks it.
 Layers and cells
 ----------------
 
-The lane routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+The lane routes on M1 to M6 (its signals on M2 to M5, its straps on M5 and
+M6) and the top on M1 to M7. M8 and M9 carry only
 power. SLVT cells are at most 25% of the cells at each level, measured by a
 project script. The classifier size ``CLASSIFIER_RULES`` is set after the
 first synthesis so that the lane comes nearest 24,000 cells. It is 28.

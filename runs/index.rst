@@ -154,3 +154,53 @@ diagnosis and the fix.
      - not read
      - Top global route
 
+   * - Lane run 3: SRAMs apart, signals below M6, packed event queue (commit e9752dd)
+     - lane
+     - GDS and a whole sign-off run
+     - -10.6 (sign-off, func, SS)
+     - -0.022
+     - +8.3 (sign-off)
+     - 0
+     - 2 (one short at an SRAM pin)
+     - 4,558
+     - Lane route, run 3
+   * - Top run 3: port registers at their pins, HB hold cells (commit 53b07cd)
+     - top
+     - global route, stopped at the fourteenth extra pass
+     - -43.8 after the tree
+     - -0.04
+     - +15.0 after the tree (8,493 cells)
+     - 11,443 gcells at pass 5, 17,903 at pass 10
+     - not run
+     - not read
+     - Top placement runs, Top global route
+   * - Top run 4: no rows in the gaps
+     - top
+     - detailed placement, stopped after 20 minutes
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top global route
+   * - Top run 5: west registers at the spine's west end (commit d495efd)
+     - top
+     - global route, failed (GRT-0116)
+     - -239.4 after the tree
+     - -1.1
+     - +15.0 after the tree (4,014 cells)
+     - 4,771 gcells at pass 5, 716 at pass 15
+     - not run
+     - not read
+     - Top global route
+   * - Top run 6: congestion allowed (by hand from run 5's tree)
+     - top
+     - global route, failed in the incremental route (GRT-0116)
+     - as run 5
+     - as run 5
+     - as run 5
+     - 147 after thirty extra passes
+     - not run
+     - not read
+     - Top global route

@@ -189,3 +189,56 @@ in their pins' order from north to south. A register's wire from its pin
 runs along the west strip, and its wire to the lane along the spine, which
 is the plan's route for the descriptor buses; the reset gates of
 ``desc_ready`` stand at their pins.
+
+After the tree (run of commit d495efd, the flow's two-corner session),
+setup was -239.4 ps at 10 endpoints (TNS -1.1 ns) and hold was met with
+4,014 delay cells, against 8,493 in the third run, since each input's wire
+from its pin to the block now adds delay. A session on ``4_cts.odb`` with
+the slow corner alone gave -289.9 ps, and these misses::
+
+    -289.9  g_lane[0].u_station.desc_out_data[302]  to  g_lane[0].u_lane/desc_data[302]
+    -161.7  desc_capture_data[2491]                 to  g_lane[7].u_station.desc_out_data[251]
+    -141.6  u_east_reset_sync.rst_out_n              to  evt_valid
+    -129.1  u_east_reset_sync.rst_out_n              to  desc_ready[7]
+     (seven more desc_ready ports from -111.5 to -51.3)
+     -35.4  desc_capture_data[2490]                 to  g_lane[7].u_station.desc_out_data[250]
+
+Three causes, none fixed in this run:
+
+- The RTL has a west and an east copy of the core reset synchronizer, so
+  that ``desc_ready`` is gated in the west and ``vrd_valid`` and
+  ``evt_valid`` in the east. Synthesis merged the two equal copies: the
+  netlist has ``u_east_reset_sync`` only, and it gates ``desc_ready`` at
+  the west edge across the die. The copies need a keep attribute, or
+  synthesis must not merge them.
+- One relay register of lane 0 stands far from the lane's pin, with a wire
+  of about 1 ns through 14 buffers.
+- The capture block at the spine's west end is about 450 um from lane 7's
+  relay registers; the path needs a clean buffered run along the spine.
+
+Global routing went from 4,771 overflowing gcells at the fifth extra pass
+to 716 at the fifteenth (580 of them with no track at all in the net's
+direction, over a lane or the monitor keep-out), and stopped after thirty::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Sixth run: congestion allowed
+-----------------------------
+
+From the fifth run's ``4_cts.odb``, by hand with the same settings and
+``-allow_congestion`` added to the global route (flow variant ``ac``), the
+main route ended with 147 overflowing gcells after thirty extra passes::
+
+    M2             2716434        813907           29.96%             1 /  0 / 79
+    M3             3080679        833265           27.05%             0 /  2 / 48
+    M4             2569561        770748           30.00%             1 /  0 /  1
+    M5             2302442        378823           16.45%             0 /  1 / 14
+    M7             1559401         95372            6.12%             0 /  1 /  5
+    Total         13978398       3210506           22.97%             2 /  4 / 147
+
+and the flow's incremental route after its power recovery then stopped
+the stage with GRT-0116, because each ``global_route`` call sets the option
+afresh from its own arguments. A hook before global routing
+(``flow/top/top_pre_grt.tcl``) now adds the option to every call. The
+routes took an hour each, beside the other runs. The top has still not
+been routed in detail, so it has no GDS and no sign-off run.

@@ -15,18 +15,21 @@ power-grid and scan scripts.
 ![Routed lane: SRAMs (blue outlines), flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
-stage to GDS and a whole `signoff` run (SIGNOFF OPEN, four checks open).
-The top has been taken through placement, scan stitching and its clock
-tree. Its global route reaches no overflow once the gaps between lanes are
-kept free of the top's cells, but with so little margin that the flow's
-incremental route after its repair fails on congestion, so the top's
-detailed routing, GDS and whole `signoff` run have not been run yet. The RTL is frozen (`runs/rtl_freeze.rst`).
+stage to GDS three times and through a whole `signoff` run twice; its last
+run leaves three items open (setup -10.6 ps at 4 endpoints, and one short
+at an SRAM pin, seen by the routing and LVS checks). The top has been taken
+through placement, scan stitching and its clock tree, but its global route
+has not completed: the last run left 147 overflowing gcells and then
+stopped in the flow's incremental route. So the top has no detailed route,
+no GDS and no `signoff` run, and flat timing has not run. The RTL is frozen
+(`runs/rtl_freeze.rst`), with one change since, recorded there.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). The lane's flow
-ran on commit f1f6ee5 and the top's last run on commit fb43e23; the RTL is
-that of commit d82bd21 in both.
+Figures name the run that made them (records in `runs/`). The lane's last
+flow run and sign-off ran on commit e9752dd (RTL of that commit); the top's
+last runs on commits d495efd and dc21c02, on the views of the lane run of
+commit f1f6ee5 (RTL of commit d82bd21).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,21 +39,22 @@ that of commit d82bd21 in both.
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
-| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +1.7 ps, hold at the 12 ps margin (3,380 hold buffers) | Lane clock tree runs |
-| Lane global route | no overflow | 0 | lane route |
-| Lane detailed route | no violation | 4 M4 spacing markers at stacked SRAMs | Lane route and sign-off |
-| Lane setup and hold, both modes, SS and FF, extracted | met | setup -12.8 ps (16 endpoints), hold +7.3 ps | Lane route and sign-off |
-| Lane static IR drop | at most 1% | 0.57% VDD, 0.55% VSS | Lane route and sign-off |
-| Lane DRC deck and LVS trace | clean | 0 markers, 0 opens or shorts (ASAP7 has no antenna rules) | Lane route and sign-off |
-| Lane power, workload at TT | none stated | 37.81 mW | Lane route and sign-off |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 4 open (setup, slew and scan port buffers, routing markers, event queue register names) | `signoff run signoff/sav_lane.toml`, Lane route and sign-off |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -108.6 ps (a descriptor capture register; 313 endpoints, -6.2 ns), hold met (9,566 hold buffers) | Top global route, second run |
-| Top global route | no overflow | 0 after 20 extra passes, but the incremental route after the flow's repair failed on congestion (GRT-0232); first run, with cells between lanes: 30,391 | Top global route |
-| Top detailed route, sign-off, flat timing, IR drop at the bumps | met | not run | open |
+| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +15.3 ps, hold at the 12 ps margin (3,854 hold buffers) | Lane route, run 3 |
+| Lane global route | no overflow | 0 | Lane route, run 3 |
+| Lane detailed route | no violation | 2 markers, one short at an SRAM pin (g_iid_macro[3], rdata[13]) | Lane route, run 3 |
+| Lane setup and hold, both modes, SS and FF, extracted | met | setup -10.6 ps (4 endpoints), hold +8.3 ps | Lane route, run 3 (sign-off) |
+| Lane slew, capacitance and port buffers | within limits | no pin over the 320 ps limit; every scan port buffered | Lane route, run 3 (sign-off) |
+| Lane static IR drop | at most 1% | 0.58% VDD, 0.41% VSS (SRAM power estimated) | Lane route, run 3 (sign-off) |
+| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace: the short above | Lane route, run 3 (sign-off) |
+| Lane power, workload at TT | none stated | 37.89 mW | Lane route, run 3 (sign-off) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; two of the fails were open rows no longer needed (rtl and electrical now pass), since taken out; open: setup, routing, LVS | `signoff run signoff/sav_lane.toml`, Lane route, run 3 |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -239.4 ps (10 endpoints, -1.1 ns), hold met with 4,014 delay cells | Top global route, fifth run |
+| Top global route | no overflow | fifth run 716 gcells after thirty extra passes (GRT-0116); sixth, congestion allowed: 147 | Top global route |
+| Top detailed route, GDS, sign-off, flat timing, IR drop at the bumps | met | not run | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane), top 8 of 6,080 to 6,081 and one of 35 (placed top); all flush | `make scan-sim-lane`, `make scan-sim-top` |
+| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed top of commit fb43e23); all flush | `make scan-sim-lane`, `make scan-sim-top` |
 | Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
 
@@ -64,15 +68,20 @@ constraints for both modes at both levels, scan stitching by location at
 both levels, the lane's flow to GDS, and the scripts of the project's own
 checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
 skew, scan shift and four-state simulations), each seen to fail on a bad
-input. Flat timing has not run on the design, because the top is not
-routed in detail yet.
+input.
 
-Open, each with its figure in `signoff/pending`: the lane's four open
-sign-off items, the top's routing margin (review row B2), its detailed routing, GDS, whole `signoff` run, IR
-drop at the bumps and the flat timing and clock tree checks across the
-hierarchy, the top's setup slack after its tree (-108.6 ps), a whole `make signoff`
-run from a clean checkout, and the late change (duplicate-address refusal)
-as an ECO.
+Open, each with its figure in `signoff/pending`: the lane's setup (-10.6
+ps) and the short at one SRAM pin; the top's global route (review row B2),
+its detailed route, GDS, whole `signoff` run, IR drop at the bumps, and the
+flat timing and clock tree checks across the hierarchy; the top's setup
+after its tree (-239.4 ps: a merged reset synchronizer, one misplaced relay
+register, and the run from the capture block to lane 7); a whole `make
+signoff` run from a clean checkout; the late change (duplicate-address
+refusal) as an ECO. The lane of run 3 routes its signals below M6, so that
+the top may route across it on M6, but no top has yet been built on its
+views. `flow/scripts/eco.tcl`, a timing ECO on a routed database, was tried
+once on the lane and stopped in its detailed route; it is not part of the
+flow.
 
 ## Using the repository
 
@@ -108,6 +117,8 @@ A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts.
 `make signoff` has not yet been run whole from a clean checkout: the runs
 recorded in `runs/` ran its stages one at a time, and the top's stages after
-global routing have not run.
+global routing have not run. The sixth top run was made by hand from the
+fifth run's clock-tree database, in a flow variant of its own, with the
+global-route setting that `flow/top/config.mk` now holds.
 
 `build/` is where every result goes. It may be a link to a cache folder.
