@@ -23,6 +23,17 @@ Changes after the freeze
   and mutants (2 of 2 items) passed, and the top's bench (14 of 14), in
   ``signoff run --only`` runs on the working tree.
 
+- Commit after d6c5294, ``rtl/common/sav_reset_sync.sv``: the
+  synchronizer's process carries ``(* keep *)``. Reason: in the top's fifth
+  run (Top global route) eight ``desc_ready`` ports and ``evt_valid`` missed
+  setup by 51 to 142 ps from ``u_east_reset_sync``, because synthesis had
+  merged the equal west, east and core copies into one, which then gated
+  the west edge's pins from the east. With the attribute, a synthesis of
+  the top in the flow (a scratch run of the flow's synthesis step) keeps
+  all five synchronizers (``u_core_reset_sync``, ``u_west_reset_sync``,
+  ``u_east_reset_sync``, ``u_core_reset_reg_sync``, ``u_reg_reset_sync``).
+  The logic is unchanged. No top has been placed with it yet.
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

@@ -209,8 +209,9 @@ Three causes, none fixed in this run:
   that ``desc_ready`` is gated in the west and ``vrd_valid`` and
   ``evt_valid`` in the east. Synthesis merged the two equal copies: the
   netlist has ``u_east_reset_sync`` only, and it gates ``desc_ready`` at
-  the west edge across the die. The copies need a keep attribute, or
-  synthesis must not merge them.
+  the west edge across the die. The synchronizer's process now carries a
+  keep attribute (RTL freeze), which a synthesis of the top showed to keep
+  all copies; no top has been placed with it yet.
 - One relay register of lane 0 stands far from the lane's pin, with a wire
   of about 1 ns through 14 buffers.
 - The capture block at the spine's west end is about 450 um from lane 7's

@@ -8,8 +8,9 @@ module sav_reset_sync (
 
   logic meta;
 
-  // Assert at once, release on the second clock edge
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // Assert at once, release on the second clock edge. Kept, so that
+  // synthesis does not merge copies that the floorplan places apart.
+  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta <= 1'b0;
       rst_out_n <= 1'b0;
