@@ -23,7 +23,7 @@ Changes after the freeze
   and mutants (2 of 2 items) passed, and the top's bench (14 of 14), in
   ``signoff run --only`` runs on the working tree.
 
-- Commit after d6c5294, ``rtl/common/sav_reset_sync.sv``: the
+- Commit b77520b, ``rtl/common/sav_reset_sync.sv``: the
   synchronizer's process carries ``(* keep *)``. Reason: in the top's fifth
   run (Top global route) eight ``desc_ready`` ports and ``evt_valid`` missed
   setup by 51 to 142 ps from ``u_east_reset_sync``, because synthesis had

@@ -243,3 +243,13 @@ afresh from its own arguments. A hook before global routing
 (``flow/top/top_pre_grt.tcl``) now adds the option to every call. The
 routes took an hour each, beside the other runs. The top has still not
 been routed in detail, so it has no GDS and no sign-off run.
+
+A seventh global route, again from the fifth run's tree with the hook in
+place (the log shows the hook sourced before the route), was stopped at its
+sixth extra pass to land this session's work. Whether the incremental
+route then passes with the hook has not been seen.
+
+The scan shift simulation passed on the fifth run's placed top
+(``3_place.odb``) with the routed lane of run 2: 9 chains, 8 of 6,080 or
+6,081 flops through the lanes and one of 35 on ``reg_clk``
+(``make scan-sim-top``, simulated in 15 s).

@@ -22,7 +22,9 @@ through placement, scan stitching and its clock tree, but its global route
 has not completed: the last run left 147 overflowing gcells and then
 stopped in the flow's incremental route. So the top has no detailed route,
 no GDS and no `signoff` run, and flat timing has not run. The RTL is frozen
-(`runs/rtl_freeze.rst`), with one change since, recorded there.
+(`runs/rtl_freeze.rst`), with two changes since, each recorded there with
+its reason: the lane's event queue as a packed array, and a keep attribute
+on the reset synchronizers, which no top run has used yet.
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ commit f1f6ee5 (RTL of commit d82bd21).
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed top of commit fb43e23); all flush | `make scan-sim-lane`, `make scan-sim-top` |
+| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed tops of commits fb43e23 and d495efd, the latter on the routed lane of run 2); all flush | `make scan-sim-lane`, `make scan-sim-top` |
 | Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
 
