@@ -10,9 +10,9 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Placed top level before its clock tree: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out and the blockages between lanes (red)](runs/pictures/sav_top_placed.png)
+![Placed top level of the fifth top run (commit d495efd), before its clock tree: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out and the gaps between lanes, which have no rows (red); the descriptor capture block at the spine's west end](runs/pictures/sav_top_placed.png)
 
-![Routed lane: SRAMs (blue outlines), flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
+![Routed lane of lane run 3 (commit e9752dd): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
 stage to GDS three times and through a whole `signoff` run twice; its last
