@@ -37,7 +37,7 @@ commit f1f6ee5 (RTL of commit d82bd21).
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
-| Lane cells | planned 24,000, at most 48,000 | 23,868 after synthesis | lane sign-off (`size`) |
+| Lane cells | planned 24,000, at most 48,000 | 24,001 after synthesis | lane sign-off of run 3 (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
@@ -55,9 +55,9 @@ commit f1f6ee5 (RTL of commit d82bd21).
 | Top detailed route, GDS, sign-off, flat timing, IR drop at the bumps | met | not run | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 30 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (RTL of d82bd21), lane 30 of 30 and 19 of 20 (RTL of e9752dd) | `signoff run --only mutants` |
 | Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed tops of commits fb43e23 and d495efd, the latter on the routed lane of run 2); all flush | `make scan-sim-lane`, `make scan-sim-top` |
-| Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane |
+| Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane of run 2 |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
 
 ## What is closed and what is open
