@@ -54,8 +54,8 @@ commit f1f6ee5 (RTL of commit d82bd21).
 | Top global route | no overflow | fifth run 716 gcells after thirty extra passes (GRT-0116); sixth, congestion allowed: 147 | Top global route |
 | Top detailed route, GDS, sign-off, flat timing, IR drop at the bumps | met | not run | open |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
-| Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (RTL of d82bd21), lane 30 of 30 and 19 of 20 (RTL of e9752dd) | `signoff run --only mutants` |
+| Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
 | Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed tops of commits fb43e23 and d495efd, the latter on the routed lane of run 2); all flush | `make scan-sim-lane`, `make scan-sim-top` |
 | Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane of run 2 |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
@@ -100,7 +100,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 28 minutes (1,691 s) on a clean clone of commit 4bc60a2, on 15 cores shared with the flow runs, most of it the top's mutant run.
+ends with a line `N passed, N failed`. It took 32 minutes (1,938 s; 21 passed, 0 failed) on a clean clone of commit b77520b with an empty HOME, on 15 cores shared with other runs, most of it the top's mutant run; the later commits change only records, pictures and this file.
 
 | Make target | What it builds |
 |---|---|
