@@ -37,7 +37,8 @@ keep_views() {
   rm -rf "$keep/$level"
   mkdir -p "$keep/$level"
   cp build/signoff/$level/layout/final.v "$keep/$level/final.v" &&
-    cp build/signoff/$level/parasitics/SS.spef build/signoff/$level/parasitics/FF.spef "$keep/$level/"
+    cp build/signoff/$level/parasitics/SS.spef build/signoff/$level/parasitics/TT.spef \
+      build/signoff/$level/parasitics/FF.spef "$keep/$level/"
 }
 
 # Sign-off runs

@@ -57,7 +57,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/top_post_gpl.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/top_pre_resize.tcl
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 10 ps over the limit: flat timing of the routed
+# levels differs from the top's own view of the lanes by a few ps, and no
+# repair runs after global routing.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 # Repair slew to 20% under the 320 ps limit, because extraction after
 # routing gives longer wires than the estimate that the repair sees; the

@@ -244,4 +244,176 @@ proc ::port_registers::place_all {} {
   utl::info FLW 963 "port registers: $moved registers moved beside their pins, $removed buffers taken out between them"
 }
 
-::port_registers::place_all
+# Relay registers beside their lane's pins
+#
+# Each station relays a lane's signals through one register stage, so that
+# the long wire from the capture block or the register core ends at the
+# relay register and the relay register's wire to the lane is short. In the
+# top's fifth run (commit d495efd) global placement left the relay register
+# of lane 0's desc_data[302] far from the lane, with a wire of about 1 ns
+# through 14 buffers to the pin (-289.9 ps at the slow corner after the
+# tree). Every register that alone drives a lane input, or alone loads a
+# lane output, through buffers, inverters or one gate, is moved here into a
+# band in the spine along the lane's pin edge, in its pins' order; the
+# buffers between them are taken out and the inverters and gates move with
+# the register. Registers shared by several lanes (synthesis merged the
+# stations' equal copies of the register bus and aging bucket) are left to
+# the placer.
+# Loads of a net other than scan inputs, which the chains join to the
+# registers' outputs after this hook has run once
+proc ::port_registers::functional_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match SI [[$iterm getMTerm] getName]] && ![string match {scan_in*} [[$iterm getMTerm] getName]]} { incr loads }
+  }
+  return $loads
+}
+
+proc ::port_registers::is_inverter {inst} {
+  expr {[string match INV* [[$inst getMaster] getName]]}
+}
+
+# From a lane input pin back to the register that alone drives it
+# Returns {register {buffers} {gates}} or {}
+proc ::port_registers::relay_driver {iterm} {
+  set buffers {}
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL" || [functional_loads $net] != 1} { return {} }
+    set drv [driver $net]
+    if {$drv eq "NULL"} { return {} }
+    set inst [$drv getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $inst $buffers $gates]
+    } elseif {[is_buffer $inst]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_inverter $inst]} {
+      lappend gates $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# From a lane output pin forward to the register that alone loads it
+proc ::port_registers::relay_load {iterm} {
+  set buffers {}
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL" || [load_count $net] != 1 || [llength [$net getBTerms]]} { return {} }
+    set load NULL
+    foreach it [$net getITerms] {
+      if {![$it isOutputSignal]} { set load $it }
+    }
+    if {$load eq "NULL"} { return {} }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      if {[[$load getMTerm] getName] ne "D"} { return {} }
+      return [list $inst $buffers $gates]
+    }
+    set out NULL
+    foreach it [$inst getITerms] {
+      if {[$it isOutputSignal]} { set out $it }
+    }
+    if {$out eq "NULL"} { return {} }
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+    } elseif {[llength $gates] == 0} {
+      lappend gates $inst
+    } else {
+      return {}
+    }
+    set net [$out getNet]
+  }
+  return {}
+}
+
+proc ::port_registers::place_relays {} {
+  set block [ord::get_db_block]
+  set band_gap 2.2
+  set row_height 0.27
+  set total_moved 0
+  set total_removed 0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set lane_inst [$block findInst "g_lane\\\[$lane\\\].u_lane"]
+    if {$lane_inst eq "NULL"} {
+      utl::error FLW 965 "port registers: no lane $lane"
+    }
+    set box [$lane_inst getBBox]
+    set lx1 [ord::dbu_to_microns [$box xMin]]
+    set lx2 [ord::dbu_to_microns [$box xMax]]
+    set ly1 [ord::dbu_to_microns [$box yMin]]
+    set ly2 [ord::dbu_to_microns [$box yMax]]
+    set items {}
+    set desc_count 0
+    set seen {}
+    foreach iterm [$lane_inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] eq "NULL" || [$mterm getSigType] ne "SIGNAL"} continue
+      if {[$iterm isOutputSignal]} {
+        set found [relay_load $iterm]
+      } else {
+        set found [relay_driver $iterm]
+      }
+      if {![llength $found]} continue
+      set reg [lindex $found 0]
+      if {![string match "g_lane*u_station*" [$reg getName]]} continue
+      if {[dict exists $seen [$reg getName]]} continue
+      dict set seen [$reg getName] 1
+      if {[string match "desc_data*" [$mterm getName]]} { incr desc_count }
+      lassign [$iterm getAvgXY] ok px py
+      lappend items [list $reg [lindex $found 1] [lindex $found 2] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+    }
+    if {$desc_count != 320} {
+      utl::error FLW 966 "port registers: lane $lane has $desc_count relay registers on desc_data, expected 320"
+    }
+    # The band lies on the side of the lane's pins
+    set pin_y [lindex $items 0 4]
+    set north [expr {abs($pin_y - $ly2) < abs($pin_y - $ly1)}]
+    set items [lsort -real -index 3 $items]
+    set width 0.0
+    foreach item $items {
+      set width [expr {$width + [ord::dbu_to_microns [[[lindex $item 0] getMaster] getWidth]] + 0.6}]
+    }
+    set rows [expr {int(ceil(1.5 * $width / ($lx2 - $lx1)))}]
+    set columns [expr {([llength $items] + $rows - 1) / $rows}]
+    set step [expr {($lx2 - $lx1 - 2.0) / max(1, $columns - 1)}]
+    set k 0
+    foreach item $items {
+      lassign $item reg buffers gates
+      set x [expr {$lx1 + ($k / $rows) * $step}]
+      set row [expr {$k % $rows}]
+      if {$north} {
+        set y [expr {$ly2 + $band_gap + $row * 2 * $row_height}]
+      } else {
+        set y [expr {$ly1 - $band_gap - $row_height - $row * 2 * $row_height}]
+      }
+      $reg setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $reg setPlacementStatus PLACED
+      set gx $x
+      foreach gate $gates {
+        set gx [expr {$gx + 0.5}]
+        $gate setLocation [ord::microns_to_dbu $gx] [ord::microns_to_dbu [expr {$y + ($north ? $row_height : -$row_height)}]]
+        $gate setPlacementStatus PLACED
+      }
+      foreach buffer $buffers {
+        unbuffer $buffer
+        incr total_removed
+      }
+      incr k
+    }
+    incr total_moved $k
+    utl::info FLW 967 [format "port registers: lane %d: %d relay registers (%d on desc_data) in %d rows %s the lane, x %.1f to %.1f" \
+      $lane $k $desc_count $rows [expr {$north ? "north of" : "south of"}] $lx1 $lx2]
+  }
+  utl::info FLW 968 "port registers: $total_moved relay registers beside the lanes, $total_removed buffers taken out"
+}
+
+# A session that sets ::relay_debug loads the procedures alone
+if {![info exists ::relay_debug]} { ::port_registers::place_all }
+if {![info exists ::relay_debug]} { ::port_registers::place_relays }
