@@ -299,6 +299,31 @@ proc ::port_registers::relay_driver {iterm} {
   return {}
 }
 
+# From a register's data input back to the register that drives it
+# Returns {{buffers} {inverters}}, empty when the chain ends on other logic
+proc ::port_registers::relay_input {iterm} {
+  set buffers {}
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL" || [functional_loads $net] != 1} { return [list {} {}] }
+    set drv [driver $net]
+    if {$drv eq "NULL"} { return [list {} {}] }
+    set inst [$drv getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $buffers $gates]
+    } elseif {[is_buffer $inst]} {
+      lappend buffers $inst
+    } elseif {[is_inverter $inst]} {
+      lappend gates $inst
+    } else {
+      return [list {} {}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list {} {}]
+}
+
 # From a lane output pin forward to the register that alone loads it
 proc ::port_registers::relay_load {iterm} {
   set buffers {}
@@ -402,6 +427,22 @@ proc ::port_registers::place_relays {} {
         $gate setPlacementStatus PLACED
       }
       foreach buffer $buffers {
+        unbuffer $buffer
+        incr total_removed
+      }
+
+      # Clear the relay's input net back to the register that feeds it
+      # Buffers left there by global placement stood where the relay had
+      # been, and in the top's eighth run they took the wire from the
+      # capture block down to the south strip and back (-263 ps).
+      set upstream [relay_input [$reg findITerm D]]
+      set gx $x
+      foreach gate [lindex $upstream 1] {
+        set gx [expr {$gx - 0.6}]
+        $gate setLocation [ord::microns_to_dbu [expr {max($gx, $lx1)}]] [ord::microns_to_dbu $y]
+        $gate setPlacementStatus PLACED
+      }
+      foreach buffer [lindex $upstream 0] {
         unbuffer $buffer
         incr total_removed
       }

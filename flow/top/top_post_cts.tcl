@@ -33,5 +33,14 @@ unset_dont_use $hold_cells
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
+
+# Repair again on the legal placement
+# Detailed placement moves a repair buffer that fell over a lane to the
+# nearest free row, which can be far from its net.
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
