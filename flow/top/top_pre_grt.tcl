@@ -17,3 +17,8 @@ if {[info commands ::global_route_without_overflow_check] eq ""} {
     uplevel 1 [list ::global_route_without_overflow_check {*}$args]
   }
 }
+
+# Route the clock nets on M5 to M7
+# The tree was built and its timing repaired with M5's resistance (hook
+# before the clock tree), so its wires must not fall to the thin layers.
+set_routing_layers -clock M5-M7
