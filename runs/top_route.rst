@@ -253,3 +253,103 @@ The scan shift simulation passed on the fifth run's placed top
 (``3_place.odb``) with the routed lane of run 2: 9 chains, 8 of 6,080 or
 6,081 flops through the lanes and one of 35 on ``reg_clk``
 (``make scan-sim-top``, simulated in 15 s).
+
+Eighth run: relay registers beside the lanes
+--------------------------------------------
+
+Commit 7d1821c. The top was built again on views of lane run 3, which open
+M6 over the lane (Top placement runs, Lane views), and with the reset
+synchronizers kept apart in synthesis. The hook after global placement now
+also moves every register that alone drives a lane input, or alone loads a
+lane output, into a band in the spine along the lane's pin edge, in its
+pins' order (``flow/top/port_registers.tcl``)::
+
+    [INFO FLW-0967] port registers: lane 6: 381 relay registers (320 on desc_data) in 11 rows north of the lane, x 321.0 to 424.2
+    [INFO FLW-0968] port registers: 3050 relay registers beside the lanes, 85 buffers taken out
+
+With M6 open over the lanes, the global router counts far more tracks on
+the two top signal layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 6 (derated resources)
+     - Run 8 (derated resources)
+   * - M6
+     - not listed
+     - 2,748,096
+   * - M7
+     - 1,559,401
+     - 4,013,205
+
+After the tree the flow reported -25.9 ps at two endpoints, but the worst
+path showed the cause of a larger miss. The wire from a capture register
+to lane 6's relay register ran from the capture block down to the south
+strip, east along it and back up to the spine, through buffers that
+global placement had left where the relay register had first stood::
+
+    wire50786   (151.4, 179.6)
+    wire43883   (163.0,  12.7)
+    wire43878   (268.9,  12.4)
+    place25132  (289.4,   4.3)
+    wire33103   (296.2, 179.6)
+
+The run was stopped at the start of global routing. The relay hook now
+also takes the buffers out of each relay register's input net, back to
+the register that feeds it, and the hook after the tree repairs timing a
+second time once the repair's buffers have been legalized, because
+detailed placement moves a buffer that falls over a lane to the nearest
+free row. The clock nets are now routed on M5 to M7, which is the layer
+that the tree's estimate assumes (``flow/top/top_pre_grt.tcl``).
+
+Ninth run
+---------
+
+Commits 7d1821c to the clock-layer change, from placement. The relay hook
+took 2,045 buffers out after global placement. After the tree, the second
+repair found no setup violation, and the flow's report gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Run 5
+     - Run 9
+   * - Worst setup slack (ps)
+     - -239.4
+     - +10.3
+   * - Worst hold slack (ps)
+     - +15.0
+     - +15.0
+   * - Standard cells (taps excluded)
+     - not read
+     - 55,737 (27,615 buffers, 6,850 HB delay cells)
+
+The worst setup endpoints are now ``desc_ready[7]`` and ``desc_ready[1]``
+(+10.3 and +10.6 ps) and an event-merge buffer register (+10.4 ps). A
+separate session on ``4_cts.odb`` that read the constraints before
+estimating parasitics gave about 30 ps less on the port paths, because the
+constraints take the port budgets from the mean clock arrival when they are
+read, which then has no wire delay. The flow's hook reads them with
+parasitics present.
+
+Global routing then converged for the first time on the real top, at the
+eleventh extra pass, with no overflow and no repair skipped (the flow's
+incremental route after power recovery passed too). The congestion reports
+counted 349 overflowing gcells at the fifth extra pass, nearly all beside
+the capture block at the spine's west end (x 49 to 71 um), and 4 at the
+tenth::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2716064        753441           27.74%             0 /  0 /  0
+    M3             3080679        733371           23.81%             0 /  0 /  0
+    M4             2569561        761930           29.65%             0 /  0 /  0
+    M5             2302442        317749           13.80%             0 /  0 /  0
+    M6             2748096        389571           14.18%             0 /  0 /  0
+    M7             4013205         54981            1.37%             0 /  0 /  0
+    Total         17430047       3011043           17.28%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1843681 um
+    [INFO GRT-0303] Global routing runtime = 00:16:29
+
