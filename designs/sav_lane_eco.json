@@ -49,7 +49,8 @@
       "+test=reset_min",
       "+test=full",
       "+test=aging",
-      "+test=registers"
+      "+test=registers",
+      "+test=duplicate"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

@@ -204,3 +204,33 @@ diagnosis and the fix.
      - not run
      - not read
      - Top global route
+   * - Top run 7: hook that allows congestion in every route (from run 5's tree)
+     - top
+     - global route, stopped at the sixth extra pass
+     - as run 5
+     - as run 5
+     - as run 5
+     - not read
+     - not run
+     - not read
+     - Top global route
+   * - Top run 8: lane run 3's views, relay registers beside the lanes (commit 7d1821c)
+     - top
+     - global route, stopped at its start
+     - -25.9 after the tree (flow's report)
+     - -0.03
+     - +15.0 after the tree
+     - not read
+     - not run
+     - not read
+     - Top global route
+   * - Top run 9: relay inputs cleared, second repair after the tree, clock on M5 to M7 (commit b688844)
+     - top
+     - detailed route
+     - +10.3 after the tree
+     - 0
+     - +15.0 after the tree (6,850 HB cells)
+     - 0 (349 gcells at pass 5, 4 at pass 10)
+     - 24,563 after pass 0
+     - 7,670
+     - Top global route

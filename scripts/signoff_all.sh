@@ -57,10 +57,13 @@ slvt_check() {
   SLVT_INPUT=$1 openroad -no_splash -exit scripts/slvt_share.tcl
 }
 
+# Flat timing of the top with the given lane's kept views
 flat_timing() {
-  FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/sav_lane/final.v \
+  local lane=${1:-sav_lane}
+  FLAT_WORK=build/timing/flat_$lane \
+    FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/$lane/final.v \
     FLAT_TOP_SPEF_SLOW=$keep/sav_top/SS.spef FLAT_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
-    FLAT_LANE_SPEF_SLOW=$keep/sav_lane/SS.spef FLAT_LANE_SPEF_FAST=$keep/sav_lane/FF.spef \
+    FLAT_LANE_SPEF_SLOW=$keep/$lane/SS.spef FLAT_LANE_SPEF_FAST=$keep/$lane/FF.spef \
     sta -no_splash -exit scripts/flat_timing.tcl
 }
 
@@ -74,6 +77,25 @@ clock_trees() {
 }
 
 phase=${1:-all}
+
+# The late change: the lane's ECO on its routed database, its views, the
+# top streamed again with it, both sign-off runs and flat timing
+if [[ $phase == eco ]]; then
+  step "ECO sources" make -f eco/eco.mk eco-src
+  step "lane ECO layout" make -f eco/lane_eco.mk eco-lane
+  step "sav_lane_eco sign-off" signoff_level sav_lane_eco
+  step "sav_lane_eco views kept" keep_views sav_lane_eco
+  step "ECO lane views and top GDS" make -f eco/top_eco.mk eco-top
+  step "sav_top_eco sign-off" signoff_level sav_top_eco
+  step "flat timing after the ECO" flat_timing sav_lane_eco
+  echo
+  echo "=== summary"
+  printf '%s\n' "${timings[@]}"
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 ]]
+  exit
+fi
+
 if [[ $phase == lane || $phase == all ]]; then
   step "sav_lane sign-off" signoff_level sav_lane
   step "sav_lane views kept" keep_views sav_lane
