@@ -1,0 +1,71 @@
+# Lane refusal ECO on the routed lane
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+SHELL := /bin/bash
+STAGE := $(ECO_ROOT)/scripts/stage.sh
+
+FROZEN_DIR := $(ECO_ROOT)/build/flow/results/asap7/sav_lane/base
+LANE_ECO_DIR := $(ECO_ROOT)/build/eco/lane
+LANE_ECO_THREADS ?= 4
+
+# Cells and views of the frozen flow
+LANE_ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+  SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,LVT RVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS)))) \
+  $(LIB_DIR)/fakeram_256x64.lib
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+FILL_MASTERS := $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+LANE_ECO_INPUTS := $(FROZEN_DIR)/6_final.odb $(FROZEN_DIR)/6_final.def $(FROZEN_DIR)/6_final.sdc $(FROZEN_DIR)/6_final.spef \
+  $(ECO_ROOT)/eco/lane_eco.tcl $(ECO_ROOT)/eco/lane_eco.mk $(ECO_ROOT)/eco/lane_refusal.v \
+  $(ECO_ROOT)/eco/lane_refusal_synth.tcl
+
+# Other files in the folder, such as the synthesized RTL for the
+# equivalence check, are left alone
+LANE_ECO_OUTPUTS := refusal_cells.v refusal_synth.log lane_eco.log final.odb final.def final.v final.spef \
+  final.gds gds.log klayout.lyt placement.rpt route_drc.rpt setup_slow.rpt hold_fast.rpt \
+  lvt_swaps.txt lane_eco_swap.log
+
+.PHONY: eco-lane eco-lane-run
+
+# The ECO reruns when the frozen database or an ECO file changes
+eco-lane:
+	cd $(ECO_ROOT) && STAGE_STAMPS=$(ECO_ROOT)/build/stamps $(STAGE) eco-lane $(LANE_ECO_INPUTS) -- \
+	  $(MAKE) -f $(ECO_ROOT)/eco/lane_eco.mk eco-lane-run
+
+eco-lane-run:
+	mkdir -p $(LANE_ECO_DIR)
+	cd $(LANE_ECO_DIR) && rm -f $(LANE_ECO_OUTPUTS)
+	@echo "eco-lane: synthesizing the refusal logic"
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(ECO_ROOT)/eco ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
+	  DONT_USE_CELLS="$(LANE_ECO_DONT_USE)" \
+	  yosys -q -c $(ECO_ROOT)/eco/lane_refusal_synth.tcl -l $(LANE_ECO_DIR)/refusal_synth.log
+	@echo "eco-lane: running the ECO on the frozen lane"
+	PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
+	  ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_MASTERS)" \
+	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(ECO_ROOT)/eco/lane_eco.tcl \
+	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
+	@echo "eco-lane: applying the LVT swaps to the routed lane"
+	ECO_STEP=swap PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
+	  openroad -no_splash -exit $(ECO_ROOT)/eco/lane_eco.tcl 2>&1 | tee $(LANE_ECO_DIR)/lane_eco_swap.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	test -s $(LANE_ECO_DIR)/final.odb
+	@echo "eco-lane: streaming the GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(LANE_ECO_DIR)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_ECO_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sav_lane -rd in_def=$(LANE_ECO_DIR)/final.def \
+	  -rd in_files="$(LANE_GDS)" -rd seal_file="" -rd out_file=$(LANE_ECO_DIR)/final.gds \
+	  -rd tech_file=$(LANE_ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(LANE_ECO_DIR)/final.gds
+	@echo "eco-lane: done, outputs in $(LANE_ECO_DIR)"
