@@ -226,11 +226,11 @@ diagnosis and the fix.
      - Top global route
    * - Top run 9: relay inputs cleared, second repair after the tree, clock on M5 to M7 (commit b688844)
      - top
-     - detailed route
+     - GDS
      - +10.3 after the tree
      - 0
      - +15.0 after the tree (6,850 HB cells)
      - 0 (349 gcells at pass 5, 4 at pass 10)
-     - 24,563 after pass 0
+     - 226 after 21 passes (24,563 after the first)
      - 7,670
      - Top global route

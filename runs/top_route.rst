@@ -353,3 +353,23 @@ tenth::
     [INFO GRT-0018] Total wirelength: 1843681 um
     [INFO GRT-0303] Global routing runtime = 00:16:29
 
+The detailed route of the ninth run (12 threads, 21 passes, the flow's
+limit of 20 extra passes) took 3 h 56 min on the shared machine, with a
+peak of 31 GB. Its markers fell from 24,563 after the first pass to 8,656,
+6,525, 1,356 and 971, and then slowly to 226 at the end::
+
+    [INFO DRT-0199]   Number of violations = 226.
+    Viol/Layer          M2     M3     M4
+    Metal Spacing        0     41      0
+    Recheck             20     12      2
+    Short                2    141      0
+    eolKeepOut           6      1      1
+
+Most of the 141 M3 shorts are signal wires against VSS in the spine along
+the north edge of the bottom-row lanes, 48 of them between x 200 and 210 um
+at y 182 to 185 um, beside lane 5's north-west corner, where the relay band
+of lane 5 meets the monitor gap (for example ``command_offset[0]`` to VSS).
+They were not repaired in this run. Fill, the final report and the GDS
+followed (``6_final.gds``), and the picture of the routed top was taken
+from ``6_final.odb``.
+

@@ -126,6 +126,7 @@ step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_flow/6_final.od
 step "four-state reset" make four-state
 step "own checks on bad inputs" bash scripts/check_cases.sh
 step "simulation checks on bad inputs" make sims-cases
+step "late change" bash scripts/signoff_all.sh eco
 
 echo
 echo "=== summary"

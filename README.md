@@ -10,28 +10,31 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Placed top level of the fifth top run (commit d495efd), before its clock tree: lanes (blue outlines), flops (orange), other cells (green), tap columns (grey), monitor keep-out and the gaps between lanes, which have no rows (red); the descriptor capture block at the spine's west end](runs/pictures/sav_top_placed.png)
+![Routed top level of the ninth top run (commits 7d1821c to b688844): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
 
 ![Routed lane of lane run 3 (commit e9752dd): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
-stage to GDS three times and through a whole `signoff` run twice; its last
-run leaves three items open (setup -10.6 ps at 4 endpoints, and one short
-at an SRAM pin, seen by the routing and LVS checks). The top has been taken
-through placement, scan stitching and its clock tree, but its global route
-has not completed: the last run left 147 overflowing gcells and then
-stopped in the flow's incremental route. So the top has no detailed route,
-no GDS and no `signoff` run, and flat timing has not run. The RTL is frozen
-(`runs/rtl_freeze.rst`), with two changes since, each recorded there with
-its reason: the lane's event queue as a packed array, and a keep attribute
-on the reset synchronizers, which no top run has used yet.
+stage to GDS three times and through a whole `signoff` run three times; its
+last run (on lane run 3) ends SIGNOFF OPEN with three items open: setup
+-10.6 ps at 4 endpoints, and one short at an SRAM pin, which the routing and
+LVS checks both report. The top has now been taken through every stage of
+the flow on lane run 3's views (top run 9): its global route converged with
+no overflow, and its detailed route ended with 226 markers after 21 passes,
+so it does not pass the routing check yet. Its whole `signoff` run, flat
+timing across the hierarchy and the clock-tree check across it had not
+finished when these figures were taken (see `signoff/pending`). The late
+change (duplicate-address refusal) exists as patches in `eco/` and a script
+on the routed lane, and its first layout misses setup by 273.5 ps. The RTL
+is frozen (`runs/rtl_freeze.rst`), with two changes since, each recorded
+there with its reason.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). The lane's last
-flow run and sign-off ran on commit e9752dd (RTL of that commit); the top's
-last runs on commits d495efd and dc21c02, on the views of the lane run of
-commit f1f6ee5 (RTL of commit d82bd21).
+flow run ran on commit e9752dd (RTL of that commit), and its last sign-off
+run on commit 3111645 with the same layout; the top's last run (top run 9)
+ran on commits 7d1821c to b688844, on the views of lane run 3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,10 +52,12 @@ commit f1f6ee5 (RTL of commit d82bd21).
 | Lane static IR drop | at most 1% | 0.58% VDD, 0.41% VSS (SRAM power estimated) | Lane route, run 3 (sign-off) |
 | Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace: the short above | Lane route, run 3 (sign-off) |
 | Lane power, workload at TT | none stated | 37.89 mW | Lane route, run 3 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; two of the fails were open rows no longer needed (rtl and electrical now pass), since taken out; open: setup, routing, LVS | `signoff run signoff/sav_lane.toml`, Lane route, run 3 |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -239.4 ps (10 endpoints, -1.1 ns), hold met with 4,014 delay cells | Top global route, fifth run |
-| Top global route | no overflow | fifth run 716 gcells after thirty extra passes (GRT-0116); sixth, congestion allowed: 147 | Top global route |
-| Top detailed route, GDS, sign-off, flat timing, IR drop at the bumps | met | not run | open |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; open: slack, routing, LVS | `signoff run signoff/sav_lane.toml` on lane run 3, commit 3111645 |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps (repaired to a 10 ps margin), hold at the 15 ps margin (6,850 HB delay cells) | Top global route, ninth run |
+| Top global route | no overflow | 0 (349 gcells at the fifth extra pass, converged at the eleventh) | Top global route, ninth run |
+| Top detailed route | no violation | 226 markers after 21 passes (141 M3 shorts, most against VSS beside lane 5's north-west corner) | Top global route, ninth run |
+| Top sign-off, flat timing, clock trees across the hierarchy, IR drop at the bumps | met | not finished at these figures | open (`signoff/pending`) |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` check passes | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
@@ -73,17 +78,18 @@ skew, scan shift and four-state simulations), each seen to fail on a bad
 input.
 
 Open, each with its figure in `signoff/pending`: the lane's setup (-10.6
-ps) and the short at one SRAM pin; the top's global route (review row B2),
-its detailed route, GDS, whole `signoff` run, IR drop at the bumps, and the
-flat timing and clock tree checks across the hierarchy; the top's setup
-after its tree (-239.4 ps: a merged reset synchronizer, one misplaced relay
-register, and the run from the capture block to lane 7); a whole `make
-signoff` run from a clean checkout; the late change (duplicate-address
-refusal) as an ECO. The lane of run 3 routes its signals below M6, so that
-the top may route across it on M6, but no top has yet been built on its
-views. `flow/scripts/eco.tcl`, a timing ECO on a routed database, was tried
-once on the lane and stopped in its detailed route; it is not part of the
-flow.
+ps) and the short at one SRAM pin; the top's 226 detailed-route markers, its
+whole `signoff` run, IR drop at the bumps, and the flat timing and clock
+tree checks across the hierarchy; a whole `make signoff` run from a clean
+checkout; and the late change. For the late change, the RTL and testbench
+patches (`eco/*.patch`) pass the bench on the patched copy, with a new
+`duplicate` run that fails on the frozen RTL. The script on the routed lane
+(`eco/lane_eco.tcl`) keeps every frozen cell in place but misses setup by
+273.5 ps, because the refusal term enters the update logic at its input.
+The ECO's sign-off configurations (`signoff/sav_lane_eco.toml`,
+`signoff/sav_top_eco.toml`) have not run whole. `flow/scripts/eco.tcl`, a
+timing ECO on a routed database, was tried once on the lane and stopped in
+its detailed route; it is not part of the flow.
 
 ## Using the repository
 
@@ -118,9 +124,9 @@ ends with a line `N passed, N failed`. It took 32 minutes (1,938 s; 21 passed, 0
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts.
 `make signoff` has not yet been run whole from a clean checkout: the runs
-recorded in `runs/` ran its stages one at a time, and the top's stages after
-global routing have not run. The sixth top run was made by hand from the
-fifth run's clock-tree database, in a flow variant of its own, with the
-global-route setting that `flow/top/config.mk` now holds.
+recorded in `runs/` ran its stages one at a time. Its last phase,
+`scripts/signoff_all.sh eco`, builds the late change (`make -f eco/eco.mk
+eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk
+eco-top`) and signs off both ECO configurations.
 
 `build/` is where every result goes. It may be a link to a cache folder.
