@@ -35,7 +35,7 @@ LANE_ECO_OUTPUTS := refusal_cells.v refusal_synth.log lane_eco.log final.odb fin
   final.gds gds.log klayout.lyt placement.rpt route_drc.rpt setup_slow.rpt hold_fast.rpt \
   lvt_swaps.txt lane_eco_swap.log
 
-.PHONY: eco-lane eco-lane-run
+.PHONY: eco-lane eco-lane-run eco-synth eco-synth-run
 
 # The ECO reruns when the frozen database or an ECO file changes
 eco-lane:
@@ -69,3 +69,33 @@ eco-lane-run:
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $(LANE_ECO_DIR)/final.gds
 	@echo "eco-lane: done, outputs in $(LANE_ECO_DIR)"
+
+# Patched RTL synthesized alone, with the lane's own settings, for the
+# equivalence check of the ECO lane
+ECO_SRC := $(ECO_ROOT)/build/eco/src
+ECO_SYNTH_HOME := $(LANE_ECO_DIR)/synth
+ECO_SYNTH_RESULT := $(ECO_SYNTH_HOME)/results/asap7/sav_lane/base/1_2_yosys.v
+ECO_SYNTH_FILES = $(ECO_SRC)/rtl/lane/sav_lane_pkg.sv \
+  $(filter-out %/sav_lane_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/lane/*.sv))) \
+  $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))
+
+# The sources come from the command line, which overrides the lane
+# configuration's own list in every ORFS sub-make
+eco-synth:
+	@test -d $(ECO_SRC)/rtl/lane || { echo "eco-synth: $(ECO_SRC) is missing, run make -f eco/eco.mk eco-src"; exit 1; }
+	cd $(ECO_ROOT) && STAGE_STAMPS=$(ECO_ROOT)/build/stamps $(STAGE) eco-synth $(ECO_SRC) \
+	  $(ECO_ROOT)/flow/lane/config.mk $(ECO_ROOT)/constraints/sav_lane.sdc $(ECO_ROOT)/eco/lane_eco.mk -- \
+	  $(MAKE) -f $(ECO_ROOT)/eco/lane_eco.mk eco-synth-run
+
+eco-synth-run:
+	@echo "eco-synth: synthesizing $(ECO_SRC) into $(ECO_SYNTH_HOME)"
+	rm -rf $(ECO_SYNTH_HOME) $(LANE_ECO_DIR)/eco_synth.v
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ECO_ROOT)/flow/lane/config.mk \
+	  WORK_HOME=$(ECO_SYNTH_HOME) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LANE_ECO_THREADS) \
+	  DONT_USE_CELLS="$(LANE_ECO_DONT_USE)" VERILOG_FILES="$(ECO_SYNTH_FILES)" $(ECO_SYNTH_RESULT)
+	test -s $(ECO_SYNTH_RESULT)
+	@# Check for the refusal counter, which the frozen RTL ties to 0
+	@grep -q 'g_counter\[7\]\.g_count\.total' $(ECO_SYNTH_RESULT) || \
+	  { echo "eco-synth: no refusal counter in $(ECO_SYNTH_RESULT), so the patched sources were not read"; exit 1; }
+	cp $(ECO_SYNTH_RESULT) $(LANE_ECO_DIR)/eco_synth.v
+	@echo "eco-synth: wrote $(LANE_ECO_DIR)/eco_synth.v"

@@ -51,6 +51,35 @@ proc env_list {name} {
   return $::env($name)
 }
 
+# Swap slow cells on failing setup paths to LVT. The twins share the
+# footprint and pins, so neither the placement nor the wiring changes.
+proc swap_to_lvt {} {
+  set swaps {}
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -slack_max 0.010]
+    set count 0
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set sta_inst [$pin instance]
+        set master [[[sta::sta_to_db_inst $sta_inst] getMaster] getName]
+        if {![regexp {^(.*)_R$} $master -> base] || [[ord::get_db] findMaster ${base}_L] eq "NULL"} {
+          continue
+        }
+        replace_cell $sta_inst ${base}_L
+        lappend swaps [list [[sta::sta_to_db_inst $sta_inst] getName] ${base}_L]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
 # Read the frozen lane at both corners
 source $platform/liberty_suppressions.tcl
 define_corners slow fast
@@ -137,21 +166,64 @@ dict set inputs valid_0 [pin_net _23116_ Y]
 dict set inputs valid_1 [pin_net _23129_ Y]
 dict set inputs valid_2 [pin_net _23107_ Y]
 dict set inputs invalid_3 [pin_net _24429_ Y]
-dict set inputs update_term_b [pin_net _31927_ B]
-dict set inputs update_term_c [pin_net _31927_ C]
+dict set inputs update_enable [pin_net _39848_ Y]
+dict set inputs update_enable_n [pin_net _39913_ Y]
+dict set inputs insert_low [pin_net _25504_ Y]
+dict set inputs insert_2_n [pin_net _25501_ Y]
+dict set inputs insert_3_n [pin_net _25925_ Y]
 
-# Output pins that move to the new logic
+# List the input pins of a net, but those of the named cells
+proc net_loads {net {except {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getIoType] eq "OUTPUT" || $name in $except} {
+      continue
+    }
+    lappend pins [list $name [[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+# Output pins that move to the new logic. The update terms are gated at
+# their drivers, so that the late compare result does not run through the
+# update logic again.
 set outputs [dict create]
-dict set outputs learn_kept [list {_24423_ A} {_40284_ A}]
-dict set outputs update_term [list {_31928_ A2} {_39847_ A2}]
+# The entry-0 clock-gate enables (_41359_) keep the ungated enable, because
+# their insert terms carry the duplicate term and a refusal is a duplicate.
+dict set outputs update_enable_kept [net_loads [dict get $inputs update_enable] _41359_]
+dict set outputs update_enable_kept_n [net_loads [dict get $inputs update_enable_n]]
+dict set outputs insert_low_kept [net_loads [dict get $inputs insert_low] _25849_]
+dict set outputs insert_low_refresh [list {_25849_ B}]
+dict set outputs insert_2_kept_n [net_loads [dict get $inputs insert_2_n]]
+dict set outputs insert_3_kept_n [net_loads [dict get $inputs insert_3_n]]
+dict for {port pins} $outputs {
+  puts "lane_eco: $port drives [llength $pins] pins: $pins"
+}
 
 # Register pins, by register name
 proc register {name} {
   return [find_inst [escape $name]]
 }
 
+# Tap a register output behind its strongest buffer where it has one. A
+# tap on the flop's own output added about 6 fF of wire to the register-port
+# address, which slowed the classifier and SRAM address paths by 40 ps.
 proc tap_register {port register pin} {
-  dict set ::inputs $port [[[register $register] findITerm $pin] getNet]
+  set net [[[register $register] findITerm $pin] getNet]
+  set best_net $net
+  set best_drive 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUFx(\d+)} [$master getName] -> drive]} {
+      continue
+    }
+    if {$drive > $best_drive} {
+      set best_drive $drive
+      set best_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  dict set ::inputs $port $best_net
 }
 
 proc move_register_d {port bit register} {
@@ -303,8 +375,21 @@ dict for {port pins} $outputs {
     $iterm connect $net
   }
 }
+
+# Take the refresh of way 2 from the ungated insert term again. It was fed
+# through the buffer of the insert term, which now carries the refusal.
+set refresh_pin [[find_inst _25507_] findITerm A]
+lappend released_nets [$refresh_pin getNet]
+$refresh_pin disconnect
+$refresh_pin connect [dict get $inputs insert_low]
 global_connect
 puts "lane_eco: [llength $new_cells] cells and [llength $new_nets] nets added"
+
+# Write only the edited netlist, for a quick logic check before the layout work
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "netlist"} {
+  write_verilog -remove_cells [physical_masters] $output/netlist.v
+  exit
+}
 
 # Place each new cell at the centre of the cells that it connects
 proc net_centre {net} {
@@ -580,6 +665,35 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -verbose
+
+# Estimate timing from the global route and stop, which takes minutes where
+# the detailed route takes an hour
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "estimate"} {
+  foreach net $held_nets wire $held_wires swire $held_swires {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+  estimate_parasitics -global_routing
+  puts "lane_eco: ECO lane, global-route parasitics"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -format end \
+    > $output/estimate_ends.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $output/estimate_setup.rpt
+  set swaps [swap_to_lvt]
+  puts "lane_eco: [llength $swaps] cells swapped from RVT to LVT"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 -format end \
+    > $output/estimate_ends_swapped.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
+    > $output/estimate_setup_swapped.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 > $output/estimate_hold_swapped.rpt
+  exit
+}
 detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 10 -or_seed 1 -verbose 1
 
 # Give the held nets their own wiring back
@@ -612,33 +726,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Swap slow cells on failing setup paths to LVT. The twins share the
-# footprint and pins, so neither the placement nor the wiring changes.
-set swapped 0
-set swaps {}
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -slack_max 0.010]
-  set count 0
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set sta_inst [$pin instance]
-      set master [[[sta::sta_to_db_inst $sta_inst] getMaster] getName]
-      if {![regexp {^(.*)_R$} $master -> base] || [[ord::get_db] findMaster ${base}_L] eq "NULL"} {
-        continue
-      }
-      replace_cell $sta_inst ${base}_L
-      lappend swaps [list [[sta::sta_to_db_inst $sta_inst] getName] ${base}_L]
-      incr count
-    }
-  }
-  incr swapped $count
-  if {$count == 0} {
-    break
-  }
-}
+set swaps [swap_to_lvt]
+set swapped [llength $swaps]
 puts "lane_eco: $swapped cells swapped from RVT to LVT"
 
 puts "lane_eco: ECO lane after the swap"

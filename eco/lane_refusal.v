@@ -20,12 +20,21 @@ module lane_refusal (
   input  wire        valid_1,
   input  wire        valid_2,
   input  wire        invalid_3,
-  input  wire        update_term_b,
-  input  wire        update_term_c,
   input  wire [2:0]  event_kind_next,
 
-  output wire        learn_kept,
-  output wire        update_term,
+  // Update terms of the frozen netlist, gated at their drivers
+  input  wire        update_enable,
+  input  wire        update_enable_n,
+  input  wire        insert_low,
+  input  wire        insert_2_n,
+  input  wire        insert_3_n,
+
+  output wire        update_enable_kept,
+  output wire        update_enable_kept_n,
+  output wire        insert_low_kept,
+  output wire        insert_low_refresh,
+  output wire        insert_2_kept_n,
+  output wire        insert_3_kept_n,
   output wire [2:0]  event_kind_refused,
 
   // Stage 4 registers, as their QN outputs
@@ -54,21 +63,49 @@ module lane_refusal (
 );
 
   // Find a duplicate way in stage 3
-  wire [3:0] iid_match;
   wire [3:0] sub_match;
   wire [3:0] way_valid;
+  wire [3:0] way_candidate;
+  wire       candidate_2_n;
+  wire       candidate_3_n;
   wire [3:0] way_duplicate;
+  wire       duplicate_01_n;
+  wire       duplicate_23_n;
+  wire       learn_duplicate;
+  wire       learn_duplicate_n;
   wire       learn_refused;
+  wire       learn_refused_n;
 
-  assign iid_match = {~iid_miss_3, ~(iid_miss_2a | iid_miss_2b), iid_part_1a & iid_part_1b, iid_match_0};
   assign sub_match = {sub_match_3, ~sub_miss_2, sub_match_1, sub_match_0};
   assign way_valid = {~invalid_3, valid_2, valid_1, valid_0};
-  assign way_duplicate = iid_match & ~sub_match & way_valid;
-  assign learn_refused = learn_take & |way_duplicate & ~any_hit;
+  assign way_candidate = {4{learn_take}} & ~sub_match & way_valid;
+  assign candidate_2_n = ~way_candidate[2];
+  assign candidate_3_n = ~way_candidate[3];
 
-  // Withhold the learn from the update and mark the event
-  assign learn_kept = learn_take & ~learn_refused;
-  assign update_term = learn_kept | update_term_b | update_term_c;
+  // Meet the interface-ID match, the latest term, in the first gate. The
+  // learn, subscriber and valid terms settle about 50 ps earlier.
+  AND2x2_ASAP7_75t_L u_duplicate_0 (.A(iid_match_0), .B(way_candidate[0]), .Y(way_duplicate[0]));
+  AND3x1_ASAP7_75t_L u_duplicate_1 (.A(iid_part_1a), .B(iid_part_1b), .C(way_candidate[1]), .Y(way_duplicate[1]));
+  NOR3x1_ASAP7_75t_L u_duplicate_2 (.A(iid_miss_2a), .B(iid_miss_2b), .C(candidate_2_n), .Y(way_duplicate[2]));
+  NOR2x1_ASAP7_75t_L u_duplicate_3 (.A(iid_miss_3), .B(candidate_3_n), .Y(way_duplicate[3]));
+  NOR2x1_ASAP7_75t_L u_duplicate_01 (.A(way_duplicate[0]), .B(way_duplicate[1]), .Y(duplicate_01_n));
+  NOR2x1_ASAP7_75t_L u_duplicate_23 (.A(way_duplicate[2]), .B(way_duplicate[3]), .Y(duplicate_23_n));
+  NAND2x1_ASAP7_75t_L u_learn_duplicate (.A(duplicate_01_n), .B(duplicate_23_n), .Y(learn_duplicate));
+  AND2x2_ASAP7_75t_L u_learn_duplicate_n (.A(duplicate_01_n), .B(duplicate_23_n), .Y(learn_duplicate_n));
+  NOR2x1_ASAP7_75t_L u_learn_refused (.A(learn_duplicate_n), .B(any_hit), .Y(learn_refused));
+  OR2x2_ASAP7_75t_L u_learn_refused_n (.A(learn_duplicate_n), .B(any_hit), .Y(learn_refused_n));
+
+  // Gate the buffer-write enable and the insert terms at their drivers.
+  // The insert term of ways 0 and 1 also feeds the refresh of ways 2 and 3,
+  // which a duplicate with a hit must not stop, so way 3 takes the refusal
+  // and way 2 the ungated term.
+  AND2x4_ASAP7_75t_L u_update_enable (.A(update_enable), .B(learn_refused_n), .Y(update_enable_kept));
+  OR2x4_ASAP7_75t_L u_update_enable_n (.A(update_enable_n), .B(learn_refused), .Y(update_enable_kept_n));
+  AND2x4_ASAP7_75t_L u_insert_low (.A(insert_low), .B(learn_duplicate_n), .Y(insert_low_kept));
+  AND2x2_ASAP7_75t_L u_insert_low_refresh (.A(insert_low), .B(learn_refused_n), .Y(insert_low_refresh));
+  OR2x4_ASAP7_75t_L u_insert_2_n (.A(insert_2_n), .B(learn_duplicate), .Y(insert_2_kept_n));
+  OR2x4_ASAP7_75t_L u_insert_3_n (.A(insert_3_n), .B(learn_duplicate), .Y(insert_3_kept_n));
+
   assign event_kind_refused = learn_refused ? 3'd6 : event_kind_next;
 
   // Decode stage 4
