@@ -373,3 +373,48 @@ They were not repaired in this run. Fill, the final report and the GDS
 followed (``6_final.gds``), and the picture of the routed top was taken
 from ``6_final.odb``.
 
+First sign-off run of the top
+-----------------------------
+
+``signoff run signoff/sav_top.toml`` on top run 9, started on commit
+722719e with the open list of that commit. Its figures, from extracted
+parasitics with 5% OCV, are far from the flow's estimate after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow after the tree (estimate)
+     - Sign-off
+   * - Setup, func, SS (ps)
+     - +10.3
+     - -192.8 at 867 of 18,773 endpoints (TNS -35.65 ns)
+   * - Hold, FF (ps)
+     - +15.0
+     - -76.0 at 972 endpoints
+   * - Port-register skew, SS (ps)
+     - not read
+     - 167 against 56
+   * - Pins over the 320 ps slew limit, SS
+     - 0 after repair
+     - 295
+   * - Static IR drop at the bumps, VDD and VSS
+     - not run
+     - 3.709% and 3.940% against 2%
+
+The worst setup path is again a capture register to lane 7's relay
+register (``desc_capture_data[2556]`` to ``desc_out_data[316]``), and the
+worst hold paths run from the descriptor pins to their capture registers.
+The capture registers' clock arrives up to 167 ps after the port registers'
+mean, so the port budgets, which count from that mean, no longer match
+where the tree delivers the clock. The checks that passed are lock, size,
+design, bench, coverage and mutants; equiv and rtl differ only at the
+lanes' scan inputs. Gate simulation of the top fails in every run at 1 ns,
+in the synthesized netlist as well as in the final one, on the lane
+model's assertion that a descriptor reached stage 2 outside an L slot in
+lane 3; its cause was not found. The DRC deck had not finished when this
+record was written, so the run has no verdict line here, and ten rows of
+the open list that no longer fail (antenna, structure, placement, grid,
+macros, parasitics, corners, power, exceptions, constrained) were taken
+out after it.
+

@@ -20,12 +20,15 @@ last run (on lane run 3) ends SIGNOFF OPEN with three items open: setup
 -10.6 ps at 4 endpoints, and one short at an SRAM pin, which the routing and
 LVS checks both report. The top has now been taken through every stage of
 the flow on lane run 3's views (top run 9): its global route converged with
-no overflow, and its detailed route ended with 226 markers after 21 passes,
-so it does not pass the routing check yet. Its whole `signoff` run, flat
-timing across the hierarchy and the clock-tree check across it had not
-finished when these figures were taken (see `signoff/pending`). The late
-change (duplicate-address refusal) exists as patches in `eco/` and a script
-on the routed lane, and its first layout misses setup by 273.5 ps. The RTL
+no overflow, and its detailed route ended with 226 markers after 21 passes.
+Its first whole `signoff` run finds setup -192.8 ps and hold -76.0 ps with
+extracted parasitics, 167 ps of port-register skew, 3.7% and 3.9% static
+IR drop at the bumps, the route's shorts, and a gate simulation that fails
+at 1 ns; flat timing and the clock-tree check across the hierarchy have not
+run on it. The late change (duplicate-address refusal) exists as patches
+in `eco/` and a script on the routed lane; its first layout misses setup by
+273.5 ps, and a restructured version, estimated at +13.8 ps after global
+routing, had not been routed when these figures were taken. The RTL
 is frozen (`runs/rtl_freeze.rst`), with two changes since, each recorded
 there with its reason.
 
@@ -56,8 +59,12 @@ ran on commits 7d1821c to b688844, on the views of lane run 3.
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps (repaired to a 10 ps margin), hold at the 15 ps margin (6,850 HB delay cells) | Top global route, ninth run |
 | Top global route | no overflow | 0 (349 gcells at the fifth extra pass, converged at the eleventh) | Top global route, ninth run |
 | Top detailed route | no violation | 226 markers after 21 passes (141 M3 shorts, most against VSS beside lane 5's north-west corner) | Top global route, ninth run |
-| Top sign-off, flat timing, clock trees across the hierarchy, IR drop at the bumps | met | not finished at these figures | open (`signoff/pending`) |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` check passes | Lane ECO |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup -192.8 ps at SS (867 endpoints, -35.65 ns), hold -76.0 ps at FF (972 endpoints) | first top sign-off run, Top global route |
+| Top port-register skew and slew | within 56 ps; 320 ps | skew 167 ps at SS; 295 pins over the slew limit | first top sign-off run |
+| Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS | first top sign-off run |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, routing, LVS, IR, gate simulation, crossings and sdc open; the DRC deck had not finished at these figures | `signoff run signoff/sav_top.toml` on top run 9 |
+| Flat timing and clock trees across the hierarchy | met | not run on the routed top yet | open |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
@@ -78,14 +85,16 @@ skew, scan shift and four-state simulations), each seen to fail on a bad
 input.
 
 Open, each with its figure in `signoff/pending`: the lane's setup (-10.6
-ps) and the short at one SRAM pin; the top's 226 detailed-route markers, its
-whole `signoff` run, IR drop at the bumps, and the flat timing and clock
+ps) and the short at one SRAM pin; the top's setup, hold, skew, slew, IR
+drop at the bumps, route shorts, n-well taps, gate simulation and the
+reg_req crossing, from its first sign-off run; the flat timing and clock
 tree checks across the hierarchy; a whole `make signoff` run from a clean
 checkout; and the late change. For the late change, the RTL and testbench
 patches (`eco/*.patch`) pass the bench on the patched copy, with a new
 `duplicate` run that fails on the frozen RTL. The script on the routed lane
-(`eco/lane_eco.tcl`) keeps every frozen cell in place but misses setup by
-273.5 ps, because the refusal term enters the update logic at its input.
+(`eco/lane_eco.tcl`) keeps every frozen cell in place; its first layout
+missed setup by 273.5 ps, because the refusal term entered the update logic
+at its input, and the term now gates the update terms at their drivers.
 The ECO's sign-off configurations (`signoff/sav_lane_eco.toml`,
 `signoff/sav_top_eco.toml`) have not run whole. `flow/scripts/eco.tcl`, a
 timing ECO on a routed database, was tried once on the lane and stopped in
@@ -106,7 +115,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 32 minutes (1,938 s; 21 passed, 0 failed) on a clean clone of commit b77520b with an empty HOME, on 15 cores shared with other runs, most of it the top's mutant run; the later commits change only records, pictures and this file.
+ends with a line `N passed, N failed`. It took 44 minutes (2,640 s; 21 passed, 0 failed) on a clean clone of commit 6c0c0a5 with an empty HOME, on 15 cores shared with a top-level sign-off run, most of it the two mutant runs; the later commits change the late change's files, records and this file, which CI does not use.
 
 | Make target | What it builds |
 |---|---|
