@@ -234,3 +234,13 @@ diagnosis and the fix.
      - 226 after 21 passes (24,563 after the first)
      - 7,670
      - Top global route
+   * - Top run 9, first sign-off run (commit 722719e)
+     - top
+     - sign-off, DRC deck unfinished
+     - -192.8 (func, SS, extracted)
+     - -35.65
+     - -76.0 (FF)
+     - as run 9
+     - 123 shorts in the routing check
+     - as run 9
+     - Top global route
