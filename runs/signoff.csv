@@ -13,3 +13,18 @@ sav_lane,setup_slack_ns,-0.010562
 sav_lane,synth_cells,24001
 sav_lane,timed_endpoints,21974
 sav_lane,wire_length_um,244297
+sav_top,bench_latency_cycles,8
+sav_top,bench_mlookups_per_s,595.24
+sav_top,cell_area_um2,7672.33
+sav_top,core_area_um2,229490
+sav_top,die_area_um2,231584
+sav_top,excepted_endpoints,372
+sav_top,exceptions,7
+sav_top,hold_slack_ns,-0.075984
+sav_top,max_delays_ns,30.24
+sav_top,period_ns,1.12
+sav_top,power_mw,357.596
+sav_top,setup_slack_ns,-0.211343
+sav_top,synth_cells,22249
+sav_top,timed_endpoints,38260
+sav_top,wire_length_um,1.72953e+06

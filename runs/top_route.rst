@@ -412,9 +412,14 @@ design, bench, coverage and mutants; equiv and rtl differ only at the
 lanes' scan inputs. Gate simulation of the top fails in every run at 1 ns,
 in the synthesized netlist as well as in the final one, on the lane
 model's assertion that a descriptor reached stage 2 outside an L slot in
-lane 3; its cause was not found. The DRC deck had not finished when this
-record was written, so the run has no verdict line here, and ten rows of
-the open list that no longer fail (antenna, structure, placement, grid,
-macros, parasitics, corners, power, exceptions, constrained) were taken
-out after it.
+lane 3; its cause was not found. The DRC deck, on 482 of the die's 2,408
+windows, found 6,916 markers of M7.W.2 (horizontal M7 wider than 640 nm,
+from about 286, 179 um) and 1,062 of V8.S.1-2 (V8 spacing in the grid's via
+arrays). The run took 95 minutes and ended::
+
+    SIGNOFF FAIL sav_top (not signed off): 7 passed; failed: structure, placement, macros, grid, antenna, power, corners, parasitics, constrained, exceptions, record; open: gatesim, equiv, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical, sdc, levels
+
+The eleven fails are rows of the open list under which nothing failed any
+more, and they were taken out after the run. Its figures went to
+``runs/signoff.csv`` (top power 357.6 mW at TT on the workload).
 

@@ -23,8 +23,8 @@ the flow on lane run 3's views (top run 9): its global route converged with
 no overflow, and its detailed route ended with 226 markers after 21 passes.
 Its first whole `signoff` run finds setup -192.8 ps and hold -76.0 ps with
 extracted parasitics, 167 ps of port-register skew, 3.7% and 3.9% static
-IR drop at the bumps, the route's shorts, and a gate simulation that fails
-at 1 ns; flat timing and the clock-tree check across the hierarchy have not
+IR drop at the bumps, the route's shorts, DRC markers in the grid and on
+M7, and a gate simulation that fails at 1 ns, and ends SIGNOFF FAIL; flat timing and the clock-tree check across the hierarchy have not
 run on it. The late change (duplicate-address refusal) exists as patches
 in `eco/` and a script on the routed lane; its first layout misses setup by
 273.5 ps, and a restructured version, estimated at +13.8 ps after global
@@ -62,7 +62,8 @@ ran on commits 7d1821c to b688844, on the views of lane run 3.
 | Top setup and hold, both modes, SS and FF, extracted | met | setup -192.8 ps at SS (867 endpoints, -35.65 ns), hold -76.0 ps at FF (972 endpoints) | first top sign-off run, Top global route |
 | Top port-register skew and slew | within 56 ps; 320 ps | skew 167 ps at SS; 295 pins over the slew limit | first top sign-off run |
 | Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS | first top sign-off run |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, routing, LVS, IR, gate simulation, crossings and sdc open; the DRC deck had not finished at these figures | `signoff run signoff/sav_top.toml` on top run 9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e) |
+| Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run |
 | Flat timing and clock trees across the hierarchy | met | not run on the routed top yet | open |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
