@@ -423,3 +423,35 @@ The eleven fails are rows of the open list under which nothing failed any
 more, and they were taken out after the run. Its figures went to
 ``runs/signoff.csv`` (top power 357.6 mW at TT on the workload).
 
+Flat timing (``scripts/flat_timing.tcl``) then read the top's and lane run
+3's final netlists with their sign-off parasitics, each lane under its own
+instance, one corner and mode a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Across a lane boundary, setup and hold (ps)
+   * - func, SS
+     - -271.8
+     - -70.9
+     - -50.5, -70.9
+   * - shift, SS
+     - +5,119.6
+     - -70.9
+     - +5,119.6, -70.9
+   * - func, FF
+     - +72.0
+     - -113.1
+     - +450.5, -77.7
+   * - shift, FF
+     - not finished when this record was written
+     -
+     -
+
+Every annotated net had full parasitics. The clock-tree check across the
+hierarchy, the scan shift simulations and the other steps of the sign-off
+script had not run on top run 9 when this record was written.
+

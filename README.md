@@ -24,8 +24,7 @@ no overflow, and its detailed route ended with 226 markers after 21 passes.
 Its first whole `signoff` run finds setup -192.8 ps and hold -76.0 ps with
 extracted parasitics, 167 ps of port-register skew, 3.7% and 3.9% static
 IR drop at the bumps, the route's shorts, DRC markers in the grid and on
-M7, and a gate simulation that fails at 1 ns, and ends SIGNOFF FAIL; flat timing and the clock-tree check across the hierarchy have not
-run on it. The late change (duplicate-address refusal) exists as patches
+M7, and a gate simulation that fails at 1 ns, and ends SIGNOFF FAIL. The late change (duplicate-address refusal) exists as patches
 in `eco/` and a script on the routed lane; its first layout misses setup by
 273.5 ps, and a restructured version, estimated at +13.8 ps after global
 routing, had not been routed when these figures were taken. The RTL
@@ -64,7 +63,8 @@ ran on commits 7d1821c to b688844, on the views of lane run 3.
 | Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS | first top sign-off run |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e) |
 | Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run |
-| Flat timing and clock trees across the hierarchy | met | not run on the routed top yet | open |
+| Flat timing across the hierarchy, extracted | met | func SS setup -271.8 ps, hold -70.9 ps (across a lane boundary -50.5 and -70.9 ps); func FF setup +72.0 ps, hold -113.1 ps; shift SS hold -70.9 ps; shift FF not finished | `scripts/flat_timing.tcl` on top run 9 and lane run 3 |
+| Clock trees across the hierarchy | met | not run on the routed top yet | open |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
