@@ -34,6 +34,21 @@ Changes after the freeze
   ``u_east_reset_sync``, ``u_core_reset_reg_sync``, ``u_reg_reset_sync``).
   The logic is unchanged. No top has been placed with it yet.
 
+- Session 5 (lane run 4), ``rtl/lane/sav_lane.sv`` and
+  ``rtl/lane/sav_lane_pending.sv``: the simulation checks (immediate
+  assertions, inside ``ifndef SYNTHESIS``) start once the lane, and the
+  pending-write buffer, have taken a reset. Reason: the top's first whole
+  sign-off run (top run 9) failed every gate-level run of ``gatesim`` at
+  1 ns, in the synthesized and the final netlist alike, with
+  ``sav_lane: a descriptor reached stage 2 outside an L slot`` in lane 3.
+  Those runs start the registers at random values, and the lane's reset
+  reaches it through the top's reset registers and its own, so for the
+  first edges the lane runs on its power-up state with ``reset`` low; the
+  check fired on that state. The runs that start from ones passed. No
+  synthesized logic changes. A ``signoff run --only gatesim`` of the top
+  (top run 9's netlists, the working tree's lane RTL) then passed all 20
+  runs.
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

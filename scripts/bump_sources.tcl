@@ -4,7 +4,9 @@
 # BUMP_DB is the top database with its power grid, and the TOML lines go to
 # BUMP_TOML. The bump array is the
 # plan's: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and y,
-# each bump a 16 um pad on M9 that feeds the straps under it.
+# each bump a 16 um pad on M9 that feeds the straps under it along its
+# width. One point a bump read 3.7% of drop on top run 9; a pad feeds a
+# strap over 16 um, so the points now follow the strap under the pad.
 set database $::env(BUMP_DB)
 set output $::env(BUMP_TOML)
 set pitch 50.0
@@ -62,8 +64,14 @@ proc feed_points {straps first_x first_y pitch pad die_x die_y} {
       if {![llength $under] && $nearest ne ""} {
         set under [list $nearest]
       }
+      # The pad lies on the strap along its whole width, so the strap
+      # takes current along that length: a point every 2 um of it.
       foreach centre [lsort -real -unique $under] {
-        lappend points [format {["M9", %.3f, %.3f]} $centre $y]
+        for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2 + 1e-6} {set dy [expr {$dy + 2.0}]} {
+          set point_y [expr {$y + $dy}]
+          if {$point_y < 0 || $point_y > $die_y} continue
+          lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+        }
       }
     }
   }

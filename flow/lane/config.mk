@@ -67,9 +67,12 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_post_gpl.tcl
 export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/lane_pre_resize.tcl
 
 # Timing repair
-# A setup margin of 15 ps, since the lane's first sign-off run missed setup
-# at SS by 12.8 ps where the flow's own repair stopped at 0.
-export SETUP_SLACK_MARGIN = 15
+# A setup margin of 35 ps. The lane's first sign-off run missed setup at SS
+# by 12.8 ps where the flow's own repair stopped at 0. Lane run 3, with a
+# margin of 15 ps, reached +15.3 ps after the tree and +8.0 ps at global
+# route (estimates), and its sign-off run read -10.6 ps at a clock gate's
+# enable: about 26 ps lost from the tree's repair to sign-off.
+export SETUP_SLACK_MARGIN = 35
 export HOLD_SLACK_MARGIN = 12
 # Repair slew to 20% under the 320 ps limit: extraction after routing gives
 # longer wires than the estimate, and that run found 56 pins over the limit.

@@ -293,8 +293,18 @@ module sav_lane
   end
 
   // Check that one requester uses the macros in each cycle
+  // The checks start once the lane has taken a reset: before that its
+  // registers hold whatever they powered up with, as in a gate-level run,
+  // where the reset reaches the lane through registers of the top.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (!reset) begin
+    if (reset) checks_armed <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset && checks_armed) begin
       assert (3'(clear_write) + 3'(lookup_now) + 3'(aging_grant) + 3'(register_grant) + 3'(writeback_grant) <= 3'd1)
       else $error("sav_lane: more than one macro requester in one cycle");
       assert (!(s1_valid && !slot_lookup))
@@ -303,6 +313,7 @@ module sav_lane
       else $error("sav_lane: a maintenance access outside the M slot");
     end
   end
+`endif
 
   // Stage 3 registers
   operation_t    s3_operation;

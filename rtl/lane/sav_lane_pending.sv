@@ -234,8 +234,17 @@ module sav_lane_pending
   end
 
   // Check the early write-back choice and the bypass select
+  // The checks start once the buffer has taken a reset, since before that
+  // its registers hold whatever they powered up with.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && checks_armed) begin
       if (writeback_grant) begin
         assert (writeback_select == round_robin(entry_valid, writeback_pointer))
         else $error("sav_lane_pending: write-back choice %b, entries %b", writeback_select, entry_valid);
@@ -251,7 +260,7 @@ module sav_lane_pending
 
   // Check that no two entries hold one bucket
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
           assert (!(entry_valid[i] && entry_valid[j] && entry_bucket[i] == entry_bucket[j]))
@@ -260,5 +269,7 @@ module sav_lane_pending
       end
     end
   end
+
+`endif
 
 endmodule
