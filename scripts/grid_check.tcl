@@ -54,12 +54,12 @@ if {$m7 == 0 || [llength $cuts] == 0} {
 }
 
 # Pairs of cuts closer than the spacing, each cut against those in its own
-# and the eight neighbouring 1 um buckets
+# and the eight neighbouring buckets of 0.2 um, wider than the spacing
 set close 0
 set buckets [dict create]
 foreach cut $cuts {
   lassign $cut x0 y0
-  dict lappend buckets [list [expr {$x0 / 1000}] [expr {$y0 / 1000}]] $cut
+  dict lappend buckets [list [expr {$x0 / 200}] [expr {$y0 / 200}]] $cut
 }
 dict for {key members} $buckets {
   lassign $key bx by
