@@ -105,9 +105,9 @@ its bumps are not the plan's, so only the comparison counts):
 
 The via stacks carry much of the drop, so the column limit that the DRC
 fix needs (below) costs drop, and the straps at half the pitch win it back.
-Sign-off read 1.5 times PSM's figure on run 9's grid; at that ratio the new
-grid would read about 2.1%, so the IR row stays open until a top is built
-on it. The feed points must be written again from the new grid.
+Sign-off read 1.5 (VDD) and 2.3 (VSS) times PSM's figures on run 9's grid;
+at those ratios the new grid would read about 2.1% and 2.7%, so the IR row
+stays open until a top is built on it and the VSS side needs more. The feed points must be written again from the new grid.
 
 DRC: the grid's via stacks
 --------------------------
