@@ -155,7 +155,11 @@ The 2,664 wells that the top's LVS names lie inside the lanes: the five
 printed are at x 257.688 um in lanes 5 and 1 (lane-local x 51.624 um, the
 lane's middle), under the lane's own cells (``DECAPx10``, ``AO21x1``,
 ``SDFHx1``, read from run 9's GDS). The lane's own sign-off run finds every
-well tapped. The cause was not found; the row stays open.
+well tapped. Lane run 3's GDS has 378 merged n-wells, 323 of them clear of
+its outline; eight lanes hold 2,584 such wells, near the 2,664 named. Most
+of the count may thus be lane wells whose taps (2,062 tap cells in each
+lane) the top's run does not count, and the remaining 80 or so the top's
+own; this was not found out, and the row stays open.
 
 Port buffers
 ------------
