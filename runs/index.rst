@@ -164,6 +164,16 @@ diagnosis and the fix.
      - 2 (one short at an SRAM pin)
      - 4,558
      - Lane route, run 3
+   * - Lane run 4, first try: 35 ps setup margin throughout (commit 76002b9)
+     - lane
+     - global route, stopped in its hold repair
+     - +36.0 after the tree, +32.0 at global route (estimates)
+     - 0
+     - -26.4 at global route (185 endpoints, SRAM write data)
+     - not read
+     - not run
+     - not read
+     - Lane route, run 4 first try
    * - Top run 3: port registers at their pins, HB hold cells (commit 53b07cd)
      - top
      - global route, stopped at the fourteenth extra pass

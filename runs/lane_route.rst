@@ -178,3 +178,33 @@ with the rest held. Its detailed route of the 185 changed nets then found
 with DRT-1231 (no access point) at ``u_classifier.g_rule[10].mask[14]/D``,
 a pin on a net that the ECO had not touched, after more than an hour. The
 script is not part of the flow.
+
+Lane run 4, first try: a 35 ps setup margin throughout
+------------------------------------------------------
+
+Lane run 3 read -10.6 ps at sign-off where its repair after the tree had
+reached +15.3 ps and its global route +8.0 ps (estimates), so run 4 set the
+setup margin to 35 ps (commit 76002b9), with the lane's simulation checks
+armed by the first reset (RTL freeze record) and the RTL of that commit.
+It started as the first stage of ``make signoff``. The repair after the
+tree reached the margin::
+
+    final |       0 |     207 |       25 |      1 |     2 |    +0.1% |   36.009 |        0.0 |        0.0 |      0 | u_meta_sram.u_macro/addr_in[2]
+    final |       0 |    3553 |            0 |    +2.8% |  12.016 |   0.000 | s1_desc[18]$_DFF_P_/D
+
+The repair at global route then worked on every endpoint under 35 ps
+(180 resized, 27 inserted, 10 cloned; it ended at +32.0 ps with 4 endpoints
+short) and left hold broken at the SRAMs' write data::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 185 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -26.394 | -1215.244 | u_meta_sram.u_macro/wd_in[6]
+
+Its hold repair legalized the lane after every few buffers: about 200
+buffers in 40 minutes, with no second progress line, and the run was
+stopped. Diagnosis: the margin at global route, not after the tree, made
+the resizes that broke hold, and the global route's hold repair is too slow
+to mend them. Fix: 35 ps in the repair after the tree only
+(``flow/scripts/lane_post_cts.tcl`` sets it for that call) and 15 ps at
+global route, as in run 3 (commit of this record). Run 4 was started again
+from synthesis, again as the first stage of ``make signoff``.

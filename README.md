@@ -60,16 +60,16 @@ ran on commits 7d1821c to b688844, on the views of lane run 3.
 | Top detailed route | no violation | 226 markers after 21 passes (141 M3 shorts, most against VSS beside lane 5's north-west corner) | Top global route, ninth run |
 | Top setup and hold, both modes, SS and FF, extracted | met | setup -192.8 ps at SS (867 endpoints, -35.65 ns), hold -76.0 ps at FF (972 endpoints) | first top sign-off run, Top global route |
 | Top port-register skew and slew | within 56 ps; 320 ps | skew 167 ps at SS; 295 pins over the slew limit | first top sign-off run |
-| Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS | first top sign-off run |
+| Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS; 3.020% and 3.644% with the feed points along each strap under a pad | first top sign-off run; `signoff run --only ir` on top run 9 (Top run 9 follow-up) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e) |
 | Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run |
-| Flat timing across the hierarchy, extracted | met | func SS setup -271.8 ps, hold -70.9 ps (across a lane boundary -50.5 and -70.9 ps); func FF setup +72.0 ps, hold -113.1 ps; shift SS hold -70.9 ps; shift FF not finished | `scripts/flat_timing.tcl` on top run 9 and lane run 3 |
-| Clock trees across the hierarchy | met | not run on the routed top yet | open |
+| Flat timing across the hierarchy, extracted | met | func SS setup -271.8 ps, hold -70.9 ps (across a lane boundary -50.5 and -70.9 ps); func FF setup +72.0 ps, hold -113.1 ps; shift SS hold -70.9 ps; shift FF hold -113.1 ps (boundary -77.7 ps) | `scripts/flat_timing.tcl` on top run 9 and lane run 3 |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 566.0 to 832.8 ps at SS (farthest port register 167.0 ps from the mean), 342.8 to 575.9 ps at FF; across the hierarchy 221.3 ps (SS) and 188.2 ps (FF) from the mean; the lane alone passes (19.3 ps) | `scripts/clock_tree.tcl` on top run 9 and lane run 3 (Top run 9 follow-up) |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
-| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2), top 8 of 6,080 to 6,081 and one of 35 (placed tops of commits fb43e23 and d495efd, the latter on the routed lane of run 2); all flush | `make scan-sim-lane`, `make scan-sim-top` |
+| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2); top 9 chains, 7,856 scan flops of its own and the lanes' chains, on the routed top of run 9 with the routed lane of run 3; all flush | `make scan-sim-lane`, `make scan-sim-top` (Top run 9 follow-up) |
 | Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane of run 2 |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
 
