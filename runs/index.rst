@@ -164,7 +164,7 @@ diagnosis and the fix.
      - 2 (one short at an SRAM pin)
      - 4,558
      - Lane route, run 3
-   * - Lane run 4, first try: 35 ps setup margin throughout (commit 76002b9)
+   * - Lane run 4, first two tries: 35 ps setup margin for every endpoint (commits 76002b9, 915efc7)
      - lane
      - global route, stopped in its hold repair
      - +36.0 after the tree, +32.0 at global route (estimates)
@@ -173,7 +173,7 @@ diagnosis and the fix.
      - not read
      - not run
      - not read
-     - Lane route, run 4 first try
+     - Lane route, run 4 first tries
    * - Top run 3: port registers at their pins, HB hold cells (commit 53b07cd)
      - top
      - global route, stopped at the fourteenth extra pass

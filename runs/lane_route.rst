@@ -179,8 +179,8 @@ with DRT-1231 (no access point) at ``u_classifier.g_rule[10].mask[14]/D``,
 a pin on a net that the ECO had not touched, after more than an hour. The
 script is not part of the flow.
 
-Lane run 4, first try: a 35 ps setup margin throughout
-------------------------------------------------------
+Lane run 4, first tries: a 35 ps setup margin for every endpoint
+----------------------------------------------------------------
 
 Lane run 3 read -10.6 ps at sign-off where its repair after the tree had
 reached +15.3 ps and its global route +8.0 ps (estimates), so run 4 set the
@@ -202,9 +202,24 @@ short) and left hold broken at the SRAMs' write data::
 
 Its hold repair legalized the lane after every few buffers: about 200
 buffers in 40 minutes, with no second progress line, and the run was
-stopped. Diagnosis: the margin at global route, not after the tree, made
-the resizes that broke hold, and the global route's hold repair is too slow
-to mend them. Fix: 35 ps in the repair after the tree only
-(``flow/scripts/lane_post_cts.tcl`` sets it for that call) and 15 ps at
-global route, as in run 3 (commit of this record). Run 4 was started again
-from synthesis, again as the first stage of ``make signoff``.
+stopped. A second try kept 35 ps after the tree and 15 ps at global route
+(commit 915efc7): the tree's repair gave the same figures, the global
+route's setup repair changed only 41 cells (+16.5 ps), and hold again read
+185 endpoints under 0, so that try was stopped too. An analysis of its
+``4_cts.odb`` at FF (OpenROAD, the stage's SDC) read the worst hold
+-22.6 ps with the placement's wire estimate and -56.4 ps after a global
+route; 72 of the 85 endpoints under 0 there were the meta SRAM's address
+and write-data pins, whose setup the 35 ps repair had worked on
+(``u_meta_sram.u_macro/addr_in[2]`` was its last worst endpoint).
+
+Diagnosis: a 35 ps margin for every endpoint speeds up the SRAM inputs,
+whose setup and hold windows are both narrow, and the hold that the tree's
+repair then buys with the placement's estimate does not hold at global
+route. Fix: 15 ps for every endpoint as in run 3, and 25 ps more only on
+the clock gates' enables, whose clock comes early and where run 3 missed:
+the repair after the tree runs with 60 ps of setup uncertainty on the 105
+gates' clock pins, which is taken off again before the SDC is written
+(``flow/scripts/lane_post_cts.tcl``). Tried on the tree of the second try:
+the pin uncertainty moved ``u_pending.g_entry[0].g_way[0].u_iid_gate``'s
+enable from +23.35 to -1.65 ps and back after it was taken off. Run 4 was
+started again from synthesis.

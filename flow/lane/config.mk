@@ -67,17 +67,17 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_SCRIPTS)/lane_post_gpl.tcl
 export PRE_RESIZE_TCL = $(LANE_SCRIPTS)/lane_pre_resize.tcl
 
 # Timing repair
-# A setup margin of 15 ps at global route, and 35 ps in the repair after
-# the tree (flow/scripts/lane_post_cts.tcl). The lane's first sign-off run
-# missed setup at SS by 12.8 ps where the flow's own repair stopped at 0.
-# Lane run 3, with 15 ps throughout, reached +15.3 ps after the tree and
-# +8.0 ps at global route (estimates), and its sign-off run read -10.6 ps
-# at a clock gate's enable: about 26 ps lost from the tree's repair to
-# sign-off. A first try of lane run 4 with 35 ps throughout reached +36.0
-# ps after the tree, but the repair at global route then resized 180 cells
-# for the 35 ps, broke hold at the SRAMs' write data by up to 26 ps (185
-# endpoints), and its hold repair legalized after every few buffers: about
-# 200 buffers in 40 minutes, and it was stopped.
+# A setup margin of 15 ps, and 25 ps more on the clock gates' enables in
+# the repair after the tree (flow/scripts/lane_post_cts.tcl). Lane run 3,
+# with 15 ps, reached +15.3 ps after the tree and +8.0 ps at global route
+# (estimates), and its sign-off run read -10.6 ps at a clock gate's enable.
+# Two tries of lane run 4 with 35 ps for all endpoints after the tree reached
+# +36.0 ps there, but the repair sped up the meta SRAM's address and write
+# data, and at global route hold read up to -26 ps at 185 endpoints (at FF
+# with global-route parasitics, 72 of the 85 worst were the meta SRAM's
+# pins); the global route's hold repair then
+# legalized after every few buffers (about 200 in 40 minutes) and both tries
+# were stopped (runs/lane_route.rst).
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 12
 # Repair slew to 20% under the 320 ps limit: extraction after routing gives

@@ -10,10 +10,19 @@ report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
 # Repair setup and hold on the built tree
-# Setup to 35 ps here, where the global route's repair keeps 15 ps (see
-# flow/lane/config.mk for the figures behind both).
-set ::env(SETUP_SLACK_MARGIN) 35
+# The clock gates' enables get 25 ps more setup for this repair only: their
+# clock comes early, and lane run 3 lost 26 ps on them from this repair to
+# sign-off (-10.6 ps at u_pending's gates). The extra uncertainty is taken
+# off again, so the written SDC and the later repairs keep the clock's own
+# 35 ps (see flow/lane/config.mk for why not a larger margin everywhere).
+set gate_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
+if {![llength $gate_clock_pins]} {
+  utl::error FLW 960 "lane repair: no clock gate found"
+}
+set_clock_uncertainty -setup 60 $gate_clock_pins
+utl::info FLW 961 "lane repair: [llength $gate_clock_pins] clock gates held to 25 ps more setup"
 repair_timing_helper
+unset_clock_uncertainty -setup $gate_clock_pins
 detailed_placement
 check_placement -verbose
 report_checks -path_delay max -format end -group_path_count 5
