@@ -255,3 +255,27 @@ it. The flow now builds the tree without it, at the same buffer count;
 the smaller clusters gain little for twice the buffers and were left out.
 The spread that remains (about 95 ps) is still over the 56 ps port budget,
 so the next top run is judged on it after its tree.
+
+Trial top run on lane run 3's views
+-----------------------------------
+
+The fixes above (grid, tree, port buffers, commits e2cb445 and e2a7e36)
+were taken through the flow from synthesis to global route on lane run 3's
+views, in a build folder of its own with six threads (the committed
+configuration; ``LANE_VIEWS`` named the kept views of lane run 3), while
+lane run 4 rebuilt the lane. Synthesis to the tree took 35 minutes.
+
+- Port buffers: ``top ports: 4 output ports driven by logic got a kept buffer``.
+- After the tree (flow's report, estimated wires): setup repaired to
+  +10.2 ps (the 10 ps margin), hold to +15.0 ps with 4,479 hold buffers.
+- Global route: no overflow, converged at the tenth extra pass, 11.4
+  minutes. Final usage M2 28.1%, M3 23.6%, M4 28.6%, M5 12.4%, M6 14.6%, M7 1.0%.
+- Clock trees (``scripts/clock_tree.tcl`` on its ``4_cts.odb``, the
+  platform's wire values; top run 9 on the same footing in brackets):
+  core_clk registers 709.9 to 959.4 ps at SS, skew 249.5 ps, farthest port
+  register 183.7 ps from the mean (373.6 and 241.1 ps); at FF 459.3 to
+  670.0 ps, skew 210.6 ps, 151.5 ps from the mean. Better, and still far
+  over the 56 ps port budget.
+
+Its detailed route was started on six threads beside lane run 4, to learn
+the route's markers and time on the new grid.
