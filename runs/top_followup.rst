@@ -277,5 +277,13 @@ lane run 4 rebuilt the lane. Synthesis to the tree took 35 minutes.
   670.0 ps, skew 210.6 ps, 151.5 ps from the mean. Better, and still far
   over the 56 ps port budget.
 
+- The same tree with clock wires on M5, as the flow estimates them, by
+  region: capture block (x under 50 um, 2,327 registers) 686 to 778 ps,
+  mean 724; the spine's relay and station registers means 685 to 704 ps;
+  the verdict block (x over 500 um, 855) 700 to 775 ps, mean 739. The two
+  edge blocks now sit within 40 ps of the spine on average, but each spreads
+  about 90 ps inside itself, which the tree builder's clusters do not
+  balance: the next step is a tree of their own for the two blocks.
+
 Its detailed route was started on six threads beside lane run 4, to learn
 the route's markers and time on the new grid.
