@@ -101,6 +101,15 @@ export POST_CTS_TCL = $(LANE_SCRIPTS)/lane_post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# No repair at global route. In three tries of lane run 4 the global route
+# found hold under 0 at 185 to 477 endpoints, most at the meta SRAM's
+# address and write data (-26 to -30 ps against +12 ps after the tree with
+# the placement's estimate), and its hold repair legalized the lane after
+# every few buffers: about 200 buffers in 40 minutes. Hold and setup left
+# after routing are mended by an ECO on the routed lane, with extracted
+# parasitics; lane run 3's global-route repair had taken about 8 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Stop detailed routing after 20 passes; the first run left its last 4
 # markers at pass 5 and spent 59 more passes on them.
 export DETAILED_ROUTE_END_ITERATION = 20
