@@ -174,6 +174,16 @@ diagnosis and the fix.
      - not run
      - not read
      - Lane route, run 4 first tries
+   * - Lane run 4, third try: 15 ps margin, clock-gate enables 25 ps more (commit 62e0b4d)
+     - lane
+     - global route, stopped in its hold repair
+     - +16.4 after the tree, +16.6 at global route (estimates)
+     - 0
+     - -29.8 at global route (477 endpoints, meta SRAM write data)
+     - not read
+     - not run
+     - not read
+     - Lane route, run 4 first tries
    * - Top run 3: port registers at their pins, HB hold cells (commit 53b07cd)
      - top
      - global route, stopped at the fourteenth extra pass

@@ -221,5 +221,26 @@ the repair after the tree runs with 60 ps of setup uncertainty on the 105
 gates' clock pins, which is taken off again before the SDC is written
 (``flow/scripts/lane_post_cts.tcl``). Tried on the tree of the second try:
 the pin uncertainty moved ``u_pending.g_entry[0].g_way[0].u_iid_gate``'s
-enable from +23.35 to -1.65 ps and back after it was taken off. Run 4 was
-started again from synthesis.
+enable from +23.35 to -1.65 ps and back after it was taken off. 
+The third try (commit 62e0b4d) did what it should after the tree::
+
+    [INFO FLW-0961] lane repair: 105 clock gates held to 25 ps more setup
+        final |       0 |     257 |       20 |      1 |     2 |    +0.0% |   16.364 |        0.0 |        0.0 |      0 | u_meta_sram.u_macro/addr_in[4]
+        final |       0 |    3192 |            0 |    +2.5% |  12.007 |   0.000 | u_classifier.g_rule[26].rule_code[0]$_DFF_P_/SI
+
+but at global route, with 15 ps for every endpoint, hold read worse than
+before::
+
+    [INFO RSZ-0046] Found 477 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -29.817 | -1359.381 | u_meta_sram.u_macro/wd_in[0]
+
+and the hold repair crawled as before (four legalizations in five
+minutes). So the 35 ps margin was not the cause of the global route's hold
+misses at the meta SRAM; the hold that the tree's repair buys there with
+the placement's estimate does not survive the global route's wires in
+this lane build, for a reason not found (lane run 3's global-route repair
+took about 8 minutes). With the session's time in view, the lane now skips
+the repair at global route (``SKIP_INCREMENTAL_REPAIR = 1``, as the top
+does), and what is left after routing is for an ECO on the routed lane with
+extracted parasitics. Run 4 was started again from synthesis with that
+(commit of this record's change to ``flow/lane/config.mk``).
