@@ -243,4 +243,4 @@ took about 8 minutes). With the session's time in view, the lane now skips
 the repair at global route (``SKIP_INCREMENTAL_REPAIR = 1``, as the top
 does), and what is left after routing is for an ECO on the routed lane with
 extracted parasitics. Run 4 was started again from synthesis with that
-(commit of this record's change to ``flow/lane/config.mk``).
+(commit 35490c8).
