@@ -16,20 +16,30 @@ power-grid and scan scripts.
 
 The design is **not signed off**. The lane has been taken through every
 stage to GDS three times and through a whole `signoff` run three times; its
-last run (on lane run 3) ends SIGNOFF OPEN with three items open: setup
--10.6 ps at 4 endpoints, and one short at an SRAM pin, which the routing and
-LVS checks both report. The top has now been taken through every stage of
-the flow on lane run 3's views (top run 9): its global route converged with
-no overflow, and its detailed route ended with 226 markers after 21 passes.
-Its first whole `signoff` run finds setup -192.8 ps and hold -76.0 ps with
-extracted parasitics, 167 ps of port-register skew, 3.7% and 3.9% static
-IR drop at the bumps, the route's shorts, DRC markers in the grid and on
-M7, and a gate simulation that fails at 1 ns, and ends SIGNOFF FAIL. The late change (duplicate-address refusal) exists as patches
-in `eco/` and a script on the routed lane; its first layout misses setup by
-273.5 ps, and a restructured version, estimated at +13.8 ps after global
-routing, had not been routed when these figures were taken. The RTL
-is frozen (`runs/rtl_freeze.rst`), with two changes since, each recorded
-there with its reason.
+last sign-off run (on lane run 3) ends SIGNOFF OPEN with three
+items open: setup -10.6 ps at 4 endpoints, and one short at an SRAM pin,
+which the routing and LVS checks both report. A fourth lane run is being
+built by `make signoff` with the clock gates' enables repaired to 25 ps more
+setup and no repair at global route (three earlier tries stopped at global
+route, `runs/lane_route.rst`). The top has been taken through every stage
+of the flow on lane run 3's views (top run 9); its first whole `signoff` run
+finds setup -192.8 ps and hold -76.0 ps with extracted parasitics, 167 ps
+of port-register skew, 3.7% and 3.9% static IR drop at the bumps, the
+route's shorts and DRC markers in the grid, and ends SIGNOFF FAIL. Checks
+run since on top run 9 (`runs/top_followup.rst`): the scan chains flush on
+the routed top; gate simulation and the clock-domain crossings pass after a
+fix each (the lane's simulation checks now wait for its first reset; the
+reg_req crossing entry names its one destination); the clock-tree check
+fails at the top and across the hierarchy (skew 266.8 ps at SS). The
+causes found for the grid's DRC markers, the IR drop, the skew and three
+unbuffered output ports are fixed in the flow for the next top run; a trial
+of it on lane run 3's views reached global route with no overflow and a
+third less clock skew, and is being routed. The late change
+(duplicate-address refusal) exists as patches in `eco/` and a script on the
+routed lane; its first layout misses setup by 273.5 ps, and a restructured
+version, estimated at +13.8 ps after global routing, has not been routed.
+The RTL is frozen (`runs/rtl_freeze.rst`), with three changes since, each
+recorded there with its reason.
 
 ## Targets and results
 
@@ -61,7 +71,7 @@ ran on commits 7d1821c to b688844, on the views of lane run 3.
 | Top setup and hold, both modes, SS and FF, extracted | met | setup -192.8 ps at SS (867 endpoints, -35.65 ns), hold -76.0 ps at FF (972 endpoints) | first top sign-off run, Top global route |
 | Top port-register skew and slew | within 56 ps; 320 ps | skew 167 ps at SS; 295 pins over the slew limit | first top sign-off run |
 | Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS; 3.020% and 3.644% with the feed points along each strap under a pad | first top sign-off run; `signoff run --only ir` on top run 9 (Top run 9 follow-up) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels. Since then, on the same layout: gate simulation 20 of 20 runs pass, crossings pass | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e); `signoff run --only gatesim` and `--only crossings` (Top run 9 follow-up) |
 | Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run |
 | Flat timing across the hierarchy, extracted | met | func SS setup -271.8 ps, hold -70.9 ps (across a lane boundary -50.5 and -70.9 ps); func FF setup +72.0 ps, hold -113.1 ps; shift SS hold -70.9 ps; shift FF hold -113.1 ps (boundary -77.7 ps) | `scripts/flat_timing.tcl` on top run 9 and lane run 3 |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 566.0 to 832.8 ps at SS (farthest port register 167.0 ps from the mean), 342.8 to 575.9 ps at FF; across the hierarchy 221.3 ps (SS) and 188.2 ps (FF) from the mean; the lane alone passes (19.3 ps) | `scripts/clock_tree.tcl` on top run 9 and lane run 3 (Top run 9 follow-up) |
@@ -83,14 +93,19 @@ constraints for both modes at both levels, scan stitching by location at
 both levels, the lane's flow to GDS, and the scripts of the project's own
 checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
 skew, scan shift and four-state simulations), each seen to fail on a bad
-input.
+input. `scripts/grid_check.tcl` measures the two grid rules that the top's
+DRC run broke (M7 pad width, V8 cut spacing) in a database; it failed on top
+run 9's grid and passes on the new one, and the DRC deck of a sign-off run
+stays the judge.
 
 Open, each with its figure in `signoff/pending`: the lane's setup (-10.6
 ps) and the short at one SRAM pin; the top's setup, hold, skew, slew, IR
-drop at the bumps, route shorts, n-well taps, gate simulation and the
-reg_req crossing, from its first sign-off run; the flat timing and clock
-tree checks across the hierarchy; a whole `make signoff` run from a clean
-checkout; and the late change. For the late change, the RTL and testbench
+drop at the bumps, DRC markers in the grid, route shorts and n-well taps,
+from its first sign-off run (gate simulation and the reg_req crossing have
+passed since in `signoff run --only` runs on the same layout, and their
+rows were taken out); the flat timing and clock tree checks across the
+hierarchy; a whole `make signoff` run from a clean checkout; and the late
+change. For the late change, the RTL and testbench
 patches (`eco/*.patch`) pass the bench on the patched copy, with a new
 `duplicate` run that fails on the frozen RTL. The script on the routed lane
 (`eco/lane_eco.tcl`) keeps every frozen cell in place; its first layout
