@@ -244,3 +244,21 @@ the repair at global route (``SKIP_INCREMENTAL_REPAIR = 1``, as the top
 does), and what is left after routing is for an ECO on the routed lane with
 extracted parasitics. Run 4 was started again from synthesis with that
 (commit 35490c8).
+
+Why the meta SRAM's hold breaks at global route
+-----------------------------------------------
+
+Read on the third try's ``4_cts.odb`` at FF (OpenROAD, the stage's SDC),
+for the path to ``u_meta_sram.u_macro/wd_in[0]``: the data arrives at
+308.3 ps with the placement's wire estimate and 309.1 ps with the global
+route's, but the SRAM's clock moves from 252.3 to 299.2 ps. The last clock
+net, ``delaynet_14_core_clk`` from ``delaybuf_14_core_clk``, goes from
+37.8 fF, 68 ps of slew and 29.6 ps of wire delay to 48.8 fF, 214 ps and
+94.8 ps. Its driver stands at (65.0, 144.5) um, east of the SRAM, while the
+SRAM's clock pin is on its west edge at (43.3, 161.7) um, beside the lane's
+north edge with which the SRAM is flush. Over a macro the lane has no
+horizontal layer to cross on (M4 is the macro's, M6 is kept for the top),
+so the route goes round the SRAM's south end. The fix belongs in the tree:
+the meta SRAM's clock must be driven from its pin side. It is not in lane
+run 4, which was already past that point; run 4's sign-off will show what
+this leaves.
