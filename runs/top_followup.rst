@@ -286,4 +286,7 @@ lane run 4 rebuilt the lane. Synthesis to the tree took 35 minutes.
   balance: the next step is a tree of their own for the two blocks.
 
 Its detailed route was started on six threads beside lane run 4, to learn
-the route's markers and time on the new grid.
+the route's markers and time on the new grid: 24,868 markers after the
+first pass (top run 9: 24,563) and 6,073 after the second, 72 minutes in.
+It was stopped there to free the cores for CI, so the new grid's effect on
+the route's end is not known; the first passes show no gain in markers.
