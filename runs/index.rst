@@ -264,3 +264,13 @@ diagnosis and the fix.
      - 123 shorts in the routing check
      - as run 9
      - Top global route
+   * - Top trial run on lane run 3's views: grid at 10 um with narrow via stacks, tree without obstruction awareness, kept port buffers (commits e2cb445, e2a7e36)
+     - top
+     - detailed route, stopped after its second pass
+     - +10.2 after the tree
+     - 0
+     - +15.0 after the tree (4,479 hold buffers)
+     - 0 (converged at the tenth extra pass)
+     - 6,073 after two passes (24,868 after the first)
+     - not read
+     - Top run 9 follow-up
