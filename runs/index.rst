@@ -184,6 +184,16 @@ diagnosis and the fix.
      - not run
      - not read
      - Lane route, run 4 first tries
+   * - Lane run 4: clock-gate enables 25 ps more, no repair at global route (commit 35490c8)
+     - lane
+     - GDS and a whole sign-off run
+     - -22.2 (sign-off, func, SS)
+     - -0.267
+     - -13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 4,476
+     - Lane route, run 4
    * - Top run 3: port registers at their pins, HB hold cells (commit 53b07cd)
      - top
      - global route, stopped at the fourteenth extra pass

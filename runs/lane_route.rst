@@ -262,3 +262,48 @@ so the route goes round the SRAM's south end. The fix belongs in the tree:
 the meta SRAM's clock must be driven from its pin side. It is not in lane
 run 4, which was already past that point; run 4's sign-off will show what
 this leaves.
+
+Lane run 4
+----------
+
+Commit 35490c8, started by ``make signoff`` on a build folder whose lane
+stages were stale (the Makefile and ``rtl/common`` had changed since lane
+run 3), so the lane was rebuilt from synthesis: 15 ps of setup margin, the
+clock gates' enables 25 ps more in the repair after the tree, no repair at
+global route, the lane's simulation checks armed by the first reset.
+
+- After the tree: setup +16.4 ps, hold at the 12 ps margin with 3,192 hold
+  buffers (estimates).
+- Global route: no overflow (M3 45.0%, M2 34.1%), 58 seconds; setup
+  -7.6 ps with the global route's parasitics, unrepaired.
+- Detailed route: 11,881 markers after the first pass, 2,061, 1,525, 69,
+  then 10, and 0 at the end; 2 h 02 min on eight threads. The short at the
+  SRAM pin of runs 2 and 3 is gone.
+- The flow's final report: setup -22.17 ps, TNS -0.267 ns.
+
+The whole sign-off run (``make signoff``'s lane phase, 1,238 s) ended::
+
+    SIGNOFF FAIL sav_lane (not signed off): 24 passed; failed: routing, lvs, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+routing and lvs failed only on their open rows from run 3, under which
+nothing failed any more; the rows were taken out. Open:
+
+- setup -22.2 ps at SS in func, 35 of 10,829 endpoints, still at the
+  pending-write buffer's clock gates (``u_pending.select_q[1]`` to
+  ``u_pending.g_entry[1].g_way[1].u_iid_gate.u_gate/ENA``), 266.9 ps in all:
+  the 25 ps more that the repair after the tree gave those enables were
+  lost on the way to sign-off, and with no repair at global route the loss
+  is larger than run 3's;
+- hold -13.1 ps at FF in both modes, 44 endpoints, at the meta SRAM's write
+  data (``u_pending.entry_meta[76]`` to ``u_meta_sram.u_macro/wd_in[12]``),
+  as the global route had foretold (the clock net round the macro);
+- clock slew 63.1 ps at TT against 60 ps at 7 of 5,103 register clock pins
+  (``u_pending.g_entry[0].bucket[6]``), a check that run 3 passed.
+
+Passed: bench 13 of 13, gatesim 20 of 20, equiv, rtl, crossings, coverage,
+mutants, electrical, DRC deck (38 of 187 windows), LVS trace, IR 0.53% VDD
+and 0.50% VSS (limit 1%), power 37.79 mW, placement, grid and the rest.
+The three open items are for an ECO on this routed lane with its sign-off
+parasitics (hold buffers at the meta SRAM, the gates' enables, the seven
+clock pins); the meta SRAM's clock belongs on its pin side in the next
+build of the lane.

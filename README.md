@@ -12,16 +12,18 @@ power-grid and scan scripts.
 
 ![Routed top level of the ninth top run (commits 7d1821c to b688844): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
 
-![Routed lane of lane run 3 (commit e9752dd): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
+![Routed lane of lane run 4 (commit 35490c8): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
-stage to GDS three times and through a whole `signoff` run three times; its
-last sign-off run (on lane run 3) ends SIGNOFF OPEN with three
-items open: setup -10.6 ps at 4 endpoints, and one short at an SRAM pin,
-which the routing and LVS checks both report. A fourth lane run is being
-built by `make signoff` with the clock gates' enables repaired to 25 ps more
-setup and no repair at global route (three earlier tries stopped at global
-route, `runs/lane_route.rst`). The top has been taken through every stage
+stage to GDS four times and through a whole `signoff` run four times. Its
+last run, lane run 4, built by `make signoff` from synthesis, routed with
+no marker (the SRAM-pin short of runs 2 and 3 is gone), and its sign-off
+run ends SIGNOFF FAIL with 24 checks passed: setup -22.2 ps at the
+pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write
+data, and clock slew 63.1 ps against 60 ps at seven clock pins are open;
+the other two fails were open rows from run 3 under which nothing failed
+any more. Three earlier tries of run 4 were stopped in the global route's
+hold repair (`runs/lane_route.rst`). The top has been taken through every stage
 of the flow on lane run 3's views (top run 9); its first whole `signoff` run
 finds setup -192.8 ps and hold -76.0 ps with extracted parasitics, 167 ps
 of port-register skew, 3.7% and 3.9% static IR drop at the bumps, the
@@ -32,9 +34,10 @@ fix each (the lane's simulation checks now wait for its first reset; the
 reg_req crossing entry names its one destination); the clock-tree check
 fails at the top and across the hierarchy (skew 266.8 ps at SS). The
 causes found for the grid's DRC markers, the IR drop, the skew and three
-unbuffered output ports are fixed in the flow for the next top run; a trial
+unbuffered output ports are fixed in the flow for the next top run, which
+`make signoff` began on lane run 4's views; a trial
 of it on lane run 3's views reached global route with no overflow and a
-third less clock skew, and is being routed. The late change
+third less clock skew; its detailed route was stopped after two passes. The late change
 (duplicate-address refusal) exists as patches in `eco/` and a script on the
 routed lane; its first layout misses setup by 273.5 ps, and a restructured
 version, estimated at +13.8 ps after global routing, has not been routed.
@@ -44,27 +47,28 @@ recorded there with its reason.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). The lane's last
-flow run ran on commit e9752dd (RTL of that commit), and its last sign-off
-run on commit 3111645 with the same layout; the top's last run (top run 9)
-ran on commits 7d1821c to b688844, on the views of lane run 3.
+flow and sign-off run (lane run 4) ran on commit 35490c8 in `make signoff`;
+the top's last run (top run 9) ran on commits 7d1821c to b688844, on the
+views of lane run 3, and the checks on it since on commits 76002b9 to
+e2a7e36 (Top run 9 follow-up).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
-| Lane cells | planned 24,000, at most 48,000 | 24,001 after synthesis | lane sign-off of run 3 (`size`) |
+| Lane cells | planned 24,000, at most 48,000 | 23,896 after synthesis | lane sign-off of run 4 (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
-| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +15.3 ps, hold at the 12 ps margin (3,854 hold buffers) | Lane route, run 3 |
-| Lane global route | no overflow | 0 | Lane route, run 3 |
-| Lane detailed route | no violation | 2 markers, one short at an SRAM pin (g_iid_macro[3], rdata[13]) | Lane route, run 3 |
-| Lane setup and hold, both modes, SS and FF, extracted | met | setup -10.6 ps (4 endpoints), hold +8.3 ps | Lane route, run 3 (sign-off) |
-| Lane slew, capacitance and port buffers | within limits | no pin over the 320 ps limit; every scan port buffered | Lane route, run 3 (sign-off) |
-| Lane static IR drop | at most 1% | 0.58% VDD, 0.41% VSS (SRAM power estimated) | Lane route, run 3 (sign-off) |
-| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace: the short above | Lane route, run 3 (sign-off) |
-| Lane power, workload at TT | none stated | 37.89 mW | Lane route, run 3 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; open: slack, routing, LVS | `signoff run signoff/sav_lane.toml` on lane run 3, commit 3111645 |
+| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +16.4 ps (clock-gate enables repaired to 25 ps more), hold at the 12 ps margin (3,192 hold buffers) | Lane route, run 4 |
+| Lane global route | no overflow | 0 | Lane route, run 4 |
+| Lane detailed route | no violation | 0 markers after 20 passes (2 h 02 min) | Lane route, run 4 |
+| Lane setup and hold, both modes, SS and FF, extracted | met | setup -22.2 ps at SS (35 endpoints, clock-gate enables), hold -13.1 ps at FF (44 endpoints, meta SRAM write data); lane run 3 had -10.6 ps and +8.3 ps | Lane route, run 4 (sign-off) |
+| Lane slew, capacitance and port buffers | within limits | no pin over the 320 ps limit; every scan port buffered; clock slew 63.1 ps at TT at 7 register clock pins against 60 ps | Lane route, run 4 (sign-off) |
+| Lane static IR drop | at most 1% | 0.53% VDD, 0.50% VSS (SRAM power estimated) | Lane route, run 4 (sign-off) |
+| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane route, run 4 (sign-off) |
+| Lane power, workload at TT | none stated | 37.79 mW | Lane route, run 4 (sign-off) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; failed: routing and lvs only on their open rows from run 3 (since taken out), clocks (clock slew); open: slack | `signoff run signoff/sav_lane.toml` in `make signoff` on lane run 4 (commit 35490c8) |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps (repaired to a 10 ps margin), hold at the 15 ps margin (6,850 HB delay cells) | Top global route, ninth run |
 | Top global route | no overflow | 0 (349 gcells at the fifth extra pass, converged at the eleventh) | Top global route, ninth run |
 | Top detailed route | no violation | 226 markers after 21 passes (141 M3 shorts, most against VSS beside lane 5's north-west corner) | Top global route, ninth run |
@@ -98,8 +102,8 @@ DRC run broke (M7 pad width, V8 cut spacing) in a database; it failed on top
 run 9's grid and passes on the new one, and the DRC deck of a sign-off run
 stays the judge.
 
-Open, each with its figure in `signoff/pending`: the lane's setup (-10.6
-ps) and the short at one SRAM pin; the top's setup, hold, skew, slew, IR
+Open, each with its figure in `signoff/pending`: the lane's setup (-22.2
+ps), hold (-13.1 ps) and clock slew in lane run 4; the top's setup, hold, skew, slew, IR
 drop at the bumps, DRC markers in the grid, route shorts and n-well taps,
 from its first sign-off run (gate simulation and the reg_req crossing have
 passed since in `signoff run --only` runs on the same layout, and their
@@ -131,7 +135,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 44 minutes (2,640 s; 21 passed, 0 failed) on a clean clone of commit 6c0c0a5 with an empty HOME, on 15 cores shared with a top-level sign-off run, most of it the two mutant runs; the later commits change the late change's files, records and this file, which CI does not use.
+ends with a line `N passed, N failed`. It took 30 minutes (1,818 s; 21 passed, 0 failed) on a clean clone of commit b504c65 with an empty HOME, on 15 cores shared with a lane build, most of it the two mutant runs; the later commits change only records, the open list and this file, which CI does not use.
 
 | Make target | What it builds |
 |---|---|
@@ -148,8 +152,13 @@ ends with a line `N passed, N failed`. It took 44 minutes (2,640 s; 21 passed, 0
 
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts.
-`make signoff` has not yet been run whole from a clean checkout: the runs
-recorded in `runs/` ran its stages one at a time. Its last phase,
+`make signoff` has not yet been run whole from a clean checkout. It was
+started on commit 35490c8 on the existing build folder, where it rebuilt
+the lane from synthesis (its inputs had changed), signed it off (lane run 4)
+and wrote its views, and then began the top from synthesis; a whole run
+takes longer than a working session (the lane about 3 hours with its
+sign-off, the top about 5.5 hours to GDS and 95 minutes of sign-off in top
+run 9), and each stage resumes where its inputs are unchanged. Its last phase,
 `scripts/signoff_all.sh eco`, builds the late change (`make -f eco/eco.mk
 eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk
 eco-top`) and signs off both ECO configurations.
