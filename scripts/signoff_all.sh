@@ -32,13 +32,28 @@ step() {
 }
 
 # Keep a level's netlist and parasitics from its sign-off run
+# A kept file is replaced only when its content differs apart from the
+# SPEF's *DATE line. The lane's kept files are inputs of the lane-abstract
+# stage, so a sign-off run of an unchanged lane, whose SPEF differs only in
+# its date, must not make the lane views and the whole top stale.
+keep_one() {
+  local from=$1 to=$2
+  [[ -f $from ]] || { echo "keep_views: $from is missing"; return 1; }
+  if [[ -f $to ]] && cmp -s <(grep -v '^\*DATE ' "$from") <(grep -v '^\*DATE ' "$to"); then
+    echo "keep_views: $to kept, unchanged apart from its date"
+    return 0
+  fi
+  cp "$from" "$to"
+  echo "keep_views: $to written"
+}
+
 keep_views() {
-  local level=$1
-  rm -rf "$keep/$level"
+  local level=$1 file
   mkdir -p "$keep/$level"
-  cp build/signoff/$level/layout/final.v "$keep/$level/final.v" &&
-    cp build/signoff/$level/parasitics/SS.spef build/signoff/$level/parasitics/TT.spef \
-      build/signoff/$level/parasitics/FF.spef "$keep/$level/"
+  keep_one build/signoff/$level/layout/final.v "$keep/$level/final.v" || return 1
+  for file in SS TT FF; do
+    keep_one build/signoff/$level/parasitics/$file.spef "$keep/$level/$file.spef" || return 1
+  done
 }
 
 # Sign-off runs
