@@ -19,7 +19,7 @@ expect_failure() {
   echo "case $name"
   "$@" >"$scratch/$name.log" 2>&1
   local status=$?
-  grep -E '^(FAIL|slvt_share: |check_floorplan: )' "$scratch/$name.log" | sed 's/^/  /'
+  grep -E '^(FAIL|slvt_share: |check_floorplan: |well_taps: )' "$scratch/$name.log" | sed 's/^/  /'
   if [[ $status -eq 1 ]] && grep -qx "$verdict" "$scratch/$name.log"; then
     echo "  failed as expected"
     passed=$((passed + 1))
@@ -43,6 +43,12 @@ expect_failure top_floorplan "check_floorplan: FAIL" \
 # SLVT share
 expect_failure slvt_share "slvt_share: FAIL" \
   env SLVT_INPUT=$cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
+
+# Well taps on a layout with an n-well that holds no n+ active
+python=${PYTHON_EXE:-python3}
+"$python" $cases/well_untapped.py "$scratch/well_untapped.gds"
+expect_failure well_taps "well_taps: FAIL" \
+  "$python" scripts/well_taps.py "$scratch/well_untapped.gds" well_case
 
 # Flat timing and clock tree on a two-lane netlist
 # Each reads the slow corner's Liberty, which takes about 15 s.

@@ -82,6 +82,11 @@ flat_timing() {
     sta -no_splash -exit scripts/flat_timing.tcl
 }
 
+# Every n-well of the layout, the lanes' included, holds an n+ tap
+well_taps() {
+  ${PYTHON_EXE:-python3} scripts/well_taps.py "$1" "$2"
+}
+
 clock_trees() {
   FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/sav_lane/final.v \
     FLAT_TOP_SPEF_SLOW=$keep/sav_top/SS.spef FLAT_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
@@ -102,6 +107,7 @@ if [[ $phase == eco ]]; then
   step "sav_lane_eco views kept" keep_views sav_lane_eco
   step "ECO lane views and top GDS" make -f eco/top_eco.mk eco-top
   step "sav_top_eco sign-off" signoff_level sav_top_eco
+  step "ECO top well taps" well_taps build/eco/top/final.gds sav_top
   step "flat timing after the ECO" flat_timing sav_lane_eco
   echo
   echo "=== summary"
@@ -132,6 +138,7 @@ step "sav_top views kept" keep_views sav_top
 
 step "lane floorplan and scan" floorplan_check sav_lane $lane_flow/3_3_place_gp.odb flow/lane/config.mk
 step "top floorplan and scan" floorplan_check sav_top $top_flow/3_3_place_gp.odb flow/top/config.mk
+step "top well taps" well_taps $top_flow/6_final.gds sav_top
 step "lane SLVT share" slvt_check $lane_flow/6_final.odb
 step "top SLVT share" slvt_check $top_flow/6_final.odb
 step "flat timing" flat_timing
