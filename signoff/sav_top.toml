@@ -53,10 +53,10 @@ load_ff = 5.0
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_lane*.u_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis and the chains are stitched in the layout, so the synthesized netlist has none"
+reason = "scan flops replace the flops after synthesis and the chains are stitched in the layout, so the synthesized netlist has none; the stitching also drives the lanes' scan_in pins, which the RTL ties to 0 and which no lane reads while scan_en is 0"
 
 # Register port, reg_clk to core_clk
 [[crossing]]
