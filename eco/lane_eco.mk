@@ -8,6 +8,7 @@ SHELL := /bin/bash
 STAGE := $(ECO_ROOT)/scripts/stage.sh
 
 FROZEN_DIR := $(ECO_ROOT)/build/flow/results/asap7/sav_lane/base
+SIGNOFF_SPEF_DIR := $(ECO_ROOT)/build/signoff_keep/sav_lane
 LANE_ECO_DIR := $(ECO_ROOT)/build/eco/lane
 LANE_ECO_THREADS ?= 4
 
@@ -25,7 +26,8 @@ LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/as
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-LANE_ECO_INPUTS := $(FROZEN_DIR)/6_final.odb $(FROZEN_DIR)/6_final.def $(FROZEN_DIR)/6_final.sdc $(FROZEN_DIR)/6_final.spef \
+LANE_ECO_INPUTS := $(FROZEN_DIR)/6_final.odb $(FROZEN_DIR)/6_final.def $(FROZEN_DIR)/6_final.sdc \
+  $(SIGNOFF_SPEF_DIR)/SS.spef $(SIGNOFF_SPEF_DIR)/FF.spef \
   $(ECO_ROOT)/eco/lane_eco.tcl $(ECO_ROOT)/eco/lane_eco.mk $(ECO_ROOT)/eco/lane_refusal.v \
   $(ECO_ROOT)/eco/lane_refusal_synth.tcl
 
@@ -51,7 +53,7 @@ eco-lane-run:
 	  yosys -q -c $(ECO_ROOT)/eco/lane_refusal_synth.tcl -l $(LANE_ECO_DIR)/refusal_synth.log
 	@echo "eco-lane: running the ECO on the frozen lane"
 	PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
-	  ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
+	  SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_MASTERS)" \
 	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(ECO_ROOT)/eco/lane_eco.tcl \
 	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,286 +1,450 @@
 Lane refusal ECO
 ================
 
-The duplicate-address refusal is added to the routed lane of run 3
-(``build/flow/results/asap7/sav_lane/base/6_final.odb``) by
+The duplicate-address refusal is added to the routed lane of lane run 4
+(commit 35490c8, ``build/flow/results/asap7/sav_lane/base/6_final.odb``) by
 ``make -f eco/lane_eco.mk eco-lane``. The target synthesizes the refusal
 logic of ``eco/lane_refusal.v`` to ASAP7 cells, runs ``eco/lane_eco.tcl`` in
-OpenROAD on the frozen database with 4 threads, and streams the GDS with the
-flow's ``def2stream.py``. Its outputs are in ``build/eco/lane/``:
-``final.odb``, ``final.def``, ``final.v``, ``final.gds``, ``final.spef`` (SS,
-OpenRCX with the platform's rules), ``placement.rpt``, ``route_drc.rpt`` and
-the timing reports ``setup_slow.rpt`` and ``hold_fast.rpt``.
+OpenROAD on the frozen database, applies the LVT swaps to the routed lane in
+a second OpenROAD session and streams the GDS with the flow's
+``def2stream.py``. Set ``LANE_ECO_THREADS`` to choose the router's threads
+(4 by default). The outputs are in ``build/eco/lane/``: ``final.odb``,
+``final.def``, ``final.v``, ``final.gds``, ``final.spef`` (SS, OpenRCX with
+the platform's rules), ``placement.rpt``, ``route_drc.rpt``,
+``setup_slow.rpt``, ``hold_fast.rpt`` and ``lvt_swaps.txt``.
+
+The script times the frozen lane with the parasitics of its own sign-off run
+(``build/signoff_keep/sav_lane/SS.spef`` at the slow corner, ``FF.spef`` at
+the fast one), so that its figures start from sign-off's. Both files are
+inputs of the target's content stamp.
+
+You can stop the script early with ``ECO_STEP`` in its environment:
+``netlist`` writes the edited netlist (``netlist.v``) and stops before
+placement, and ``estimate`` stops after the global route and reports timing
+twice, first with parasitics estimated from the global route and then with
+the sign-off parasitics put back on the frozen nets.
 
 ``make -f eco/lane_eco.mk eco-synth`` synthesizes the patched RTL in
-``build/eco/src`` alone, with the lane's own flow settings, into
-``build/eco/lane/synth`` and copies the netlist to
-``build/eco/lane/eco_synth.v`` for the ``equiv`` check. It reruns only when
-the content of ``build/eco/src``, the lane configuration, the lane SDC or
-the makefile changes. The target stops if the netlist has no
-``g_counter[7].g_count.total`` register, which only the patched RTL has.
-
-The script also has two short modes, chosen with ``ECO_STEP`` in its
-environment: ``netlist`` writes the edited netlist (``netlist.v``) and stops
-before placement, and ``estimate`` stops after the global route and reports
-timing with parasitics estimated from it.
-
-The files in ``build/eco/lane/`` other than ``eco_synth.v`` and ``synth/``
-are still those of the first ECO logic, described under Previous run. The
-restructured logic below has been checked and timed after the global route,
-but not yet routed in detail.
+``build/eco/src`` alone into ``build/eco/lane/synth`` and copies the netlist
+to ``build/eco/lane/eco_synth.v`` for the ``equiv`` check. It reruns only when
+the content of ``build/eco/src``, the lane configuration, the lane SDC or the
+makefile changes.
 
 Logic
 -----
 
-The refusal adds 277 cells: 244 gates and 33 flops, the 32-bit
-``COUNT_REFUSED`` counter and its strobe register, named as the RTL names
-them (``u_counters.g_counter[7].g_count.total[*]`` and ``count_q``). No
-frozen cell is resized or removed.
+The refusal withholds the buffer-write enable for a learn that is refused,
+and the insert terms for every learn with a duplicate. It also sets the
+event kind to 6, the verdict to drop with reason 7 and the event reason to 7,
+keeps the reason counters still, and adds the 32-bit ``COUNT_REFUSED``
+counter at 0x047. Registers of stage 4 and the register port are found by
+their RTL names, with Yosys's flop suffix (``$_SDFF_PP0_`` and the like)
+left out, so they do not depend on the synthesis run.
 
-The late signal is the duplicate term of stage 3. It is formed from the
-per-way interface-ID match, which arrives at about 1,000 ps at SS, so the
-learn, subscriber and valid terms are combined first and the match meets
-them in the first gate. The duplicate term then gates each update term of
-the frozen netlist in its last gate, so the compare result no longer runs
-through the update logic.
+The stage-3 terms come from gates whose numbers change with every synthesis.
+The 24 gates that the script named were those of lane run 3, and lane run 4
+numbers and groups them differently. The script now takes each term as the
+table shows. It finds a term by name where synthesis kept one, and checks the
+cell type of every numbered gate before it uses it, so that it stops on a
+lane that is not lane run 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Lane run 3
+     - Lane run 4
+     - Found by
+   * - Learn
+     - ``_24419_``
+     - ``_21840_`` (``_23733_``, AND3x1)
+     - D of ``s4_learn_take``, back through its buffers
+   * - Hit
+     - ``_28986_``
+     - ``_07300_`` (``_25340_``, OR4x2)
+     - D of ``s4_any_hit``, back through its buffers
+   * - Interface-ID match, way 0
+     - ``_23857_``
+     - ``_24622_`` (AND4x1) and ``_24797_`` (AND5x1), two parts
+     - function
+   * - Interface-ID match, way 1
+     - ``_24060_``, ``_24334_``
+     - ``_24127_``, ``_24277_`` (AND4x1)
+     - function
+   * - Interface-ID match, way 2
+     - ``_25386_``, ``_25498_`` (misses)
+     - ``u_binding.way_iid_match[2]`` (``_23720_``, NOR3x2), whole
+     - name
+   * - Interface-ID miss, way 3
+     - ``_24962_``
+     - ``_25156_`` and ``_25338_`` (OR4x2), two parts
+     - function
+   * - Subscriber match, ways 0 to 2
+     - ``_23233_``, ``_24391_``, ``_25024_`` (miss)
+     - ``u_binding.way_sub_match[0]`` to ``[2]``
+     - name
+   * - Subscriber match, way 3
+     - ``_24491_``
+     - ``_24871_`` (AND4x1)
+     - function
+   * - Valid, ways 0 to 2; invalid, way 3
+     - ``_23116_``, ``_23129_``, ``_23107_``, ``_24429_``
+     - ``_24685_``, ``_23811_``, ``_23021_``, ``_25384_``
+     - function
+   * - Buffer-write enable and its complement
+     - ``_39848_``, ``_39913_``
+     - ``_39714_`` (OA21x2), ``_39642_`` (OAI21x1)
+     - function
+   * - Insert terms
+     - ``_25504_``, ``_25501_``, ``_25925_``
+     - gates and buffers that take the hit (below)
+     - function
+   * - Entry-0 clock-gate enable, refresh of ways 2 and 3
+     - ``_41359_``, ``_25507_``, ``_25849_``
+     - none needed
+     -
+
+A term was matched by function on the final netlists of both runs. Every
+register output, SRAM output and port was given the same 16,384 random
+patterns in both netlists, and every gate was simulated with its Liberty
+function. The interface ID and subscriber of each way (SRAM word and
+pending-buffer entries) were set equal to the key or a few bits apart, and
+the operation was mostly a lookup with a learn, so that matches, hits and
+duplicates occur in about one pattern in ten. A net of lane run 4 matched a
+term when it had the same value as lane run 3's net, or the opposite value,
+in every pattern. The interface-ID parts were matched as sets, whose AND
+equals lane run 3's match of the way.
+
+Lane run 4 has no single gate for the interface-ID match of way 0 or the
+miss of way 3, and has the whole match of way 2 where lane run 3 had two
+misses. The script therefore rebuilds the duplicate gate of those ways from
+the refusal netlist before it places the cells: way 0 takes an AND3x2 of
+the two parts and the candidate, way 2 an AND2x2 of the match and the
+inverted candidate, and way 3 a NOR3x1 of the two misses and the inverted
+candidate. The subscriber match of way 2 is inverted by a new INVx2 for the
+refusal's ``sub_miss_2`` input.
+
+In lane run 4 every insert term is formed in a gate that takes the hit: a
+NOR3 or OR3 for each way and ten OR4s that fold the key's bits into the
+way-0 word. The script gives those gates the hit or the duplicate in place
+of the hit, at six pins (``_25344_``, ``_25539_`` and ``_31715_``, and the
+buffers ``rebuffer5584``, ``rebuffer5591`` and ``rebuffer5592`` that feed
+the rest). The new term is formed as lane run 4 forms the hit, so that it
+is no later: one gate for each way (AND3x2, AND3x2, AND2x2 and NOR3x2) of
+the interface-ID parts and an early term, then NOR2, NOR2 and NAND2x2. The
+early term of a way is its subscriber, kind and valid match or its
+candidate, formed in one AO32x2 from the subscriber match, because that
+match comes only about 40 ps before the interface-ID match. The kind
+matches are taken from ``_24690_``, ``_23816_`` and ``_23028_``, and way 3's
+inverted match from ``_24873_``, each checked like the gates above.
+
+The buffer-write enable is gated at its two drivers with the refusal, as in
+lane run 3, and all of their loads (9 and 10 pins) move. None of them is a
+clock-gate enable of the interface-ID registers, so lane run 3's exception
+for ``_41359_`` has no counterpart. The refresh gates of lane run 3
+(``_25507_``, ``_25849_``) took the insert term of ways 0 and 1; lane run 4
+forms its refresh from its own terms, so nothing is reconnected there. The
+four output gates of lane run 3's insert terms and the refusal's NAND2 of
+the duplicates are left out, because nothing in lane run 4 reads them. A
+refusal net with more than 16 loads is driven through a BUFx6f.
+
+The event reasons of the queue take ``evt_ready`` through the refusal's
+pop logic, which is a few gates long, and the port's hold budget is 0 ps.
+The refusal takes ``evt_ready`` through its own delay cell, sized on the
+frozen timing until the event reasons have 15 ps of hold (HB3xp67, 22.7
+ps).
+
+Equivalence
+-----------
+
+The edited netlist of the repository's script (``ECO_STEP=netlist``) was
+compared with ``eco_synth.v`` with ABC's ``cec``, cut at every register and
+macro. The compare points are the next state of every register (the D pin,
+which is the function with ``scan_en`` at 0), every clock-gate enable and
+every SRAM input. All 5,759 are equivalent (31 s). The same comparison of the frozen netlist with
+``eco_synth.v`` fails, so the comparison sees the change. Both netlists were
+converted to BLIF with each cell's Liberty function for this check, and the
+converter is not kept in the repository.
+
+Repairs of the frozen lane
+--------------------------
+
+Lane run 4's own sign-off misses setup at SS by 22.2 ps (35 clock-gate
+enables of the interface-ID registers), hold at FF by 13.1 ps (44 write-data
+pins of the meta SRAM) and the clock slew limit at TT (63.1 ps against 60 ps
+at seven clock pins). The script repairs them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Repair in the script
+   * - Hold at the meta SRAM's write data
+     - An HB delay cell is put in front of every ``wd_in`` pin with less
+       than 15 ps of hold on the sign-off parasitics, two cell widths west
+       of the pin. Each cell is sized on both corners before placement: the
+       fastest of HB1xp67 (LVT, then RVT) and HB2xp67 (RVT) that meets the
+       hold margin, or the one before it where the slower cell would leave
+       less than 25 ps of setup.
+   * - Clock slew at the bucket registers
+     - The leaf buffer ``clkbuf_3_6__f_u_pending.g_entry[0].meta_clk`` sits
+       about 60 um from six of its eight sinks, the bucket registers of
+       entry 0, and the other entries' bucket registers are as far from
+       theirs. Each such leaf gets a second BUFx24 (``eco_clock_bucket_*``)
+       beside the registers that lie more than 30 um from its buffer. It
+       takes the clock from the leaf buffer's own input, so their clock
+       arrives at about the same time.
+   * - Setup at the clock-gate enables
+     - After extraction, cells on setup paths with less than 5 ps of slack
+       are swapped from RVT to LVT (six rounds). The twins share the
+       footprint, so neither placement nor wiring changes. Hold buffers are
+       not swapped.
+
+The SRAM's clock pin is on its west edge and its clock net runs round the
+macro, so its clock arrives about 70 ps after the registers'. Note that an
+HB cell costs about twice as much delay at SS as at FF on the SRAM's 5 fF
+pin, and some of these pins have only 90 ps of setup slack, so the sizing
+has to look at both corners.
+
+Runs on lane run 4
+------------------
+
+First layout
+~~~~~~~~~~~~
+
+``make -f eco/lane_eco.mk eco-lane LANE_ECO_THREADS=4`` ran from 04:46 to
+06:57 (2 h 11 min) and wrote ``build/eco/lane/``. That version of the
+script differs from the one in the repository in the points that the next
+section lists. It kept every frozen cell in place and added 330 cells
+(277 of the refusal, the ``evt_ready`` delay, 51 hold buffers and one clock
+buffer)::
+
+    lane_eco: 0 of 30445 frozen cells moved
+    lane_eco: 501 nets to route
+    lane_eco: 27096 nets held as fixed wiring, 1563 more routed again over the new cells
+    [INFO GRT-0014] Routed nets: 2064
+
+The detailed route took 1 h 59 min on 4 threads (cpu 4 h 54 min), on a
+machine shared with a top-level placement on 12 threads. Its markers after
+each of the 11 passes were 8,470, 2,541, 2,194, 883, 730, 702, 682, 619,
+592, 569 and 447. It did not converge, and 414 of the 447 markers lie in one
+10 um square at x 50 to 60 um, y 30 to 40 um. There the refusal's counter
+and its read and clear logic (153 new cells) had been packed to 69% of the
+area among held wiring, because every cell was put at the centre of the
+cells that it connects and all of them share the request decode. Most
+markers are end-of-line keep-outs on M2 to M4 (176) and shorts on M2 and
+M3 (104), such as::
+
+    violation type: Short
+        srcs: net:_18918_ net:eco_refusal_total_n_14_
+        bbox = (53.2750, 37.0260) - (53.3030, 37.0440) on Layer M2
+
+No DRT-1231 stopped the route.
+
+The script's extraction and sign-off agree on this layout to the
+picosecond. Both find the worst setup path from ``u_pending.select_q[2]``
+through the interface-ID miss of way 3 and the refusal's duplicate gates of
+way 3 and the OR of the duplicates, three gates after the miss where the
+hit takes two::
+
+    _25156_/Y (OR4x2_ASAP7_75t_L)                      1044.40
+    eco_refusal_u_duplicate_3/Y (NOR3x1_ASAP7_75t_L)   1080.50
+    eco_refusal_u_duplicate_23/Y (NOR2x1_ASAP7_75t_L)  1123.47
+    eco_refusal_u_hit_or_duplicate/Y (NAND3x2_ASAP7_75t_L) 1182.87
+    u_pending.g_entry[1].g_way[1].u_iid_gate.u_gate/ENA  1316.03   -62.26 (VIOLATED)
+
+The hold misses at FF are three SRAM pins that had more than 5 ps on the
+frozen lane's sign-off parasitics and got no buffer. The macro's clock
+arrives 13.7 ps later than in the frozen lane with the same route: the
+extracted load of its last clock net rose from 43.3 to 46.8 fF and that of
+the ``core_clk`` port net from 15.8 to 19.0 fF, so new wires beside them
+are the likely cause (not traced further).
+
+The netlist written by that version gave a wire and an instance the same
+name for its 51 hold buffers, its ``evt_ready`` delay and its clock buffer,
+and Yosys stopped on it in the first sign-off run. The nets were renamed in
+``build/eco/lane/final.odb`` in a separate OpenROAD session (53 nets, with
+the suffixes the script now uses), ``final.def`` and ``final.v`` were written
+again and ``final.gds`` was streamed again with the target's ``klayout``
+command. ``final.spef`` still has the old names. The layout is otherwise as
+the run left it.
+
+Changes after the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Frozen net (driver)
-     - New logic
-   * - Duplicate and refusal
-     - per-way compare nets, ``learn_take`` (``_24419_``) and ``any_hit``
-       (``_28986_``)
-     - ``learn_duplicate`` = learn and a valid way with the same interface
-       ID and another subscriber; ``learn_refused`` = duplicate and no hit
-   * - Buffer-write enable
-     - ``_19783_`` (``_39848_``) and its complement ``_19833_``
-       (``_39913_``)
-     - AND with no refusal, OR with the refusal
-   * - Insert term, ways 0 and 1
-     - ``_07361_`` (``_25504_``)
-     - AND with no duplicate, to its three buffers
-   * - Refresh of ways 2 and 3
-     - ``_25507_``, ``_25849_``
-     - way 2 takes the ungated insert term, way 3 the term gated by the
-       refusal
-   * - No insert, ways 2 and 3
-     - ``_07358_`` (``_25501_``), ``_07732_`` (``_25925_``)
-     - OR with the duplicate
-   * - Event kind 6
-     - D of ``s4_event_kind[2:0]``
-     - 6 when refused
-   * - Verdict drop, 7
-     - D of ``vrd_data[23:20]``
-     - reason 7 and pass 0 for a stage-4 lookup of kind 6
-   * - Event reason 7
-     - D of the reason bits of the 4 queue entries
-     - reason 7 in the entry that the event fills
-   * - Reason counters
-     - D of ``count_q`` of counters 0 to 6
-     - no count for a refused learn
-   * - ``COUNT_REFUSED``
-     - D of ``u_regs.rbus_rdata[31:0]``
-     - read at 0x047, cleared by a write there
+     - Reason
+   * - The hit or the duplicate is formed with one gate for each way
+       (AND3x2, AND3x2, AND2x2, NOR3x2 of the interface-ID parts and an
+       early term) and NOR2, NOR2 and NAND2x2, like the hit itself. The
+       early term is the way's subscriber, kind and valid match or its
+       candidate (AO32x2, from the subscriber match in one gate).
+     - The duplicate of way 3 was one gate later than the hit at the insert
+       terms (-62.3 ps above).
+   * - New cells keep two sites free on either side in the legalization.
+     - 414 of 447 markers in the counter's square.
+   * - The hold margin of the SRAM's write data is 15 ps, not 5 ps, and a
+       buffer is sized down when it would leave less than 25 ps of setup.
+     - Three unbuffered pins missed by up to 7.4 ps after routing.
+   * - A refusal net with more than 16 loads is driven through a BUFx6f.
+     - The counter's clear term (``eco_refusal_100_``) had 26.7 fF at FF
+       against 23.04 fF on an AOI21x1.
+   * - A new net never takes its cell's name.
+     - Yosys cannot read such a netlist.
+   * - Every clock leaf of the bucket registers whose sinks lie more than
+       30 um from its buffer is split, in all four entries (six leaves), not
+       only entry 0's.
+     - Sign-off found 77.8 ps of clock slew at TT at 19 bucket registers of
+       entries 1 to 3, whose leaves had been under 60 ps in the frozen lane.
 
-The enable of the entry-0 clock gates (``_41359_``) keeps the ungated
-buffer-write enable, because its insert terms already carry the duplicate
-term and every refusal is a duplicate. Register outputs are tapped behind
-their strongest buffer where they have one. In the first run the taps sat
-on the flops' own outputs and added about 6 fF to the register-port
-address, which cost the classifier clock gates and the SRAM addresses about
-40 ps.
+The repository's script gives, on lane run 4, 366 new cells: 294 of the
+refusal, 2 fanout buffers, the ``evt_ready`` delay (HB3xp67), 63 hold
+buffers (8 HB1xp67 LVT, 37 HB1xp67 RVT and 18 HB2xp67 RVT, all with at least
+8.2 ps of hold and 26 ps of setup before placement) and 6 clock buffers.
+Its netlist is equivalent to ``eco_synth.v`` (above). With
+``ECO_STEP=estimate`` (3 min 44 s on 2 threads, before the clock split was
+extended from entry 0 to all four entries) the worst interface-ID
+clock-gate enable is at -20.3 ps before the swaps, against -22.2 ps in the
+frozen lane, and every setup path meets after 262 swaps.
 
-The registered per-way matches that the frozen RTL kept for this change
-(``s4_way_iid_match``, ``s4_way_sub_match``) are not in the frozen database.
-The floorplan step removed them as unloaded logic ("Removed 20 unused
-instances" in its log), together with the gates that drove the
-interface-ID match of ways 1 to 3 and the subscriber match of way 2 only
-for them. The ECO rebuilds those matches from the gates' inputs.
-
-Equivalence
------------
-
-``make -f eco/lane_eco.mk eco-synth`` gave the same netlist as the earlier
-synthesis of the patched RTL in ``build/eco/synth`` (the files compare
-equal). The check for the counter register was seen to fail on the frozen
-lane's synthesis, which has no such register.
-
-The edited netlist of the restructured logic (``ECO_STEP=netlist``) was
-compared with ``eco_synth.v`` combinationally, cut at every register, clock
-gate and macro, with ABC's ``cec``. All 5,913 compare points are equal. The
-same comparison of the frozen netlist with ``eco_synth.v`` reports the
-networks as not equivalent, so the comparison does see a difference.
-
-The sign-off ``equiv`` check was run on the lane in ``build/eco/lane/``,
-which holds the first ECO logic::
-
-    signoff run signoff/sav_lane_eco.toml --only equiv --out build/eco/signoff_equiv
-
-It passed in 135 s::
-
-    PASS  equiv        6 of 6 items passed, 135 s
-            note: compared only with scan_en = 0
-            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
-
-The notes follow the ``[[inserted]]`` entry for scan in the configuration.
-
-The ``rtl`` check passed on the first ECO logic (7 of 7 items, with 60 of
-16,090 compare points left to random cycles). It was not run on the
-restructured logic, which has no layout yet.
+Its whole run was started at 07:37 with the target's recipe in a scratch
+folder (``make -f eco/lane_eco.mk eco-lane-run
+LANE_ECO_DIR=/var/cache/penang-sav/exp/lane_eco_rerun LANE_ECO_THREADS=4``),
+so that ``build/eco/lane/`` kept the layout that sign-off judged. The run
+was stopped at 08:23, in the second pass of the detailed route, to end the
+work within its time. Its first pass ended with 8,783 markers (8,470 in the
+first layout), and the second had reached 4,074 at 80% (4,073 in the first
+layout), so it is not known whether the padding clears the crowded square.
+The split of the other entries' clock leaves was added after it started.
 
 Timing
-------
+~~~~~~
 
-In the first run the refusal withheld the learn at the input of the update
-logic. The refusal is as late as the hit, so the compare result ran through
-six more gates of the update cone, and the worst path reached the entry-0
-way-0 clock-gate enable at 1,514 ps against 1,241 ps required::
-
-    u_pending.g_entry[0].g_way[0].u_iid_gate.u_gate/ENA (ICGx1_ASAP7_75t_L) 1240.54 1514.08 -273.54 (VIOLATED)
-
-The failing endpoints of that run by group (371 in all), with the worst
-slack of each group:
+Setup is at SS and hold at FF, in ps. The estimates put the sign-off
+parasitics back on the frozen nets after the global route, so the new nets
+have global-route estimates and the touched frozen nets keep their frozen
+parasitics. The global-route estimate alone is not given, because it puts
+the clock of the interface-ID gates 80 ps early.
 
 .. list-table::
    :header-rows: 1
 
-   * - Endpoints
-     - Count
-     - Frozen (ps)
-     - First run (ps)
-   * - ``u_pending`` interface-ID clock-gate enables
-     - 16
-     - -10.6
-     - -273.5
-   * - ``u_pending.entry_meta``
-     - 256
-     - +70.6
-     - -155.3
-   * - ``u_pending.entry_changed``, ``entry_valid``, ``writeback_select``
-     - 24
-     - above +70
-     - -105.5
-   * - ``s4_event_kind``, ``s4_event_way``, ``s4_learn_present``
-     - 4
-     - above +70
-     - -94.9
-   * - ``u_regs.rbus_rdata``
-     - 19
-     - +26.6
-     - -56.5
-   * - SRAM address and chip enable
-     - 10
-     - -3.6
-     - -31.1
-   * - Classifier clock-gate enables
-     - 42
-     - +23.3
-     - -27.4
+   * - Lane
+     - Parasitics
+     - Setup before swaps
+     - Setup after swaps
+     - Hold
+   * - Frozen lane run 4
+     - sign-off SPEF
+     - -22.17, TNS -266.9
+     - not swapped
+     - -13.05
+   * - First layout, estimate
+     - sign-off SPEF and global route
+     - -58.37
+     - -8.64 (284 cells)
+     - -2.09
+   * - First layout, routed
+     - ECO extraction
+     - -119.00, TNS -7,159
+     - -62.26, TNS -668.7 (535 cells)
+     - -7.45
+   * - First layout, sign-off
+     - sign-off extraction
+     - not measured
+     - -62.26, TNS -677.6, 18 endpoints
+     - -7.45, 3 endpoints
+   * - Repository script, estimate
+     - sign-off SPEF and global route
+     - -44.24 (register read data), -20.31 (clock-gate enables)
+     - +8.40, TNS 0 (262 cells)
+     - -2.09
 
-With the restructured logic the script was stopped after the global route
-(``ECO_STEP=estimate``), and timing was taken with parasitics estimated
-from the global route. The estimate is optimistic on the long register-port
-paths, which show about 90 ps more slack than the frozen lane's extracted
-figures (classifier clock gate of rule 4 +111.2 ps against +23.3 ps, SRAM
-chip enable +100.4 ps against +8.9 ps). On the 16 interface-ID clock-gate
-enables it lies within about 20 ps of the frozen figures for most gates
-(entry 2 way 0 +28.0 ps against +21.6 ps, entry 3 way 0
-+21.8 ps against +26.6 ps). The figures show where the refusal still costs
-time, not the sign-off slack.
+The estimates' hold misses are input-port paths (``rbus_valid``,
+``age_valid``) that miss by the same 2.1 ps in the frozen lane under the
+flow's SDC (``6_final.sdc``), which the script reads. Sign-off's SDC meets
+them.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/sav_lane_eco.toml -j 4 --out
+/var/cache/penang-sav/exp/lane_eco_signoff`` ran on the first layout with
+the renamed nets, from 06:59. It was stopped at 08:23, after 1 h 24 min,
+while it compiled the bench with coverage, so the run has no verdict and
+wrote no ``report.json``. Four checks had failed by then.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Frozen lane, extracted
-     - First run, extracted
-     - Restructured, global-route estimate
-   * - Setup, SS (ps)
-     - -10.56, TNS -22.4
-     - -329.0, TNS -57,216
-     - -40.4, TNS -114.6 (5 endpoints)
-   * - Setup after the LVT swaps (ps)
-     - +4.45 (16 cells)
-     - -273.5, TNS -37,681 (103 cells)
-     - +13.8, TNS 0 (12 cells)
-   * - Hold, FF (ps)
-     - +8.14
-     - +7.44
-     - -44.5 (scan shift paths, from the estimated clock)
-   * - Worst group
-     - clock-gate enables
-     - clock-gate enables
-     - clock-gate enables, then ``entry_meta`` at +37.8
+   * - Check
+     - Result
+   * - ``frozen``
+     - pass, 4 of 4 (ports, pins, pin order, outline), 165 s
+   * - ``equiv``
+     - pass, 6 of 6, 3,208 s, compared with ``scan_en`` at 0 and without
+       ``scan_out``
+   * - ``lock``, ``design``, ``size``, ``structure``, ``crossings``,
+       ``placement``, ``macros``, ``grid``, ``parasitics``, ``corners``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - ``slack``
+     - fail, setup at SS in func -62.3 ps at 18 clock-gate enables of the
+       interface-ID registers (-677.6 ps in all), and hold at FF in both
+       modes -7.4 ps at 3 write-data pins of the meta SRAM
+   * - ``clocks``
+     - fail, clock slew at TT 77.8 ps against 60 ps at 19 bucket registers
+       of entries 1 to 3. Entry 0's registers are under the limit behind
+       their new buffer.
+   * - ``electrical``
+     - fail, ``eco_refusal_273_/Y`` drives 24.4 fF at TT and 26.7 fF at FF
+       against 23.04 fF
+   * - ``lvs``
+     - fail, 14 shorts from the route markers
+   * - ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``,
+       ``routing``, ``drc``, ``power``, ``ir``, goals
+     - not ended
 
-The five estimated misses are all ``u_pending`` interface-ID clock-gate
-enables. The worst runs from ``u_pending.select_q[0]`` through the
-subscriber compare of way 2 to the duplicate term (1,005 ps) and then
-through the gated insert term, ``rebuffer9469``, ``_25920_`` and ``_41363_``
-to the entry-0 way-3 gate (1,150 ps). The duplicate term is now the latest
-input of the insert term, and four gates still lie between them and the
-enable. The LVT swaps of 12 cells recover this in the estimate. Whether
-they do so on the routed lane is not measured. If they do not, the next
-step is to gate each of the 16 enables in its own last gate (``_41360_`` to ``_41373_``,
-``_39839_``, ``_39853_``, ``_39856_``, ``_41124_``) with the duplicate term,
-and to feed those gates from the ungated insert terms.
+The open items of the first layout are therefore its 447 route markers and
+the shorts among them, setup at the clock-gate enables, hold at three SRAM
+pins, clock slew at the bucket registers of entries 1 to 3 and one
+overloaded refusal net. The repository's script addresses each of them, as
+the table of changes says, but none of those fixes has been measured on a
+routed layout.
 
-The hold misses of the estimate are scan shift paths (``SI`` pins) between
-flops whose estimated clock latencies differ by about 60 ps. The frozen
-lane holds +8.1 ps on its extracted clock, and hold has to be taken again
-after the detailed route.
+Earlier runs on lane run 3
+--------------------------
 
-Previous run
-------------
-
-The first ECO logic was routed by the ``eco-lane-run`` recipe into a
-scratch folder in 53 min on 4 threads, and its outputs were copied to
-``build/eco/lane/``. No frozen cell moved::
-
-    lane_eco: 0 of 31338 frozen cells moved
-    lane_eco: 28336 nets held as fixed wiring, 1268 more routed again over the new cells
-    [INFO GRT-0014] Routed nets: 1650
-
-The fillers are removed, each new cell is put at the centre of the cells
-that it connects, and ``detailed_placement`` legalizes the new cells with
-every frozen cell locked. The wiring of every untouched net is turned into
-special wiring, which the router treats as fixed, and given back after the
-route. Nets whose M1 to M3 wiring crossed a new cell are routed again, and
-so is ``g_iid_macro[3].u_sram.rdata[13]``, which the frozen route shorted
-to a VSS via of the SRAM grid. The held wiring includes the frozen route's
-patches, which the script reads from the frozen DEF because OpenROAD's
-wire path iterator does not return them. The views are written before the
-extraction, because ``extract_parasitics`` drops the router's patches from
-the database. The router ended after 10 passes with 19 markers, end-of-line
-and spacing on M2 such as::
-
-    violation type: Lef58EolKeepOut
-        srcs: net:_07749_ net:net7450
-        bbox = (41.0810, 79.2900) - (41.1030, 79.3080) on Layer M2
-
-A run of the restructured logic with the same target was started and
-stopped during the second pass of the detailed route, after 35 minutes. The
-machine was shared with a top-level route on 12 threads, each pass took
-about 15 minutes, and the ten passes would not have ended in the time
-available. The first pass ended with 6,877 markers, against 5,609 in the
-first run, over 1,823 routed nets.
+The first ECO logic was routed on lane run 3 in 53 min on 4 threads with
+19 route markers, all frozen cells in place, and missed setup by 273.5 ps,
+because the refusal entered the update logic at its input. Its ``rtl`` and
+``equiv`` checks passed. A restructured version gated lane run 3's update
+terms at their drivers and was estimated at +13.8 ps after the global route
+and 12 LVT swaps. Its route was stopped in the second pass (6,877 markers
+after the first), and the log of a later try, which the first layout above
+replaced, ended in the seventh pass with 631 markers after the sixth. Those
+layouts are no longer in ``build/eco/lane/``.
 
 Checks not done
 ---------------
 
-- The restructured logic is not routed in detail, extracted or streamed,
-  so its setup at SS and hold at FF with extracted parasitics are not
-  measured, and ``build/eco/lane/`` still holds the first logic.
-- The ``rtl`` check was not run on the restructured logic.
-- The route markers were not routed in a second round. The script would
-  have to free the nets at each marker, held ones too, and route them with
-  the first round's wiring held.
-- The 33 new flops are not on the scan chains. They are plain flops
-  (``DFFHQNx1``), so each would have to become its scan twin
-  (``SDFHx1``), which is wider and needs a new place, and the chains would
-  have to be cut and joined again with about 8 flops on each of the four to
-  keep their lengths balanced.
-- DRC and LVS decks, antennas, IR drop and the lane's views for the top
-  were not run on the ECO lane.
+- The repository's script has not been run to the end. Its route markers,
+  extracted timing, hold at the SRAM, clock slew and capacitance are not
+  measured, and the clock split of entries 1 to 3 has run only with
+  ``ECO_STEP=netlist``.
+- ``build/eco/lane/`` holds the first layout, made by an earlier version of
+  the script, with 53 nets renamed after the run. Its content stamp
+  (``build/stamps/eco-lane``) belongs to that version, so the target will run
+  again.
+- The sign-off run of the first layout did not end: ``bench``, ``coverage``,
+  ``mutants``, ``gatesim``, ``rtl``, ``routing``, ``drc``, ``power``, ``ir``
+  and the goals (among them ``frozen_cells_moved_pct``) have no result. The
+  script counts 0 of 28,383 logic cells moved.
+- The script times one SDC, the flow's, which differs from sign-off's at the
+  input ports, and does not time the shift mode or clock slew at TT.
+- The route markers were not routed in a second round.
+- The 33 new flops are not on the scan chains, as before.
+- The lane's views for the top and the top-level ECO were not made.

@@ -15,10 +15,12 @@ start = "build/flow/results/asap7/sav_lane/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the duplicate-address refusal is an ECO on the routed lane, which keeps its ports, pins and outline; its logic changes and some cells move, so logic and placement are not frozen"
 
-# At least 95% of the frozen lane's 29,276 standard cells keep their place
+# At least 95% of the frozen lane's 28,383 standard cells keep their place.
+# They are the cells of lane run 4 with signal pins, without fill, decap,
+# taps or macros, as the placement check counts placed_cells.
 [[goal]]
 figure = "frozen_cells_moved_pct"
-value = "100.0 * (cells_moved + cells_removed) / 29276"
+value = "100.0 * (cells_moved + cells_removed) / 28383"
 max = 5.0
 
 # Modes
