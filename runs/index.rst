@@ -284,3 +284,23 @@ diagnosis and the fix.
      - 6,073 after two passes (24,868 after the first)
      - not read
      - Top run 9 follow-up
+   * - Top run 10: make signoff's top stages on lane run 4's views (commit 5b339c6; final stage a0523c6)
+     - top
+     - GDS
+     - -10.8 after the tree (one output)
+     - -0.01
+     - +15.0 after the tree (5,784 hold buffers)
+     - 0 (converged at the ninth extra pass)
+     - 3 after 21 passes (24,702 after the first)
+     - not read
+     - Top run 10
+   * - Top run 10, sign-off run in its own folder, not recorded (commit a5475a5)
+     - top
+     - sign-off
+     - -139.1 (func, SS, extracted)
+     - -38.76
+     - -124.7 (SS), -103.8 (FF)
+     - as run 10
+     - 1 short in the lvs trace
+     - as run 10
+     - Top run 10

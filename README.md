@@ -10,47 +10,51 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Routed top level of the ninth top run (commits 7d1821c to b688844): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
+![Routed top level of top run 10 (commit 5b339c6, final stage on a0523c6): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
 
 ![Routed lane of lane run 4 (commit 35490c8): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane has been taken through every
 stage to GDS four times and through a whole `signoff` run four times. Its
 last run, lane run 4, built by `make signoff` from synthesis, routed with
-no marker (the SRAM-pin short of runs 2 and 3 is gone), and its sign-off
-run ends SIGNOFF FAIL with 24 checks passed: setup -22.2 ps at the
-pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write
-data, and clock slew 63.1 ps against 60 ps at seven clock pins are open;
-the other two fails were open rows from run 3 under which nothing failed
-any more. Three earlier tries of run 4 were stopped in the global route's
-hold repair (`runs/lane_route.rst`). The top has been taken through every stage
-of the flow on lane run 3's views (top run 9); its first whole `signoff` run
-finds setup -192.8 ps and hold -76.0 ps with extracted parasitics, 167 ps
-of port-register skew, 3.7% and 3.9% static IR drop at the bumps, the
-route's shorts and DRC markers in the grid, and ends SIGNOFF FAIL. Checks
-run since on top run 9 (`runs/top_followup.rst`): the scan chains flush on
-the routed top; gate simulation and the clock-domain crossings pass after a
-fix each (the lane's simulation checks now wait for its first reset; the
-reg_req crossing entry names its one destination); the clock-tree check
-fails at the top and across the hierarchy (skew 266.8 ps at SS). The
-causes found for the grid's DRC markers, the IR drop, the skew and three
-unbuffered output ports are fixed in the flow for the next top run, which
-`make signoff` began on lane run 4's views; a trial
-of it on lane run 3's views reached global route with no overflow and a
-third less clock skew; its detailed route was stopped after two passes. The late change
-(duplicate-address refusal) exists as patches in `eco/` and a script on the
-routed lane; its first layout misses setup by 273.5 ps, and a restructured
-version, estimated at +13.8 ps after global routing, has not been routed.
-The RTL is frozen (`runs/rtl_freeze.rst`), with three changes since, each
-recorded there with its reason.
+no marker, and its sign-off run ends SIGNOFF FAIL with 24 checks passed:
+setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at
+the meta SRAM's write data, and clock slew 63.1 ps against 60 ps at seven
+clock pins are open (`runs/lane_route.rst`).
+
+The top's last run, top run 10, was built by `make signoff`'s top stages on
+lane run 4's views, with the grid, tree and port-buffer fixes found on top
+run 9 (`runs/top_run10.rst`). Its detailed route converged in 2 h 39 min to
+three markers (top run 9: 226 after 3 h 49 min), all M3 against VSS beside
+lane 5's north-west corner, where a VSS strap's via stacks stand over the
+lane's pin edge. A `signoff run` on it in a folder of its own (not
+recorded) found setup -139.1 ps and hold -124.7 ps with extracted
+parasitics, 276 pins over the slew limit, the one short of those markers,
+and all port registers but two (the reg_req synchronizer's first stage)
+within 56 ps of their mean (top run 9: 1,727 over). Static IR drop at the
+bumps is 3.5% and 4.0% against 2%, no better than top run 9's grid on the
+same footing, although OpenROAD's own analysis had read 1.41% against
+2.00% for the two grids; the cause is not found yet (the new grid's via
+stacks have at most four columns, for the DRC deck). Equivalence
+to the synthesized netlist and the RTL passes since the lanes' `scan_in`
+pins are held with `scan_en`. Gate simulation, crossings, power and the
+placement, grid and macro checks pass.
+
+The late change (duplicate-address refusal) exists as patches in `eco/` and
+a script on the routed lane, now ported to lane run 4; its first layout on
+run 4 kept every frozen cell in place but left 447 route markers in one
+crowded square and missed setup by 62.3 ps (`runs/lane_eco.rst`). The RTL
+is frozen (`runs/rtl_freeze.rst`), with three changes since, each recorded
+there with its reason.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). The lane's last
 flow and sign-off run (lane run 4) ran on commit 35490c8 in `make signoff`;
-the top's last run (top run 9) ran on commits 7d1821c to b688844, on the
-views of lane run 3, and the checks on it since on commits 76002b9 to
-e2a7e36 (Top run 9 follow-up).
+the top's last run (top run 10) ran on commit 5b339c6 in `make signoff`'s
+top stages, with its final stage again on a0523c6, on lane run 4's views,
+and its sign-off run and the checks on it on commits a5475a5 to this
+README's commit (`runs/top_run10.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,16 +73,16 @@ e2a7e36 (Top run 9 follow-up).
 | Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane route, run 4 (sign-off) |
 | Lane power, workload at TT | none stated | 37.79 mW | Lane route, run 4 (sign-off) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; failed: routing and lvs only on their open rows from run 3 (since taken out), clocks (clock slew); open: slack | `signoff run signoff/sav_lane.toml` in `make signoff` on lane run 4 (commit 35490c8) |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps (repaired to a 10 ps margin), hold at the 15 ps margin (6,850 HB delay cells) | Top global route, ninth run |
-| Top global route | no overflow | 0 (349 gcells at the fifth extra pass, converged at the eleventh) | Top global route, ninth run |
-| Top detailed route | no violation | 226 markers after 21 passes (141 M3 shorts, most against VSS beside lane 5's north-west corner) | Top global route, ninth run |
-| Top setup and hold, both modes, SS and FF, extracted | met | setup -192.8 ps at SS (867 endpoints, -35.65 ns), hold -76.0 ps at FF (972 endpoints) | first top sign-off run, Top global route |
-| Top port-register skew and slew | within 56 ps; 320 ps | skew 167 ps at SS; 295 pins over the slew limit | first top sign-off run |
-| Top static IR drop at the bumps | at most 2% | 3.709% VDD, 3.940% VSS; 3.020% and 3.644% with the feed points along each strap under a pad | first top sign-off run; `signoff run --only ir` on top run 9 (Top run 9 follow-up) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 7 checks passed; ten fails were open rows that no longer failed, since taken out, and the record row; open: slack, clocks, electrical, routing, DRC (M7 width, V8 spacing in the grid), LVS (n-well taps, one short), IR, gate simulation, crossings, sdc, equiv and rtl (lane scan pins), levels. Since then, on the same layout: gate simulation 20 of 20 runs pass, crossings pass | `signoff run signoff/sav_top.toml` on top run 9 (commit 722719e); `signoff run --only gatesim` and `--only crossings` (Top run 9 follow-up) |
-| Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run |
-| Flat timing across the hierarchy, extracted | met | func SS setup -271.8 ps, hold -70.9 ps (across a lane boundary -50.5 and -70.9 ps); func FF setup +72.0 ps, hold -113.1 ps; shift SS hold -70.9 ps; shift FF hold -113.1 ps (boundary -77.7 ps) | `scripts/flat_timing.tcl` on top run 9 and lane run 3 |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 566.0 to 832.8 ps at SS (farthest port register 167.0 ps from the mean), 342.8 to 575.9 ps at FF; across the hierarchy 221.3 ps (SS) and 188.2 ps (FF) from the mean; the lane alone passes (19.3 ps) | `scripts/clock_tree.tcl` on top run 9 and lane run 3 (Top run 9 follow-up) |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -10.8 ps at one output (desc_ready[6]; -215.1 ps at 1,595 endpoints before repair), hold at the 15 ps margin (5,784 hold buffers) | top run 10 |
+| Top global route | no overflow | 0, converged at the ninth extra pass (11.5 min) | top run 10 |
+| Top detailed route | no violation | 3 markers after 21 passes (2 h 39 min), M3 against VSS beside lane 5's north-west corner | top run 10 |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup -139.1 ps at SS (1,097 endpoints, -38.76 ns), output desc_ready[5] -164.4 ps; hold -124.7 ps at SS, -103.8 ps at FF (274 endpoints) | sign-off run on top run 10 (not recorded) |
+| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 2 of 2,977 port registers over (the reg_req synchronizer's first stage, 170.0 ps from the mean at SS), clock slew 67.4 ps at that register; 276 pins over the slew limit at SS (top run 9: 1,727 port registers over, 295 pins) | sign-off run on top run 10 |
+| Top static IR drop at the bumps | at most 2% | 3.511% VDD, 3.959% VSS, worst inside lanes 7 and 6 (top run 9's grid on the same footing: 3.020% and 3.644%) | `signoff run --only ir` on top run 10, with feed points written from its grid |
+| Top sign-off | SIGNOFF PASS | not signed off. On top run 10, in a folder of its own: 17 checks passed (among them gatesim, crossings, power, grid, macros, placement, structure, mutants); open: slack, clocks (one register), electrical (slew), sdc (scan port budgets), routing and lvs shorts (the three route markers), lvs wells (a `tool:` row; `scripts/well_taps.py` passes), ir, levels; equiv and rtl differed only at the lanes' scan_in pins and pass with them held; the DRC deck had not finished when this was written. Top run 9's whole run ended SIGNOFF FAIL with 7 checks passed | `signoff run signoff/sav_top.toml --out` on top run 10 (commit a5475a5), `--only equiv,rtl` and `--only ir` after |
+| Top power, workload at TT | none stated | 357.6 mW (each lane counted at its own 37.89 mW) | first top sign-off run (top run 9) |
+| Flat timing across the hierarchy, extracted | met | func SS setup -190.6 ps, hold -140.5 ps (across a lane boundary -127.7 and -140.5 ps); func FF setup +146.1 ps, hold -109.8 ps; shift hold -140.5 ps (SS) and -109.8 ps (FF) | `scripts/flat_timing.tcl` on top run 10 and lane run 4 |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 617.8 to 893.8 ps at SS (farthest port register 209.4 ps from the mean, 37 over), 366.6 to 583.3 ps at FF; across the hierarchy 238.9 ps (SS) and 170.1 ps (FF) from the mean; the lane alone passes (35.4 ps) | `scripts/clock_tree.tcl` on top run 10 and lane run 4 |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
@@ -94,31 +98,30 @@ table (`doc/design_review.rst`), the Murphi model of the lane's
 read-modify-write pipeline, the RTL of both levels (frozen), the reference
 model and the ten-run testbench with coverage and mutants at both levels,
 constraints for both modes at both levels, scan stitching by location at
-both levels, the lane's flow to GDS, and the scripts of the project's own
+both levels, both levels' flows to GDS, and the scripts of the project's own
 checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
-skew, scan shift and four-state simulations), each seen to fail on a bad
-input. `scripts/grid_check.tcl` measures the two grid rules that the top's
-DRC run broke (M7 pad width, V8 cut spacing) in a database; it failed on top
-run 9's grid and passes on the new one, and the DRC deck of a sign-off run
-stays the judge.
+skew, scan shift and four-state simulations, well taps), each seen to fail
+on a bad input. `scripts/grid_check.tcl` measures the two grid rules that
+top run 9's DRC run broke (M7 pad width, V8 cut spacing) in a database; it
+failed on top run 9's grid and passes on the new one, and the DRC deck of a
+sign-off run stays the judge.
 
 Open, each with its figure in `signoff/pending`: the lane's setup (-22.2
-ps), hold (-13.1 ps) and clock slew in lane run 4; the top's setup, hold, skew, slew, IR
-drop at the bumps, DRC markers in the grid, route shorts and n-well taps,
-from its first sign-off run (gate simulation and the reg_req crossing have
-passed since in `signoff run --only` runs on the same layout, and their
-rows were taken out); the flat timing and clock tree checks across the
-hierarchy; a whole `make signoff` run from a clean checkout; and the late
-change. For the late change, the RTL and testbench
-patches (`eco/*.patch`) pass the bench on the patched copy, with a new
-`duplicate` run that fails on the frozen RTL. The script on the routed lane
-(`eco/lane_eco.tcl`) keeps every frozen cell in place; its first layout
-missed setup by 273.5 ps, because the refusal term entered the update logic
-at its input, and the term now gates the update terms at their drivers.
-The ECO's sign-off configurations (`signoff/sav_lane_eco.toml`,
-`signoff/sav_top_eco.toml`) have not run whole. `flow/scripts/eco.tcl`, a
-timing ECO on a routed database, was tried once on the lane and stopped in
-its detailed route; it is not part of the flow.
+ps), hold (-13.1 ps) and clock slew in lane run 4; the top's setup and hold,
+slew, the reg_req synchronizer's clock, IR drop at the bumps, the three
+route markers and the short among them, the scan ports' budgets in the
+functional mode and the DRC deck, from the sign-off run on top run 10; the
+flat timing and clock tree checks across the hierarchy; a whole
+`make signoff` run; and the late change. For the late change, the RTL and
+testbench patches (`eco/*.patch`) pass the bench on the patched copy, with a
+new `duplicate` run that fails on the frozen RTL. The script on the routed
+lane (`eco/lane_eco.tcl`) keeps every frozen cell in place; its first layout
+on lane run 4 left 447 route markers where the new counter's cells were
+packed, and missed setup by 62.3 ps. The ECO's sign-off configurations
+(`signoff/sav_lane_eco.toml`, `signoff/sav_top_eco.toml`) have not run
+whole. `flow/scripts/eco.tcl`, a timing ECO on a routed database, was tried
+once on the lane and stopped in its detailed route; it is not part of the
+flow.
 
 ## Using the repository
 
@@ -135,7 +138,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 30 minutes (1,818 s; 21 passed, 0 failed) on a clean clone of commit b504c65 with an empty HOME, on 15 cores shared with a lane build, most of it the two mutant runs; the later commits change only records, the open list and this file, which CI does not use.
+ends with a line `N passed, N failed`. It took 48 minutes (2,907 s; 21 passed, 0 failed) on a clean clone of commit a5475a5 with an empty HOME, on 15 cores shared with top run 10's detailed route and the lane ECO's route, most of it the two mutant runs. The later commits change the top's final-report hook, the ECO script, the sign-off configurations and the open list, with which the two `signoff --early` steps pass, and records.
 
 | Make target | What it builds |
 |---|---|
@@ -151,16 +154,31 @@ ends with a line `N passed, N failed`. It took 30 minutes (1,818 s; 21 passed, 0
 | `make pictures` | The layout pictures in `runs/pictures` |
 
 A stage runs again only when the content of its inputs changed
-(`scripts/stage.sh`), since dates mean nothing across checkouts.
-`make signoff` has not yet been run whole from a clean checkout. It was
-started on commit 35490c8 on the existing build folder, where it rebuilt
-the lane from synthesis (its inputs had changed), signed it off (lane run 4)
-and wrote its views, and then began the top from synthesis; a whole run
-takes longer than a working session (the lane about 3 hours with its
-sign-off, the top about 5.5 hours to GDS and 95 minutes of sign-off in top
-run 9), and each stage resumes where its inputs are unchanged. Its last phase,
+(`scripts/stage.sh`), since dates mean nothing across checkouts. The lane's
+sign-off run writes a new date into its parasitics, so
+`scripts/signoff_all.sh` keeps the lane's netlist and parasitics (inputs of
+`lane-abstract`) only when they differ apart from that date, and a second
+`make signoff` on an unchanged lane does not rebuild the top.
+
+`make signoff` has not yet been run whole. A whole run takes longer than a
+working session (the lane about 3 hours with its sign-off, the top about
+3.5 hours to GDS in top run 10, then about 95 minutes for each top
+sign-off run and two hours for the late change's route), so it is carried
+through its stages: on commit 35490c8 it rebuilt and signed off the lane
+(lane run 4) and wrote its views, and on commit 5b339c6 its top stages
+(`make top-final`) built top run 10 to GDS; `top-final` ran again on commit
+a0523c6 for its net-name fix. The sign-off phases have not yet run from
+`make signoff` on these stages. Its last phase,
 `scripts/signoff_all.sh eco`, builds the late change (`make -f eco/eco.mk
 eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk
 eco-top`) and signs off both ECO configurations.
+
+One item of the top's sign-off is listed as a fault of the command (a
+`tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
+reaching no tap, while the lane's own run passes the same lane GDS.
+`scripts/well_taps.py` stands in for it. It reads the GDS with the lanes
+flattened in and requires each n-well to hold n+ active, fails on a
+generated layout with an untapped n-well (`scripts/check_cases.sh`), and
+runs in `make signoff` on the top's GDS.
 
 `build/` is where every result goes. It may be a link to a cache folder.
