@@ -304,3 +304,13 @@ diagnosis and the fix.
      - 1 short in the lvs trace
      - as run 10
      - Top run 10
+   * - Lane ECO, second layout on lane run 4 (commit c3df21e)
+     - lane
+     - GDS, sign-off run stopped before it ended
+     - -49.1 (SS, after 357 LVT swaps; sign-off's figure too)
+     - -0.53
+     - -5.7 (FF)
+     - not read
+     - 32 after 10 passes
+     - not read
+     - Lane refusal ECO

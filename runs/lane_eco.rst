@@ -428,23 +428,81 @@ after the first), and the log of a later try, which the first layout above
 replaced, ended in the seventh pass with 631 markers after the sixth. Those
 layouts are no longer in ``build/eco/lane/``.
 
+Second layout (commit c3df21e)
+------------------------------
+
+``make -f eco/lane_eco.mk eco-lane`` ran the repository's script on commit
+c3df21e (4 threads, 08:26 to 10:30, while the top's sign-off ran beside it),
+and its content stamp is now current. The padding of the new cells took the
+crowded square apart, and the route converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 3
+     - 4
+     - 5
+     - 9
+   * - First layout, markers
+     - 8,470
+     - 883
+     - 730
+     - 702
+     - 447 (pass 10)
+   * - Second layout, markers
+     - 8,437
+     - 401
+     - 116
+     - 52
+     - 32
+
+The detailed route took 1 h 48 min. The 32 markers left are spread over
+the lane, mostly end-of-line keep-outs on M2 (18), with 3 M2 shorts. The
+script's own extraction read::
+
+    worst slack max -119.53    (ECO lane, before the swaps)
+    worst slack min -5.67
+    lane_eco: 357 cells swapped from RVT to LVT
+    worst slack max -49.11     (after the swaps)
+    worst slack min -5.69
+    lane_eco: kept 30445 of 30445 frozen cells
+
+So the structure that the estimate put at +8.4 ps misses setup by 49.1 ps
+on the routed lane, about 57 ps below the estimate, as on the first layout.
+
+``signoff run signoff/sav_lane_eco.toml -j 12`` was started on this layout
+in a folder of its own at 10:35 and stopped at 11:10, before it ended, to
+land this work. By then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, macros, size, structure, crossings, parasitics, corners, frozen, design, exceptions, constrained, sdc, bench, coverage
+     - pass
+   * - electrical
+     - pass (the counter net's capacitance of the first layout is gone)
+   * - clocks
+     - pass (the split clock leaves hold the bucket registers' slew)
+   * - slack
+     - setup -49.1 ps at SS (16 clock-gate enables), hold -5.7 ps at FF (2 meta SRAM address pins)
+   * - lvs
+     - 3 shorts, among the route markers
+   * - equiv
+     - undecided on 4 registers (``u_pending.select_q``) and 6 SRAM address inputs, after 1,502 s
+
+mutants, gatesim, rtl, routing, power, ir, drc, goals and levels had no
+result.
+
 Checks not done
 ---------------
 
-- The repository's script has not been run to the end. Its route markers,
-  extracted timing, hold at the SRAM, clock slew and capacitance are not
-  measured, and the clock split of entries 1 to 3 has run only with
-  ``ECO_STEP=netlist``.
-- ``build/eco/lane/`` holds the first layout, made by an earlier version of
-  the script, with 53 nets renamed after the run. Its content stamp
-  (``build/stamps/eco-lane``) belongs to that version, so the target will run
-  again.
-- The sign-off run of the first layout did not end: ``bench``, ``coverage``,
-  ``mutants``, ``gatesim``, ``rtl``, ``routing``, ``drc``, ``power``, ``ir``
-  and the goals (among them ``frozen_cells_moved_pct``) have no result. The
-  script counts 0 of 28,383 logic cells moved.
+- The 32 route markers were not routed in a second round.
 - The script times one SDC, the flow's, which differs from sign-off's at the
   input ports, and does not time the shift mode or clock slew at TT.
-- The route markers were not routed in a second round.
 - The 33 new flops are not on the scan chains, as before.
-- The lane's views for the top and the top-level ECO were not made.
+- The lane's views for the top and the top-level ECO were not made from the
+  second layout, and its sign-off run did not end.

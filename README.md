@@ -41,9 +41,12 @@ pins are held with `scan_en`. Gate simulation, crossings, power and the
 placement, grid and macro checks pass.
 
 The late change (duplicate-address refusal) exists as patches in `eco/` and
-a script on the routed lane, now ported to lane run 4; its first layout on
-run 4 kept every frozen cell in place but left 447 route markers in one
-crowded square and missed setup by 62.3 ps (`runs/lane_eco.rst`). The RTL
+a script on the routed lane, now ported to lane run 4. Its second layout
+(`make -f eco/lane_eco.mk eco-lane`, commit c3df21e) keeps every frozen cell
+in place, routes to 32 markers, and misses setup by 49.1 ps at the
+pending-write buffer's clock gates after 357 LVT swaps; its sign-off run was
+stopped before it ended, with electrical and clocks passing
+(`runs/lane_eco.rst`). The RTL
 is frozen (`runs/rtl_freeze.rst`), with three changes since, each recorded
 there with its reason.
 
@@ -83,7 +86,7 @@ README's commit (`runs/top_run10.rst`).
 | Top power, workload at TT | none stated | 355.99 mW (each lane counted at its own 37.79 mW) | sign-off run on top run 10 |
 | Flat timing across the hierarchy, extracted | met | func SS setup -190.6 ps, hold -140.5 ps (across a lane boundary -127.7 and -140.5 ps); func FF setup +146.1 ps, hold -109.8 ps; shift hold -140.5 ps (SS) and -109.8 ps (FF) | `scripts/flat_timing.tcl` on top run 10 and lane run 4 |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 617.8 to 893.8 ps at SS (farthest port register 209.4 ps from the mean, 37 over), 366.6 to 583.3 ps at FF; across the hierarchy 238.9 ps (SS) and 170.1 ps (FF) from the mean; the lane alone passes (35.4 ps) | `scripts/clock_tree.tcl` on top run 10 and lane run 4 |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | first layout: 267 cells added, all 31,338 frozen cells kept, 19 route markers, setup -273.5 ps at SS; `rtl` and `equiv` checks pass; restructured logic estimated at +13.8 ps after global routing, not routed yet | Lane ECO |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | second layout on lane run 4: all 30,445 frozen cells kept, 297 cells added, 32 route markers, setup -49.1 ps at SS after 357 LVT swaps, hold -5.7 ps at FF; sign-off run stopped before it ended (electrical and clocks pass, equiv undecided on 4 registers) | Lane ECO, second layout (commit c3df21e) |
 | SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
@@ -115,9 +118,9 @@ flat timing and clock tree checks across the hierarchy; a whole
 `make signoff` run; and the late change. For the late change, the RTL and
 testbench patches (`eco/*.patch`) pass the bench on the patched copy, with a
 new `duplicate` run that fails on the frozen RTL. The script on the routed
-lane (`eco/lane_eco.tcl`) keeps every frozen cell in place; its first layout
-on lane run 4 left 447 route markers where the new counter's cells were
-packed, and missed setup by 62.3 ps. The ECO's sign-off configurations
+lane (`eco/lane_eco.tcl`) keeps every frozen cell in place; its second
+layout on lane run 4 has 32 route markers and misses setup by 49.1 ps. The
+ECO's sign-off configurations
 (`signoff/sav_lane_eco.toml`, `signoff/sav_top_eco.toml`) have not run
 whole. `flow/scripts/eco.tcl`, a timing ECO on a routed database, was tried
 once on the lane and stopped in its detailed route; it is not part of the
@@ -167,8 +170,9 @@ sign-off run and two hours for the late change's route), so it is carried
 through its stages: on commit 35490c8 it rebuilt and signed off the lane
 (lane run 4) and wrote its views, and on commit 5b339c6 its top stages
 (`make top-final`) built top run 10 to GDS; `top-final` ran again on commit
-a0523c6 for its net-name fix. The sign-off phases have not yet run from
-`make signoff` on these stages. Its last phase,
+a0523c6 for its net-name fix, and the late change's lane layout
+(`eco-lane`) is current for commit c3df21e. The sign-off phases have not
+yet run from `make signoff` on these stages. Its last phase,
 `scripts/signoff_all.sh eco`, builds the late change (`make -f eco/eco.mk
 eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk
 eco-top`) and signs off both ECO configurations.
