@@ -141,7 +141,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 48 minutes (2,907 s; 21 passed, 0 failed) on a clean clone of commit a5475a5 with an empty HOME, on 15 cores shared with top run 10's detailed route and the lane ECO's route, most of it the two mutant runs. The later commits change the top's final-report hook, the ECO script, the sign-off configurations and the open list, with which the two `signoff --early` steps pass, and records.
+ends with a line `N passed, N failed`. It took 45 minutes (2,726 s; 21 passed, 0 failed) on a clean clone of commit aeb1e75 with an empty HOME, on 15 cores shared with the lane ECO's route and a sign-off run, most of it the two mutant runs. The later commits change only records, this file and the open list, with which the two `signoff --early` steps pass.
 
 | Make target | What it builds |
 |---|---|
