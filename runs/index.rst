@@ -314,3 +314,13 @@ diagnosis and the fix.
      - 32 after 10 passes
      - not read
      - Lane refusal ECO
+   * - Make signoff, whole run (commit 4137c3a), on lane run 4, top run 10 and the late change's second layout
+     - both
+     - sign-off of sav_lane, sav_top, sav_lane_eco and sav_top_eco; own checks
+     - -22.2 (lane), -139.1 (top), -49.1 (lane ECO), all func SS extracted
+     - -0.27 (lane), -38.76 (top)
+     - -13.1 (lane FF), -124.7 (top SS)
+     - as the layouts
+     - 0 (lane), 3 (top), 32 and 598 corner spacing (lane ECO)
+     - 4,476 (lane), 7,536 (top)
+     - Make signoff, whole run

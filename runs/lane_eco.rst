@@ -506,3 +506,38 @@ Checks not done
 - The 33 new flops are not on the scan chains, as before.
 - The lane's views for the top and the top-level ECO were not made from the
   second layout, and its sign-off run did not end.
+
+Sign-off in make signoff
+------------------------
+
+The whole ``make signoff`` run on commit 4137c3a (``runs/make_signoff.rst``)
+found ``eco-lane`` current and ran the ECO's sign-off to its end. The
+``sav_lane_eco`` run ended SIGNOFF FAIL with 24 checks passed. The items of
+the stopped run above came out the same, and the checks that had no result
+then gave these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim, mutants, rtl, power, ir, goals
+     - pass (power 37.85 mW, 0.06 mW more than the frozen lane)
+   * - drc
+     - fail: 88 M2.S.6 and 197 M3.S.6 corner-to-corner spacing markers
+       where the change was routed, which stock blocks have none of
+   * - routing
+     - the router's checker finds 598 corner-spacing markers on M2 to M4
+       and 11 others (3 shorts among them)
+
+The corner-spacing markers are the new result. The ECO route reported 32
+markers when it stopped (18 of them end-of-line keep-outs on M2). The
+checker that sign-off runs afresh on the final database finds 598
+corner-spacing markers and 11 others. A trial timing ECO on the same
+routed lane, not yet part of the flow, which holds the
+untouched nets as fixed wiring, met the same result (37 corner-spacing
+markers, 0 reported by the router), and every one of its markers paired a
+rerouted net with a held net. The router, it seems, does not check corner
+spacing against wiring held that way; this was not confirmed for the late
+change's markers one by one. The new ``drc`` row and the ``routing`` row
+list them.

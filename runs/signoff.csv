@@ -13,18 +13,48 @@ sav_lane,setup_slack_ns,-0.022166
 sav_lane,synth_cells,23896
 sav_lane,timed_endpoints,21974
 sav_lane,wire_length_um,235640
+sav_lane_eco,bench_latency_cycles,8
+sav_lane_eco,bench_mlookups_per_s,595.24
+sav_lane_eco,cell_area_um2,4514.54
+sav_lane_eco,core_area_um2,16614.7
+sav_lane_eco,die_area_um2,16726.2
+sav_lane_eco,excepted_endpoints,0
+sav_lane_eco,exceptions,2
+sav_lane_eco,frozen_cells_moved_pct,0
+sav_lane_eco,hold_slack_ns,-0.005688
+sav_lane_eco,period_ns,1.12
+sav_lane_eco,power_mw,37.8535
+sav_lane_eco,setup_slack_ns,-0.049106
+sav_lane_eco,synth_cells,24311
+sav_lane_eco,timed_endpoints,22040
+sav_lane_eco,wire_length_um,239543
 sav_top,bench_latency_cycles,8
 sav_top,bench_mlookups_per_s,595.24
-sav_top,cell_area_um2,7672.33
+sav_top,cell_area_um2,7536.36
 sav_top,core_area_um2,229490
 sav_top,die_area_um2,231584
 sav_top,excepted_endpoints,372
 sav_top,exceptions,7
-sav_top,hold_slack_ns,-0.075984
+sav_top,hold_slack_ns,-0.124672
 sav_top,max_delays_ns,30.24
 sav_top,period_ns,1.12
-sav_top,power_mw,357.596
-sav_top,setup_slack_ns,-0.211343
+sav_top,power_mw,355.989
+sav_top,setup_slack_ns,-0.164408
 sav_top,synth_cells,22249
 sav_top,timed_endpoints,38260
-sav_top,wire_length_um,1.72953e+06
+sav_top,wire_length_um,1.73127e+06
+sav_top_eco,bench_latency_cycles,8
+sav_top_eco,bench_mlookups_per_s,595.24
+sav_top_eco,cell_area_um2,7536.36
+sav_top_eco,core_area_um2,229490
+sav_top_eco,die_area_um2,231584
+sav_top_eco,excepted_endpoints,372
+sav_top_eco,exceptions,7
+sav_top_eco,hold_slack_ns,-0.122807
+sav_top_eco,max_delays_ns,30.24
+sav_top_eco,period_ns,1.12
+sav_top_eco,power_mw,356.473
+sav_top_eco,setup_slack_ns,-0.164408
+sav_top_eco,synth_cells,22249
+sav_top_eco,timed_endpoints,38260
+sav_top_eco,wire_length_um,1.73127e+06

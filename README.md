@@ -14,50 +14,42 @@ power-grid and scan scripts.
 
 ![Routed lane of lane run 4 (commit 35490c8): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
-The design is **not signed off**. The lane has been taken through every
-stage to GDS four times and through a whole `signoff` run four times. Its
-last run, lane run 4, built by `make signoff` from synthesis, routed with
-no marker, and its sign-off run ends SIGNOFF FAIL with 24 checks passed:
-setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at
-the meta SRAM's write data, and clock slew 63.1 ps against 60 ps at seven
-clock pins are open (`runs/lane_route.rst`).
+The design is **not signed off**. `make signoff` ran whole once, on commit
+4137c3a (`runs/make_signoff.rst`). Every layout stage was current, so the
+run signed off both levels on lane run 4 and top run 10, ran the project's
+own checks, and built and signed off the late change. Its verdicts:
 
-The top's last run, top run 10, was built by `make signoff`'s top stages on
-lane run 4's views, with the grid, tree and port-buffer fixes found on top
-run 9 (`runs/top_run10.rst`). Its detailed route converged in 2 h 39 min to
-three markers (top run 9: 226 after 3 h 49 min), all M3 against VSS beside
-lane 5's north-west corner, where a VSS strap's via stacks stand over the
-lane's pin edge. A `signoff run` on it in a folder of its own (not
-recorded) found setup -139.1 ps and hold -124.7 ps with extracted
-parasitics, 276 pins over the slew limit, the one short of those markers,
-and all port registers but two (the reg_req synchronizer's first stage)
-within 56 ps of their mean (top run 9: 1,727 over). Static IR drop at the
-bumps is 3.5% and 4.0% against 2%, no better than top run 9's grid on the
-same footing, although OpenROAD's own analysis had read 1.41% against
-2.00% for the two grids; the cause is not found yet (the new grid's via
-stacks have at most four columns, for the DRC deck). Equivalence
-to the synthesized netlist and the RTL passes since the lanes' `scan_in`
-pins are held with `scan_en`. Gate simulation, crossings, power and the
-placement, grid and macro checks pass.
+| Configuration | Verdict | Open or failed |
+|---|---|---|
+| `sav_lane` | SIGNOFF OPEN, 26 checks passed | slack (setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write data), clocks (clock slew 63.1 ps against 60 ps at 7 pins) |
+| `sav_top` | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
+| `sav_lane_eco` | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing on M2 and M3 where the late change was routed); open: slack, routing, lvs, equiv |
+| `sav_top_eco` | SIGNOFF FAIL, 19 checks passed | the top's items above (slack, clocks, electrical, sdc, routing, lvs, ir), which had no open rows for this configuration until after the run; drc (the ECO lane's corner spacing inside the lanes); levels; frozen and crossings, two faults of the configuration, corrected since and not yet run |
 
-The late change (duplicate-address refusal) exists as patches in `eco/` and
-a script on the routed lane, now ported to lane run 4. Its second layout
-(`make -f eco/lane_eco.mk eco-lane`, commit c3df21e) keeps every frozen cell
-in place, routes to 32 markers, and misses setup by 49.1 ps at the
-pending-write buffer's clock gates after 357 LVT swaps; its sign-off run was
-stopped before it ended, with electrical and clocks passing
-(`runs/lane_eco.rst`). The RTL
-is frozen (`runs/rtl_freeze.rst`), with three changes since, each recorded
-there with its reason.
+The lane routed with no marker and misses only by the small margins above
+(`runs/lane_route.rst`). The top (`runs/top_run10.rst`) has three route
+markers beside lane 5's north-west corner, setup -139.1 ps and hold -124.7
+ps with extracted parasitics, 276 pins over the slew limit, and static IR
+drop of 3.5% (VDD) and 4.0% (VSS) against 2%. The run's reports give the
+causes: the event merge's buffers and registers that synthesis merged
+across the eight stations hold most of the setup misses, the reg_req
+synchronizer sits in the south strip where the clock arrives late, and the
+IR drop peaks where the analysis feeds each lane's current and in the west
+strip, 50 um from the first VSS bump column. Fixes for each are prepared
+for the next top run and are not in these figures.
+
+The late change (duplicate-address refusal) is an ECO on the routed lane
+(`eco/`, `runs/lane_eco.rst`). It keeps all 30,445 frozen cells in place
+and misses setup by 49.1 ps at the pending-write buffer's clock gates after
+357 LVT swaps. The RTL is frozen (`runs/rtl_freeze.rst`), with three
+changes since, each recorded there with its reason.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). The lane's last
-flow and sign-off run (lane run 4) ran on commit 35490c8 in `make signoff`;
-the top's last run (top run 10) ran on commit 5b339c6 in `make signoff`'s
-top stages, with its final stage again on a0523c6, on lane run 4's views,
-and its sign-off run and the checks on it on commits a5475a5 to this
-README's commit (`runs/top_run10.rst`).
+Figures name the run that made them (records in `runs/`). Unless a row
+says otherwise, they come from the whole `make signoff` run on commit
+4137c3a, on lane run 4 (built on commit 35490c8) and top run 10 (built on
+commit 5b339c6, final stage a0523c6).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,24 +67,24 @@ README's commit (`runs/top_run10.rst`).
 | Lane static IR drop | at most 1% | 0.53% VDD, 0.50% VSS (SRAM power estimated) | Lane route, run 4 (sign-off) |
 | Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane route, run 4 (sign-off) |
 | Lane power, workload at TT | none stated | 37.79 mW | Lane route, run 4 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; failed: routing and lvs only on their open rows from run 3 (since taken out), clocks (clock slew); open: slack | `signoff run signoff/sav_lane.toml` in `make signoff` on lane run 4 (commit 35490c8) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: slack and clocks (the rows above), each on its open row | `signoff run signoff/sav_lane.toml --record` in `make signoff` on commit 4137c3a (lane run 4) |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -10.8 ps at one output (desc_ready[6]; -215.1 ps at 1,595 endpoints before repair), hold at the 15 ps margin (5,784 hold buffers) | top run 10 |
 | Top global route | no overflow | 0, converged at the ninth extra pass (11.5 min) | top run 10 |
 | Top detailed route | no violation | 3 markers after 21 passes (2 h 39 min), M3 against VSS beside lane 5's north-west corner | top run 10 |
-| Top setup and hold, both modes, SS and FF, extracted | met | setup -139.1 ps at SS (1,097 endpoints, -38.76 ns), output desc_ready[5] -164.4 ps; hold -124.7 ps at SS, -103.8 ps at FF (274 endpoints) | sign-off run on top run 10 (not recorded) |
-| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 2 of 2,977 port registers over (the reg_req synchronizer's first stage, 170.0 ps from the mean at SS), clock slew 67.4 ps at that register; 276 pins over the slew limit at SS (top run 9: 1,727 port registers over, 295 pins) | sign-off run on top run 10 |
-| Top static IR drop at the bumps | at most 2% | 3.511% VDD, 3.959% VSS, worst inside lanes 7 and 6 (top run 9's grid on the same footing: 3.020% and 3.644%) | `signoff run --only ir` on top run 10, with feed points written from its grid |
-| Top sign-off | SIGNOFF PASS | not signed off. On top run 10, in a folder of its own: SIGNOFF FAIL with 18 checks passed (among them gatesim, crossings, power, grid, macros, placement, structure, mutants); the DRC deck finds nothing on 482 of 2,408 windows outside the 18 rules that stock blocks break, and failed only on its open row, since taken out; open: slack, clocks (one register), electrical (slew), sdc (scan port budgets), routing and lvs shorts (the three route markers), lvs wells (a `tool:` row; `scripts/well_taps.py` passes), ir, levels; equiv and rtl differed only at the lanes' scan_in pins and pass with them held; record failed because the run was not recorded. Top run 9's whole run ended SIGNOFF FAIL with 7 checks passed | `signoff run signoff/sav_top.toml --out` on top run 10 (commit a5475a5), `--only equiv,rtl` and `--only ir` after |
-| Top power, workload at TT | none stated | 355.99 mW (each lane counted at its own 37.79 mW) | sign-off run on top run 10 |
-| Flat timing across the hierarchy, extracted | met | func SS setup -190.6 ps, hold -140.5 ps (across a lane boundary -127.7 and -140.5 ps); func FF setup +146.1 ps, hold -109.8 ps; shift hold -140.5 ps (SS) and -109.8 ps (FF) | `scripts/flat_timing.tcl` on top run 10 and lane run 4 |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 617.8 to 893.8 ps at SS (farthest port register 209.4 ps from the mean, 37 over), 366.6 to 583.3 ps at FF; across the hierarchy 238.9 ps (SS) and 170.1 ps (FF) from the mean; the lane alone passes (35.4 ps) | `scripts/clock_tree.tcl` on top run 10 and lane run 4 |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | second layout on lane run 4: all 30,445 frozen cells kept, 297 cells added, 32 route markers, setup -49.1 ps at SS after 357 LVT swaps, hold -5.7 ps at FF; sign-off run stopped before it ended (electrical and clocks pass, equiv undecided on 4 registers) | Lane ECO, second layout (commit c3df21e) |
-| SLVT share | at most 25% at each level | 0% lane, 0% top (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on the placed lane and the synthesized top |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup -139.1 ps at SS (1,097 endpoints, -38.76 ns), output desc_ready[5] -164.4 ps; hold -124.7 ps at SS, -103.8 ps at FF (274 endpoints) | top sign-off in `make signoff` on commit 4137c3a (top run 10) |
+| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 2 of 2,977 port registers over (the reg_req synchronizer, 170.0 ps from the mean at SS), clock slew 67.4 ps at its first stage; 276 pins over the slew limit at SS (top run 9: 1,727 port registers over, 295 pins) | top sign-off in `make signoff` on commit 4137c3a |
+| Top static IR drop at the bumps | at most 2% | 3.511% VDD, 3.959% VSS, at the middle of the lanes' M6 pins, where the analysis feeds each lane's current; the top's own cells 1.85% VDD and 3.62% VSS (in the west strip, 50 um from the first VSS bump column) | top sign-off in `make signoff` on commit 4137c3a; causes in `runs/make_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed (among them drc, gatesim, equiv, rtl, crossings, power, grid, macros, mutants); open: slack, clocks, electrical, sdc, routing, lvs (shorts, and wells as a `tool:` row; `scripts/well_taps.py` passes), ir, levels, each on its open row | `signoff run signoff/sav_top.toml --record` in `make signoff` on commit 4137c3a (top run 10) |
+| Top power, workload at TT | none stated | 355.99 mW (each lane counted at its own 37.79 mW) | top sign-off in `make signoff` on commit 4137c3a |
+| Flat timing across the hierarchy, extracted | met | func SS setup -190.6 ps, hold -140.5 ps (across a lane boundary -127.7 and -140.5 ps); func FF setup +146.1 ps, hold -109.8 ps; shift hold -140.5 ps (SS) and -109.8 ps (FF) | `scripts/flat_timing.tcl` in `make signoff` on commit 4137c3a (top run 10, lane run 4) |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top registers 617.8 to 893.8 ps at SS (farthest port register 209.4 ps from the mean, 37 over), across the hierarchy 238.9 ps (SS) and 170.1 ps (FF) from the mean; the lane alone passes (insertion 298.5 to 377.9 ps at SS, port registers within 35.4 ps) | `scripts/clock_tree.tcl` in `make signoff` on commit 4137c3a |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | second layout on lane run 4: all 30,445 frozen cells kept, 297 cells added, setup -49.1 ps at SS after 357 LVT swaps, hold -5.7 ps at FF; route 32 markers by the router's count, 598 corner-spacing markers by sign-off's checker and 285 in the DRC deck; sav_lane_eco SIGNOFF FAIL (24 passed), sav_top_eco SIGNOFF FAIL (19 passed) | Lane ECO, second layout (commit c3df21e); sign-off in `make signoff` on commit 4137c3a |
+| SLVT share | at most 25% at each level | 0 of 28,383 lane cells, 0 of 54,427 top cells (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` on both final databases in `make signoff` on commit 4137c3a |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
-| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops (routed lane of run 2); top 9 chains, 7,856 scan flops of its own and the lanes' chains, on the routed top of run 9 with the routed lane of run 3; all flush | `make scan-sim-lane`, `make scan-sim-top` (Top run 9 follow-up) |
-| Lane clock tree at SS | port registers within 56 ps of the mean | insertion 301 to 368 ps (mean 334), port registers within 25.8 ps | `scripts/clock_tree.tcl` on the routed lane of run 2 |
-| No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) |
+| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops; top chains 0 to 7 of 977 or 978 top flops and a lane's 4 chains (6,080 or 6,081 long), chain 8 of 35 flops on reg_clk; all flush | `make scan-sim-lane`, `make scan-sim-top` in `make signoff` on commit 4137c3a (top run 10, lane run 4) |
+| Lane clock tree at SS | port registers within 56 ps of the mean | insertion 298.5 to 377.9 ps (mean 348.2), port registers within 35.4 ps | `scripts/clock_tree.tcl` in `make signoff` on commit 4137c3a (lane run 4) |
+| No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) in `make signoff` on commit 4137c3a |
 
 ## What is closed and what is open
 
@@ -110,21 +102,17 @@ failed on top run 9's grid and passes on the new one, and the DRC deck of a
 sign-off run stays the judge.
 
 Open, each with its figure in `signoff/pending`: the lane's setup (-22.2
-ps), hold (-13.1 ps) and clock slew in lane run 4; the top's setup and hold,
-slew, the reg_req synchronizer's clock, IR drop at the bumps, the three
-route markers and the short among them, and the scan ports' budgets in the
-functional mode, from the sign-off run on top run 10 (its DRC deck passes); the
-flat timing and clock tree checks across the hierarchy; a whole
-`make signoff` run; and the late change. For the late change, the RTL and
-testbench patches (`eco/*.patch`) pass the bench on the patched copy, with a
-new `duplicate` run that fails on the frozen RTL. The script on the routed
-lane (`eco/lane_eco.tcl`) keeps every frozen cell in place; its second
-layout on lane run 4 has 32 route markers and misses setup by 49.1 ps. The
-ECO's sign-off configurations
-(`signoff/sav_lane_eco.toml`, `signoff/sav_top_eco.toml`) have not run
-whole. `flow/scripts/eco.tcl`, a timing ECO on a routed database, was tried
-once on the lane and stopped in its detailed route; it is not part of the
-flow.
+ps), hold (-13.1 ps) and clock slew; the top's setup and hold, slew, the
+reg_req synchronizer's clock, IR drop at the bumps, the three route markers
+and the short among them, and the scan ports' budgets in the functional
+mode; the flat timing and clock tree checks across the hierarchy; and the
+late change, whose lane layout fails the DRC deck on corner spacing and
+misses setup, and whose top fails as the top does, with the lane's corner
+spacing in its DRC deck. For the late change, the RTL and
+testbench patches (`eco/*.patch`) pass the bench on the patched copy, with
+a new `duplicate` run that fails on the frozen RTL. `flow/scripts/eco.tcl`,
+a timing ECO on a routed database, was tried once on the lane and stopped
+in its detailed route; it is not part of the flow.
 
 ## Using the repository
 
@@ -163,24 +151,20 @@ sign-off run writes a new date into its parasitics, so
 `lane-abstract`) only when they differ apart from that date, and a second
 `make signoff` on an unchanged lane does not rebuild the top.
 
-`make signoff` has not yet been run whole. A whole run takes longer than a
-working session (the lane about 3 hours with its sign-off, the top about
-3.5 hours to GDS in top run 10, then about 95 minutes for each top
-sign-off run and two hours for the late change's route), so it is carried
-through its stages: on commit 35490c8 it rebuilt and signed off the lane
-(lane run 4) and wrote its views, and on commit 5b339c6 its top stages
-(`make top-final`) built top run 10 to GDS; `top-final` ran again on commit
-a0523c6 for its net-name fix, and the late change's lane layout
-(`eco-lane`) is current for commit c3df21e. The sign-off phases have not
-yet run from `make signoff` on these stages. Its last phase,
-`scripts/signoff_all.sh eco`, builds the late change (`make -f eco/eco.mk
-eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk
-eco-top`) and signs off both ECO configurations.
+`make signoff` ran whole once, on commit 4137c3a, in 5 hours 8 minutes with
+every layout stage current (`runs/make_signoff.rst`). From a clean
+checkout it also builds the lane (about 3 hours on 15 cores, with its
+sign-off), the top (about 3.5 hours to GDS) and the late change's lane
+layout (about 2 hours) first. Its last phase, `scripts/signoff_all.sh eco`,
+builds the late change (`make -f eco/eco.mk eco-src`, `make -f
+eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk eco-top`) and signs off
+both ECO configurations.
 
 One item of the top's sign-off is listed as a fault of the command (a
 `tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
-reaching no tap, while the lane's own run passes the same lane GDS.
-`scripts/well_taps.py` stands in for it. It reads the GDS with the lanes
+reaching no tap, while the lane's own run passes the same lane GDS. It
+named the same 2,536 n-wells again in the whole `make signoff` run, with
+signoff 1.6d. `scripts/well_taps.py` stands in for it. It reads the GDS with the lanes
 flattened in and requires each n-well to hold n+ active, fails on a
 generated layout with an untapped n-well (`scripts/check_cases.sh`), and
 runs in `make signoff` on the top's GDS.
