@@ -160,13 +160,13 @@ builds the late change (`make -f eco/eco.mk eco-src`, `make -f
 eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk eco-top`) and signs off
 both ECO configurations.
 
-One item of the top's sign-off is listed as a fault of the command (a
-`tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
+One item of the top's sign-off, before and after the late change, is
+listed as a fault of the command (a `tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
 reaching no tap, while the lane's own run passes the same lane GDS. It
 named the same 2,536 n-wells again in the whole `make signoff` run, with
-signoff 1.6d. `scripts/well_taps.py` stands in for it. It reads the GDS with the lanes
-flattened in and requires each n-well to hold n+ active, fails on a
+signoff 1.6d. `scripts/well_taps.py` stands in for it. It reads the GDS
+with the lanes flattened in and requires each n-well to hold n+ active, fails on a
 generated layout with an untapped n-well (`scripts/check_cases.sh`), and
-runs in `make signoff` on the top's GDS.
+runs in `make signoff` on both top GDSs.
 
 `build/` is where every result goes. It may be a link to a cache folder.
