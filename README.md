@@ -129,7 +129,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 45 minutes (2,726 s; 21 passed, 0 failed) on a clean clone of commit aeb1e75 with an empty HOME, on 15 cores shared with the lane ECO's route and a sign-off run, most of it the two mutant runs. The later commits change only records, this file, the open list and the late change's top sign-off configuration, which CI does not read; the two `signoff --early` steps pass with the open list of commit a4dd09d.
+ends with a line `N passed, N failed`. It took 27 minutes (1,630 s; 21 passed, 0 failed) on a clean clone of commit a4dd09d with an empty HOME, on 15 cores, most of it the two mutant runs. The later commits change only this file.
 
 | Make target | What it builds |
 |---|---|
