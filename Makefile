@@ -15,7 +15,9 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LANE_DONT_USE)"
 
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
-LANE_CONFIG := flow/lane/config.mk Makefile
+# The stage key holds each recipe's command as make expands it, so the
+# makefiles are not inputs: a new target must not rebuild every level.
+LANE_CONFIG := flow/lane/config.mk
 
 .PHONY: all signoff lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final \
   model pictures clean

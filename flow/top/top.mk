@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_CONFIG := flow/top/config.mk flow/top/top.mk Makefile
+TOP_CONFIG := flow/top/config.mk
 
 .PHONY: lane-abstract top top-synth top-floorplan top-gpl top-place top-cts top-route top-final
 
