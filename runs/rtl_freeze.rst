@@ -49,6 +49,28 @@ Changes after the freeze
   (top run 9's netlists, the working tree's lane RTL) then passed all 20
   runs.
 
+- After the first full pass, ``rtl/top/sav_top_lane_station.sv``: the station's three
+  processes carry ``(* keep *)``. Reason: top run 10's sign-off run missed
+  setup at SS by 139.1 ps from ``g_lane[6].u_station.lane_rst_n`` to
+  ``g_lane[7].u_station.desc_out_valid``. Synthesis had merged the eight
+  stations' equal copies of ``lane_rst_n``, ``rbus_out_wr``,
+  ``rbus_out_addr``, ``rbus_out_wdata``, ``age_out_valid`` and
+  ``age_out_bucket`` (56 registers) into the copy of one station, which then
+  drove all eight lanes across the die. With the attribute, a synthesis of
+  the top in the flow keeps 8 of each (448 registers in place of 56), and
+  each lane's band of relay registers holds its own copy. The logic is
+  unchanged.
+
+- After the first full pass, ``rtl/top/sav_top_skid_buffer.sv``: the skid register
+  loads whenever it is empty, not only when the output does not load. Its
+  content is read only once ``skid_valid`` is set, which happens in a cycle
+  where it loads under either rule, so the buffer's behaviour at its ports
+  is unchanged. Reason: in top run 10's sign-off run 1,026 of the 1,097
+  setup misses at SS were the event merge's buffer registers, 500 of them
+  skid registers, whose enable waited for the round-robin grant (worst
+  -115.2 ps from ``u_event_merge.last_lane[1]``). The top's bench passed
+  14 of 14 with the change (``signoff run --only bench``).
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

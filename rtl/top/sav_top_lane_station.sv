@@ -39,12 +39,15 @@ module sav_top_lane_station (
 );
 
   // Last stage of the reset tree
-  always_ff @(posedge core_clk) begin
+  // The station's registers are kept, so that synthesis does not merge the
+  // eight stations' equal copies: the floorplan places each station beside
+  // its own lane.
+  (* keep *) always_ff @(posedge core_clk) begin
     lane_rst_n <= core_rst_spine_n;
   end
 
   // Relay valid bits
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     if (!lane_rst_n) begin
       desc_out_valid <= 1'b0;
       vrd_out_valid <= 1'b0;
@@ -63,7 +66,7 @@ module sav_top_lane_station (
   end
 
   // Relay data
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     desc_out_data <= desc_in_data;
     vrd_out_data <= lane_vrd_data;
     rbus_out_wr <= rbus_in_wr;

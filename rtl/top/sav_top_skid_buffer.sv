@@ -35,11 +35,16 @@ module sav_top_skid_buffer #(
   end
 
   // Move data
+  // The skid entry takes the input whenever it is free. Its content counts
+  // only once skid_valid is set, which happens in a cycle where it loads,
+  // so its enable need not wait for out_ready: at the event merge that is
+  // the round-robin grant, whose cone reached 744 skid registers and missed
+  // setup by 115 ps at SS in top run 10's sign-off run.
   always_ff @(posedge core_clk) begin
     if (out_load) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (!out_load && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
