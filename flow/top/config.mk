@@ -2,7 +2,7 @@
 
 export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
-LANE_VIEWS = $(PROJECT_DIR)/build/flow_top/lane_views
+export LANE_VIEWS = $(PROJECT_DIR)/build/flow_top/lane_views
 
 export DESIGN_NAME = sav_top
 export DESIGN_NICKNAME = sav_top

@@ -96,6 +96,29 @@ proc open_m6 {lef} {
   puts "lane-abstract: opened M6 in the outline ($removed rectangle(s) removed), with no signal shape on M6"
 }
 
+# Write the registers' median clock arrival at the slow corner
+# The model gives only the earliest and latest clock tree paths. Their
+# average (271.9 ps for lane run 4) lies 34 ps below the registers' late
+# median (306.3 ps, with lane run 4's sign-off parasitics), and the top
+# balances its registers against that median.
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals $arrival
+  }
+  if {[llength $arrivals] < 1000} {
+    error "lane-abstract: only [llength $arrivals] register clock pins have an arrival"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set f [open $views/sav_lane_clock.txt w]
+  puts $f [format "%.1f" $median]
+  close $f
+  puts [format "lane-abstract: %d register clock pins, late median %.1f ps" [llength $arrivals] $median]
+}
+
 # Write the timing model and, once, the outline
 write_timing_model -library_name sav_lane_$corner $views/sav_lane_$corner.lib
 puts "lane-abstract: wrote $views/sav_lane_$corner.lib"

@@ -4,21 +4,21 @@
 # clock pins saw 100 to 550 ps of slew and arrivals 190 ps apart. Each pin
 # gets its own buffer beside it, and then as many more as bring the lane's
 # registers level with the top's, that is the pin's arrival plus the lane's
-# own mean insertion delay (its view's clock tree paths) near the median
-# arrival at the top's core_clk registers.
-proc lane_clock_insertion {lib_file} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 971 "lane clock: no $kind in $lib_file"
-    }
-    lappend values $value
+# own insertion delay near the median arrival at the top's core_clk
+# registers. The lane's insertion is its registers' late median arrival at
+# the slow corner, which the lane views record (sav_lane_clock.txt).
+proc lane_clock_insertion {views} {
+  set file [file join $views sav_lane_clock.txt]
+  if {![file exists $file]} {
+    utl::error FLW 971 "lane clock: $file not found, write the lane views again"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set stream [open $file]
+  set value [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $value]} {
+    utl::error FLW 970 "lane clock: no number in $file"
+  }
+  return $value
 }
 
 proc lane_clock_arrival {pin} {
@@ -36,8 +36,7 @@ proc register_median {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-set lane_lib [lsearch -inline $::env(SLOW_LIB_FILES) *sav_lane*]
-set insertion [lane_clock_insertion $lane_lib]
+set insertion [lane_clock_insertion $::env(LANE_VIEWS)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [expr {[register_median] - $insertion}]

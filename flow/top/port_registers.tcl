@@ -256,13 +256,15 @@ proc ::port_registers::place_all {} {
 # lane output, through buffers, inverters or one gate, is moved here into a
 # band in the spine along the lane's pin edge, in its pins' order; the
 # buffers between them are taken out and the inverters and gates move with
-# the register. Registers shared by several lanes (synthesis merged the
-# stations' equal copies of the register bus and aging bucket) are left to
-# the placer.
-# Loads of a net other than scan inputs, which the chains join to the
-# registers' outputs after this hook has run once
+# the register. The stations' registers are kept in synthesis, so every
+# lane has its own copy of the register bus, the aging bucket and its reset.
+# Loads of a net other than scan inputs and scan_out ports, which the
+# chains join to the registers' outputs after this hook has run once
 proc ::port_registers::functional_loads {net} {
-  set loads [llength [$net getBTerms]]
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} { incr loads }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && ![string match SI [[$iterm getMTerm] getName]] && ![string match {scan_in*} [[$iterm getMTerm] getName]]} { incr loads }
   }

@@ -1,5 +1,12 @@
 # Top timing repair after the clock tree
 
+# Split long clock wires
+# In top run 10's sign-off the tree's leaf buffers at the relay bands took
+# up to 185 ps from their parent's wire (68 fF, about 300 um of M5), and
+# the top's registers spread over 276 ps at SS against the flow's
+# estimate of 157 ps.
+repair_clock_nets -max_wire_length 100
+
 # Balance the lanes' clock pins against the top's registers
 source $::env(TOP_DIR)/lane_clock.tcl
 

@@ -2,6 +2,31 @@
 
 source [file join $::env(TOP_DIR) port_registers.tcl]
 
+# Move the reg_req synchronizer into the spine
+# Global placement put it beside its pin in the south strip, where the core
+# clock has no other sink, and top run 10's sign-off clocked its first
+# stage 170 ps after the mean of the port registers.
+set spine_y 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sav_lane"} continue
+  set box [$inst getBBox]
+  set top_edge [ord::dbu_to_microns [$box yMax]]
+  if {$top_edge < [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]] / 2 + 50} {
+    set spine_y [expr {max($spine_y, $top_edge)}]
+  }
+}
+set moved_sync 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_reg_core.u_request_sync.*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [ord::microns_to_dbu [expr {$spine_y + 1.08 + $moved_sync * 0.27}]]
+  incr moved_sync
+}
+if {$moved_sync != 2} {
+  utl::error FLW 948 "top sync: found $moved_sync reg_req synchronizer flops, expected 2"
+}
+utl::info FLW 947 [format "top sync: reg_req synchronizer moved to the spine at y %.2f um" [expr {$spine_y + 1.08}]]
+
 source [file join $::env(TOP_DIR) .. scripts scan_stitch.tcl]
 ::scan_stitch::init
 set block [ord::get_db_block]
@@ -52,16 +77,51 @@ proc port_xy {name} {
 }
 
 # Stitch chains 0 to 7 on core_clk
-# Each runs from its scan_in port through the top's flops near its lane and
-# then through the lane's four chains in turn.
+# Each runs from its scan_in port through the top's flops near its lane,
+# then through the lane's four chains in turn, and ends on the top flop
+# nearest its scan_out port, taken from any chain. The lane's scan_out comes
+# 520 ps after its clock pin, so a chain that ended on the lane missed the
+# scan_out budget by 150 ps on the wire to the south-west ports, and a last
+# flop far from the port put its functional loads behind that wire. The
+# last flop is neither a relay register nor a synchronizer's first stage.
+proc last_flop {flops port} {
+  lassign [port_xy $port] x y
+  set best {}
+  set best_distance {}
+  foreach inst $flops {
+    if {[string match {g_lane*u_station*} [$inst getName]] || [string match {*_sync.meta*} [$inst getName]]} continue
+    lassign [::scan_stitch::centre $inst] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 949 "top scan: no flop can end the chain at $port"
+  }
+  return $best
+}
+
+set free_flops $core_flops
 for {set lane 0} {$lane < 8} {incr lane} {
-  set flops [expr {[info exists share($lane)] ? $share($lane) : {}}]
+  set chain_end($lane) [last_flop $free_flops "scan_out\[$lane\]"]
+  set index [lsearch -exact $free_flops $chain_end($lane)]
+  set free_flops [lreplace $free_flops $index $index]
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set flops {}
+  foreach inst [expr {[info exists share($lane)] ? $share($lane) : {}}] {
+    if {[lsearch -exact $free_flops $inst] >= 0} { lappend flops $inst }
+  }
   set elements [lmap inst [::scan_stitch::nearest_tour $flops {*}[port_xy "scan_in\[$lane\]"]] {list $inst SI QN}]
   for {set k 0} {$k < 4} {incr k} {
     lappend elements [list [lindex $lanes $lane] "scan_in\[$k\]" "scan_out\[$k\]"]
   }
+  lappend elements [list $chain_end($lane) SI QN]
   ::scan_stitch::chain $lane $elements
-  utl::info FLW 953 "top scan: chain $lane has [llength $flops] top flops and lane $lane"
+  utl::info FLW 953 "top scan: chain $lane has [llength $flops] top flops, lane $lane and [$chain_end($lane) getName]"
 }
 
 # Stitch chain 8 on reg_clk

@@ -34,12 +34,13 @@ foreach port [get_ports -filter "direction == output" *] {
   if {$y <= [$die yMin] + $step} { set y [expr {$y + $step}] }
   if {$y >= [$die yMax] - $step} { set y [expr {$y - $step}] }
   # The port moves to a net of its own behind the buffer; the driver's
-  # other loads stay on its net.
+  # other loads stay on its net. The net must not take the buffer's name,
+  # since Verilog gives instances and nets one namespace.
   set block [ord::get_db_block]
   set name port_out_$kept_port_buffers
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master $name]
-  set port_net [odb::dbNet_create $block $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $db_net
