@@ -63,15 +63,10 @@ set_output_delay {*}$reg_outside -max 4000 $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # Scan chains get 40% of their shift clock each way; chain 8 runs on reg_clk
-# Outside the shift mode the scan ports are static, so they get no
-# budget outside the die, and only the paths inside it are timed.
-if {$scan_enable eq "1"} {
-  set core_scan_budget [expr {0.4 * $core_period}]
-  set reg_scan_budget [expr {0.4 * $reg_period}]
-} else {
-  set core_scan_budget 0
-  set reg_scan_budget 0
-}
+# The budgets hold in every mode, because each scan_out follows its chain's
+# last register in functional operation too.
+set core_scan_budget [expr {0.4 * $core_period}]
+set reg_scan_budget [expr {0.4 * $reg_period}]
 set_input_delay {*}$core_outside -max $core_scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_outside -max $core_scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

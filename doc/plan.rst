@@ -459,8 +459,12 @@ add. The power analysis uses 2.0 mW for each SRAM (an estimate, because the
 macro has a typical-only view).
 
 The top is fed from an assumed flip-chip bump array above the block: bumps of
-each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each bump a
-16 um pad on M9 that feeds the straps under it. At about 1.6 W/mm2 this
+each rail on a 50 um grid, the VSS grid offset from the VDD grid by 25 um in
+y, each bump a 16 um pad on M9 that feeds the straps under it. Both rails
+then have a bump column 25 um inside each side of the die. The top's own
+cells have no M8 outside the lanes, so a rail whose first column lies 50 um
+inside the die leaves the west strip fed only along its M9 straps (3.6% of
+drop on VSS in top run 10, 2.05% with this array). At about 1.6 W/mm2 this
 pitch keeps the top's share under 2%; the power run checks it.
 
 Layers and cells

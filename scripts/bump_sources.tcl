@@ -2,11 +2,13 @@
 
 # Read the inputs
 # BUMP_DB is the top database with its power grid, and the TOML lines go to
-# BUMP_TOML. The bump array is the
-# plan's: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and y,
-# each bump a 16 um pad on M9 that feeds the straps under it along its
-# width. One point a bump read 3.7% of drop on top run 9; a pad feeds a
-# strap over 16 um, so the points now follow the strap under the pad.
+# BUMP_TOML. The bump array is the plan's: each rail on a 50 um grid, VSS
+# offset from VDD by 25 um in y, and each bump a 16 um pad on M9 that feeds
+# the straps under it along its width. Both rails then have a bump column
+# 25 um from each side of the die. With VSS offset in x as well, its first
+# column lay 50 um from the west edge, and the west strip, which has no M8,
+# read up to 3.6% of VSS drop in top run 10. One point a bump read 3.7% on
+# top run 9, so the points follow the strap under the pad.
 set database $::env(BUMP_DB)
 set output $::env(BUMP_TOML)
 set pitch 50.0
@@ -80,13 +82,13 @@ proc feed_points {straps first_x first_y pitch pad die_x die_y} {
 
 # Write the TOML lines
 set stream [open $output w]
-foreach {net first} [list VDD [expr {$pitch / 2}] VSS $pitch] {
+foreach {net first_x first_y} [list VDD [expr {$pitch / 2}] [expr {$pitch / 2}] VSS [expr {$pitch / 2}] $pitch] {
   set found [straps $block $net $layer_name]
   if {![llength $found]} {
     puts "bump_sources: $net has no strap on $layer_name"
     exit 1
   }
-  set points [feed_points $found $first $first $pitch $pad $die_x $die_y]
+  set points [feed_points $found $first_x $first_y $pitch $pad $die_x $die_y]
   puts "bump_sources: $net, [llength $found] straps, [llength $points] feed points"
   puts $stream "sources.$net = \["
   for {set i 0} {$i < [llength $points]} {incr i 4} {

@@ -29,5 +29,15 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 
 # then fails to repair the channels between them (PDN-0179)
 define_pdn_grid -name lanes -macro -cells sav_lane -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 2.4 -pitch 10.0 -offset 5.0
+# Join each lane's M6 pins to M8 on its centre line
+# The sign-off's drop analysis feeds a lane's current into the middle of
+# each M6 pin, and in top run 10 its worst points were those middles, up to
+# 4.3 um along a 0.288 um pin from the nearest M9 stack (3.5% on VDD, 4.0%
+# on VSS). A VDD strap on M7 over the centre line and a VSS strap 1 um to
+# either side take that current to the M8 straps.
+add_pdn_stripe -grid lanes -layer M7 -nets VDD -width 0.544 -pitch 103.248 -offset 51.624 -number_of_straps 1
+add_pdn_stripe -grid lanes -layer M7 -nets VSS -width 0.288 -pitch 2.0 -offset 50.624 -number_of_straps 2
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch {0.114 0.114}
