@@ -486,3 +486,30 @@ the per-way interface-ID match and subscriber match are separate nets in
 stage 3 with registered copies for stage 4, reason code 7 is never produced,
 and the counter address 0x047 is reserved for refusals. The ECO keeps the
 outline, pins and macro placement and moves at most 5% of the standard cells.
+
+Slack reserved for the refusal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refusal adds one term to the pending-write buffer's write enable
+(``update_insert`` and ``update_enable``): a learn whose interface ID matches
+a valid way held by another subscriber, formed from the per-way matches in
+parallel with the hit and met in the enable's last gate. On lane run 4 the
+ECO placed that term beside the frozen cells, and the worst write-enable
+path went from -22.2 ps (the frozen lane's sign-off run) to -49.1 ps (the
+ECO layout after its Vt swaps, same endpoints): the refusal gate and its
+wire cost 26.9 ps there. The frozen lane must therefore leave at least
+**40 ps of setup slack at SS**, with extracted parasitics, on every path
+whose cone the term extends: the interface-ID way registers
+(``u_pending.g_entry*.g_way*.way_iid*``), ``u_pending.entry_valid``,
+``u_pending.entry_changed`` and ``s4_event_kind``. The 13 ps over the
+measured cost covers the ECO router's detours, which lane run 4's ECO route
+did not take the same way twice.
+
+In lane run 4 these paths ended at the interface-ID clock gates' enables,
+whose clock the tree brings about 140 ps at SS ahead of the registers behind
+the gates; no placement of the gates recovers that. The way registers now
+load through a data select under a gate that the entry's early terms open
+(RTL change recorded in the RTL freeze record), so the late way choice meets
+a register's data pin at the gated registers' own clock. The flow's repair
+after the tree holds these registers to 40 ps more setup
+(``flow/scripts/lane_post_cts.tcl``).

@@ -71,6 +71,22 @@ Changes after the freeze
   -115.2 ps from ``u_event_merge.last_lane[1]``). The top's bench passed
   14 of 14 with the change (``signoff run --only bench``).
 
+- After the first full pass, ``rtl/lane/sav_lane_pending.sv``: each
+  interface-ID way register of the pending-write buffer loads
+  ``update_iid`` when ``update_insert`` selects its way, under a clock gate
+  opened by ``update_possible & target[i]`` (the entry's metadata gate's
+  enable), in place of a gate opened by ``target[i] & update_insert[w]``.
+  Reason: lane run 4's sign-off run missed setup at SS by 22.2 ps at these
+  gates' enables, and the late change's ECO layout by 49.1 ps, because the
+  tree clocks a gate about 140 ps ahead of the registers behind it. The
+  plan reserves 40 ps there for the late change's refusal term (the plan,
+  Late change). An insert implies ``update_possible`` (the binding unit's
+  ``update_insert`` needs a learn or an insert), so each register loads in
+  the same cycles as before and the lane's ports see no change.
+  ``rtl/common/sav_clock_gate.sv``: the gate cell carries ``(* keep *)``,
+  so that synthesis does not merge the entry's five gates, whose enables
+  are now equal.
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

@@ -1,5 +1,12 @@
 # Lane timing repair after the clock tree
 
+# Split long clock wires
+# In lane run 4's sign-off run 7 register clock pins had 63.1 ps of slew at
+# TT against the specification's 60 ps: the leaf of entry 0's metadata
+# clock reached registers 60 um south of its buffer, where the compare
+# logic had pulled them.
+repair_clock_nets -max_wire_length 40
+
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1
@@ -21,8 +28,19 @@ if {![llength $gate_clock_pins]} {
 }
 set_clock_uncertainty -setup 60 $gate_clock_pins
 utl::info FLW 961 "lane repair: [llength $gate_clock_pins] clock gates held to 25 ps more setup"
+# The pending-write buffer's write paths get the slack that the plan
+# reserves at lane freeze for the late change's refusal term (40 ps at SS,
+# doc/plan.rst, Late change), as extra uncertainty for this repair only.
+set refusal_pins [get_pins -of_objects [get_cells -hierarchical \
+  {u_pending.g_entry*.g_way*.way_iid* u_pending.entry_valid* u_pending.entry_changed* s4_event_kind*}] -filter "name == CLK"]
+if {[llength $refusal_pins] < 1000} {
+  utl::error FLW 967 "lane repair: [llength $refusal_pins] pending-buffer write registers found, expected more than 1000"
+}
+set_clock_uncertainty -setup 75 $refusal_pins
+utl::info FLW 968 "lane repair: [llength $refusal_pins] pending-buffer write registers held to 40 ps more setup"
 repair_timing_helper
 unset_clock_uncertainty -setup $gate_clock_pins
+unset_clock_uncertainty -setup $refusal_pins
 detailed_placement
 check_placement -verbose
 report_checks -path_delay max -format end -group_path_count 5
