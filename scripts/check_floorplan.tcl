@@ -320,30 +320,54 @@ if {$level eq "sav_lane"} {
     }
   }
 
-  # Measure the channels between lanes in each row
-  # The channel that holds the monitor keep-out is wider by design and is not a plain channel.
+  # Measure every channel between neighbouring lanes of a row
+  # A channel holds cells when logic cells stand in it outside the monitor
+  # keep-out. A plain channel, one that holds none, may be at most 12 um wide.
   set rows {}
   foreach inst $macros {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$inst getName]]
   }
-  set widest 0.0
-  set channel_count 0
+  set channels {}
   dict for {row lanes} $rows {
     set lanes [lsort -integer -index 0 $lanes]
     for {set i 1} {$i < [llength $lanes]} {incr i} {
-      set west [lindex $lanes [expr {$i - 1}] 1]
-      set east [lindex $lanes $i 0]
-      if {$keepout ne "" && [$keepout xMin] < $east && [$keepout xMax] > $west} continue
-      incr channel_count
-      set width [um [expr {$east - $west}]]
-      if {$width > $widest} { set widest $width }
+      lassign [lindex $lanes [expr {$i - 1}]] west_low west_edge row_top west_name
+      lassign [lindex $lanes $i] east_edge
+      set east_name [lindex $lanes $i 3]
+      lappend channels [list $west_edge $row $east_edge $row_top "$west_name | $east_name"]
     }
   }
-  if {$channel_count == 0} {
-    unread channel_width "no plain channel between lanes was found"
-  } else {
-    judge channel_width [expr {$widest <= 12.0}] [format "widest %.2f um of %d" $widest $channel_count] "at most 12 um"
+  if {![llength $channels]} {
+    unread channel_width "no channel between lanes was found"
+  }
+  foreach channel $channels {
+    lassign $channel x_low y_low x_high y_high names
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$inst isPlaced]} continue
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} continue
+      incr cells
+      set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set width [um [expr {$x_high - $x_low}]]
+    set area [expr {$width * [um [expr {$y_high - $y_low}]]}]
+    if {$keepout ne "" && [$keepout xMin] < $x_high && [$keepout xMax] > $x_low && [$keepout yMin] < $y_high && [$keepout yMax] > $y_low} {
+      set overlap_x [expr {min([$keepout xMax], $x_high) - max([$keepout xMin], $x_low)}]
+      set overlap_y [expr {min([$keepout yMax], $y_high) - max([$keepout yMin], $y_low)}]
+      set area [expr {$area - [um $overlap_x] * [um $overlap_y]}]
+    }
+    set measured [format "%.2f um wide, y %.2f to %.2f, %d cells, %.1f%% of %.0f um2 (%s)" $width [um $y_low] [um $y_high] \
+      $cells [expr {100.0 * $cell_area / $area}] $area $names]
+    if {$cells > 0} {
+      judge "channel [format %.0f [um $x_low]],[format %.0f [um $y_low]]" 1 "$measured, holds cells" "plain at most 12 um"
+    } else {
+      judge "channel [format %.0f [um $x_low]],[format %.0f [um $y_low]]" [expr {$width <= 12.0}] "$measured, plain" "plain at most 12 um"
+    }
   }
 }
 
