@@ -30,6 +30,7 @@ namespace eval ::port_registers {
   # Column pitch and the number of columns along the edge (um)
   variable column_pitch 1.512
   variable columns 4
+  variable gap_reach 30.0
 }
 
 # The only driver of a net, or NULL
@@ -360,6 +361,84 @@ proc ::port_registers::relay_load {iterm} {
   return {}
 }
 
+# The gap beside a lane that is wider than a plain channel, as {x_low x_high}
+proc ::port_registers::wide_gap {lane_inst} {
+  set box [$lane_inst getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $lane_inst || ![[$inst getMaster] isBlock]} continue
+    set other [$inst getBBox]
+    if {[$other yMin] != [$box yMin]} continue
+    foreach {low high} [list [$box xMax] [$other xMin] [$other xMax] [$box xMin]] {
+      set width [ord::dbu_to_microns [expr {$high - $low}]]
+      if {$width > 12.0 && $width < 60.0} {
+        return [list [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+      }
+    }
+  }
+  return {}
+}
+
+# Place a lane's relays whose pins lie within gap_reach of a wide gap in that
+# gap, in rows that start at the spine, nearest pin first. The gap between
+# lane columns 0 and 1 is 44 um wide for the monitor keep-out. Lane 0's and
+# lane 4's verdict pins and lane 1's and lane 5's descriptor pins lie at the
+# ends next to it, so their relays stand in the gap and leave the spine to
+# the routes. Returns the items that stay in the band.
+proc ::port_registers::place_in_gap {lane items gap north lx1 lx2 ly1 ly2} {
+  variable gap_reach
+  lassign $gap gx1 gx2
+  set east [expr {$gx1 >= $lx2 - 0.01}]
+  set edge [expr {$east ? $lx2 : $lx1}]
+  set near {}
+  set rest {}
+  foreach item $items {
+    set distance [expr {abs([lindex $item 3] - $edge)}]
+    if {$distance <= $gap_reach} {
+      lappend near [linsert $item end $distance]
+    } else {
+      lappend rest $item
+    }
+  }
+  set near [lsort -real -index end $near]
+  set row_height 0.27
+  set column_step 1.4
+  # Each of the two lanes takes its own half of the gap
+  set columns [expr {int(($gx2 - $gx1 - 2.0) / 2.0 / $column_step)}]
+  set k 0
+  foreach item $near {
+    lassign $item reg buffers gates
+    set column [expr {$k % $columns}]
+    set row [expr {$k / $columns}]
+    # Fill each row from the lane's side of the gap
+    set x [expr {$east ? $gx1 + 1.0 + $column * $column_step : $gx2 - 1.0 - ($column + 1) * $column_step}]
+    if {$north} {
+      set y [expr {$ly2 - 1.08 - $row_height - $row * 2 * $row_height}]
+    } else {
+      set y [expr {$ly1 + 1.08 + $row * 2 * $row_height}]
+    }
+    $reg setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $reg setPlacementStatus PLACED
+    foreach gate $gates {
+      $gate setLocation [ord::microns_to_dbu [expr {$x + 0.5}]] [ord::microns_to_dbu [expr {$y + $row_height}]]
+      $gate setPlacementStatus PLACED
+    }
+    foreach buffer $buffers {
+      unbuffer $buffer
+    }
+    set upstream [relay_input [$reg findITerm D]]
+    foreach gate [lindex $upstream 1] {
+      $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - $row_height}]]
+      $gate setPlacementStatus PLACED
+    }
+    foreach buffer [lindex $upstream 0] {
+      unbuffer $buffer
+    }
+    incr k
+  }
+  utl::info FLW 964 [format "port registers: lane %d: %d relay registers in the gap at x %.1f to %.1f" $lane $k $gx1 $gx2]
+  return $rest
+}
+
 proc ::port_registers::place_relays {} {
   set block [ord::get_db_block]
   set band_gap 2.2
@@ -403,6 +482,12 @@ proc ::port_registers::place_relays {} {
     set pin_y [lindex $items 0 4]
     set north [expr {abs($pin_y - $ly2) < abs($pin_y - $ly1)}]
     set items [lsort -real -index 3 $items]
+
+    # Move the relays of the pins nearest a wide gap into the gap
+    set gap [wide_gap $lane_inst]
+    if {[llength $gap]} {
+      set items [place_in_gap $lane $items $gap $north $lx1 $lx2 $ly1 $ly2]
+    }
     set width 0.0
     foreach item $items {
       set width [expr {$width + [ord::dbu_to_microns [[[lindex $item 0] getMaster] getWidth]] + 0.6}]
