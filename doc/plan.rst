@@ -435,6 +435,20 @@ centred one third of the way across:
    * - Monitor keep-out
      - centred at x = 184.03, against a third of the width at 183.74
 
+The gap between lane columns 0 and 1 must be 44 um wide in the north row for
+the keep-out, and the south row keeps the same columns, so the gap is 44 um in
+both rows. A plain channel may be at most 12 um wide, so the gap holds relay
+registers. Lane 0's and lane 4's verdict pins and lane 1's and lane 5's
+descriptor pins lie at the lane ends beside it, and the relays of the pins
+within 30 um of the gap stand in it, in rows that start at the spine, each
+lane in its own half of the gap and nearest pin first
+(``flow/top/port_registers.tcl``). The rest of the gap carries the vertical
+routes. The other option, closing the south row's gaps to 12 um, would leave
+a 44 um strip at the row's east end with no function either, and it would
+move the south lanes off the north lanes' columns. The floorplan check
+reports every channel's width, cells and area share, and fails on a plain
+channel wider than 12 um.
+
 Every descriptor wire enters the spine at its west end, because above a lane
 the top has only M7, which is vertical. (Since the lane's run of commit
 e9752dd the lane routes its signals on M2 to M5 and keeps M6 for its
