@@ -40,6 +40,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/lane_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/top_post_pdn.tcl
 
 # Scan flops replace the flops once the floorplan stands
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/top_post_floorplan.tcl

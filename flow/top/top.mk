@@ -61,7 +61,7 @@ top-synth:
 top-floorplan: top-synth
 	$(STAGE) top-floorplan build/stamps/top-synth $(TOP_CONFIG) constraints/sav_top.sdc \
 	  constraints/sav_top_flow.sdc flow/top/die_area.tcl flow/top/pin_place.tcl flow/top/lane_place.tcl \
-	  flow/top/regions.tcl flow/top/pdn.tcl flow/top/top_post_floorplan.tcl flow/scripts/scan_replace.tcl \
+	  flow/top/regions.tcl flow/top/pdn.tcl flow/top/top_post_pdn.tcl flow/top/top_post_floorplan.tcl flow/scripts/scan_replace.tcl \
 	  constraints/sav_top_responses.sdc -- \
 	  $(TOP_FLOW) do-floorplan
 
