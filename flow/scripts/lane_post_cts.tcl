@@ -7,6 +7,18 @@
 # logic had pulled them.
 repair_clock_nets -max_wire_length 40
 
+# Keep the SRAM clock buffers from the repairs
+set kept_clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_clock_buffers
+  }
+}
+if {$kept_clock_buffers != 7} {
+  utl::error FLW 969 "lane repair: $kept_clock_buffers SRAM clock buffers found, expected 7"
+}
+
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1

@@ -62,9 +62,7 @@ foreach inst [$block getInsts] {
 if {[llength $sram_clock_buffers] != 7} {
   utl::error FLW 966 "lane clock: [llength $sram_clock_buffers] SRAM clock buffers, expected 7"
 }
-# Supplies first: global_connect skips a dont_touch instance
+# The tree builder reconnects the buffers' inputs, so they are kept only
+# after the tree is built (lane_post_cts.tcl)
 global_connect
-foreach buffer $sram_clock_buffers {
-  $buffer setDoNotTouch 1
-}
 detailed_placement
