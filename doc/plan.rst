@@ -304,15 +304,49 @@ and the SRAMs on its macro tree. The registers' insertion delay at the slow
 corner is about 310 ps on average (the routed lane's view gives 265 ps early
 and 351 ps late at its clock pin). The SRAMs stay on the tree builder's own
 tree: hung on the nearest leaf of either tree they were clocked from wires
-up to 105 um long, and hold failed by 104 to 232 ps.
+up to 105 um long, and hold failed by 104 to 232 ps. Each SRAM's clock pin
+gets a kept buffer beside it on the macro's pin edge before the tree is
+built, so that the tree ends at the pin edge: in lane run 4 the meta SRAM's
+clock wire went round the macro from a buffer on its far side (162 ps of
+slew at FF). Clock wires in the lane are split at 40 um after the tree.
 
-At the top the tree builder balances its registers to the lanes' insertion
-delay, so the top's registers sit near 750 ps. It feeds the eight lanes
-through long wires, so after the tree each lane's clock pin gets a buffer
-beside it and as many more as bring the pin to the registers' median arrival
-less the lane's own mean insertion delay. The lanes' output pins are each
-buffered beside the pin after placement, because the resizer does not buffer
-a net that a lane's timing view drives.
+The top's core clock is distributed by a tree of the project's own
+(``flow/top/clock_distribution.tcl``), and the tree builder makes only the
+short leaf trees under it. The top's 8,212 core_clk registers are split by
+recursive bisection of their placed locations into 32 groups of equal size,
+each with a tap buffer at its centre. The taps are joined pairwise along the
+bisection, each join at the point that gives both halves the same wire
+length to their taps, so every tap lies at one wire length from the root.
+Branches get an LVT ``BUFx24`` repeater every 90 um or less, which keeps
+them under the 100 um at which the flow splits clock wires. The trunk runs
+from the clock pin on the south edge up the channel between lanes 5 and 6
+to the spine, and then along the spine to the root, since a repeater over
+a lane has no row. The lanes' clock pins hang on a branch of their own from
+the root.
+
+After the leaf trees are built, each tap whose registers' mean arrival lies
+more than half a padding buffer before the latest tap's gets a buffer, and
+then the register tree's root gets buffers until the registers' median
+arrival lies at least the lane's own insertion delay (its registers' late
+median at SS, from the lane views) after the latest lane pin
+(``flow/top/clock_balance.tcl``). Last, each lane's pin gets a buffer and
+as many more as bring its registers level with the top's
+(``flow/top/lane_clock.tcl``).
+
+The insertion delay is set by distance. A repeated clock wire costs about
+0.7 ps per um at SS, the farthest registers (the capture block's west
+edge) lie about 500 um from the clock pin, and the farthest lane pin about
+430 um. With the lane's insertion of 306 ps the top's registers must sit at
+least about 770 ps after the pin, which is where the balance puts them. The
+budget is therefore set by the lanes, and the skew among the top's
+registers, which decides hold and the 5% derate on unshared paths, is
+what the structure buys: on the placement of commit e66f062, by the flow's
+estimate at SS, the registers spread over 24 ps (769 to 793 ps) against
+107 ps (704 to 811 ps) with the tree builder's own tree, and the lane pins
+over 11 ps against 23 ps (runs/top_clock.rst).
+
+The lanes' output pins are each buffered beside the pin after placement,
+because the resizer does not buffer a net that a lane's timing view drives.
 
 Floorplan
 ---------

@@ -73,15 +73,14 @@ export TNS_END_PERCENT = 100
 # Port budgets follow the built tree, so timing is repaired only after the
 # SDC has been read again in the post-CTS hook.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder without obstruction awareness. With it, the branch points
-# that fall on a lane move to the spine, and top run 9's capture block got
-# its clock from level-5 buffers 99 to 140 um away: its registers came 60 to
-# 120 ps after the rest, and sign-off read 167 ps of port-register skew.
-# Rebuilt on run 9's placement with clock wires estimated on M5, the
-# register arrivals (1st to 99th percentile) spread over 625 to 811 ps with
-# it and 673 to 766 ps without; smaller clusters or buffers every 40 um
-# changed neither much (runs/top_followup.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
+# The tree builder makes only the leaf trees under the core clock's taps and
+# the reg_clk tree: the pre-CTS hook builds the distribution to the taps
+# (top_pre_cts.tcl, clock_distribution.tcl) and names their nets in
+# -clk_nets. Its own tree spread the registers over 704 to 811 ps on the
+# placement of commit e66f062, and the distribution over 769 to 793 ps
+# (runs/top_clock.rst). LVT buffers, because RVT ones put the taps about
+# 130 ps later.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -buf_list BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_DIR)/top_pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/top_post_cts.tcl
 

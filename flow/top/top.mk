@@ -77,7 +77,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(STAGE) top-cts build/stamps/top-place $(TOP_CONFIG) flow/top/top_pre_cts.tcl \
-	  flow/top/top_post_cts.tcl flow/top/lane_clock.tcl -- \
+	  flow/top/top_post_cts.tcl flow/top/lane_clock.tcl flow/top/clock_distribution.tcl flow/top/clock_balance.tcl -- \
 	  $(TOP_FLOW) do-cts
 
 top-route: top-cts

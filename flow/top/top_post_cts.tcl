@@ -7,7 +7,8 @@
 # estimate of 157 ps.
 repair_clock_nets -max_wire_length 100
 
-# Balance the lanes' clock pins against the top's registers
+# Balance the taps, then the lanes' clock pins against the top's registers
+source $::env(TOP_DIR)/clock_balance.tcl
 source $::env(TOP_DIR)/lane_clock.tcl
 
 # Port budgets count from the mean clock arrival at the registers, which

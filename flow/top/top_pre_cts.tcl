@@ -56,3 +56,8 @@ foreach buffer $kept_buffers {
   $buffer setDoNotTouch 1
 }
 utl::info FLW 959 "top ports: $kept_port_buffers output ports driven by logic got a kept buffer"
+
+# Build the core clock's distribution, and leave the leaf trees under its
+# taps to the tree builder
+source $::env(TOP_DIR)/clock_distribution.tcl
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $::clock_tap_nets reg_clk]}"

@@ -1,0 +1,107 @@
+Top clock distribution trials
+=============================
+
+Top run 10's sign-off run read 276 ps of skew among the top's core_clk
+registers at SS (617.8 to 893.8 ps), and most of its hold misses and the
+flat timing's misses across the lane boundary follow from it. The tree came
+from the flow's tree builder, which puts the registers on one H-tree of
+about 16 levels across the die, with delay buffers at its root to balance
+the lanes' pins, and left leaf nets of 50 to 165 um at its fifth level.
+
+Each trial below rebuilt the tree on one placement (the top's global and
+detailed placement of commit e66f062 on lane run 4's views, 4 threads) in a
+session of its own: the pre-CTS hook, the tree, ``repair_clock_nets -max_wire_length 100``,
+the balance steps and ``lane_clock.tcl``, then the SDC read again with
+propagated clocks and placement parasitics. Figures are the flow's estimate
+at SS (clock wires as M5), not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Registers, min to max (ps)
+     - Median (ps)
+     - Lane pins (ps)
+   * - Tree builder alone (top run 10's settings, wires split at 100 um)
+     - 703.8 to 811.3
+     - 734.0
+     - 428.0 to 450.7
+   * - 16 tap buffers, tree builder over the taps
+     - 671.1 to 976.8
+     - 843.0
+     - 537.3 to 598.7
+   * - 32 taps on a binary tree of midpoints, RVT, repeaters every 60 um
+     - 807.9 to 1015.8
+     - 866.2
+     - 548.6 to 668.4
+   * - Joins of equal wire length, repeaters every 120 um, taps balanced
+     - 875.7 to 915.7
+     - 884.1
+     - 569.9 to 586.4
+   * - The same with LVT buffers
+     - 746.1 to 782.6
+     - 758.3
+     - 447.1 to 464.5
+   * - West reset synchronizer in the spine, repeaters every 90 um
+     - 614.0 to 637.9
+     - 619.8
+     - 318.9 to 443.4
+   * - Trunk up the channel first, registers held after the lanes
+     - 768.6 to 792.6
+     - 774.5
+     - 462.5 to 473.4
+
+The tree builder, given the taps, balanced them with up to nine delay
+buffers at its root and left the taps 300 ps apart. A binary tree of
+midpoints makes siblings equal but not cousins, so the joins now take the
+point that gives both halves one wire length to their taps. The first
+balance step raised its own target whenever a padded tap overshot it, and
+added 211 buffers; it now keeps the first measurement's target and pads
+with a ``BUFx4f`` of about 20 ps (22 to 31 buffers).
+
+Two causes of late taps were in the placement, not the tree. The west
+reset synchronizer sat alone in the south strip, and the group that took it
+had a leaf tree 200 ps long; it now goes into the spine after global
+placement with reg_req's synchronizer. A trunk laid x first crossed lane 5,
+where its repeaters had no row and detailed placement moved them away; the
+flow then split the long wire with a buffer of 118 ps. The trunk now runs up
+the channel between lanes 5 and 6 first.
+
+A cut of the register groups by size and span in place of a fixed depth
+isolated the two synchronizer flops only at the twelfth level, so their tap
+sat behind twelve joins and 300 ps late; fixed depth stayed.
+
+In the last trial the registers were ready at about 600 ps, but the
+farthest lane pin could not come before 442 ps, and the lane needs 306 ps
+more. Seven buffers at the register tree's root moved the registers to
+775 ps. The insertion delay is therefore set by the lanes' branch, and a
+faster branch to the far lanes is the next gain.
+
+Flow trial
+----------
+
+The same structure in the flow (``make top-cts`` on commit babfa48 with this
+distribution added, 4 threads, on lane run 4's views), after the post-CTS repair,
+against top run 10 at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 10
+     - Flow trial
+   * - Worst setup after the tree (ps)
+     - -10.9 (``desc_ready[6]``)
+     - +10.3 (``desc_ready[2]``)
+   * - Worst hold after the tree (ps, with the 15 ps margin)
+     - +14.7
+     - +15.0
+   * - Hold buffers
+     - 5,784
+     - 3,604
+   * - West reset synchronizer recovery (ps)
+     - +23.2
+     - +20.3
+
+The stage took 17 minutes. Global routing of this trial and everything
+after it have not run, and no sign-off run has read this tree.
