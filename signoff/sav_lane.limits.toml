@@ -41,3 +41,8 @@ min = 595.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Lane outline at RTL freeze, 53% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 16727

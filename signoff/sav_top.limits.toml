@@ -77,3 +77,8 @@ min = 595.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Top outline at RTL freeze, lanes in two rows of four at 1.31:1
+[[goal]]
+figure = "die_area_um2"
+max = 231584
