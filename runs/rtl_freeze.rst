@@ -87,6 +87,16 @@ Changes after the freeze
   so that synthesis does not merge the entry's five gates, whose enables
   are now equal.
 
+- After the first full pass, ``rtl/top/sav_top.sv``: the register core
+  takes the lanes' ready from a kept copy of its own (``core_lane_ready``),
+  no longer from the west edge's port registers ``desc_ready_return``.
+  Reason: top run 10's sign-off run missed setup at SS by 164.4 ps at the
+  ``desc_ready[5]`` output. The port register stood at the west edge, but
+  its net also ran to the register core in the south strip, and the
+  repair's buffer chain put the pin's gate at the far end of four wire
+  buffers. The register core sees the same value in the same cycle, and
+  the top's bench passed 14 of 14 with the change.
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

@@ -41,6 +41,7 @@ module sav_top (
   logic [7:0]        lane_rst_n;
 
   logic [7:0]        desc_ready_return;
+  logic [7:0]        core_lane_ready;
   logic [7:0]        desc_capture_valid;
   logic [7:0][319:0] desc_capture_data;
 
@@ -136,6 +137,13 @@ module sav_top (
   // Gate desc_ready with the synchronizer so it falls with the reset pin
   assign desc_ready = desc_ready_return & {8{west_rst_sync_n}};
 
+  // Copy the lanes' ready for the register core in the south strip
+  // The copy is kept apart from the port registers at the west edge, whose
+  // output wire otherwise ran to the register core and back to the pin gate.
+  (* keep *) always_ff @(posedge core_clk) begin
+    core_lane_ready <= lane_desc_ready;
+  end
+
   // Register verdicts at the east edge
   always_ff @(posedge core_clk) begin
     vrd_valid <= relay_vrd_valid & {8{east_rst_sync_n}};
@@ -163,7 +171,7 @@ module sav_top (
     .reg_wdata        (reg_wdata),
     .core_ack         (core_ack),
     .core_rdata       (core_rdata),
-    .lane_ready       (desc_ready_return),
+    .lane_ready       (core_lane_ready),
     .interval_write   (interval_write),
     .command_wdata    (command_wdata),
     .age_interval     (age_interval),
