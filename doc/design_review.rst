@@ -127,16 +127,14 @@ First review
      - serious
      - Spine height from the west-end cut: at least 64 um, planned at 75 um.
      - Top global route: overflow by region.
-     - open: with the gaps between lanes kept free of the top's cells, the
-       top's second global route reached no overflow after 20 extra passes,
-       but the incremental route after the flow's repair failed (GRT-0232);
-       the first run, with cells in the gaps, overflowed by 30,391. With
-       the port registers at their pins, the repair's buffers stood in the
-       gaps and the route diverged (third run); with no rows in the gaps
-       and the capture registers in a block at the spine's west end, 716
-       gcells overflowed after thirty extra passes (fifth run), and 147
-       with congestion allowed (sixth run), most of them in places with no
-       track in the net's direction (Top global route)
+     - pass: top run 10's global route reached no overflow on M2 to M7 after
+       its extra passes (top run 10's record), and so did the global route of
+       the trial with the top's own clock distribution (0 overflow, 1.79 m
+       of wire, 6 min 41 s). The early runs' overflow (30,391 gcells in the
+       first, 716 in the fifth, 147 in the sixth with congestion allowed)
+       came from cells and repair buffers in the gaps and from nets with no
+       track in their direction over a lane, before the lane left M6 open
+       (Top global route).
    * - B3
      - The throughput goal (595) leaves 0.04% under the ideal 595.24, so a
        window that includes the fill or the clear fails it.

@@ -50,6 +50,10 @@ at SS (clock wires as M5), not sign-off's.
      - 768.6 to 792.6
      - 774.5
      - 462.5 to 473.4
+   * - Synchronizer back at its pin with a tap of its own, a buffer at the clock pin (placement of commit babfa48)
+     - 788.4 to 818.7
+     - 795.2
+     - 483.4 to 494.6
 
 The tree builder, given the taps, balanced them with up to nine delay
 buffers at its root and left the taps 300 ps apart. A binary tree of
@@ -66,6 +70,17 @@ placement with reg_req's synchronizer. A trunk laid x first crossed lane 5,
 where its repeaters had no row and detailed placement moved them away; the
 flow then split the long wire with a buffer of 118 ps. The trunk now runs up
 the channel between lanes 5 and 6 first.
+
+Moved into the spine, though, the west reset synchronizer missed recovery
+by 19.7 ps at global route in the flow trial below, since its reset pin lies
+in the middle of the south edge. It stays where global placement puts it,
+and the distribution now leaves every register outside the lanes' rows
+(more than 10 um from the spine) off the bisection: such a group gets a tap
+of its own, fed along the south strip from a buffer at the clock pin, and
+the balance pads it with whole repeaters while it is more than 60 ps early
+(15 steps for the synchronizer's tap). The buffer at the pin also keeps the
+port's driving cell from the trunk's load, which had put the taps 50 ps
+later.
 
 A cut of the register groups by size and span in place of a fixed depth
 isolated the two synchronizer flops only at the twelfth level, so their tap
@@ -103,5 +118,16 @@ against top run 10 at the same stage:
      - +23.2
      - +20.3
 
-The stage took 17 minutes. Global routing of this trial and everything
-after it have not run, and no sign-off run has read this tree.
+The stage took 17 minutes. This flow trial had the west reset synchronizer
+in the spine and no tap of its own for registers outside the band.
+
+Its global route, run with the flow's repair after it
+(``SKIP_INCREMENTAL_REPAIR=0`` on the command line), reached 0 overflow
+(1.79 m of wire, 6 min 41 s). The repair found 298 slew violations with the
+global route's parasitics and inserted 546 buffers, and the incremental
+route after it completed; the GRT-0232 failure that had made the top skip
+this repair did not recur, since the lane leaves M6 open. The repair of
+timing then left setup at -19.7 ps (28 endpoints, the west reset
+synchronizer's recovery among them) and hold met with 121 more buffers.
+The stage took 37 minutes. No detailed route or sign-off run has read this
+tree.

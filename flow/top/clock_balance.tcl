@@ -19,7 +19,7 @@ proc clock_tap_means {} {
 
 set_propagated_clock [all_clocks]
 set balance_buffers 0
-for {set step 0} {$step < 8} {incr step} {
+for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
   set means [clock_tap_means]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -42,7 +42,9 @@ for {set step 0} {$step < 8} {incr step} {
     set inst [[ord::get_db_block] findInst $tap]
     lassign [$inst getLocation] x y
     set name ${tap}_balance_$step
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $tap/A] \
+    # Far-off taps take a whole repeater a step
+    set cell [expr {$mean < $target - 60.0 ? "BUFx24_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 540}]]] \
       -buffer_name $name -net_name ${name}_net
     incr balance_buffers

@@ -134,7 +134,51 @@ foreach iterm [$clock_net getITerms] {
     lappend sinks [list $iterm $x $y]
   }
 }
-lassign [::clock_distribution::build [::clock_distribution::split $sinks $::clock_distribution::depth]] root_input root_x root_y root_length
+# Keep registers outside the spine's band off the bisection
+# A register in the south strip (the west reset synchronizer, placed near
+# its pin) made its group's leaf tree 200 ps long. Such registers get taps
+# of their own, fed along the south strip from the clock pin, and the
+# balance brings them level with the rest.
+set block $::clock_distribution::block
+set band_low 1e12
+set band_high -1e12
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $core_middle} {
+    set band_low [expr {min($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {max($band_high, [$box yMin])}]
+  }
+}
+set margin [ord::microns_to_dbu 10.0]
+set band_sinks {}
+set outliers {}
+foreach sink $sinks {
+  set y [lindex $sink 2]
+  if {$y < $band_low - $margin || $y > $band_high + $margin} {
+    lappend outliers $sink
+  } else {
+    lappend band_sinks $sink
+  }
+}
+lassign [::clock_distribution::build [::clock_distribution::split $band_sinks $::clock_distribution::depth]] root_input root_x root_y root_length
+
+# Group the outliers within 30 um of each other
+set outlier_groups {}
+foreach sink $outliers {
+  set placed 0
+  for {set k 0} {$k < [llength $outlier_groups]} {incr k} {
+    set first [lindex $outlier_groups $k 0]
+    if {abs([lindex $first 1] - [lindex $sink 1]) + abs([lindex $first 2] - [lindex $sink 2]) < [ord::microns_to_dbu 30.0]} {
+      lset outlier_groups $k [concat [lindex $outlier_groups $k] [list $sink]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} { lappend outlier_groups [list $sink] }
+}
 
 # Lanes' branch from the root
 set lane_node [::clock_distribution::buffer $root_x $root_y lanes]
@@ -155,13 +199,22 @@ set port_box [$port getBBox]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isOutputSignal]} { $iterm disconnect }
 }
-::clock_distribution::wire $clock_net [$port_box xMin] [$port_box yMax] [$root findITerm A] $root_x $root_y yx
+set pin_x [$port_box xMin]
+set pin_y [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 0.27]}]
+set pin_buffer [::clock_distribution::buffer $pin_x $pin_y pin]
+[$pin_buffer findITerm A] connect $clock_net
+set pin_net [[$pin_buffer findITerm Y] getNet]
+::clock_distribution::wire $pin_net $pin_x $pin_y [$root findITerm A] $root_x $root_y yx
+foreach group $outlier_groups {
+  lassign [::clock_distribution::build [list leaf $group]] tap_input tap_x tap_y
+  ::clock_distribution::wire $pin_net $pin_x $pin_y $tap_input $tap_x $tap_y
+}
 
 global_connect
 detailed_placement
 set ::clock_tap_nets $::clock_distribution::tap_nets
 set ::clock_tap_members $::clock_distribution::tap_members
 set ::clock_register_root [[$root_input getInst] getName]
-utl::info FLW 979 [format "clock distribution: %d registers under %d taps, %d buffers, root at (%.1f, %.1f) um" \
-  [llength $sinks] [llength $::clock_tap_nets] [llength $::clock_distribution::buffers] \
+utl::info FLW 979 [format "clock distribution: %d registers under %d taps (%d outside the spine's band), %d buffers, root at (%.1f, %.1f) um" \
+  [llength $sinks] [llength $::clock_tap_nets] [llength $outliers] [llength $::clock_distribution::buffers] \
   [ord::dbu_to_microns [expr {round($root_x)}]] [ord::dbu_to_microns [expr {round($root_y)}]]]

@@ -2,12 +2,12 @@
 
 source [file join $::env(TOP_DIR) port_registers.tcl]
 
-# Move the reg_req and west reset synchronizers into the spine
-# Global placement put them beside their pins in the south strip, where the
-# core clock has no other sink. Top run 10's sign-off clocked reg_req's
-# first stage 170 ps after the mean of the port registers, and a clock
-# tree trial on the placement of commit e66f062 gave the west reset
-# synchronizer's tap a leaf 200 ps long.
+# Move the reg_req synchronizer into the spine
+# Global placement put it beside its pin in the south strip, where the core
+# clock has no other sink, and top run 10's sign-off clocked its first
+# stage 170 ps after the mean of the port registers. The reset
+# synchronizers stay by their pin: moved into the spine, the west one
+# missed recovery by 19.7 ps at global route in a trial.
 set spine_y 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "sav_lane"} continue
@@ -19,15 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set moved_sync 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(u_reg_core\.u_request_sync|u_west_reset_sync)\.} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  if {![string match {u_reg_core.u_request_sync.*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
   lassign [$inst getLocation] x y
   $inst setLocation $x [ord::microns_to_dbu [expr {$spine_y + 1.08 + $moved_sync * 0.27}]]
   incr moved_sync
 }
-if {$moved_sync != 4} {
-  utl::error FLW 948 "top sync: found $moved_sync synchronizer flops, expected 4"
+if {$moved_sync != 2} {
+  utl::error FLW 948 "top sync: found $moved_sync reg_req synchronizer flops, expected 2"
 }
-utl::info FLW 947 [format "top sync: reg_req and west reset synchronizers moved to the spine at y %.2f um" [expr {$spine_y + 1.08}]]
+utl::info FLW 947 [format "top sync: reg_req synchronizer moved to the spine at y %.2f um" [expr {$spine_y + 1.08}]]
 
 source [file join $::env(TOP_DIR) .. scripts scan_stitch.tcl]
 ::scan_stitch::init
