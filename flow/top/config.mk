@@ -88,13 +88,12 @@ export POST_CTS_TCL = $(TOP_DIR)/top_post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# No repair between the global route and the detailed route. In the run of
-# commit fb43e23 the global route reached no overflow, but the incremental
-# route after the flow's repair_design stopped with GRT-0232: above a lane
-# the top has only M7, and a net between two gaps cannot be rerouted
-# incrementally. Timing and slew are repaired after the clock tree, and the
-# last misses by the scripted ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew and timing after the global route, with its
+# parasitics. Top run 10 skipped that repair, and its sign-off run found 276
+# pins over the slew limit; the global route of a trial with the repair
+# found 298 and fixed them (runs/top_clock.rst). The incremental route after
+# it once stopped with GRT-0232 (commit fb43e23), before the lane left M6
+# open above it; the trial's did not.
 
 # Let the global route end with overflow and leave it to the detailed
 # router. In the top's fifth run (commit d495efd) the overflow fell from
