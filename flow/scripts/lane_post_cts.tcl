@@ -1,22 +1,15 @@
 # Lane timing repair after the clock tree
 
-# Split long clock wires
-# In lane run 4's sign-off run 7 register clock pins had 63.1 ps of slew at
-# TT against the specification's 60 ps: the leaf of entry 0's metadata
-# clock reached registers 60 um south of its buffer, where the compare
-# logic had pulled them.
-repair_clock_nets -max_wire_length 40
-
-# Keep the SRAM clock buffers from the repairs
-set kept_clock_buffers 0
+# Keep the SRAM clock and scan input buffers from the repairs
+set kept_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sram_clock_buffer_* [$inst getName]]} {
+  if {[string match sram_clock_buffer_* [$inst getName]] || [string match scan_in_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
-    incr kept_clock_buffers
+    incr kept_buffers
   }
 }
-if {$kept_clock_buffers != 7} {
-  utl::error FLW 969 "lane repair: $kept_clock_buffers SRAM clock buffers found, expected 7"
+if {$kept_buffers != 11} {
+  utl::error FLW 969 "lane repair: $kept_buffers SRAM clock and scan input buffers found, expected 11"
 }
 
 # Port budgets count from the mean clock arrival at the registers, which

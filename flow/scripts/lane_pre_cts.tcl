@@ -4,6 +4,40 @@
 # M5 and above, where M5 has 19.
 set_wire_rc -clock -layer M5
 
+# Keep leaf clusters within 30 um
+# In lane run 4 a leaf of entry 0's metadata clock reached registers 60 um
+# from its buffer, and 7 clock pins saw 63.1 ps of slew at TT against 60 ps.
+# Splitting clock wires at 40 um after the tree instead (lane run 5) put
+# small buffers on the SRAMs' long branches and clocked the meta SRAM 219
+# ps after the registers at SS.
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 30
+
+# Buffer each scan input beside its pin
+# Lane run 5's sign-off found scan_in[3] meeting a flop's scan input with no
+# buffer between (port_buffers): the ports had buffers only where hold
+# repair had put one.
+set block [ord::get_db_block]
+set scan_buffers {}
+foreach port [get_ports {scan_in[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_in_buffer_[llength $scan_buffers]]
+  set port_net [odb::dbNet_create $block scan_in_port_[llength $scan_buffers]]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 1.5]}]
+  $buffer setPlacementStatus PLACED
+  lappend scan_buffers $buffer
+}
+if {[llength $scan_buffers] != 4} {
+  utl::error FLW 944 "lane scan: [llength $scan_buffers] scan_in ports buffered, expected 4"
+}
+utl::info FLW 945 "lane scan: [llength $scan_buffers] scan_in ports buffered beside their pins"
+
 # Drive each SRAM's clock pin from a buffer on its pin edge
 # A macro's pins, the clock among them, lie on one edge. In lane run 4 the
 # tree fed the meta SRAM's clock from a buffer 22 um away on the far side of
