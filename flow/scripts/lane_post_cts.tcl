@@ -11,6 +11,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$kept_buffers != 11} {
   utl::error FLW 969 "lane repair: $kept_buffers SRAM clock and scan input buffers found, expected 11"
 }
+# The hold repair must not buffer a scan input's own short net, whose only
+# load is kept (RSZ-3009 stopped the first try of lane run 6)
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_in_port_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
