@@ -324,3 +324,33 @@ diagnosis and the fix.
      - 0 (lane), 3 (top), 32 and 598 corner spacing (lane ECO)
      - 4,476 (lane), 7,536 (top)
      - Make signoff, whole run
+   * - Lane run 5: way registers behind a data select, 40 ps reserved for the refusal, SRAM pin-edge clock buffers, clock wires split at 40 um (commits e66f062, b7a0416)
+     - lane
+     - sign-off (``scripts/signoff_all.sh lane``)
+     - -56.4 (func SS, extracted; +17.2 after the tree, estimated)
+     - -4.18
+     - -15.4 (FF)
+     - 0
+     - 0 after 2 h 01 min
+     - 4,669
+     - Lane run 5
+   * - Top clock trials: the tree builder and six distributions of the project's own on one placement (commits e66f062, babfa48)
+     - top
+     - clock tree, estimated
+     - not read (registers 704 to 811 ps with the tree builder, 769 to 793 and 788 to 819 ps with the distribution)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top clock distribution trials
+   * - Top flow trial with the distribution, on lane run 4's views (commit babfa48 with the distribution)
+     - top
+     - global route with the repair after it
+     - +10.3 after the tree, -19.7 after the global route's repair (estimated)
+     - -0.04 (after the global route's repair)
+     - +15.0 (at the margin; 3,604 hold buffers after the tree, 121 after the global route)
+     - 0
+     - not run
+     - not read
+     - Top clock distribution trials
