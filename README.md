@@ -12,37 +12,51 @@ power-grid and scan scripts.
 
 ![Routed top level of top run 10 (commit 5b339c6, final stage on a0523c6): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
 
-![Routed lane of lane run 4 (commit 35490c8): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
+![Routed lane of lane run 5 (commits e66f062 and b7a0416): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. `make signoff` ran whole once, on commit
 4137c3a (`runs/make_signoff.rst`). Every layout stage was current, so the
 run signed off both levels on lane run 4 and top run 10, ran the project's
-own checks, and built and signed off the late change. Its verdicts:
+own checks, and built and signed off the late change. Its verdicts, with
+the lane's later run:
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
-| `sav_lane` | SIGNOFF OPEN, 26 checks passed | slack (setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write data), clocks (clock slew 63.1 ps against 60 ps at 7 pins) |
-| `sav_top` | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
+| `sav_lane`, lane run 4 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 26 checks passed | slack (setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write data), clocks (clock slew 63.1 ps against 60 ps at 7 pins) |
+| `sav_lane`, lane run 5 (built on commits e66f062 and b7a0416, signed off by `scripts/signoff_all.sh lane`) | SIGNOFF FAIL, 25 checks passed | failed: electrical (`scan_in[3]` unbuffered); open: slack (setup -56.4 ps, hold -15.4 ps), clocks (port-register skew 58.9 ps against 56 ps) |
+| `sav_top`, top run 10 | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
 | `sav_lane_eco` | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing on M2 and M3 where the late change was routed); open: slack, routing, lvs, equiv |
 | `sav_top_eco` | SIGNOFF FAIL, 19 checks passed | the top's items above (slack, clocks, electrical, sdc, routing, lvs, ir), which had no open rows for this configuration until after the run; drc (the ECO lane's corner spacing inside the lanes); levels; frozen and crossings, two faults of the configuration, corrected since and not yet run |
 
-The lane routed with no marker and misses only by the small margins above
-(`runs/lane_route.rst`). The top (`runs/top_run10.rst`) has three route
-markers beside lane 5's north-west corner, setup -139.1 ps and hold -124.7
-ps with extracted parasitics, 276 pins over the slew limit, and static IR
-drop of 3.5% (VDD) and 4.0% (VSS) against 2%. The run's reports give the
-causes: the event merge's buffers and registers that synthesis merged
-across the eight stations hold most of the setup misses, the reg_req
-synchronizer sits in the south strip where the clock arrives late, and the
-IR drop peaks where the analysis feeds each lane's current and in the west
-strip, 50 um from the first VSS bump column. Fixes for each are prepared
-for the next top run and are not in these figures.
+Lane run 5 (`runs/lane_run5.rst`) moved the late way choice from the
+interface-ID clock gates' enables to a data select at their registers,
+reserved 40 ps of setup for the late change's refusal term, buffered each
+SRAM's clock pin on its pin edge and split clock wires at 40 um. The split
+cured the clock slew but put small buffers on the SRAMs' branches, so the
+meta SRAM was clocked 219 ps after the registers and setup fell to -56.4
+ps. Lane run 6 builds the tree again without the split and with a buffer
+at each scan input; it was still routing when these figures were written.
+
+The top (`runs/top_run10.rst`) has three route markers beside lane 5's
+north-west corner, setup -139.1 ps and hold -124.7 ps with extracted
+parasitics, 276 pins over the slew limit, and static IR drop of 3.5% (VDD)
+and 4.0% (VSS) against 2%. Fixes for each cause are committed and have run
+as far as the global route on lane run 4's views, not further: the top's
+own clock distribution (registers within 30 ps against 107 ps with the
+tree builder's tree, `runs/top_clock.rst`), the stations' registers kept
+per station, the event merge's skid registers, the desc_ready port
+registers kept off the register core's net, the repair after the global
+route (298 slew violations fixed in a trial), the via stacks at the lanes'
+side edges, the bump offset and the lanes' M7 straps for IR, and relay
+registers in the 44 um gap between lane columns 0 and 1.
+
+![Top trial with the own clock distribution after global route and its repair (commit babfa48 with the distribution, lane run 4's views): lanes (blue outlines), flops (orange), other cells (green), monitor keep-out and gaps (red)](runs/pictures/sav_top_trial_grt.png)
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
 (`eco/`, `runs/lane_eco.rst`). It keeps all 30,445 frozen cells in place
 and misses setup by 49.1 ps at the pending-write buffer's clock gates after
-357 LVT swaps. The RTL is frozen (`runs/rtl_freeze.rst`), with three
-changes since, each recorded there with its reason.
+357 LVT swaps. The RTL is frozen (`runs/rtl_freeze.rst`); each change since is recorded
+there with its reason.
 
 ## Targets and results
 
@@ -58,16 +72,16 @@ commit 5b339c6, final stage a0523c6).
 | Lane cells | planned 24,000, at most 48,000 | 23,896 after synthesis | lane sign-off of run 4 (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
-| Plain channels between lanes | at most 12 um | 11.664 um | top floorplan |
+| Plain channels between lanes | at most 12 um | four of six channels 11.664 um; the gap between lane columns 0 and 1 (44.06 um, in both rows) held no cells in top run 10, and the top trial puts 163 relay registers in it in each row (the floorplan check reports each channel since commit 3feee25) | top run 10, top flow trial (`runs/top_clock.rst`) |
 | Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +16.4 ps (clock-gate enables repaired to 25 ps more), hold at the 12 ps margin (3,192 hold buffers) | Lane route, run 4 |
 | Lane global route | no overflow | 0 | Lane route, run 4 |
 | Lane detailed route | no violation | 0 markers after 20 passes (2 h 02 min) | Lane route, run 4 |
-| Lane setup and hold, both modes, SS and FF, extracted | met | setup -22.2 ps at SS (35 endpoints, clock-gate enables), hold -13.1 ps at FF (44 endpoints, meta SRAM write data); lane run 3 had -10.6 ps and +8.3 ps | Lane route, run 4 (sign-off) |
-| Lane slew, capacitance and port buffers | within limits | no pin over the 320 ps limit; every scan port buffered; clock slew 63.1 ps at TT at 7 register clock pins against 60 ps | Lane route, run 4 (sign-off) |
+| Lane setup and hold, both modes, SS and FF, extracted | met | lane run 5: setup -56.4 ps at SS (311 endpoints, meta SRAM read data and interface-ID way registers), hold -15.4 ps at FF (45 endpoints, meta SRAM write data); lane run 4 had -22.2 ps and -13.1 ps | Lane run 5 (sign-off) |
+| Lane slew, capacitance and port buffers | within limits | lane run 5: no pin over the 320 ps limit; clock slew 31.6 ps at TT (lane run 4: 63.1 ps); `scan_in[3]` meets a flop with no buffer | Lane run 5 (sign-off) |
 | Lane static IR drop | at most 1% | 0.53% VDD, 0.50% VSS (SRAM power estimated) | Lane route, run 4 (sign-off) |
 | Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane route, run 4 (sign-off) |
 | Lane power, workload at TT | none stated | 37.79 mW | Lane route, run 4 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: slack and clocks (the rows above), each on its open row | `signoff run signoff/sav_lane.toml --record` in `make signoff` on commit 4137c3a (lane run 4) |
+| Lane sign-off | SIGNOFF PASS | lane run 5: SIGNOFF FAIL, 25 checks passed; failed: electrical; open: slack and clocks (lane run 4 in `make signoff` on commit 4137c3a: SIGNOFF OPEN, 26 passed) | `scripts/signoff_all.sh lane` on lane run 5 |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -10.8 ps at one output (desc_ready[6]; -215.1 ps at 1,595 endpoints before repair), hold at the 15 ps margin (5,784 hold buffers) | top run 10 |
 | Top global route | no overflow | 0, converged at the ninth extra pass (11.5 min) | top run 10 |
 | Top detailed route | no violation | 3 markers after 21 passes (2 h 39 min), M3 against VSS beside lane 5's north-west corner | top run 10 |
@@ -101,18 +115,20 @@ top run 9's DRC run broke (M7 pad width, V8 cut spacing) in a database; it
 failed on top run 9's grid and passes on the new one, and the DRC deck of a
 sign-off run stays the judge.
 
-Open, each with its figure in `signoff/pending`: the lane's setup (-22.2
-ps), hold (-13.1 ps) and clock slew; the top's setup and hold, slew, the
-reg_req synchronizer's clock, IR drop at the bumps, the three route markers
-and the short among them, and the scan ports' budgets in the functional
-mode; the flat timing and clock tree checks across the hierarchy; and the
-late change, whose lane layout fails the DRC deck on corner spacing and
-misses setup, and whose top fails as the top does, with the lane's corner
-spacing in its DRC deck. For the late change, the RTL and
-testbench patches (`eco/*.patch`) pass the bench on the patched copy, with
-a new `duplicate` run that fails on the frozen RTL. `flow/scripts/eco.tcl`,
-a timing ECO on a routed database, was tried once on the lane and stopped
-in its detailed route; it is not part of the flow.
+Open, each with its figure in `signoff/pending`: the lane's setup (-56.4
+ps in lane run 5), hold (-15.4 ps), port-register skew and the unbuffered
+scan input, which lane run 6 addresses; the top's setup and hold, slew,
+the reg_req synchronizer's clock, IR drop at the bumps, the three route
+markers and the short among them, the scan ports' budgets and the 44 um
+gap between lane columns 0 and 1, whose fixes are committed and not yet
+built past the global route or signed off; the flat timing and clock tree
+checks across the hierarchy; and the late change, whose lane layout fails
+the DRC deck on corner spacing and misses setup, and whose top fails as the
+top does. For the late change, the RTL and testbench patches
+(`eco/*.patch`) pass the bench on the patched copy, with a new `duplicate`
+run that fails on the frozen RTL. `flow/scripts/eco.tcl`, a timing ECO on a
+routed database, was tried once on the lane and stopped in its detailed
+route; it is not part of the flow.
 
 ## Using the repository
 
@@ -164,7 +180,10 @@ One item of the top's sign-off, before and after the late change, is
 listed as a fault of the command (a `tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
 reaching no tap, while the lane's own run passes the same lane GDS. It
 named the same 2,536 n-wells again in the whole `make signoff` run, with
-signoff 1.6d. `scripts/well_taps.py` stands in for it. It reads the GDS
+signoff 1.6d. The layout is the same in both runs; at the top the check
+holds the lane's GDS to the top's database, where each lane is one macro
+with no tap instance, while in the lane's own run the lane's taps are
+instances of its database. `scripts/well_taps.py` stands in for it. It reads the GDS
 with the lanes flattened in and requires each n-well to hold n+ active, fails on a
 generated layout with an untapped n-well (`scripts/check_cases.sh`), and
 runs in `make signoff` on both top GDSs.
