@@ -187,7 +187,12 @@ Second review
        enable is one AND term that the ECO can extend. Stage 3 slack at lane
        freeze must leave room for that gate.
      - Lane timing at freeze; the ECO run.
-     - open until lane freeze
+     - open: the plan derives a target of 40 ps of setup slack at SS on the
+       paths that the refusal term extends (Late change), from the 26.9 ps
+       that the term cost in the ECO layout on lane run 4. Lane run 5 moved
+       the late way choice to a data select at the way registers and held
+       them to 40 ps more setup in the repair, but its sign-off run read
+       -20.7 ps there (Lane run 5)
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the
