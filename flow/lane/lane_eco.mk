@@ -1,0 +1,73 @@
+# Lane timing ECO on the routed lane
+#
+# Run it alone with 'make -f flow/lane/lane_eco.mk lane-eco'. LANE_ECO_SPEF
+# must hold the sign-off parasitics of the same routed lane. It is not yet
+# part of make signoff: its route leaves corner-spacing markers against the
+# wiring that it holds (runs/lane_timing_eco_route.rst).
+
+LANE_ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+SHELL := /bin/bash
+
+LANE_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_ECO_FROZEN ?= $(LANE_ECO_ROOT)/build/flow/results/asap7/sav_lane/base
+LANE_ECO_SPEF ?= $(LANE_ECO_ROOT)/build/signoff_keep/sav_lane
+LANE_ECO_DIR ?= $(LANE_ECO_ROOT)/build/lane_eco
+LANE_ECO_THREADS ?= 4
+LANE_ECO_AFTER ?=
+
+# Libraries of the three sign-off corners, LVT and RVT as in the flow
+LANE_ECO_LIB_DIR := $(LANE_ECO_PLATFORM)/lib/NLDM
+LANE_ECO_LIB_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+lane_eco_libs = $(foreach vt,LVT RVT,$(addprefix $(LANE_ECO_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(LANE_ECO_LIB_GROUPS)))) \
+  $(LANE_ECO_LIB_DIR)/fakeram_256x64.lib
+LANE_ECO_FILL := $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+LANE_ECO_LEFS := $(LANE_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LANE_ECO_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LANE_ECO_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_ECO_PLATFORM)/lef/fakeram_256x64.lef
+LANE_ECO_GDS := $(LANE_ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(LANE_ECO_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+LANE_ECO_INPUTS := $(LANE_ECO_FROZEN)/6_final.odb $(LANE_ECO_FROZEN)/6_final.def $(LANE_ECO_FROZEN)/6_final.sdc \
+  $(LANE_ECO_SPEF)/SS.spef $(LANE_ECO_SPEF)/TT.spef $(LANE_ECO_SPEF)/FF.spef \
+  $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl $(LANE_ECO_ROOT)/flow/lane/lane_eco.mk \
+  $(LANE_ECO_ROOT)/constraints/sav_lane.sdc $(LANE_ECO_ROOT)/constraints/sav_lane_func.sdc
+
+LANE_ECO_ENV = PLATFORM_DIR=$(LANE_ECO_PLATFORM) FROZEN_DIR=$(LANE_ECO_FROZEN) SIGNOFF_SPEF_DIR=$(LANE_ECO_SPEF) \
+  OUTPUT_DIR=$(LANE_ECO_DIR) LANE_FUNC_SDC=$(LANE_ECO_ROOT)/constraints/sav_lane_func.sdc \
+  SLOW_LIB_FILES="$(call lane_eco_libs,SS)" TYPICAL_LIB_FILES="$(call lane_eco_libs,TT)" \
+  FAST_LIB_FILES="$(call lane_eco_libs,FF)" FILL_CELLS="$(LANE_ECO_FILL)"
+
+.PHONY: lane-eco lane-eco-run lane-eco-estimate
+
+# The ECO reruns when the routed lane, its parasitics or an ECO file changes
+lane-eco: $(LANE_ECO_AFTER)
+	cd $(LANE_ECO_ROOT) && STAGE_STAMPS=$(LANE_ECO_ROOT)/build/stamps scripts/stage.sh lane-eco $(LANE_ECO_INPUTS) -- \
+	  $(MAKE) -f $(LANE_ECO_ROOT)/flow/lane/lane_eco.mk lane-eco-run
+
+lane-eco-run:
+	rm -rf $(LANE_ECO_DIR)
+	mkdir -p $(LANE_ECO_DIR)
+	@echo "lane-eco: running the ECO on $(LANE_ECO_FROZEN)/6_final.odb"
+	$(LANE_ECO_ENV) openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl \
+	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(LANE_ECO_DIR)/6_final.odb
+	cp $(LANE_ECO_FROZEN)/6_final.sdc $(LANE_ECO_DIR)/6_final.sdc
+	@echo "lane-eco: streaming the GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_ECO_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LANE_ECO_DIR)/klayout.lyt --lef-files $(LANE_ECO_LEFS) --reference-dir $(LANE_ECO_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sav_lane -rd in_def=$(LANE_ECO_DIR)/6_final.def \
+	  -rd in_files="$(LANE_ECO_GDS)" -rd seal_file="" -rd out_file=$(LANE_ECO_DIR)/6_final.gds \
+	  -rd tech_file=$(LANE_ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(LANE_ECO_DIR)/6_final.gds
+	@echo "lane-eco: done, outputs in $(LANE_ECO_DIR)"
+
+# Stop after the global route and report its estimate, in a folder of its own
+lane-eco-estimate:
+	rm -rf $(LANE_ECO_DIR)_estimate
+	mkdir -p $(LANE_ECO_DIR)_estimate
+	$(LANE_ECO_ENV) OUTPUT_DIR=$(LANE_ECO_DIR)_estimate LANE_ECO_STEP=estimate \
+	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl \
+	  2>&1 | tee $(LANE_ECO_DIR)_estimate/lane_eco.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,0 +1,894 @@
+# Lane timing ECO
+
+set platform $::env(PLATFORM_DIR)
+set frozen $::env(FROZEN_DIR)
+set signoff_spef $::env(SIGNOFF_SPEF_DIR)
+set output $::env(OUTPUT_DIR)
+set step [expr {[info exists ::env(LANE_ECO_STEP)] ? $::env(LANE_ECO_STEP) : "all"}]
+
+proc say {message} {
+  puts "lane_timing_eco: $message"
+}
+
+# Read the libraries of each sign-off corner
+source $platform/liberty_suppressions.tcl
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# Give each corner the parasitics that sign-off extracted for it
+proc read_signoff_spef {directory} {
+  foreach {corner tag} {slow SS typical TT fast FF} {
+    read_spef -corner $corner $directory/$tag.spef
+  }
+}
+
+# Load the routed lane with the sign-off run's functional constraints. The
+# port budgets count from the mean clock arrival, so the parasitics are read
+# before the SDC, and again after it for the timer's reduced nets.
+read_db $frozen/6_final.odb
+read_signoff_spef $signoff_spef
+set ::clock_tree_built 1
+source $::env(LANE_FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_signoff_spef $signoff_spef
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Timing summary
+
+proc endpoint_slacks {delay corner} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+proc worst_slack {delay corner} {
+  return [get_property [find_timing_paths -path_delay $delay -corner $corner] slack]
+}
+
+# Clock slew at TT of every register clock pin. The macros' clock pins are
+# judged by their own Liberty limits, not the 60 ps of the clock check.
+proc clock_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews -scenes typical $pin
+    set text [sta::redirect_string_end]
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      lappend slews [list $pin [expr {max($rise, $fall)}]]
+    }
+  }
+  return $slews
+}
+
+set clock_slew_limit 60.0
+proc report_lane {title} {
+  set setup [endpoint_slacks max slow]
+  set tns [tcl::mathop::+ 0 {*}$setup]
+  set line "$title: setup SS [format %.1f [worst_slack max slow]] ps ([llength $setup] endpoints, TNS [format %.1f $tns] ps)"
+  foreach {corner tag} {fast FF typical TT slow SS} {
+    append line ", hold $tag [format %.1f [worst_slack min $corner]] ps ([llength [endpoint_slacks min $corner]])"
+  }
+  set slews [lsort -real -decreasing -index 1 [clock_slews]]
+  set over 0
+  foreach item $slews {
+    if {[lindex $item 1] > $::clock_slew_limit} {
+      incr over
+    }
+  }
+  append line ", clock slew TT [format %.1f [lindex $slews 0 1]] ps ($over pins over $::clock_slew_limit ps)"
+  say $line
+}
+
+report_lane "frozen lane, sign-off parasitics"
+
+# Record every cell's place and master
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} {
+    continue
+  }
+  dict set frozen_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getName]]
+}
+say "[dict size $frozen_cells] standard cells in the frozen lane"
+
+# Setup: swaps within the footprint
+#
+# Two masters are twins when they share function, size and every signal pin
+# shape, so a swap changes neither the placement nor the wiring. Drive
+# strengths of one width (BUFx4f and BUFx5, for example) differ in their pin
+# shapes, so on this lane only the LVT and RVT flavours of a cell are twins.
+# SLVT and the flow's fractional drive strengths stay out of the lane, and
+# delay cells are kept for hold.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set footprints [dict create]
+set footprint_of [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master getType] ne "CORE" || [string match HB* $name]
+        || [string match *xp* $name] || [string match *x1p* $name]
+        || ![regexp {^(.*?)x(p?[0-9][0-9p]*f?)_ASAP7_75t_[LR]$} $name -> function]} {
+      continue
+    }
+    set key [list $function [$master getWidth] [$master getHeight] [pin_shapes $master]]
+    dict lappend footprints $key $name
+    dict set footprint_of $name $key
+  }
+}
+
+proc twins {master_name} {
+  if {![dict exists $::footprint_of $master_name]} {
+    return {}
+  }
+  return [lsearch -all -inline -not -exact [dict get $::footprints [dict get $::footprint_of $master_name]] $master_name]
+}
+
+proc path_slack {delay corner pin} {
+  return [get_property [find_timing_paths -path_delay $delay -corner $corner -to $pin] slack]
+}
+
+# Swap the cells of every setup path under the margin, once a round. An RVT
+# cell whose only twin is its LVT flavour takes it. Where drive strengths
+# share the footprint too, each twin is timed and the one that gives the
+# endpoint the most slack is kept. Only the data path is touched, from the
+# launching register on, so the clock tree keeps its cells. The paths are
+# read before any swap, which clears the timer's path ends.
+proc swap_setup_paths {margin} {
+  set swaps [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set start [get_property $path startpoint]
+      set cells {}
+      foreach pin [[$path path] pins] {
+        if {[$pin instance] eq [$start instance]} {
+          break
+        }
+        if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+          lappend cells [$pin instance]
+        }
+      }
+      lappend paths [list [get_property $path endpoint] $cells]
+    }
+    set visited [dict create]
+    set changed 0
+    foreach path $paths {
+      lassign $path endpoint cells
+      foreach sta_inst $cells {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {[dict exists $visited $inst]} {
+          continue
+        }
+        dict set visited $inst 1
+        set original [[$inst getMaster] getName]
+        set candidates [twins $original]
+        if {[llength $candidates] == 1 && $candidates eq [regsub {_R$} $original _L]} {
+          set best $candidates
+        } else {
+          set best $original
+          set best_slack [path_slack max slow $endpoint]
+          foreach twin $candidates {
+            replace_cell $sta_inst $twin
+            set slack [path_slack max slow $endpoint]
+            if {$slack > $best_slack + 0.1} {
+              set best $twin
+              set best_slack $slack
+            }
+          }
+        }
+        if {$best ne [[$inst getMaster] getName]} {
+          replace_cell $sta_inst $best
+        }
+        if {$best ne $original} {
+          dict set swaps [$inst getName] $best
+          incr changed
+        }
+      }
+    }
+    say "setup round $round: [llength $paths] endpoints under $margin ps, $changed cells swapped"
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+set setup_margin 10
+set swaps [swap_setup_paths $setup_margin]
+set swapped_lvt 0
+dict for {name master} $swaps {
+  set before [lindex [dict get $frozen_cells $name] 3]
+  if {[string index $master end] eq "L" && [string index $before end] eq "R"} {
+    incr swapped_lvt
+  }
+}
+say "[dict size $swaps] cells swapped within their footprint, $swapped_lvt of them from RVT to LVT"
+report_lane "after the swaps, sign-off parasitics"
+if {$step eq "swap"} {
+  exit
+}
+
+remove_fillers
+
+# Hold: delay cells at the meta SRAM
+#
+# The meta SRAM's clock pin is on its west edge, and its clock net runs from
+# a buffer east of the macro round its south end, so the macro's clock comes
+# about 70 ps after that of the registers that write it. Every input of the
+# macro with less than the margin of hold at FF gets a delay cell, unless it
+# has too little setup at SS to pay for one: 60 ps, or 75 ps where the pin
+# meets hold already. Each cell is put 2.5 um west of its pin.
+set hold_margin 10
+set hold_setup_room 60
+set hold_setup_spare 75
+set sram [$block findInst u_meta_sram.u_macro]
+set sram_box [$sram getBBox]
+set hold_cells {}
+set new_cells {}
+set new_nets {}
+set released_nets {}
+foreach pin [get_pins -of_objects [get_cells u_meta_sram.u_macro]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_name [[$iterm getMTerm] getName]
+  set hold [path_slack min fast $pin]
+  if {$hold eq "" || $hold >= $hold_margin} {
+    continue
+  }
+  set setup [path_slack max slow $pin]
+  if {$setup < $hold_setup_room || ($hold >= 0 && $setup < $hold_setup_spare)} {
+    say "$pin_name is left as it is: hold FF [format %.1f $hold] ps, setup SS [format %.1f $setup] ps"
+    continue
+  }
+  set label [string map {[ _ ] {}} $pin_name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R] timing_eco_hold_$label]
+  set delayed [odb::dbNet_create $block timing_eco_hold_${label}_out]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  set pin_box [$iterm getBBox]
+  $inst setLocation [expr {[$sram_box xMin] - int(2.5 * $dbu)}] [$pin_box yMin]
+  $inst setPlacementStatus PLACED
+  lappend hold_cells [list $inst $pin $hold]
+  lappend new_cells $inst
+  lappend new_nets $delayed
+  lappend released_nets $net
+}
+global_connect
+say "[llength $hold_cells] inputs of the meta SRAM under $hold_margin ps of hold at FF"
+
+# Clock slew: split the far clock leaves
+#
+# Leaf buffers that stand 55 to 60 um from some of their registers (the
+# pending buffer's bucket registers, south of their entries) give those
+# pins up to 63 ps of slew at TT. Registers more than 30 um from their leaf
+# buffer move to a twin of the buffer, which takes the clock from the leaf
+# buffer's own input, so their clock arrives about when it did. Leaves are
+# split where some pin is within 5 ps of the limit.
+#
+# The twin stands a third of the way from the leaf buffer to those
+# registers. Placed beside them in a first layout, its 90 um input wire
+# slowed the edge at the leaf buffers of the same net, which then clocked
+# their own registers 7 to 10 ps later at FF and broke hold at two scan
+# inputs.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set clock_slew_target [expr {$clock_slew_limit - 5.0}]
+set leaf_nets {}
+foreach item [clock_slews] {
+  lassign $item pin slew
+  if {$slew <= $clock_slew_target} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ni $leaf_nets} {
+    lappend leaf_nets $net
+  }
+}
+
+set far_distance [expr {30 * $dbu}]
+set split_count 0
+foreach leaf_net $leaf_nets {
+  set leaf_buffer [driver $leaf_net]
+  set leaf_box [$leaf_buffer getBBox]
+  set far_pins {}
+  set near_pins 0
+  set x 0
+  set y 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {abs([$box xMin] - [$leaf_box xMin]) + abs([$box yMin] - [$leaf_box yMin]) > $far_distance} {
+      lappend far_pins $iterm
+      incr x [$box xMin]
+      incr y [$box yMin]
+    } else {
+      incr near_pins
+    }
+  }
+  if {![llength $far_pins] || !$near_pins} {
+    say "[$leaf_net getName] is left as it is: [llength $far_pins] far and $near_pins near pins"
+    continue
+  }
+  set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] timing_eco_clock_leaf_$split_count]
+  set clock_net [odb::dbNet_create $block timing_eco_clock_leaf_${split_count}_out]
+  $clock_net setSigType CLOCK
+  set input_net [[$leaf_buffer findITerm A] getNet]
+  [$clock_buffer findITerm A] connect $input_net
+  [$clock_buffer findITerm Y] connect $clock_net
+  foreach iterm $far_pins {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  set x [expr {[$leaf_box xMin] + ($x / [llength $far_pins] - [$leaf_box xMin]) / 3}]
+  set y [expr {[$leaf_box yMin] + ($y / [llength $far_pins] - [$leaf_box yMin]) / 3}]
+  $clock_buffer setLocation $x $y
+  $clock_buffer setPlacementStatus PLACED
+  lappend new_cells $clock_buffer
+  lappend new_nets $clock_net
+  lappend released_nets $leaf_net $input_net
+  say "[llength $far_pins] clock pins of [$leaf_net getName] moved to [$clock_net getName]"
+  incr split_count
+}
+global_connect
+
+# Estimate the edited nets
+#
+# Every net that the edits touched is estimated, and every other net keeps
+# the sign-off parasitics. A SPEF read on an edited net would put its old
+# pins on it, and a net that a read SPEF leaves out has no parasitics at
+# all, so each corner reads the sign-off file without the edited nets and
+# with their estimate appended. The estimate is written in ps, fF and kohm,
+# the sign-off files in ns, pF and ohm.
+proc write_spef_without {source target skipped} {
+  set in [open $source]
+  set out [open $target w]
+  set names [dict create]
+  set in_map 0
+  set keep 1
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      set in_map 0
+      if {[dict exists $names $net]} {
+        set net [dict get $names $net]
+      }
+      set keep [expr {![dict exists $skipped [string map {\\ {}} $net]]}]
+    }
+    if {$keep} {
+      puts $out $line
+    }
+    if {[string match {\*END*} $line]} {
+      set keep 1
+    }
+  }
+  close $in
+  close $out
+}
+
+proc append_estimate {estimate target wanted} {
+  set in [open $estimate]
+  set out [open $target a]
+  set keep 0
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)} $line -> net cap]} {
+      set keep [dict exists $wanted [string map {\\ {}} $net]]
+      set section ""
+      set line "*D_NET $net [expr {$cap / 1000.0}]"
+    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+    } elseif {$section eq "CAP" && [regexp {^(.*) (\S+)$} $line -> head value]} {
+      set line "$head [expr {$value / 1000.0}]"
+    } elseif {$section eq "RES" && [regexp {^(.*) (\S+)$} $line -> head value]} {
+      set line "$head [expr {$value * 1000.0}]"
+    }
+    if {$keep} {
+      puts $out $line
+    }
+    if {$section eq "END"} {
+      set keep 0
+    }
+  }
+  close $in
+  close $out
+}
+
+set edited_nets [lsort -unique [concat $new_nets $released_nets]]
+set skipped [dict create]
+foreach net $edited_nets {
+  dict set skipped [string map {\\ {}} [$net getName]] 1
+}
+file mkdir $output/spef_kept $output/spef_estimate
+foreach tag {SS TT FF} {
+  write_spef_without $signoff_spef/$tag.spef $output/spef_kept/$tag.spef $skipped
+}
+say "[llength $edited_nets] edited nets left out of the sign-off parasitics"
+
+proc estimate_edited {kind} {
+  estimate_parasitics -$kind -spef_file $::output/spef_estimate/edited.spef
+  foreach {corner tag} {slow SS typical TT fast FF} {
+    file copy -force $::output/spef_kept/$tag.spef $::output/spef_estimate/$tag.spef
+    append_estimate $::output/spef_estimate/edited_$corner.spef $::output/spef_estimate/$tag.spef $::skipped
+  }
+  read_signoff_spef $::output/spef_estimate
+}
+
+# Keep the new cells off the frozen clock wiring on M1 to M3 within 20 um
+# of them, so that no clock net has to be routed again. In a first layout a
+# bucket leaf that ran over a new clock buffer was routed again on M3 and
+# its registers' clock slew rose from 48 to 79 ps at TT.
+proc wire_shapes {wire} {
+  set shapes {}
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      lappend shapes [list $level [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+set reach [expr {20 * $dbu}]
+set keep_out [expr {int(0.3 * $dbu)}]
+set blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL" || $net in $edited_nets} {
+    continue
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape level x0 y0 x1 y1
+    if {$level > 3} {
+      continue
+    }
+    foreach inst $new_cells {
+      lassign [$inst getLocation] x y
+      if {$x0 < $x + $reach && $x1 > $x - $reach && $y0 < $y + $reach && $y1 > $y - $reach} {
+        lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $keep_out}] [expr {$y0 - $keep_out}] \
+          [expr {$x1 + $keep_out}] [expr {$y1 + $keep_out}]]
+        break
+      }
+    }
+  }
+}
+say "[llength $blockages] placement blockages over frozen clock wiring"
+
+# Legalize the new cells with every frozen cell held in place. Each new cell
+# keeps a site free on either side for its pins' access.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set new_names [lmap inst $new_cells {$inst getName}]
+set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement
+
+# Count the frozen cells that moved
+set moved {}
+dict for {name place} $frozen_cells {
+  set inst [$block findInst $name]
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $place 0 2]} {
+    lappend moved $name
+  }
+}
+say "[llength $moved] of [dict size $frozen_cells] frozen cells moved, [llength $new_cells] cells added"
+
+estimate_edited placement
+
+# Size each delay cell in place on both corners. Each was placed at the
+# width of the largest, so a smaller one stays legal. The first that gives
+# the margin of hold is kept, unless it leaves less than 40 ps of setup at
+# SS. A delay cell takes about three times as long at SS as at FF, and in
+# earlier layouts the HB cells at the address pins broke setup there, so a
+# pin that meets hold already gets at most a BUFx2.
+set hold_setup_margin 40
+foreach hold_cell $hold_cells {
+  lassign $hold_cell inst pin before
+  set chosen ""
+  set masters {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  if {$before >= 0} {
+    set masters [lrange $masters 0 0]
+  }
+  foreach master_name $masters {
+    replace_cell [get_cells [$inst getName]] $master_name
+    if {$chosen ne "" && [path_slack max slow $pin] < $hold_setup_margin} {
+      break
+    }
+    set chosen $master_name
+    if {[path_slack min fast $pin] >= $hold_margin} {
+      break
+    }
+  }
+  replace_cell [get_cells [$inst getName]] $chosen
+  say "[$inst getName] [lindex [split $chosen _] 0]: hold FF [format %.1f $before] to\
+    [format %.1f [path_slack min fast $pin]] ps, setup SS [format %.1f [path_slack max slow $pin]] ps"
+}
+
+estimate_edited placement
+report_lane "edited lane, placement estimate on [llength $edited_nets] edited nets"
+
+# Nets to route: the edited ones, and those with wiring on M1 to M3 over a
+# new cell, whose pins need those tracks
+set touched [dict create]
+foreach net $edited_nets {
+  dict set touched $net 1
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+
+set margin [expr {int(0.3 * $dbu)}]
+set new_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc over_new_cell {x0 y0 x1 y1} {
+  foreach area $::new_boxes {
+    lassign $area a0 b0 a1 b1
+    if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the router's patches (RECT) of the frozen wiring from the DEF, since
+# the wire path iterator does not return them
+set tech [ord::get_db_tech]
+set def_file [open $frozen/6_final.def]
+set patches [dict create]
+set def_scale 1.0
+set in_nets 0
+set net_name ""
+while {[gets $def_file line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+      set def_scale [expr {double($dbu) / $def_units}]
+    }
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+    }
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
+    dict lappend patches $net_name [list [$tech findLayer $layer] \
+      [expr {round(($x + $dx0) * $def_scale)}] [expr {round(($y + $dy0) * $def_scale)}] \
+      [expr {round(($x + $dx1) * $def_scale)}] [expr {round(($y + $dy1) * $def_scale)}]]
+  }
+}
+close $def_file
+
+# Hold every other net's wiring as special wiring, so that the router treats
+# it as fixed and works only on the touched nets. A routed net left as it is
+# would be ripped up and routed again by the first pass over the whole lane.
+set cleared 0
+set held_nets {}
+set held_wires {}
+set held_swires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  $net clearGuides
+  if {[dict exists $touched $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes {}
+  set crossing 0
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_iterator begin $wire
+  while {!$crossing && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend shapes [list $via {*}[$shape getViaXY]]
+      } else {
+        set layer [$shape getTechLayer]
+        set level [$layer getRoutingLevel]
+        lappend shapes [list $layer {*}$box]
+      }
+      if {$level <= 3 && [over_new_cell {*}$box]} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  if {!$crossing && [dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lappend shapes $patch
+      if {[[lindex $patch 0] getRoutingLevel] <= 3 && [over_new_cell {*}[lrange $patch 1 4]]} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  if {$crossing && [$net getSigType] ne "CLOCK"} {
+    odb::dbWire_destroy $wire
+    dict set touched $net 1
+    incr cleared
+    continue
+  }
+  if {$crossing} {
+    say "clock net [$net getName] runs over a new cell and is held"
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $swire {*}$shape NONE
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_nets $net
+  lappend held_wires $wire
+  lappend held_swires $swire
+}
+say "[dict size $touched] nets to route ($cleared of them over new cells), [llength $held_nets] held as fixed wiring"
+
+# Keep the new routes off the tracks beside the frozen clock wiring near
+# the edits. In an earlier layout two rerouted write-data nets ran on the M3
+# tracks either side of the meta SRAM's clock net for 30 to 40 um, which
+# added 5 fF to it and made the macro's clock 12 ps later at FF. Strips of
+# obstruction two tracks wide on M3 to M5 stand beside each such wire, one
+# spacing from it, for the route only.
+set edit_boxes {}
+set reach [expr {5 * $dbu}]
+foreach net [dict keys $touched] {
+  set box [$net getTermBBox]
+  lappend edit_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set obstructions {}
+foreach net $held_nets wire $held_wires {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni {M3 M4 M5}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set near 0
+      foreach area $edit_boxes {
+        lassign $area a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      set gap [$layer getSpacing]
+      set width [expr {2 * [$layer getPitch]}]
+      if {$y1 - $y0 > $x1 - $x0} {
+        lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $width}] $y0 [expr {$x0 - $gap}] $y1]
+        lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $width}] $y1]
+      } else {
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $width}] $x1 [expr {$y0 - $gap}]]
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $width}]]
+      }
+    }
+  }
+}
+say "[llength $obstructions] obstruction strips beside frozen clock wiring"
+
+# Drop the stored pin access, which the router rewrites only for the pins
+# that it analyses
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+
+proc restore_held_wiring {} {
+  foreach net $::held_nets wire $::held_wires swire $::held_swires {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Route the touched nets
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -verbose
+
+# Stop at the global route's estimate when only that is wanted
+if {$step eq "estimate"} {
+  restore_held_wiring
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  estimate_edited global_routing
+  report_lane "edited lane, global-route estimate on the touched nets"
+  report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end \
+    > $output/estimate_setup_SS.rpt
+  report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end \
+    > $output/estimate_hold_FF.rpt
+  exit
+}
+
+detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
+restore_held_wiring
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the lane. Extraction drops the router's patches, so every layout
+# view is written first.
+proc physical_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}
+write_db $output/6_final.odb
+write_def $output/6_final.def
+write_verilog -remove_cells [physical_masters] $output/6_final.v
+say "wrote $output/6_final.odb, .def and .v"
+
+# Extract the routed lane. The technology LEF gives the cuts no resistance,
+# so they take the platform's via values (setRC.tcl, in ohms here).
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output/6_final.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $output/6_final.spef
+}
+report_lane "ECO lane, extracted"
+
+# Reports
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 4 > $output/setup_SS.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 4 > $output/hold_FF.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/electrical.rpt
+set report [open $output/clock_slew_TT.rpt w]
+foreach item [lrange [lsort -real -decreasing -index 1 [clock_slews]] 0 19] {
+  puts $report "[format %.1f [lindex $item 1]] [get_full_name [lindex $item 0]]"
+}
+close $report
+
+set report [open $output/eco.rpt w]
+puts $report "frozen_cells [dict size $frozen_cells]"
+puts $report "moved [llength $moved]"
+puts $report "swapped [dict size $swaps]"
+puts $report "swapped_rvt_to_lvt $swapped_lvt"
+puts $report "hold_cells [llength $hold_cells]"
+puts $report "clock_buffers $split_count"
+puts $report "touched_nets [dict size $touched]"
+dict for {name master} $swaps {
+  puts $report "swap $name [lindex [dict get $frozen_cells $name] 3] $master"
+}
+foreach hold_cell $hold_cells {
+  lassign $hold_cell inst pin before
+  puts $report "hold [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $moved {
+  puts $report "moved $name"
+}
+close $report
+say "done, outputs in $output"
