@@ -85,6 +85,24 @@ way registers the room that the plan reserves: the repair left them at
 to the extracted wires on that net's fan-out to 256 registers. The scan
 input had had a buffer only where hold repair put one.
 
+The worst way-register path, timed again with lane run 5's sign-off
+parasitics at SS (a session of the project's own, not sign-off's), shows
+where that time goes. ``select_q`` reaches the bypass multiplexers through
+two buffers of fan-out 35 and 34, 375 ps from its clock pin, before the
+compare logic starts::
+
+    u_pending.select_q[3]$_SDFF_PP0_/QN   fanout 7    110.7   421.5
+    place5314/Y (BUFx5)                   fanout 35    92.6   514.1
+    place5313/Y (BUFx5)                   fanout 34   172.4   686.5
+    ...
+    place4113/Y (BUFx6f)                  fanout 25    98.2  1303.7
+    u_pending.g_entry[1].g_way[2].way_iid[56]/D             1428.1
+    slack                                                    -20.7
+
+The selected entry's word drives 64 metadata and 256 interface-ID bits a
+way of the bypass, so copies of ``select_q`` for groups of those bits, each
+placed beside its group, are the next change at the cause.
+
 Next run
 --------
 
