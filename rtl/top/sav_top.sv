@@ -131,6 +131,12 @@ module sav_top (
   always_ff @(posedge core_clk) begin
     desc_capture_valid <= desc_valid & desc_ready;
     desc_capture_data <= desc_data;
+  end
+
+  // Return the lanes' ready to the west edge
+  // Kept, so that synthesis does not merge it with the register core's copy
+  // below, which holds the same value.
+  (* keep *) always_ff @(posedge core_clk) begin
     desc_ready_return <= lane_desc_ready;
   end
 
