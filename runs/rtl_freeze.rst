@@ -95,7 +95,10 @@ Changes after the freeze
   its net also ran to the register core in the south strip, and the
   repair's buffer chain put the pin's gate at the far end of four wire
   buffers. The register core sees the same value in the same cycle, and
-  the top's bench passed 14 of 14 with the change.
+  the top's bench passed 14 of 14 with the change. ``desc_ready_return``
+  then went into a kept block of its own, because synthesis had merged it
+  into the kept copy and the top's placement step found none of its 8
+  registers.
 
 What the first full pass showed about the RTL
 ---------------------------------------------
