@@ -192,7 +192,8 @@ Second review
        that the term cost in the ECO layout on lane run 4. Lane run 5 moved
        the late way choice to a data select at the way registers and held
        them to 40 ps more setup in the repair, but its sign-off run read
-       -20.7 ps there (Lane run 5)
+       -20.7 ps there, and the select was taken back (Lane run 5). The
+       time goes to ``select_q``'s fan-out to the bypass multiplexers
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the

@@ -553,11 +553,13 @@ whose cone the term extends: the interface-ID way registers
 measured cost covers the ECO router's detours, which lane run 4's ECO route
 did not take the same way twice.
 
-In lane run 4 these paths ended at the interface-ID clock gates' enables,
-whose clock the tree brings about 140 ps at SS ahead of the registers behind
-the gates; no placement of the gates recovers that. The way registers now
-load through a data select under a gate that the entry's early terms open
-(RTL change recorded in the RTL freeze record), so the late way choice meets
-a register's data pin at the gated registers' own clock. The flow's repair
-after the tree holds these registers to 40 ps more setup
-(``flow/scripts/lane_post_cts.tcl``).
+In lane run 4 these paths ended at the interface-ID clock gates' enables
+(``u_iid_gate``), and the flow's repair after the tree holds those gates and
+registers to 40 ps more setup (``flow/scripts/lane_post_cts.tcl``). Most of
+their time goes to ``select_q``'s fan-out to the bypass multiplexers, which
+took 375 ps at SS in lane run 5. A data select at the way registers in place
+of the late gate enable was tried in lane run 5 and taken back: sign-off
+read -20.7 ps there, against -22.2 ps at the enables in lane run 4, and the
+1,024 selects raised the lane's utilization at the start of placement to
+54.4% against 53% within a point.
+

@@ -108,9 +108,15 @@ Next run
 
 Lane run 6 builds the tree again (commits 55fcf23 and 0c6e7ff):
 leaf clusters of at most 30 um in place of the 40 um split, which leaves
-the SRAMs' branches to the tree builder's own buffers; a kept buffer at
-each scan input; the SRAM pin-edge buffers and the data select stay. A
-post-route timing ECO on the routed lane is prepared for what is left.
+the SRAMs' branches to the tree builder's own buffers, and a kept buffer
+at each scan input. By the flow's estimate after its tree the SRAMs'
+clock pins came at 408 to 426 ps at SS against a register median of
+399 ps, with 26 ps of slew. It still carries the data select.
+
+The data select was taken back after lane run 6 had started. CI on
+commit adbab00 found the lane's utilization at the start of placement at
+54.4% (9,032 of 16,615 um2) against 53% within a point, from the 1,024
+selects, and the select had not bought the slack it was for.
 
 One mutant of the run survived (``update_possible`` stuck at 1 in the meta
 gate's enable). A gate that opens more often presents the entry's own word

@@ -71,21 +71,16 @@ Changes after the freeze
   -115.2 ps from ``u_event_merge.last_lane[1]``). The top's bench passed
   14 of 14 with the change (``signoff run --only bench``).
 
-- After the first full pass, ``rtl/lane/sav_lane_pending.sv``: each
-  interface-ID way register of the pending-write buffer loads
-  ``update_iid`` when ``update_insert`` selects its way, under a clock gate
-  opened by ``update_possible & target[i]`` (the entry's metadata gate's
-  enable), in place of a gate opened by ``target[i] & update_insert[w]``.
-  Reason: lane run 4's sign-off run missed setup at SS by 22.2 ps at these
-  gates' enables, and the late change's ECO layout by 49.1 ps, because the
-  tree clocks a gate about 140 ps ahead of the registers behind it. The
-  plan reserves 40 ps there for the late change's refusal term (the plan,
-  Late change). An insert implies ``update_possible`` (the binding unit's
-  ``update_insert`` needs a learn or an insert), so each register loads in
-  the same cycles as before and the lane's ports see no change.
-  ``rtl/common/sav_clock_gate.sv``: the gate cell carries ``(* keep *)``,
-  so that synthesis does not merge the entry's five gates, whose enables
-  are now equal.
+- After the first full pass, ``rtl/lane/sav_lane_pending.sv``, tried and
+  taken back: each interface-ID way register loaded ``update_iid`` through
+  a data select on ``update_insert``, under a gate opened by
+  ``update_possible & target[i]``, and ``rtl/common/sav_clock_gate.sv``
+  kept its gate cell. Reason for the try: lane run 4 missed setup by 22.2
+  ps at those gates' enables. Lane run 5 built it (bench 13 of 13), and
+  its sign-off read -20.7 ps at the way registers, while the selects raised
+  the lane's utilization at the start of placement to 54.4% against 53%
+  within a point (the floorplan check in CI on commit adbab00). Both files
+  are back to their frozen text (Lane run 5).
 
 - After the first full pass, ``rtl/top/sav_top.sv``: the register core
   takes the lanes' ready from a kept copy of its own (``core_lane_ready``),

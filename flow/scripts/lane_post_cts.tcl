@@ -44,12 +44,12 @@ utl::info FLW 961 "lane repair: [llength $gate_clock_pins] clock gates held to 2
 # reserves at lane freeze for the late change's refusal term (40 ps at SS,
 # doc/plan.rst, Late change), as extra uncertainty for this repair only.
 set refusal_pins [get_pins -of_objects [get_cells -hierarchical \
-  {u_pending.g_entry*.g_way*.way_iid* u_pending.entry_valid* u_pending.entry_changed* s4_event_kind*}] -filter "name == CLK"]
-if {[llength $refusal_pins] < 1000} {
-  utl::error FLW 967 "lane repair: [llength $refusal_pins] pending-buffer write registers found, expected more than 1000"
+  {u_pending.g_entry*.g_way*.u_iid_gate.u_gate u_pending.entry_valid* u_pending.entry_changed* s4_event_kind*}] -filter "name == CLK"]
+if {[llength $refusal_pins] < 30} {
+  utl::error FLW 967 "lane repair: [llength $refusal_pins] pending-buffer write gates and registers found, expected at least 30"
 }
 set_clock_uncertainty -setup 75 $refusal_pins
-utl::info FLW 968 "lane repair: [llength $refusal_pins] pending-buffer write registers held to 40 ps more setup"
+utl::info FLW 968 "lane repair: [llength $refusal_pins] pending-buffer write gates and registers held to 40 ps more setup"
 repair_timing_helper
 unset_clock_uncertainty -setup $gate_clock_pins
 unset_clock_uncertainty -setup $refusal_pins

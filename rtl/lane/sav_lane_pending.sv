@@ -218,25 +218,15 @@ module sav_lane_pending
       logic iid_clk;
       logic [63:0] way_iid;
 
-      // The gate opens with the entry's own early terms, and the late way
-      // choice selects the register's data. The way choice comes from the
-      // stage-3 compare through the bypass mux, and as a gate enable it was
-      // timed against the gate's clock, which the tree brings about 140 ps
-      // ahead of the registers behind the gate at SS (lane run 4's sign-off
-      // run missed setup there by 22.2 ps, and the late change's refusal
-      // term by 49.1 ps). An insert implies update_possible, so the
-      // register loads in the same cycles as before.
       sav_clock_gate u_iid_gate (
         .clk        (clk),
-        .enable     (update_possible & target[i]),
+        .enable     (target[i] & update_insert[w]),
         .test_enable(scan_en),
         .gated_clk  (iid_clk)
       );
 
       always_ff @(posedge iid_clk) begin
-        if (update_insert[w]) begin
-          way_iid <= update_iid;
-        end
+        way_iid <= update_iid;
       end
 
       assign entry_iid[i][w] = way_iid;

@@ -34,8 +34,13 @@ reserved 40 ps of setup for the late change's refusal term, buffered each
 SRAM's clock pin on its pin edge and split clock wires at 40 um. The split
 cured the clock slew but put small buffers on the SRAMs' branches, so the
 meta SRAM was clocked 219 ps after the registers and setup fell to -56.4
-ps. Lane run 6 builds the tree again without the split and with a buffer
-at each scan input; it was still routing when these figures were written.
+ps. The data select bought no slack (-20.7 ps at the way registers) and
+raised the lane's utilization at the start of placement to 54.4%, so it
+was taken back; the time goes to `select_q`'s fan-out, 375 ps. Lane run 6
+builds the tree again without the split and with a buffer at each scan
+input, on the RTL that still had the select; it was routing when these
+figures were written, and the next `make signoff` builds the lane again
+from the current RTL.
 
 The top (`runs/top_run10.rst`) has three route markers beside lane 5's
 north-west corner, setup -139.1 ps and hold -124.7 ps with extracted
