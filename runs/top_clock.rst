@@ -131,3 +131,17 @@ timing then left setup at -19.7 ps (28 endpoints, the west reset
 synchronizer's recovery among them) and hold met with 121 more buffers.
 The stage took 37 minutes. No detailed route or sign-off run has read this
 tree.
+
+Second flow trial
+-----------------
+
+``make top-cts`` on commit 5182732 with the RTL fix of commit a018758 (the
+current distribution, the reset synchronizers by their pin, the post-PDN
+via cut, relays in the wide gap), 4 threads, lane run 4's views. The
+distribution made 33 taps (2 for the west reset synchronizer, outside the
+lanes' rows) with 79 buffers; the balance added 54 buffers at the taps and
+6 at the register tree's root, and the lanes' pins came at 474.7 to 491.7
+ps against a target of 483.9 ps. After the post-CTS repair (estimated
+wires, SS): worst setup +12.8 ps (the event merge), the reset
+synchronizers' recovery +34.8 ps or more, hold met at the 15 ps margin
+with 3,879 hold buffers. The stage took about 25 minutes.
