@@ -164,6 +164,7 @@ ends with a line `N passed, N failed`. It took 27 minutes (1,630 s; 21 passed, 0
 | `make sims-cases` | The two simulations on their bad inputs |
 | `make model` | The Murphi model and its planted faults |
 | `make pictures` | The layout pictures in `runs/pictures` |
+| `make -f flow/lane/lane_eco.mk lane-eco` | The timing ECO on the routed lane with its sign-off parasitics (`build/lane_eco`), not part of `make signoff`: its route leaves corner-spacing markers against the wiring that it holds (`runs/lane_timing_eco_route.rst`) |
 
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts. The lane's
