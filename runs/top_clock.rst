@@ -145,3 +145,11 @@ ps against a target of 483.9 ps. After the post-CTS repair (estimated
 wires, SS): worst setup +12.8 ps (the event merge), the reset
 synchronizers' recovery +34.8 ps or more, hold met at the 15 ps margin
 with 3,879 hold buffers. The stage took about 25 minutes.
+
+Its global route with the repair after it (the flow's settings of this
+commit, run with ``make do-5_1_grt`` on the trial's build folder) reached 0
+overflow. The repair found 265 slew violations with the global route's
+parasitics and fixed them with 476 buffers; the timing repair then left
+setup at -12.7 ps at 30 endpoints (-49 ps in all, the event merge's output
+registers) and inserted 449 hold buffers. The stage took 41 minutes. No
+detailed route or sign-off run has read this trial.

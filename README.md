@@ -150,7 +150,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 27 minutes (1,630 s; 21 passed, 0 failed) on a clean clone of commit a4dd09d with an empty HOME, on 15 cores, most of it the two mutant runs. The later commits change only this file.
+ends with a line `N passed, N failed`. It took 33 minutes (1,965 s; 21 passed, 0 failed) on a clean clone of commit a52d6f1 with an empty HOME, on 15 cores shared with a lane route and a top trial, most of it the two mutant runs. The later commits change only records and this file.
 
 | Make target | What it builds |
 |---|---|
