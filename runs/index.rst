@@ -354,3 +354,13 @@ diagnosis and the fix.
      - not run
      - not read
      - Top clock distribution trials
+   * - Top second flow trial with the final distribution, on lane run 4's views (commit 5182732 with a018758's RTL)
+     - top
+     - global route with the repair after it
+     - +12.8 after the tree, -12.7 after the global route's repair (estimated)
+     - -0.05 (after the global route's repair)
+     - +15.0 (at the margin; 3,879 hold buffers after the tree, 449 after the global route)
+     - 0
+     - not run
+     - not read
+     - Top clock distribution trials
