@@ -35,6 +35,11 @@ expect_failure lane_floorplan "check_floorplan: FAIL" \
   env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_lane CHECK_DB=$cases/lane_bad_floorplan.def CHECK_CONFIG=$cases/lane_bad_layers.mk \
   openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# Lane macros moved against the frozen layout
+expect_failure lane_frozen_macros 'FAIL  macros_frozen .*' \
+  env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_lane CHECK_DB=$cases/lane_bad_floorplan.def CHECK_CONFIG=$cases/lane_bad_layers.mk \
+  CHECK_FROZEN_DEF=$cases/lane_frozen_macros_moved.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
 # Top floorplan and settings
 expect_failure top_floorplan "check_floorplan: FAIL" \
   env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_top CHECK_DB=$cases/top_bad_floorplan.def CHECK_CONFIG=$cases/top_bad_layers.mk \

@@ -202,6 +202,55 @@ foreach inst $macros {
   }
 }
 judge macros_inside_core [expr {[llength $outside] == 0}] "[llength $outside] outside [lrange $outside 0 3]" "all inside"
+
+# Compare the macros with the frozen layout's
+# An ECO keeps every macro's location and orientation. CHECK_FROZEN_DEF
+# names the frozen layout's DEF, whose COMPONENTS give both.
+if {[info exists ::env(CHECK_FROZEN_DEF)]} {
+  set frozen_def $::env(CHECK_FROZEN_DEF)
+  set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set frozen_macros [dict create]
+  set def_units 0
+  if {[catch {open $frozen_def} stream]} {
+    unread macros_frozen "$frozen_def: $stream"
+  } else {
+    while {[gets $stream line] >= 0} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> def_units
+      if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*;} \
+             $line -> name master x y orient]} {
+        set frozen_master [[ord::get_db] findMaster $master]
+        if {$frozen_master ne "NULL" && [$frozen_master isBlock]} {
+          dict set frozen_macros [string map {\\ {}} $name] [list $x $y [dict get $def_orients $orient]]
+        }
+      }
+    }
+    close $stream
+    set dbu_per_micron [$tech getDbUnitsPerMicron]
+    if {$def_units <= 0} {
+      unread macros_frozen "$frozen_def has no UNITS DISTANCE MICRONS line"
+    } elseif {[dict size $frozen_macros] != [llength $macros]} {
+      judge macros_frozen 0 "[dict size $frozen_macros] macros in the frozen layout, [llength $macros] here" \
+        "every macro where the frozen layout has it"
+    } else {
+      set changed {}
+      foreach inst $macros {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $frozen_macros $name]} {
+          lappend changed "$name (not in the frozen layout)"
+          continue
+        }
+        lassign [dict get $frozen_macros $name] x y orient
+        set scale [expr {double($dbu_per_micron) / $def_units}]
+        lassign [$inst getLocation] here_x here_y
+        if {$here_x != round($x * $scale) || $here_y != round($y * $scale) || [$inst getOrient] ne $orient} {
+          lappend changed "$name at ([um $here_x], [um $here_y]) [$inst getOrient], frozen ([um [expr {round($x * $scale)}]], [um [expr {round($y * $scale)}]]) $orient"
+        }
+      }
+      judge macros_frozen [expr {[llength $changed] == 0}] \
+        "[llength $changed] of [llength $macros] moved or turned [lrange $changed 0 1]" "every macro where the frozen layout has it"
+    }
+  }
+}
 judge macros_on_grid [expr {[llength $off_grid] == 0}] \
   "[llength $off_grid] off the [um $grid] um grid [lrange $off_grid 0 3]" "all on grid"
 
@@ -215,7 +264,10 @@ if {$level eq "sav_lane"} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  if {$core_area <= 0} {
+  if {[info exists ::env(CHECK_FROZEN_DEF)]} {
+    puts [format "utilization: %.1f of %.1f um2, not judged on an ECO layout, since the target holds at the start of placement" \
+      $cell_area $core_area]
+  } elseif {$core_area <= 0} {
     unread utilization "the core has no area"
   } else {
     set utilization [expr {100.0 * $cell_area / $core_area}]

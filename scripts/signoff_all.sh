@@ -64,8 +64,10 @@ signoff_level() {
   tail -1 build/signoff_$level.log | grep -q '^SIGNOFF PASS'
 }
 
+# An ECO layout's macros are compared with the frozen layout's DEF, the fourth argument
 floorplan_check() {
-  CHECK_LEVEL=$1 CHECK_DB=$2 CHECK_CONFIG=$3 openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+  env ${4:+CHECK_FROZEN_DEF=$4} CHECK_LEVEL=$1 CHECK_DB=$2 CHECK_CONFIG=$3 \
+    openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 }
 
 slvt_check() {
@@ -103,6 +105,8 @@ phase=${1:-all}
 if [[ $phase == eco ]]; then
   step "ECO sources" make -f eco/eco.mk eco-src
   step "lane ECO layout" make -f eco/lane_eco.mk eco-lane
+  step "lane ECO macros and scan" floorplan_check sav_lane build/eco/lane/final.odb flow/lane/config.mk \
+    build/flow/results/asap7/sav_lane/base/6_final.def
   step "sav_lane_eco sign-off" signoff_level sav_lane_eco
   step "sav_lane_eco views kept" keep_views sav_lane_eco
   step "ECO lane views and top GDS" make -f eco/top_eco.mk eco-top
