@@ -404,7 +404,7 @@ if {$level eq "sav_lane"} {
       set box [$inst getBBox]
       if {[$box xMin] < $x_low || [$box xMax] > $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} continue
       incr cells
-      set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
+      set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
     set width [um [expr {$x_high - $x_low}]]
     set area [expr {$width * [um [expr {$y_high - $y_low}]]}]
