@@ -81,7 +81,7 @@ Duplicate-address refusal in the lane
       - read, write clears
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -475,10 +475,43 @@
+@@ -527,13 +527,46 @@
  Late change
  -----------
  
@@ -132,6 +132,9 @@ Duplicate-address refusal in the lane
 +change are not used and are removed. In the pending-write buffer a refused
 +learn ends like a table-full refusal, which forms no update either. The
 +pipeline model has neither, so both are left to the testbench.
+ 
+ Slack reserved for the refusal
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 --- a/rtl/lane/sav_lane.sv
 +++ b/rtl/lane/sav_lane.sv
 @@ -366,14 +366,13 @@

@@ -95,6 +95,20 @@ Changes after the freeze
   into the kept copy and the top's placement step found none of its 8
   registers.
 
+- After lane run 6, ``rtl/lane/sav_lane_pending.sv``: the bypass
+  multiplexers take the entry select from ten kept copies of ``select_q``
+  (``select_copy_q``), one for each 32 bits of the selected word, two for
+  the metadata and two for each way's interface ID. ``select_q`` itself
+  still forms ``bypass_hit``, ``bypass_changed`` and the write target.
+  Reason: in lane run 5's sign-off parasitics ``select_q`` reached the
+  bypass through two buffers of fan-out 35 and 34, 375 ps from its clock
+  pin, ahead of the compare that ends at the way registers (-20.7 ps at
+  229 of them), and lane run 6 still read -11.0 ps there after global
+  route. Each copy loads 32 AND-OR inputs and is placed beside them.
+  The copies add 40 flops to the lane (0.1% of its cell area), and the
+  lane's bench passed with the change (``signoff run --only
+  lock,design,bench``).
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

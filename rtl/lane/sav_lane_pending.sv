@@ -62,14 +62,45 @@ module sav_lane_pending
   assign select_valid = select_q & entry_valid;
   assign bypass_hit = |select_valid;
 
-  // Mux the selected entry from flops, ahead of the macro data
+  // Copies of the select for the bypass multiplexers, one for each group of
+  // 32 bits: two groups of metadata and two of each way's interface ID. The
+  // select alone drove all 320 bits through a buffer tree (375 ps at SS in
+  // lane run 5). Kept, so that synthesis does not merge the equal copies;
+  // each copy is placed beside its group.
+  localparam int SELECT_GROUPS = 10;
+  logic [SELECT_GROUPS-1:0][ENTRIES-1:0] select_copy_q;
+  logic [ENTRIES-1:0][319:0] entry_word;
+  logic [319:0] bypass_word;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_word
+    assign entry_word[i] = {entry_iid[i], entry_meta[i]};
+  end
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        select_copy_q[g] <= '0;
+      end else begin
+        select_copy_q[g] <= select_next;
+      end
+    end
+
+    // Mux the selected entry from flops, ahead of the macro data
+    always_comb begin
+      bypass_word[g*32 +: 32] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        bypass_word[g*32 +: 32] = bypass_word[g*32 +: 32]
+          | (entry_word[i][g*32 +: 32] & {32{select_copy_q[g][i]}});
+      end
+    end
+  end
+
+  assign bypass_meta = bypass_word[63:0];
+  assign bypass_iid = bypass_word[319:64];
+
   always_comb begin
-    bypass_meta = '0;
-    bypass_iid = '0;
     bypass_changed = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      bypass_meta = bypass_meta | (entry_meta[i] & {64{select_q[i]}});
-      bypass_iid = bypass_iid | (entry_iid[i] & {256{select_q[i]}});
       bypass_changed = bypass_changed | (entry_changed[i] & {4{select_valid[i]}});
     end
   end
