@@ -94,6 +94,11 @@ proc report_lane {title} {
 
 report_lane "frozen lane, sign-off parasitics"
 
+# Start the incremental global route from the frozen guides
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+
 # Record every cell's place and master
 set frozen_cells [dict create]
 foreach inst [$block getInsts] {
@@ -459,9 +464,9 @@ proc estimate_edited {kind} {
 }
 
 # Keep the new cells off the frozen clock wiring on M1 to M3 within 20 um
-# of them, so that no clock net has to be routed again. In a first layout a
-# bucket leaf that ran over a new clock buffer was routed again on M3 and
-# its registers' clock slew rose from 48 to 79 ps at TT.
+# of them, so that the clock nets' guides stay clear of new pins. In a first
+# layout a bucket leaf that ran over a new clock buffer was routed round it
+# on M3 and its registers' clock slew rose from 48 to 79 ps at TT.
 proc wire_shapes {wire} {
   set shapes {}
   set path_iterator [odb::new_dbWirePathItr]
@@ -575,8 +580,7 @@ foreach hold_cell $hold_cells {
 estimate_edited placement
 report_lane "edited lane, placement estimate on [llength $edited_nets] edited nets"
 
-# Nets to route: the edited ones, and those with wiring on M1 to M3 over a
-# new cell, whose pins need those tracks
+# Nets whose pins the edits changed
 set touched [dict create]
 foreach net $edited_nets {
   dict set touched $net 1
@@ -589,226 +593,19 @@ foreach inst $new_cells {
     }
   }
 }
-
-set margin [expr {int(0.3 * $dbu)}]
-set new_boxes {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-
-proc over_new_cell {x0 y0 x1 y1} {
-  foreach area $::new_boxes {
-    lassign $area a0 b0 a1 b1
-    if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Read the router's patches (RECT) of the frozen wiring from the DEF, since
-# the wire path iterator does not return them
-set tech [ord::get_db_tech]
-set def_file [open $frozen/6_final.def]
-set patches [dict create]
-set def_scale 1.0
-set in_nets 0
-set net_name ""
-while {[gets $def_file line] >= 0} {
-  if {!$in_nets} {
-    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
-      set def_scale [expr {double($dbu) / $def_units}]
-    }
-    if {[string match "NETS *" $line]} {
-      set in_nets 1
-    }
-    continue
-  }
-  if {[string match "END NETS*" $line]} {
-    break
-  }
-  if {[regexp {^\s*- (\S+)} $line -> net_name]} {
-    continue
-  }
-  if {[regexp {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
-    dict lappend patches $net_name [list [$tech findLayer $layer] \
-      [expr {round(($x + $dx0) * $def_scale)}] [expr {round(($y + $dy0) * $def_scale)}] \
-      [expr {round(($x + $dx1) * $def_scale)}] [expr {round(($y + $dy1) * $def_scale)}]]
-  }
-}
-close $def_file
-
-# Hold every other net's wiring as special wiring, so that the router treats
-# it as fixed and works only on the touched nets. A routed net left as it is
-# would be ripped up and routed again by the first pass over the whole lane.
-set cleared 0
-set held_nets {}
-set held_wires {}
-set held_swires {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  $net clearGuides
-  if {[dict exists $touched $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set shapes {}
-  set crossing 0
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $path_iterator begin $wire
-  while {!$crossing && [$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-        lappend shapes [list $via {*}[$shape getViaXY]]
-      } else {
-        set layer [$shape getTechLayer]
-        set level [$layer getRoutingLevel]
-        lappend shapes [list $layer {*}$box]
-      }
-      if {$level <= 3 && [over_new_cell {*}$box]} {
-        set crossing 1
-        break
-      }
-    }
-  }
-  if {!$crossing && [dict exists $patches [$net getName]]} {
-    foreach patch [dict get $patches [$net getName]] {
-      lappend shapes $patch
-      if {[[lindex $patch 0] getRoutingLevel] <= 3 && [over_new_cell {*}[lrange $patch 1 4]]} {
-        set crossing 1
-        break
-      }
-    }
-  }
-  if {$crossing && [$net getSigType] ne "CLOCK"} {
-    odb::dbWire_destroy $wire
-    dict set touched $net 1
-    incr cleared
-    continue
-  }
-  if {$crossing} {
-    say "clock net [$net getName] runs over a new cell and is held"
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $swire {*}$shape NONE
-  }
-  $wire detach
-  $net setSpecial
-  lappend held_nets $net
-  lappend held_wires $wire
-  lappend held_swires $swire
-}
-say "[dict size $touched] nets to route ($cleared of them over new cells), [llength $held_nets] held as fixed wiring"
-
-# Keep the new routes off the tracks beside the frozen clock wiring near
-# the edits. In an earlier layout two rerouted write-data nets ran on the M3
-# tracks either side of the meta SRAM's clock net for 30 to 40 um, which
-# added 5 fF to it and made the macro's clock 12 ps later at FF. Strips of
-# obstruction two tracks wide on M3 to M5 stand beside each such wire, one
-# spacing from it, for the route only.
-set edit_boxes {}
-set reach [expr {5 * $dbu}]
 foreach net [dict keys $touched] {
-  set box [$net getTermBBox]
-  lappend edit_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set obstructions {}
-foreach net $held_nets wire $held_wires {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getName] ni {M3 M4 M5}} {
-        continue
-      }
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      set near 0
-      foreach area $edit_boxes {
-        lassign $area a0 b0 a1 b1
-        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
-        continue
-      }
-      set gap [$layer getSpacing]
-      set width [expr {2 * [$layer getPitch]}]
-      if {$y1 - $y0 > $x1 - $x0} {
-        lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $gap - $width}] $y0 [expr {$x0 - $gap}] $y1]
-        lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $width}] $y1]
-      } else {
-        lappend obstructions [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $gap - $width}] $x1 [expr {$y0 - $gap}]]
-        lappend obstructions [odb::dbObstruction_create $block $layer $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $width}]]
-      }
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-say "[llength $obstructions] obstruction strips beside frozen clock wiring"
+say "[dict size $touched] nets to route again from new guides"
 
-# Drop the stored pin access, which the router rewrites only for the pins
-# that it analyses
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-
-proc restore_held_wiring {} {
-  foreach net $::held_nets wire $::held_wires swire $::held_swires {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# Route the touched nets
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -verbose
+# Give the touched nets new guides, the others keep the frozen ones
+global_route -end_incremental -verbose
 
 # Stop at the global route's estimate when only that is wanted
 if {$step eq "estimate"} {
-  restore_held_wiring
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
   estimate_edited global_routing
   report_lane "edited lane, global-route estimate on the touched nets"
   report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end \
@@ -818,11 +615,29 @@ if {$step eq "estimate"} {
   exit
 }
 
-detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
-restore_held_wiring
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+# Route every signal net again from its guides
+# Frozen wiring held as fixed special wiring left corner-spacing markers
+# where the new routes met it, because the router checks no corner spacing
+# against special wiring (runs/lane_timing_eco_route.rst). With every signal
+# wire taken out, the router checks all of them together.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
 }
+say "$cleared signal nets cleared for the detailed route"
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
