@@ -19,7 +19,7 @@ expect_failure() {
   echo "case $name"
   "$@" >"$scratch/$name.log" 2>&1
   local status=$?
-  grep -E '^(FAIL|slvt_share: |check_floorplan: |well_taps: )' "$scratch/$name.log" | sed 's/^/  /'
+  grep -E '^(FAIL|slvt_share: |check_floorplan: |well_taps: |refusal_slack: )' "$scratch/$name.log" | sed 's/^/  /'
   if [[ $status -eq 1 ]] && grep -qx "$verdict" "$scratch/$name.log"; then
     echo "  failed as expected"
     passed=$((passed + 1))
@@ -44,6 +44,11 @@ expect_failure lane_frozen_macros 'FAIL  macros_frozen .*' \
 expect_failure top_floorplan "check_floorplan: FAIL" \
   env CHECK_PENDING=/dev/null CHECK_LEVEL=sav_top CHECK_DB=$cases/top_bad_floorplan.def CHECK_CONFIG=$cases/top_bad_layers.mk \
   CHECK_LEFS=$cases/sav_lane_outline.lef openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Slack reserved for the refusal
+expect_failure refusal_slack 'refusal_slack: FAIL worst .*' \
+  env REFUSAL_NETLIST=$cases/refusal_lane.v REFUSAL_SPEF=none REFUSAL_SDC=$cases/refusal_tight.sdc REFUSAL_MIN_ENDPOINTS=5 \
+  sta -no_splash -exit scripts/refusal_slack.tcl
 
 # SLVT share
 expect_failure slvt_share "slvt_share: FAIL" \

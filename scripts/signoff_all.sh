@@ -124,6 +124,7 @@ fi
 if [[ $phase == lane || $phase == all ]]; then
   step "sav_lane sign-off" signoff_level sav_lane
   step "sav_lane views kept" keep_views sav_lane
+  step "slack reserved for the refusal" sta -no_splash -exit scripts/refusal_slack.tcl
   mkdir -p "$keep"
   printf '%s\n' "${timings[@]}" >"$keep/lane.timings"
   echo "$passed $failed" >"$keep/lane.counts"
