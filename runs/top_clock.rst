@@ -151,5 +151,10 @@ commit, run with ``make do-5_1_grt`` on the trial's build folder) reached 0
 overflow. The repair found 265 slew violations with the global route's
 parasitics and fixed them with 476 buffers; the timing repair then left
 setup at -12.7 ps at 30 endpoints (-49 ps in all, the event merge's output
-registers) and inserted 449 hold buffers. The stage took 41 minutes. No
-detailed route or sign-off run has read this trial.
+registers) and inserted 449 hold buffers. The stage took 41 minutes.
+
+Its detailed route was started with 6 threads beside lane run 7 and
+stopped after 36 minutes, still in its first pass, to give lane run 7's
+detailed route the cores: at that rate it could not have reached a
+sign-off run within the session. No detailed route or sign-off run has
+read this trial, and the top's next run is built on lane run 7's views.
