@@ -213,3 +213,121 @@ Second review
        packet whose source is neither bound nor inside the prefix is dropped.
      - Testbench: each learn outcome with its verdict and reason.
      - pass (``learn``)
+
+Late change
+-----------
+
+The duplicate-address refusal changes the lane's function, so it was reviewed
+like the plan, against the patched Penang-SAV interface (Verdict rules, Learn
+outcome, Requests on one resource). Four cases were worked through the RTL
+cycle by cycle, and all four hold. Each case was then looked for in the
+``duplicate`` run, with a signal monitor bound into the lanes of a separate
+build of the bench that is not kept in the repository. The run already
+created the cases of rows D1 and D4 but neither D2 nor D3, so it gained a
+section for each. For D3 the reference model lets the verdicts place one
+aging step among the descriptors of its bucket, as it already did for a host
+command.
+
+Cycles in the table count core clock edges from the start of the
+``duplicate`` run with the bench's default seed, and the signals are those of
+``sav_lane``, ``sav_lane_binding`` and ``sav_lane_pending``. The two new
+sections created their cases with seeds 1 to 4. Three faults were planted in
+copies of the patched RTL to see that the run catches them: the duplicate
+term formed from the SRAM words alone, the duplicate term taking its valid
+bit from the SRAM word, and the refusal held back when no pending-write entry
+is available. The ``duplicate`` run failed on each. Run alone, the two new
+sections failed on the first two faults and passed with the third, which the
+existing burst sections catch. All eleven runs of the bench passed on the
+patched sources in ``signoff run signoff/sav_lane_eco.toml --only
+lock,design,bench``, taking 39.1 s together, 2.7 s of it in ``duplicate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - D1
+     - A learn of interface ID *X* by subscriber *A* is in stage 3 in cycle
+       *t* and allocates a pending-write entry, and a learn of *X* by
+       subscriber *B* follows in *t* + 1 or *t* + 2, before write-back. In
+       stage 2 the second learn matches the stage-3 update
+       (``update_match``), or two cycles later the valid entry itself, and
+       registers its select. In stage 3 ``bypass_hit`` is 1 and
+       ``bypass_changed`` marks way 0, which holds *X* for *A*, so
+       ``way_duplicate`` is 0001, ``any_hit`` is 0 and ``learn_refused`` is
+       1. ``update_enable`` and ``update_insert`` stay 0, and stage 4 gives
+       drop with reason 7 and event kind 6. Seen at cycles 14591 to 14593
+       (gap 1, bucket 9) and 14610 to 14613 (gap 2, bucket 223). At 14592
+       the entry was written back in the refusal's own cycle and then freed,
+       since a refusal merges nothing.
+     - none, holds
+     - None. The RTL follows the specification.
+     - ``duplicate``: two subscribers learn one address at gaps 1, 2 and 3,
+       and the two sections after that. The monitor saw 5 refusals take the
+       duplicate from a learn's pending entry, written 1, 2 or 3 cycles
+       before. The first two planted faults fail these sections.
+     - pass (``duplicate``)
+   * - D2
+     - A ``BIND_CMD`` insert of *X* for *A* is in stage 3 in an M cycle *t*,
+       and a learn of *X* by *B* is in stage 3 in *t* + 1 or *t* + 2.
+       ``update_possible`` includes the insert, so the learn selects the
+       insert's new entry, finds *X* for *A* in the inserted way through the
+       bypass and is refused as in D1. The insert is never refused itself,
+       because ``learn_duplicate`` needs a learn. In the other order the
+       learn is placed and the insert adds a second binding of *X*. Seen at
+       cycles 26245 to 26247 (bucket 168), with the insert's
+       ``update_insert`` 0001 at 26245, the refusal at 26246 and the
+       insert's write-back at 26247. An insert two cycles after a refused
+       learn of its bucket read the SRAMs (cycle 23806), since the refusal
+       left no entry.
+     - none, holds
+     - None. The RTL follows the specification.
+     - ``duplicate``, new section: a learn sent 0 to 10 cycles after each
+       insert's request, every third against a binding of a third subscriber
+       as well. The verdicts put 4 inserts ahead of their learn and 3 after
+       it, and the monitor saw 3 refusals take the inserted way from the
+       insert's pending entry, written 1 or 2 cycles before. The first two
+       planted faults fail the section.
+     - pass (``duplicate``)
+   * - D3
+     - Learns of *X* by *B* arrive at full rate while an aging step
+       (``AGE_LIMIT`` 1) expires the way that holds *X* for *A*. The learn
+       just before the step is refused and writes nothing, so the step's
+       select points at an entry that stays invalid, and the step reads the
+       SRAMs and invalidates way 0. The learn just after the step reads the
+       step's entry through the bypass, finds way 0 invalid and no
+       duplicate, and is learned into way 0. The next one refreshes. This is
+       the order that the specification gives for aging and learn. Seen at
+       cycles 31958 to 31962 (bucket 57). In stage 2 at 31959 the step
+       matches the refused learn and registers ``select_q`` 0001, at 31960
+       it has ``bypass_hit`` 0 and expires way 0, and the learn at 31961 has
+       ``bypass_hit`` 1, ``way_valid`` 0000 and ``update_insert`` 0001.
+     - none, holds
+     - None. The RTL follows the specification.
+     - ``duplicate``, new section: 60 learns at full rate with the sweeper
+       started among them. The reference model places the step where the
+       verdicts change from reason 7 to reason 1 and expects the expired
+       event there. 29 learns were refused before the expiry and 1 was
+       learned after it. The first two planted faults fail the section.
+     - pass (``duplicate``)
+   * - D4
+     - Three pending-write entries are valid, so a learn that needs a new
+       entry cannot have one, and a learn of *X* by *B* finds *X* for *A* in
+       the SRAM word. ``entry_available`` and ``update_enable`` are 0, but
+       ``learn_refused`` does not depend on ``entry_available``, so the event
+       kind is 6 rather than learn dropped (3) and the verdict is drop with
+       reason 7. Nothing is written and no entry is taken. The Learn outcome
+       table puts the refusal ahead of the dropped row, so this is the
+       outcome it asks for. Seen at cycle 15402 (bucket 210) with
+       ``entry_valid`` 0111, and kind 6 with drop, reason 7 at 15403.
+     - none, holds
+     - None. The RTL follows the specification.
+     - ``duplicate``: learn bursts with refusals, and refusals between learns
+       at full rate. The monitor saw 8 refusals with no entry available and
+       no bypass. The third planted fault fails these sections.
+     - pass (``duplicate``)

@@ -16,7 +16,27 @@
  
    // Rule actions
    localparam bit [1:0] ACTION_CHECK = 2'd0;
-@@ -352,6 +354,14 @@
+@@ -257,6 +259,10 @@
+ 
+     bit busy_aging;
+ 
++    // Aging step of one bucket whose place among the descriptors their verdicts settle
++    int race_bucket;
++    bit race_applied;
++
+     function new(int lane_index);
+       index = lane_index;
+       rules = 8;
+@@ -314,6 +320,8 @@
+       watch_bucket = -1;
+       watch_states.delete();
+       busy_aging = 0;
++      race_bucket = -1;
++      race_applied = 0;
+     endfunction
+ 
+     // Classification
+@@ -352,6 +360,14 @@
        return -1;
      endfunction
  
@@ -31,7 +51,7 @@
      function int free_way(bucket_t bucket);
        for (int w = 0; w < WAYS; w++) begin
          if (!bucket.valid[w]) return w;
-@@ -388,6 +398,7 @@
+@@ -388,6 +404,7 @@
        bit session;
        bit has_learn_address;
        bit learned;
@@ -39,7 +59,7 @@
        bit kind;
        int way;
  
-@@ -406,6 +417,7 @@
+@@ -406,6 +423,7 @@
        result.bucket = looked_up_bucket(desc);
        result.learn_iid = 0;
        learned = 0;
@@ -47,7 +67,7 @@
  
        // Choose the learn address
        has_learn_address = 0;
-@@ -439,6 +451,9 @@
+@@ -439,6 +457,9 @@
            result.after.age_lo[way] = 0;
            result.after.age_hi[way] = busy_aging ? AGE_UNKNOWN : 0;
            result.after.touched[way] = 1;
@@ -57,7 +77,7 @@
          end else begin
            way = free_way(current);
            if (way >= 0) begin
-@@ -478,6 +493,9 @@
+@@ -478,6 +499,9 @@
        end else if (learned) begin
          result.pass = 1;
          result.reason = REASON_BINDING;
@@ -67,7 +87,7 @@
        end else if (source_class == CLASS_UNSPECIFIED && action == ACTION_LEARN) begin
          result.pass = 1;
          result.reason = REASON_RULE_PASS;
-@@ -496,7 +514,8 @@
+@@ -496,7 +520,8 @@
          result.pass = 0;
          result.reason = REASON_OUTSIDE;
        end
@@ -77,7 +97,42 @@
          result.event_way = 0;
        return result;
      endfunction
-@@ -696,7 +715,8 @@
+@@ -636,6 +661,9 @@
+       bit match_primary;
+       bit match_dropped;
+       bit match_command;
++      outcome_t with_aging;
++      bit aging_possible;
++      bit match_aging;
+       bit ambiguous_drop;
+       bit ways_uncertain;
+       bit [7:0] bucket;
+@@ -658,9 +686,13 @@
+         with_command = evaluate(desc, commanded, 0);
+       end
+ 
++      aging_possible = race_bucket == int'(bucket) && !race_applied && age_limit != 0;
++      if (aging_possible) with_aging = evaluate(desc, aged(buckets[bucket]), 0);
++
+       match_primary = seen_valid && {primary.reason, primary.pass} == seen[23:20];
+       match_dropped = drop_possible && seen_valid && {dropped.reason, dropped.pass} == seen[23:20];
+       match_command = command_possible && seen_valid && {with_command.reason, with_command.pass} == seen[23:20];
++      match_aging = aging_possible && seen_valid && {with_aging.reason, with_aging.pass} == seen[23:20];
+       if (check && seen_valid && seen[19:0] != desc[19:0])
+         message = $sformatf("lane %0d verdict handle %05h, expected %05h", index, seen[19:0], desc[19:0]);
+ 
+@@ -674,6 +706,10 @@
+         chosen = primary;
+         if (match_dropped) ambiguous_drop = 1;
+         if (match_command) ways_uncertain = 1;
++      end else if (match_aging) begin
++        aging_step(bucket);
++        race_applied = 1;
++        chosen = with_aging;
+       end else if (match_command) begin
+         command_applied = 1;
+         command_result = commanded_result;
+@@ -696,7 +732,8 @@
        if (chosen.update) note_update(time_accepted);
        count(int'(chosen.reason));
        if (chosen.event_kind >= 0) begin
@@ -87,7 +142,49 @@
          expect_event = new();
          expect_event.bits = make_event(index, chosen.event_kind, chosen.reason, desc[31:20], chosen.bucket,
                                         chosen.event_way[1:0], chosen.learn_iid);
-@@ -842,10 +862,6 @@
+@@ -726,12 +763,8 @@
+       end
+     endfunction
+ 
+-    // Aging step of one bucket, applied in order
+-    function void aging_step(int bucket);
+-      bucket_t state;
+-      sav_expected_event expect_event;
+-      if (age_limit == 0) return;
+-      state = buckets[bucket];
++    // Bucket after one aging step
++    function bucket_t aged(bucket_t state);
+       for (int w = 0; w < WAYS; w++) begin
+         if (state.valid[w] && state.age_lo[w] < age_limit) state.age_lo[w]++;
+         if (state.valid[w] && state.age_hi[w] < age_limit) state.age_hi[w]++;
+@@ -739,12 +772,25 @@
+       for (int w = 0; w < WAYS; w++) begin
+         if (state.valid[w] && state.age_lo[w] >= age_limit) begin
+           state.valid[w] = 0;
++          break;
++        end
++      end
++      return state;
++    endfunction
++
++    // Aging step of one bucket, applied in order
++    function void aging_step(int bucket);
++      bucket_t state;
++      sav_expected_event expect_event;
++      if (age_limit == 0) return;
++      state = aged(buckets[bucket]);
++      for (int w = 0; w < WAYS; w++) begin
++        if (buckets[bucket].valid[w] && !state.valid[w]) begin
+           count(COUNT_EXPIRED);
+           expect_event = new();
+           expect_event.bits = make_event(index, KIND_EXPIRED, 3'd0, {3'b000, state.sub[w]}, bucket[7:0], w[1:0],
+                                          state.iid[w]);
+           expected.push_back(expect_event);
+-          break;
+         end
+       end
+       set_bucket(bucket, state);
+@@ -842,10 +888,6 @@
        // Counters as a range
        if (address >= ADDR_COUNT_BASE && address < ADDR_COUNT_BASE + COUNTERS) begin
          item = address - ADDR_COUNT_BASE;
@@ -98,7 +195,7 @@
          counter_range(item, low, high);
          if (longint'(data) < low || longint'(data) > high)
            return $sformatf("lane %0d counter 0x%03h = %0d, expected %0d..%0d", index, address, data, low, high);
-@@ -910,7 +926,7 @@
+@@ -910,7 +952,7 @@
          return;
        end
        if (address >= ADDR_COUNT_BASE && address < ADDR_COUNT_BASE + COUNTERS) begin
@@ -159,11 +256,15 @@
      end
      compare_events(0);
  
-@@ -2586,6 +2601,370 @@
+@@ -2586,6 +2601,476 @@
      end
    endtask
  
 +  // Duplicate-address refusal
++
++  // Learn delays after an insert's request, which straddle the insert's SRAM read cycle
++  localparam int INSERT_RACE_FIRST = 0;
++  localparam int INSERT_RACE_LAST = 10;
 +
 +  localparam int LEARN_SOURCE = 0;
 +  localparam int LEARN_DAD = 1;
@@ -525,12 +626,114 @@
 +      if (model.lanes[l].count_total[COUNT_REFUSED] == refused_before[l])
 +        fail($sformatf("lane %0d refused no learn in random traffic", l));
 +    end
++
++    duplicate_insert_race(sub_a, sub_b, sub_c);
++    duplicate_aging_race();
++  endtask
++
++  // Learns of an interface ID that a host insert for another subscriber is taking to the SRAMs
++  task automatic duplicate_insert_race(bit [11:0] sub_a, bit [11:0] sub_b, bit [11:0] sub_c);
++    bit [63:0] iid;
++    bit [63:0] meta;
++    bit [2:0] result;
++    int command_first;
++    int learn_first;
++    int commands_before;
++
++    note("duplicate: learns racing host inserts of their interface ID for another subscriber");
++    command_first = 0;
++    learn_first = 0;
++    lane_write(0, ADDR_BIND_KEY, {20'h0, 3'h0, sub_a[8:0]});
++    for (int delay = INSERT_RACE_FIRST; delay <= INSERT_RACE_LAST; delay++) begin
++      iid = fresh_iid(0, 3);
++      commands_before = model.lanes[0].races_command_first;
++
++      // Every third learn also meets a binding of a third subscriber, so it is refused in either order
++      if (delay % 3 == 1) begin
++        send_learned(0, sub_c, link_local(iid), LEARN_DAD, 4);
++        drain_lanes();
++      end
++      lane_write(0, ADDR_BIND_IID_LO, iid[31:0]);
++      lane_write(0, ADDR_BIND_IID_HI, iid[63:32]);
++      fork
++        command_write(0, 1, result);
++        begin
++          while (reg_req !== 1'b1) @(negedge core_clk);
++          wait_cycles(delay);
++          send(0, learn_of(0, sub_b, link_local(iid), delay % 3));
++        end
++      join
++      drain_lanes();
++      if (result != RESULT_INSERTED)
++        fail($sformatf("lane 0 insert of %016h racing a learn gave result %0d", iid, result));
++      if (model.lanes[0].bucket_uncertain[crc8(iid)]) read_bucket(0, crc8(iid), meta);
++      if (delay % 3 != 1) begin
++        if (model.lanes[0].races_command_first > commands_before) command_first++;
++        else learn_first++;
++      end
++    end
++    note($sformatf("duplicate: %0d inserts reached the SRAM read cycle ahead of their learn, %0d after it",
++                   command_first, learn_first));
++    if (command_first == 0 || learn_first == 0) fail("the inserts did not race their learns in both orders");
++    drain_events();
++    check_counters(0);
++  endtask
++
++  // Learns at full rate of an interface ID whose binding an aging step expires among them
++  task automatic duplicate_aging_race();
++    bit [11:0] sub_a;
++    bit [11:0] sub_b;
++    bit [31:0] data;
++    bit [63:0] iid;
++    bit [7:0] bucket;
++    longint refused_before;
++    longint learned_before;
++
++    note("duplicate: learns at full rate while an aging step expires the binding that they duplicate");
++    configure_lane(2, 3, 0);
++    sub_a = lane_subs[2][0];
++    sub_b = lane_subs[2][1];
++    for (int l = 0; l < 2; l++) lane_write(l, ADDR_AGE_LIMIT, 0);
++    lane_write(2, ADDR_AGE_LIMIT, 1);
++
++    // Bind an interface ID of the bucket that the sweeper visits next
++    reg_read(16'h0001, data, 0);
++    bucket = data[7:0];
++    iid = iid_in_bucket(bucket);
++    send_learned(2, sub_a, link_local(iid), LEARN_SOURCE, 4);
++    drain_lanes();
++
++    // Start the sweeper in the middle of the learns, and let the verdicts place its step among them
++    refused_before = model.lanes[2].count_total[COUNT_REFUSED];
++    learned_before = model.lanes[2].count_total[COUNT_LEARNED];
++    model.lanes[2].race_bucket = bucket;
++    model.lanes[2].race_applied = 0;
++    for (int i = 0; i < 60; i++) send(2, learn_of(2, sub_b, link_local(iid), i % 3));
++    wait_cycles(30);
++    sweeper_settled = 0;
++    reg_write(16'h0000, 1);
++    reg_write(16'h0000, 0);
++    drain_lanes();
++    wait_cycles(100);
++    reg_read(16'h0001, data, 0);
++    model.steps_done = data[7:0];
++    sweeper_settled = 1;
++    model.lanes[2].race_bucket = -1;
++    drain_events();
++
++    note($sformatf("duplicate: %0d learns refused before the expiry, %0d learned after it",
++                   model.lanes[2].count_total[COUNT_REFUSED] - refused_before,
++                   model.lanes[2].count_total[COUNT_LEARNED] - learned_before));
++    if (!model.lanes[2].race_applied) fail($sformatf("the aging step of bucket %0d fell outside the learns", bucket));
++    if (model.lanes[2].count_total[COUNT_REFUSED] == refused_before) fail("no learn was refused before the expiry");
++    check_bucket(2, iid);
++    check_counters(2);
 +  endtask
 +
  
    // Run control
  
-@@ -2639,6 +3018,9 @@
+@@ -2639,6 +3124,9 @@
        measure_count[l] = 0;
        events_seen[l] = 0;
        events_loss_flags[l] = 0;
@@ -540,7 +743,7 @@
        lane_wan[l] = 0;
        dead_sub[l] = 12'(400 + l);
      end
-@@ -2682,6 +3064,7 @@
+@@ -2682,6 +3170,7 @@
        "full": test_full();
        "aging": test_aging();
        "registers": test_registers();
