@@ -618,8 +618,9 @@ if {$step eq "estimate"} {
 # Route every signal net again from its guides
 # Frozen wiring held as fixed special wiring left corner-spacing markers
 # where the new routes met it, because the router checks no corner spacing
-# against special wiring (runs/lane_timing_eco_route.rst). With every signal
-# wire taken out, the router checks all of them together.
+# against special wiring, and kept as ordinary wiring it is ripped up by the
+# router's first pass over the whole lane anyway (runs/lane_timing_eco_route.rst).
+# With every signal wire taken out, the router checks all of them together.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -631,13 +632,17 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-say "$cleared signal nets cleared for the detailed route"
+say "$cleared signal nets cleared, routing the whole lane from its guides"
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     $iterm clearPrefAccessPoints
   }
 }
 detailed_route -output_drc $output/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set stream [open $output/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+say "the detailed route left $markers markers"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
