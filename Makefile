@@ -95,3 +95,6 @@ model:
 clean:
 	rm -rf build/stamps $(WORK_HOME)/results/asap7/sav_lane $(WORK_HOME)/logs/asap7/sav_lane \
 	  $(WORK_HOME)/objects/asap7/sav_lane $(WORK_HOME)/reports/asap7/sav_lane
+
+# Hand-off views for chip integration
+include flow/handoff.mk
