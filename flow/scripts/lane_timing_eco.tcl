@@ -94,6 +94,22 @@ proc report_lane {title} {
 
 report_lane "frozen lane, sign-off parasitics"
 
+# Name the scan inputs' buffered nets apart from their ports
+# The netlist writer names a port's net after the port, so a buffered net
+# that kept the port's name read back as the port driven twice and the
+# buffer's input left undriven (lane run 7's structure check).
+for {set index 0} {$index < 4} {incr index} {
+  set buffer [$block findInst scan_in_buffer_$index]
+  if {$buffer eq "NULL"} {
+    error "lane_timing_eco: scan_in_buffer_$index not found"
+  }
+  set buffered [[$buffer findITerm Y] getNet]
+  if {[$buffered getName] ne "scan_in_buffered_$index"} {
+    say "[$buffered getName] renamed scan_in_buffered_$index"
+    $buffered rename scan_in_buffered_$index
+  }
+}
+
 # Start the incremental global route from the frozen guides
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -294,6 +310,112 @@ foreach pin [get_pins -of_objects [get_cells u_meta_sram.u_macro]] {
 }
 global_connect
 say "[llength $hold_cells] inputs of the meta SRAM under $hold_margin ps of hold at FF"
+
+# Hold: delay cells at other inputs
+# A register input under this margin of hold at FF, other than the SRAMs',
+# gets a delay cell beside its register, sized below as the SRAM's are.
+# Output ports are left to the top.
+set register_hold_margin 5
+set register_holds 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $register_hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+    continue
+  }
+  set register [$iterm getInst]
+  if {[[$register getMaster] isBlock]} {
+    continue
+  }
+  set hold [get_property $path slack]
+  set net [$iterm getNet]
+  set label [string map {[ _ ] {} . _ $ {} / _ \\ {}} [$register getName]]_[[$iterm getMTerm] getName]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R] timing_eco_hold_$label]
+  set delayed [odb::dbNet_create $block timing_eco_hold_${label}_out]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  lappend hold_cells [list $inst $pin $hold]
+  lappend new_cells $inst
+  lappend new_nets $delayed
+  lappend released_nets $net
+  incr register_holds
+}
+global_connect
+say "$register_holds register inputs under $register_hold_margin ps of hold at FF"
+
+# Slew: stronger drivers
+# A net whose loads see more than the Liberty limit at SS gets the next
+# stronger drive of its driver's kind, up to three steps. The resized cell
+# is legalized with the new ones.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_masters {master} {
+  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> kind whole fraction - vt]} {
+    return {}
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string match *xp* $name] || [string match *x1p* $name]} {
+        continue
+      }
+      if {[regexp "^[string map {. \\.} $kind]x(\\d+)(?:p(\\d+))?f?_ASAP7_75t_${vt}\$" $name -> other_whole other_fraction]} {
+        set other_strength [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.$other_fraction")}]
+        if {$other_strength > $strength} {
+          lappend found [list $other_strength $name]
+        }
+      }
+    }
+  }
+  return [lmap item [lsort -real -index 0 $found] {lindex $item 1}]
+}
+
+set resized_cells {}
+foreach pin_name [slew_violators] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || [lsearch -exact $resized_cells $driver] >= 0} {
+    continue
+  }
+  set before [[$driver getMaster] getName]
+  foreach master_name [lrange [stronger_masters [$driver getMaster]] 0 2] {
+    replace_cell [get_cells [$driver getName]] $master_name
+    if {[lsearch -exact [slew_violators] $pin_name] < 0} {
+      break
+    }
+  }
+  say "[$driver getName] $before to [[$driver getMaster] getName] for the slew at $pin_name"
+  lappend resized_cells $driver
+  foreach other [$driver getITerms] {
+    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+      lappend released_nets [$other getNet]
+    }
+  }
+}
+say "[llength $resized_cells] drivers resized, [llength [slew_violators]] pins still over the slew limit at SS"
 
 # Clock slew: split the far clock leaves
 #
@@ -519,7 +641,7 @@ say "[llength $blockages] placement blockages over frozen clock wiring"
 # keeps a site free on either side for its pins' access.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_cells} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
