@@ -15,11 +15,13 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LANE_DONT_USE)"
 
 LANE_RESULTS := $(WORK_HOME)/results/asap7/sav_lane/base
+# The lane's final layout is the timing ECO's, made on the flow's routed lane
+LANE_FINAL := $(CURDIR)/build/lane_eco
 # The stage key holds each recipe's command as make expands it, so the
 # makefiles are not inputs: a new target must not rebuild every level.
 LANE_CONFIG := flow/lane/config.mk
 
-.PHONY: all signoff lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final \
+.PHONY: all signoff lane lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-timing \
   model pictures clean
 
 all: signoff
@@ -27,7 +29,7 @@ all: signoff
 # Every level to GDS, then sign-off and the project's own checks
 # The lane is signed off first, so that its views for the top carry the
 # sign-off run's own parasitics.
-signoff: lane-final
+signoff: lane-timing
 	bash scripts/signoff_all.sh lane
 	$(MAKE) lane-abstract LANE_SPEF_DIR=$(CURDIR)/build/signoff_keep/sav_lane
 	$(MAKE) top-final
@@ -36,7 +38,7 @@ signoff: lane-final
 # Lane partition
 # Each stage runs when its inputs' content changed (scripts/stage.sh), and
 # then reruns its ORFS steps with do-*, since ORFS judges inputs by date.
-lane: lane-final
+lane: lane-timing
 
 lane-synth:
 	$(STAGE) lane-synth $(LANE_CONFIG) rtl/lane rtl/common -- \
@@ -72,10 +74,18 @@ lane-final: lane-route
 	$(STAGE) lane-final build/stamps/lane-route $(LANE_CONFIG) -- \
 	  sh -c '$(LANE_FLOW) do-finish && $(LANE_FLOW) do-gds'
 
+# Timing ECO on the routed lane, for the last picoseconds and pins
+# It extracts the routed lane as sign-off does and writes the lane's final
+# layout to build/lane_eco (runs/lane_run7.rst).
+lane-timing: lane-final
+	$(STAGE) lane-timing build/stamps/lane-final flow/scripts/lane_timing_eco.tcl constraints/sav_lane.sdc \
+	  constraints/sav_lane_func.sdc -- \
+	  $(MAKE) -f flow/lane/lane_eco.mk lane-eco-run LANE_ECO_SPEF= LANE_ECO_THREADS=8
+
 # Layout pictures, committed under runs/pictures
 PYTHON_EXE ?= python3
 PICTURE_STAGE ?= routed
-PICTURE_ODB_LANE ?= $(LANE_RESULTS)/6_final.odb
+PICTURE_ODB_LANE ?= $(LANE_FINAL)/6_final.odb
 PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/base/6_final.odb
 
 pictures:

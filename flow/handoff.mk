@@ -6,10 +6,10 @@ HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 
-# Frozen lane, as the lane flow and its sign-off run leave it
-HANDOFF_LANE_ODB ?= $(HANDOFF_ROOT)/build/flow/results/asap7/sav_lane/base/6_final.odb
-HANDOFF_LANE_GDS ?= $(HANDOFF_ROOT)/build/flow/results/asap7/sav_lane/base/6_final.gds
-HANDOFF_LANE_NETLIST ?= $(HANDOFF_ROOT)/build/flow/results/asap7/sav_lane/base/6_final.v
+# Frozen lane, as the lane flow's timing ECO and its sign-off run leave it
+HANDOFF_LANE_ODB ?= $(HANDOFF_ROOT)/build/lane_eco/6_final.odb
+HANDOFF_LANE_GDS ?= $(HANDOFF_ROOT)/build/lane_eco/6_final.gds
+HANDOFF_LANE_NETLIST ?= $(HANDOFF_ROOT)/build/lane_eco/6_final.v
 HANDOFF_LANE_SPEF_DIR ?= $(HANDOFF_ROOT)/build/signoff_keep/sav_lane
 
 # Lane after the late change

@@ -10,6 +10,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 lane_flow=build/flow/results/asap7/sav_lane/base
+lane_final=build/lane_eco
 top_flow=build/flow_top/results/asap7/sav_top/base
 keep=build/signoff_keep
 passed=0
@@ -106,7 +107,7 @@ if [[ $phase == eco ]]; then
   step "ECO sources" make -f eco/eco.mk eco-src
   step "lane ECO layout" make -f eco/lane_eco.mk eco-lane
   step "lane ECO macros and scan" floorplan_check sav_lane build/eco/lane/final.odb flow/lane/config.mk \
-    build/flow/results/asap7/sav_lane/base/6_final.def
+    build/lane_eco/6_final.def
   step "sav_lane_eco sign-off" signoff_level sav_lane_eco
   step "sav_lane_eco views kept" keep_views sav_lane_eco
   step "ECO lane views and top GDS" make -f eco/top_eco.mk eco-top
@@ -144,12 +145,12 @@ step "sav_top views kept" keep_views sav_top
 step "lane floorplan and scan" floorplan_check sav_lane $lane_flow/3_3_place_gp.odb flow/lane/config.mk
 step "top floorplan and scan" floorplan_check sav_top $top_flow/3_3_place_gp.odb flow/top/config.mk
 step "top well taps" well_taps $top_flow/6_final.gds sav_top
-step "lane SLVT share" slvt_check $lane_flow/6_final.odb
+step "lane SLVT share" slvt_check $lane_final/6_final.odb
 step "top SLVT share" slvt_check $top_flow/6_final.odb
 step "flat timing" flat_timing
 step "clock trees" clock_trees
-step "lane scan shift" make scan-sim-lane SCAN_LANE_ODB=$PWD/$lane_flow/6_final.odb
-step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_flow/6_final.odb SCAN_TOP_ODB=$PWD/$top_flow/6_final.odb
+step "lane scan shift" make scan-sim-lane SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb
+step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb SCAN_TOP_ODB=$PWD/$top_flow/6_final.odb
 step "four-state reset" make four-state
 step "own checks on bad inputs" bash scripts/check_cases.sh
 step "simulation checks on bad inputs" make sims-cases

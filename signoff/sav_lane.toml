@@ -4,8 +4,8 @@ design = "designs/sav_lane.json"
 
 [files]
 synth = "build/flow/results/asap7/sav_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sav_lane/base/6_final.odb"
-gds = "build/flow/results/asap7/sav_lane/base/6_final.gds"
+odb = "build/lane_eco/6_final.odb"
+gds = "build/lane_eco/6_final.gds"
 
 # Modes
 [[mode]]

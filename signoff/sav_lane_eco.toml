@@ -11,7 +11,7 @@ gds = "build/eco/lane/final.gds"
 
 # Frozen lane
 [frozen]
-start = "build/flow/results/asap7/sav_lane/base/6_final.odb"
+start = "build/lane_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the duplicate-address refusal is an ECO on the routed lane, which keeps its ports, pins and outline; its logic changes and some cells move, so logic and placement are not frozen"
 

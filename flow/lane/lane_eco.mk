@@ -1,9 +1,7 @@
 # Lane timing ECO on the routed lane
 #
-# Run it alone with 'make -f flow/lane/lane_eco.mk lane-eco'. LANE_ECO_SPEF
-# must hold the sign-off parasitics of the same routed lane. It is not yet
-# part of make signoff: its route leaves corner-spacing markers against the
-# wiring that it holds (runs/lane_timing_eco_route.rst).
+# make lane-timing runs it as the lane's last stage. Without LANE_ECO_SPEF it
+# extracts the routed lane as sign-off does; with it, it reads those files.
 
 LANE_ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,10 +10,9 @@ SHELL := /bin/bash
 
 LANE_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LANE_ECO_FROZEN ?= $(LANE_ECO_ROOT)/build/flow/results/asap7/sav_lane/base
-LANE_ECO_SPEF ?= $(LANE_ECO_ROOT)/build/signoff_keep/sav_lane
+LANE_ECO_SPEF ?=
 LANE_ECO_DIR ?= $(LANE_ECO_ROOT)/build/lane_eco
 LANE_ECO_THREADS ?= 4
-LANE_ECO_AFTER ?=
 
 # Libraries of the three sign-off corners, LVT and RVT as in the flow
 LANE_ECO_LIB_DIR := $(LANE_ECO_PLATFORM)/lib/NLDM
@@ -29,22 +26,12 @@ LANE_ECO_LEFS := $(LANE_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LANE_ECO_PL
   $(LANE_ECO_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_ECO_PLATFORM)/lef/fakeram_256x64.lef
 LANE_ECO_GDS := $(LANE_ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(LANE_ECO_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
-LANE_ECO_INPUTS := $(LANE_ECO_FROZEN)/6_final.odb $(LANE_ECO_FROZEN)/6_final.def $(LANE_ECO_FROZEN)/6_final.sdc \
-  $(LANE_ECO_SPEF)/SS.spef $(LANE_ECO_SPEF)/TT.spef $(LANE_ECO_SPEF)/FF.spef \
-  $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl $(LANE_ECO_ROOT)/flow/lane/lane_eco.mk \
-  $(LANE_ECO_ROOT)/constraints/sav_lane.sdc $(LANE_ECO_ROOT)/constraints/sav_lane_func.sdc
-
 LANE_ECO_ENV = PLATFORM_DIR=$(LANE_ECO_PLATFORM) FROZEN_DIR=$(LANE_ECO_FROZEN) SIGNOFF_SPEF_DIR=$(LANE_ECO_SPEF) \
   OUTPUT_DIR=$(LANE_ECO_DIR) LANE_FUNC_SDC=$(LANE_ECO_ROOT)/constraints/sav_lane_func.sdc \
   SLOW_LIB_FILES="$(call lane_eco_libs,SS)" TYPICAL_LIB_FILES="$(call lane_eco_libs,TT)" \
   FAST_LIB_FILES="$(call lane_eco_libs,FF)" FILL_CELLS="$(LANE_ECO_FILL)"
 
-.PHONY: lane-eco lane-eco-run lane-eco-estimate
-
-# The ECO reruns when the routed lane, its parasitics or an ECO file changes
-lane-eco: $(LANE_ECO_AFTER)
-	cd $(LANE_ECO_ROOT) && STAGE_STAMPS=$(LANE_ECO_ROOT)/build/stamps scripts/stage.sh lane-eco $(LANE_ECO_INPUTS) -- \
-	  $(MAKE) -f $(LANE_ECO_ROOT)/flow/lane/lane_eco.mk lane-eco-run
+.PHONY: lane-eco-run lane-eco-estimate
 
 lane-eco-run:
 	rm -rf $(LANE_ECO_DIR)

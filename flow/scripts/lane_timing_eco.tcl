@@ -30,6 +30,30 @@ proc read_signoff_spef {directory} {
 # port budgets count from the mean clock arrival, so the parasitics are read
 # before the SDC, and again after it for the timer's reduced nets.
 read_db $frozen/6_final.odb
+
+# Extract the frozen lane as sign-off does, unless its sign-off parasitics
+# are given. The technology LEF gives the cuts no resistance, so they take
+# the platform's via values (setRC.tcl, in ohms here).
+proc extract_lane {spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::rcx_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::rcx_corner X
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+if {$signoff_spef eq ""} {
+  set signoff_spef $output/frozen_spef
+  file mkdir $signoff_spef
+  extract_lane $signoff_spef/SS.spef
+  file copy -force $signoff_spef/SS.spef $signoff_spef/TT.spef
+  file copy -force $signoff_spef/SS.spef $signoff_spef/FF.spef
+  say "extracted the frozen lane into $signoff_spef"
+}
 read_signoff_spef $signoff_spef
 set ::clock_tree_built 1
 source $::env(LANE_FUNC_SDC)
@@ -789,14 +813,8 @@ write_def $output/6_final.def
 write_verilog -remove_cells [physical_masters] $output/6_final.v
 say "wrote $output/6_final.odb, .def and .v"
 
-# Extract the routed lane. The technology LEF gives the cuts no resistance,
-# so they take the platform's via values (setRC.tcl, in ohms here).
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/6_final.spef
+# Extract the routed lane
+extract_lane $output/6_final.spef
 foreach corner {slow typical fast} {
   read_spef -corner $corner $output/6_final.spef
 }

@@ -3,8 +3,8 @@
 TOP_WORK = $(CURDIR)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sav_top/base
 LANE_VIEWS = $(TOP_WORK)/lane_views
-LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
-LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+LANE_ODB ?= $(LANE_FINAL)/6_final.odb
+LANE_GDS ?= $(LANE_FINAL)/6_final.gds
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS with '=', so the list goes on make's command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -26,7 +26,7 @@ TOP_CONFIG := flow/top/config.mk
 # as CI does with the lane's global placement. With LANE_SPEF_DIR they
 # take the lane sign-off run's parasitics (SS, TT and FF), which is what
 # make signoff does.
-LANE_ABSTRACT_DEPS ?= $(if $(filter command line,$(origin LANE_ODB)),,lane-final)
+LANE_ABSTRACT_DEPS ?= $(if $(filter command line,$(origin LANE_ODB)),,lane-timing)
 
 lane-abstract: $(LANE_ABSTRACT_DEPS)
 	@test -f $(LANE_ODB) || { echo "lane-abstract: $(LANE_ODB) not found"; exit 1; }
