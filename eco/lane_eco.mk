@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 SHELL := /bin/bash
 STAGE := $(ECO_ROOT)/scripts/stage.sh
 
-FROZEN_DIR := $(ECO_ROOT)/build/flow/results/asap7/sav_lane/base
+FROZEN_DIR := $(ECO_ROOT)/build/lane_eco
 SIGNOFF_SPEF_DIR := $(ECO_ROOT)/build/signoff_keep/sav_lane
 LANE_ECO_DIR := $(ECO_ROOT)/build/eco/lane
 LANE_ECO_THREADS ?= 4
@@ -29,13 +29,13 @@ LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 LANE_ECO_INPUTS := $(FROZEN_DIR)/6_final.odb $(FROZEN_DIR)/6_final.def $(FROZEN_DIR)/6_final.sdc \
   $(SIGNOFF_SPEF_DIR)/SS.spef $(SIGNOFF_SPEF_DIR)/FF.spef \
   $(ECO_ROOT)/eco/lane_eco.tcl $(ECO_ROOT)/eco/lane_eco.mk $(ECO_ROOT)/eco/lane_refusal.v \
-  $(ECO_ROOT)/eco/lane_refusal_synth.tcl
+  $(ECO_ROOT)/eco/lane_refusal_synth.tcl $(ECO_ROOT)/eco/lane_terms.py
 
 # Other files in the folder, such as the synthesized RTL for the
 # equivalence check, are left alone
-LANE_ECO_OUTPUTS := refusal_cells.v refusal_synth.log lane_eco.log final.odb final.def final.v final.spef \
-  final.gds gds.log klayout.lyt placement.rpt route_drc.rpt setup_slow.rpt hold_fast.rpt \
-  lvt_swaps.txt lane_eco_swap.log
+LANE_ECO_OUTPUTS := refusal_cells.v refusal_synth.log frozen.v terms.tcl netlist.v netlist.odb estimate.odb \
+  lane_eco.log final.odb final.def final.v final.spef final.gds gds.log klayout.lyt placement.rpt route_drc.rpt \
+  setup_slow.rpt hold_fast.rpt lvt_swaps.txt lane_eco_swap.log
 
 .PHONY: eco-lane eco-lane-run eco-synth eco-synth-run
 
@@ -54,9 +54,13 @@ eco-lane-run:
 	@echo "eco-lane: running the ECO on the frozen lane"
 	PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
 	  SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
+	  ECO_DIR=$(ECO_ROOT)/eco PYTHON_EXE=$(PYTHON_EXE) \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_MASTERS)" \
 	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(ECO_ROOT)/eco/lane_eco.tcl \
 	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
+ifneq ($(ECO_STEP),)
+	@echo "eco-lane: stopped at ECO_STEP=$(ECO_STEP), outputs in $(LANE_ECO_DIR)"
+else
 	@echo "eco-lane: applying the LVT swaps to the routed lane"
 	ECO_STEP=swap PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
 	  openroad -no_splash -exit $(ECO_ROOT)/eco/lane_eco.tcl 2>&1 | tee $(LANE_ECO_DIR)/lane_eco_swap.log; \
@@ -71,6 +75,7 @@ eco-lane-run:
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $(LANE_ECO_DIR)/final.gds
 	@echo "eco-lane: done, outputs in $(LANE_ECO_DIR)"
+endif
 
 # Patched RTL synthesized alone, with the lane's own settings, for the
 # equivalence check of the ECO lane
@@ -101,3 +106,46 @@ eco-synth-run:
 	  { echo "eco-synth: no refusal counter in $(ECO_SYNTH_RESULT), so the patched sources were not read"; exit 1; }
 	cp $(ECO_SYNTH_RESULT) $(LANE_ECO_DIR)/eco_synth.v
 	@echo "eco-synth: wrote $(LANE_ECO_DIR)/eco_synth.v"
+
+# The term finder must stop on a lane that lacks one of its terms
+LANE_TERMS_CASE := $(ECO_ROOT)/tests/cases/lane_terms_missing_term.txt
+LANE_TERMS_LIBS := $(filter-out %fakeram_256x64.lib,$(SLOW_LIBS))
+
+.PHONY: eco-terms-case
+eco-terms-case:
+	mkdir -p $(LANE_ECO_DIR)/terms_case
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/lane_terms_case.py --case $(LANE_TERMS_CASE) --netlist $(FROZEN_DIR)/6_final.v \
+	  --liberty $(LANE_TERMS_LIBS) --output $(LANE_ECO_DIR)/terms_case/netlist.v
+	@expect=$$(sed -n 's/^expect //p' $(LANE_TERMS_CASE)); \
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/lane_terms.py --netlist $(LANE_ECO_DIR)/terms_case/netlist.v \
+	  --liberty $(LANE_TERMS_LIBS) --output $(LANE_ECO_DIR)/terms_case/terms.tcl \
+	  > $(LANE_ECO_DIR)/terms_case/lane_terms.log 2>&1; status=$$?; \
+	grep "ERROR" $(LANE_ECO_DIR)/terms_case/lane_terms.log; \
+	if [ $$status -eq 1 ] && grep -q "ERROR: $$expect" $(LANE_ECO_DIR)/terms_case/lane_terms.log; then \
+	  echo "eco-terms-case: the finder stopped on $(notdir $(LANE_TERMS_CASE)), as it should"; \
+	else \
+	  echo "eco-terms-case: $(notdir $(LANE_TERMS_CASE)) was not caught (status $$status)"; exit 1; \
+	fi
+
+# Compare the ECO netlist with the resynthesized RTL by random simulation,
+# in a minute where the equivalence check takes several. It is not a proof.
+ECO_COMPARE_NETLIST ?= $(LANE_ECO_DIR)/final.v
+ECO_COMPARE_REFERENCE ?= $(LANE_ECO_DIR)/eco_synth.v
+
+.PHONY: eco-compare eco-compare-case
+eco-compare:
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/lane_compare.py --netlist $(ECO_COMPARE_NETLIST) \
+	  --reference $(ECO_COMPARE_REFERENCE) --liberty $(LANE_TERMS_LIBS)
+
+# The comparison must fail on the ECO netlist without one of its terms
+eco-compare-case:
+	mkdir -p $(LANE_ECO_DIR)/compare_case
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/lane_terms_case.py --case $(LANE_TERMS_CASE) --netlist $(ECO_COMPARE_NETLIST) \
+	  --liberty $(LANE_TERMS_LIBS) --output $(LANE_ECO_DIR)/compare_case/netlist.v
+	@$(PYTHON_EXE) $(ECO_ROOT)/eco/lane_compare.py --netlist $(LANE_ECO_DIR)/compare_case/netlist.v \
+	  --reference $(ECO_COMPARE_REFERENCE) --liberty $(LANE_TERMS_LIBS) --seeds 1; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "eco-compare-case: $(notdir $(LANE_TERMS_CASE)) made the comparison fail, as it should"; \
+	else \
+	  echo "eco-compare-case: $(notdir $(LANE_TERMS_CASE)) was not caught (status $$status)"; exit 1; \
+	fi

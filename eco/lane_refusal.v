@@ -6,36 +6,21 @@ module lane_refusal (
   // Stage 3 compare, from the frozen netlist
   input  wire        learn_take,
   input  wire        any_hit,
-  input  wire        iid_match_0,
-  input  wire        iid_part_1a,
-  input  wire        iid_part_1b,
-  input  wire        iid_miss_2a,
-  input  wire        iid_miss_2b,
-  input  wire        iid_miss_3,
-  input  wire        sub_match_0,
-  input  wire        sub_match_1,
-  input  wire        sub_miss_2,
-  input  wire        sub_match_3,
-  input  wire        valid_0,
-  input  wire        valid_1,
-  input  wire        valid_2,
-  input  wire        invalid_3,
+  input  wire [3:0]  iid_match,
+  input  wire [3:0]  sub_match,
+  input  wire [3:0]  valid,
+  input  wire        available,
   input  wire [2:0]  event_kind_next,
+  input  wire [2:0]  command_result_next,
 
-  // Update terms of the frozen netlist, gated at their drivers
-  input  wire        update_enable,
-  input  wire        update_enable_n,
-  input  wire        insert_low,
-  input  wire        insert_2_n,
-  input  wire        insert_3_n,
-
-  output wire        update_enable_kept,
-  output wire        update_enable_kept_n,
-  output wire        insert_low_kept,
-  output wire        insert_low_refresh,
-  output wire        insert_2_kept_n,
-  output wire        insert_3_kept_n,
+  // Refusal for the update terms, in both polarities, since a lane can form
+  // either
+  output wire        learn_refused,
+  output wire        learn_refused_n,
+  output wire        learn_duplicate,
+  output wire        learn_duplicate_n,
   output wire [2:0]  event_kind_refused,
+  output wire [2:0]  command_result_refused,
 
   // Stage 4 registers, as their QN outputs
   input  wire [2:0]  s4_event_kind_n,
@@ -63,50 +48,20 @@ module lane_refusal (
 );
 
   // Find a duplicate way in stage 3
-  wire [3:0] sub_match;
-  wire [3:0] way_valid;
-  wire [3:0] way_candidate;
-  wire       candidate_2_n;
-  wire       candidate_3_n;
   wire [3:0] way_duplicate;
-  wire       duplicate_01_n;
-  wire       duplicate_23_n;
-  wire       learn_duplicate;
-  wire       learn_duplicate_n;
-  wire       learn_refused;
-  wire       learn_refused_n;
+  wire       any_free;
 
-  assign sub_match = {sub_match_3, ~sub_miss_2, sub_match_1, sub_match_0};
-  assign way_valid = {~invalid_3, valid_2, valid_1, valid_0};
-  assign way_candidate = {4{learn_take}} & ~sub_match & way_valid;
-  assign candidate_2_n = ~way_candidate[2];
-  assign candidate_3_n = ~way_candidate[3];
-
-  // Meet the interface-ID match, the latest term, in the first gate. The
-  // learn, subscriber and valid terms settle about 50 ps earlier.
-  AND2x2_ASAP7_75t_L u_duplicate_0 (.A(iid_match_0), .B(way_candidate[0]), .Y(way_duplicate[0]));
-  AND3x1_ASAP7_75t_L u_duplicate_1 (.A(iid_part_1a), .B(iid_part_1b), .C(way_candidate[1]), .Y(way_duplicate[1]));
-  NOR3x1_ASAP7_75t_L u_duplicate_2 (.A(iid_miss_2a), .B(iid_miss_2b), .C(candidate_2_n), .Y(way_duplicate[2]));
-  NOR2x1_ASAP7_75t_L u_duplicate_3 (.A(iid_miss_3), .B(candidate_3_n), .Y(way_duplicate[3]));
-  NOR2x1_ASAP7_75t_L u_duplicate_01 (.A(way_duplicate[0]), .B(way_duplicate[1]), .Y(duplicate_01_n));
-  NOR2x1_ASAP7_75t_L u_duplicate_23 (.A(way_duplicate[2]), .B(way_duplicate[3]), .Y(duplicate_23_n));
-  NAND2x1_ASAP7_75t_L u_learn_duplicate (.A(duplicate_01_n), .B(duplicate_23_n), .Y(learn_duplicate));
-  AND2x2_ASAP7_75t_L u_learn_duplicate_n (.A(duplicate_01_n), .B(duplicate_23_n), .Y(learn_duplicate_n));
-  NOR2x1_ASAP7_75t_L u_learn_refused (.A(learn_duplicate_n), .B(any_hit), .Y(learn_refused));
-  OR2x2_ASAP7_75t_L u_learn_refused_n (.A(learn_duplicate_n), .B(any_hit), .Y(learn_refused_n));
-
-  // Gate the buffer-write enable and the insert terms at their drivers.
-  // The insert term of ways 0 and 1 also feeds the refresh of ways 2 and 3,
-  // which a duplicate with a hit must not stop, so way 3 takes the refusal
-  // and way 2 the ungated term.
-  AND2x4_ASAP7_75t_L u_update_enable (.A(update_enable), .B(learn_refused_n), .Y(update_enable_kept));
-  OR2x4_ASAP7_75t_L u_update_enable_n (.A(update_enable_n), .B(learn_refused), .Y(update_enable_kept_n));
-  AND2x4_ASAP7_75t_L u_insert_low (.A(insert_low), .B(learn_duplicate_n), .Y(insert_low_kept));
-  AND2x2_ASAP7_75t_L u_insert_low_refresh (.A(insert_low), .B(learn_refused_n), .Y(insert_low_refresh));
-  OR2x4_ASAP7_75t_L u_insert_2_n (.A(insert_2_n), .B(learn_duplicate), .Y(insert_2_kept_n));
-  OR2x4_ASAP7_75t_L u_insert_3_n (.A(insert_3_n), .B(learn_duplicate), .Y(insert_3_kept_n));
-
+  assign way_duplicate = iid_match & ~sub_match & valid;
+  assign learn_duplicate = learn_take & |way_duplicate;
+  assign learn_duplicate_n = ~learn_duplicate;
+  assign learn_refused = learn_duplicate & ~any_hit;
+  assign learn_refused_n = ~learn_refused;
   assign event_kind_refused = learn_refused ? 3'd6 : event_kind_next;
+
+  // A refused learn sees no entry available, which would report the
+  // command as not applied. Report it as inserted, as the changed RTL does.
+  assign any_free = ~&valid;
+  assign command_result_refused = (learn_refused & available & any_free) ? 3'd1 : command_result_next;
 
   // Decode stage 4
   wire [2:0] s4_event_kind;
