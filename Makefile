@@ -80,7 +80,7 @@ lane-final: lane-route
 lane-timing: lane-final
 	$(STAGE) lane-timing build/stamps/lane-final flow/scripts/lane_timing_eco.tcl constraints/sav_lane.sdc \
 	  constraints/sav_lane_func.sdc -- \
-	  $(MAKE) -f flow/lane/lane_eco.mk lane-eco-run LANE_ECO_SPEF= LANE_ECO_THREADS=8
+	  $(MAKE) -f flow/lane/lane_eco.mk lane-eco-run LANE_ECO_SPEF= LANE_ECO_THREADS=12
 
 # Layout pictures, committed under runs/pictures
 PYTHON_EXE ?= python3
