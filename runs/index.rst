@@ -364,3 +364,23 @@ diagnosis and the fix.
      - not run
      - not read
      - Top clock distribution trials
+   * - Lane run 6: leaf clusters of 30 um without the clock-wire split, kept scan-input buffers, still with the data select (commits 55fcf23, 0c6e7ff)
+     - lane
+     - detailed route, stopped in its third pass when the select was taken back
+     - +19.1 after the tree, -32.2 after the global route (estimated)
+     - not read
+     - at the margin (2,913 hold buffers)
+     - 0
+     - 1,529 after pass 2, stopped
+     - not read
+     - Lane run 7
+   * - Lane run 7: ten kept copies of the entry select for the bypass, lane run 6's tree (commit fc8bb2d)
+     - lane
+     - sign-off (``scripts/signoff_all.sh lane``)
+     - -19.7 (func SS, extracted; +32.6 after the tree, -20.4 after the global route, estimated)
+     - -0.17
+     - -1.3 (FF)
+     - 0
+     - 0 after 2 h 22 min
+     - 4,470
+     - Lane run 7

@@ -1,0 +1,132 @@
+Lane run 7
+==========
+
+Lane run 7 was built by ``make lane-final`` on commit fc8bb2d, the first
+lane with the entry select copied for the bypass multiplexers (RTL freeze
+record) and the clock-tree changes of lane run 6 (leaf clusters of at most
+30 um and no clock-wire split, a kept buffer at each scan input, a kept
+buffer at each SRAM's clock pin on its pin edge). Lane run 6, which had the
+same tree on the RTL with the data select, was stopped in its detailed
+route when the select was taken back.
+
+Each stage's figure, setup at SS by the flow's own estimate or extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane run 6 (data select)
+     - Lane run 7 (select copies)
+   * - After the tree and its repair (estimated wires)
+     - +19.1 ps, 2,913 hold buffers
+     - +32.6 ps, 2,845 hold buffers
+   * - Global route (estimate from the route)
+     - -32.2 ps
+     - -20.4 ps
+   * - Final report (extracted)
+     - not reached
+     - -19.7 ps, TNS -132 ps
+
+At global route the way registers had left the worst paths. Lane run 6 read
+-11.0 ps at ``way_iid[18]`` there, with ``select_q`` reaching the bypass
+through three buffers in 170 ps. The worst paths of lane run 7 are the event
+queue's entries behind ``evt_ready``, an input with 450 ps of the period
+outside the lane::
+
+    evt_ready (in)                      840.3
+    input336/Y (BUFx6f)    fanout 56    889.5
+    _34340_/Y (NAND2x1)    fanout 10   1220.2   slew 167.9
+    place3786/Y (BUFx5)    fanout 36   1337.1
+    u_events.entry[319]/D              1424.9   slack -21.8
+
+The detailed route took 2 h 22 min with 8 threads and ended with no marker
+after its seventh pass of stubborn tiles, which alone took 26 minutes to
+clear the last 10 markers. Its make process was stopped by mistake while
+the router ran (a ``pkill`` meant for the top trial matched its command
+line). The router finished on its own, and the remaining steps (fill cells,
+the route stage's stamp, ``do-finish`` and ``do-gds``) were run by hand with
+the same commands that ``make lane-route`` and ``make lane-final`` run.
+
+Sign-off
+--------
+
+``bash scripts/signoff_all.sh lane`` took 20 minutes and ended::
+
+    SIGNOFF FAIL sav_lane (not signed off): 24 passed; failed: structure, clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane run 5
+     - Lane run 7
+   * - Setup at SS (func)
+     - -56.4 ps, 311 endpoints
+     - -19.7 ps, 32 endpoints, 168 ps in all (``writeback_select`` to the
+       write data of ``g_iid_macro[1]``)
+   * - Hold at FF
+     - -15.4 ps, 45 endpoints (meta SRAM ``wd_in``)
+     - -1.3 ps, 1 endpoint (``desc_data[16]`` to ``s1_desc[16]``)
+   * - Clock slew at TT, port-register skew at SS
+     - 31.6 ps, 58.9 ps (fail)
+     - pass
+   * - Signal slew at SS (320 ps)
+     - pass
+     - 6 pins over, worst 344.8 ps at ``place4001/A``
+   * - Structure
+     - pass
+     - fail: the four buffered scan-input nets are written under their
+       ports' names
+   * - Power, IR drop
+     - 37.77 mW, 0.57%
+     - 37.45 mW, 0.49%
+   * - Routing, DRC deck, LVS, equivalence, gate simulation
+     - pass
+     - pass
+
+The clocks check failed only on its open row, which nothing failed under.
+The structure check read each scan input as driven twice and each
+``scan_in_buffer`` input as undriven. In the database the port drives the
+buffer, but the buffer's output net had kept the port's name, and the
+netlist writer names a port's net after the port.
+
+The refusal's reserved slack (``scripts/refusal_slack.tcl`` on the kept
+netlist and parasitics) reads -8.6 ps at the interface-ID clock-gate
+enables against 40 ps. The way registers, whose late select moved to the
+copies, now have 545.3 ps, and ``entry_valid``, ``entry_changed`` and
+``s4_event_kind`` more than 100 ps.
+
+Timing ECO stage
+----------------
+
+The misses above are small and few, so they are fixed by the timing ECO on
+the routed lane, now the lane's last stage (``make lane-timing``,
+``flow/scripts/lane_timing_eco.tcl``). It extracts the routed lane as
+sign-off does and then:
+
+- swaps 166 cells on setup paths under 10 ps from RVT to LVT, within their
+  footprint;
+- puts delay cells in front of 6 inputs of the meta SRAM and 27 register
+  inputs with less than 5 ps of hold at FF;
+- gives the three AND2x2 drivers of the slow nets an AND2x4;
+- renames the four buffered scan-input nets ``scan_in_buffered_0`` to
+  ``_3``;
+- routes every signal net again from its guides, the touched nets' from an
+  incremental global route, so that the router checks all the wiring
+  together (runs/lane_timing_eco_route.rst).
+
+Its estimate on lane run 7 (``make -f flow/lane/lane_eco.mk
+lane-eco-estimate`` with lane run 7's sign-off parasitics)::
+
+    frozen lane, sign-off parasitics: setup SS -19.7 ps (32 endpoints), hold FF -1.8 ps (2)
+    after the swaps, sign-off parasitics: setup SS 11.6 ps (0 endpoints)
+    3 drivers resized, 0 pins still over the slew limit at SS
+    edited lane, global-route estimate on the touched nets: setup SS 11.6 ps, hold FF 5.2 ps
+
+Not checked
+-----------
+
+- The timing ECO's layout had not finished its detailed route when this
+  record was written, so it has no sign-off run yet.
+- The ECO's swaps do not aim at the refusal's 40 ps, so the clock-gate
+  enables stay short of the plan's target.
