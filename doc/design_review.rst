@@ -192,8 +192,13 @@ Second review
        that the term cost in the ECO layout on lane run 4. Lane run 5 moved
        the late way choice to a data select at the way registers and held
        them to 40 ps more setup in the repair, but its sign-off run read
-       -20.7 ps there, and the select was taken back (Lane run 5). The
-       time goes to ``select_q``'s fan-out to the bypass multiplexers
+       -20.7 ps there, and the select was taken back (Lane run 5). Lane run
+       7 feeds the bypass from ten kept copies of ``select_q``, and the own
+       check ``scripts/refusal_slack.tcl`` on its sign-off parasitics reads
+       545.3 ps at the way registers and over 100 ps at ``entry_valid``,
+       ``entry_changed`` and ``s4_event_kind``, but -8.6 ps at the
+       interface-ID clock-gate enables, 48.6 ps short of the target (Lane
+       run 7).
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the
