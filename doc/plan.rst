@@ -563,3 +563,10 @@ read -20.7 ps there, against -22.2 ps at the enables in lane run 4, and the
 1,024 selects raised the lane's utilization at the start of placement to
 54.4% against 53% within a point.
 
+The bypass multiplexers now take the select from ten kept copies of
+``select_q``, one for each 32 bits of the selected word, each placed beside
+its bits. In lane run 7 this left the way registers 545 ps of setup, and
+the interface-ID clock gates' enables became the refusal's tightest paths
+(-8.6 ps at SS). ``scripts/refusal_slack.tcl`` measures the target on the
+lane's sign-off netlist and parasitics after each lane sign-off.
+
