@@ -541,3 +541,74 @@ rerouted net with a held net. The router, it seems, does not check corner
 spacing against wiring held that way; this was not confirmed for the late
 change's markers one by one. The new ``drc`` row and the ``routing`` row
 list them.
+
+Port to any synthesis of the frozen RTL
+---------------------------------------
+
+Lane runs 5 and 7 come from new syntheses, so the gate numbers that the
+script took from lane run 4 no longer exist. The script now finds every
+stage-3 term with ``eco/lane_terms.py``, which writes the frozen netlist,
+simulates 8,192 random patterns over the named registers and SRAM outputs,
+matches each term's signature against the function that the RTL defines,
+and proves the match with ABC. A term left in parts is rebuilt from the
+fewest nets whose AND forms it. A term that is missing, found twice with the
+same polarity, or not proved stops the ECO. No gate number is left in
+``eco/lane_eco.tcl``. ``make -f eco/lane_eco.mk eco-terms-case`` removes
+``u_binding.way_sub_match[1]`` and its gates from lane run 5's netlist, and
+the finder stops on it (``sub_match_1 is not formed by any net, nor by an
+AND of a few nets``).
+
+The update enable and the insert terms are now gated wherever a net forms
+them, with the hit entering the gate itself, and a register that those gates
+miss gets a copy of its logic with ``entry_available`` held off, chosen by
+the refusal (13 registers on lane run 5, 60 on lane run 7). The 33 new flops
+are stitched into the chains, each ahead of its nearest scan flop on the
+same clock leaf where there is one, with each chain at its even share plus
+one (chains of 1,285, 1,285, 1,281 and 1,285 flops on lane run 5, ends
+unchanged). Links between clock leaves get delay cells. The scan shift
+simulation (``make -f tb/sims.mk scan-sim-lane``) passed through all four
+chains of lane run 5's ECO netlist. The route step routes every signal net
+again from its guides, as the timing ECO does; it was run only as a dry
+count (31,177 signal nets with guides, none without), not as a route.
+
+Results on lane run 5 and lane run 7 (``ECO_STEP=netlist`` and
+``ECO_STEP=estimate``, outputs outside the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane run 5
+     - Lane run 7
+   * - Terms found and proved
+     - 12 of 12 (3 in parts)
+     - 12 of 12
+   * - Frozen cells moved
+     - 0 of 32,373
+     - not run to placement
+   * - Setup at SS, estimate with sign-off parasitics on frozen nets
+     - -214.5 ps, -151.0 ps after 187 LVT swaps (the hit through the new
+       gate into ``u_pending.writeback_select[0]``)
+     - not run
+   * - ``equiv`` (``signoff run --only equiv`` on a scratch configuration)
+     - pass 6 of 6 on the netlist step; 3 registers undecided
+       (``select_q[0]`` to ``[2]``) on the placed netlist with scan and
+       swaps
+     - 6 ``select_copy_q`` registers and 5 SRAM ``addr_in[0]`` inputs
+       undecided
+
+The undecided points lie in frozen logic that the ECO does not touch: the
+pending buffer's bucket compares and the SRAM addresses, both fed by the
+CRC-8 hash, whose XOR logic the two netlists build differently. ABC's
+``iprove`` proves each of lane run 4's ten points in 0.7 to 41 s on cones
+cut out by hand, and a random-simulation comparison with the resynthesized
+RTL (``make -f eco/lane_eco.mk eco-compare``, 5,956 points on lane run 7)
+finds no difference, but neither stands in for the check. Which points the
+check decides within its conflict limit changed between netlists that
+differ only elsewhere. No change to the ECO netlist or its names was found
+that makes it decide, so the ``equiv`` row stays open.
+
+The new gating costs setup: lane run 5's estimate misses by 151 ps after
+swaps, against 49.1 ps for lane run 4's hand-fitted structure. The next
+step is to meet the hit and the duplicate in the gates' last input, as the
+lane run 4 structure did, on the terms that the finder now returns.
