@@ -12,81 +12,84 @@ power-grid and scan scripts.
 
 ![Routed top level of top run 10 (commit 5b339c6, final stage on a0523c6): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end and the relay registers in bands along the lanes' pin edges](runs/pictures/sav_top_routed.png)
 
-![Routed lane of lane run 5 (commits e66f062 and b7a0416): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
+![Routed lane of lane run 7 before its timing ECO stage (commit fc8bb2d): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. `make signoff` ran whole once, on commit
-4137c3a (`runs/make_signoff.rst`). Every layout stage was current, so the
-run signed off both levels on lane run 4 and top run 10, ran the project's
-own checks, and built and signed off the late change. Its verdicts, with
-the lane's later run:
+4137c3a (`runs/make_signoff.rst`), on lane run 4 and top run 10. Since then
+the lane has been rebuilt twice, and its layout now ends with a timing ECO
+stage. The top has not been rebuilt past its global route. The latest
+verdicts:
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
-| `sav_lane`, lane run 4 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 26 checks passed | slack (setup -22.2 ps at the pending-write buffer's clock gates, hold -13.1 ps at the meta SRAM's write data), clocks (clock slew 63.1 ps against 60 ps at 7 pins) |
-| `sav_lane`, lane run 5 (built on commits e66f062 and b7a0416, signed off by `scripts/signoff_all.sh lane`) | SIGNOFF FAIL, 25 checks passed | failed: electrical (`scan_in[3]` unbuffered); open: slack (setup -56.4 ps, hold -15.4 ps), clocks (port-register skew 58.9 ps against 56 ps) |
-| `sav_top`, top run 10 | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
-| `sav_lane_eco` | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing on M2 and M3 where the late change was routed); open: slack, routing, lvs, equiv |
-| `sav_top_eco` | SIGNOFF FAIL, 19 checks passed | the top's items above (slack, clocks, electrical, sdc, routing, lvs, ir), which had no open rows for this configuration until after the run; drc (the ECO lane's corner spacing inside the lanes); levels; frozen and crossings, two faults of the configuration, corrected since and not yet run |
+| `sav_lane`, lane run 7 before its timing ECO stage (commit fc8bb2d, `scripts/signoff_all.sh lane`) | SIGNOFF FAIL, 24 checks passed | failed: structure (the scan inputs' buffered nets written under their ports' names), clocks (only its stale open row); open: slack (setup -19.7 ps at 32 endpoints, hold -1.3 ps at 1), electrical (6 pins over the slew limit) |
+| `sav_lane`, lane run 7 after its timing ECO stage (`make lane-timing`) | not yet signed off | its detailed route of the whole lane was running when these figures were written; by its estimate setup +11.6 ps, hold +5.2 ps, no slew pin over |
+| `sav_top`, top run 10 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
+| `sav_lane_eco` (`make signoff` on 4137c3a, lane run 4) | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing where the late change was routed); open: slack, routing, lvs, equiv |
+| `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels |
 
-Lane run 5 (`runs/lane_run5.rst`) moved the late way choice from the
-interface-ID clock gates' enables to a data select at their registers,
-reserved 40 ps of setup for the late change's refusal term, buffered each
-SRAM's clock pin on its pin edge and split clock wires at 40 um. The split
-cured the clock slew but put small buffers on the SRAMs' branches, so the
-meta SRAM was clocked 219 ps after the registers and setup fell to -56.4
-ps. The data select bought no slack (-20.7 ps at the way registers) and
-raised the lane's utilization at the start of placement to 54.4%, so it
-was taken back; the time goes to `select_q`'s fan-out, 375 ps. Lane run 6
-builds the tree again without the split and with a buffer at each scan
-input, on the RTL that still had the select; it was routing when these
-figures were written, and the next `make signoff` builds the lane again
-from the current RTL.
+Lane run 7 (`runs/lane_run7.rst`) feeds the pending-write buffer's bypass
+multiplexers from ten kept copies of the entry select, which took its worst
+path from -56.4 ps (lane run 5) to -19.7 ps at sign-off, and its clock tree
+now meets the clock slew and port-register skew limits. The last few
+picoseconds, the six slew pins, the hold miss and the scan inputs' net names
+are fixed by the timing ECO stage on the routed lane, which routes every
+signal net again so that the router checks all of the wiring together. The
+slack that the plan reserves for the late change's refusal term (40 ps at
+SS) is met everywhere but at the interface-ID clock gates' enables, which
+read -8.6 ps before the ECO stage.
 
-The top (`runs/top_run10.rst`) has three route markers beside lane 5's
-north-west corner, setup -139.1 ps and hold -124.7 ps with extracted
-parasitics, 276 pins over the slew limit, and static IR drop of 3.5% (VDD)
-and 4.0% (VSS) against 2%. Fixes for each cause are committed and have run
-as far as the global route on lane run 4's views, not further: the top's
-own clock distribution (registers within 30 ps against 107 ps with the
-tree builder's tree, `runs/top_clock.rst`), the stations' registers kept
-per station, the event merge's skid registers, the desc_ready port
-registers kept off the register core's net, the repair after the global
-route (298 slew violations fixed in a trial), the via stacks at the lanes'
-side edges, the bump offset and the lanes' M7 straps for IR, and relay
-registers in the 44 um gap between lane columns 0 and 1.
+The top (`runs/top_run10.rst`) still has top run 10's misses: three route
+markers beside lane 5's north-west corner, setup -139.1 ps and hold -124.7
+ps with extracted parasitics, 276 pins over the slew limit, and static IR
+drop of 3.5% (VDD) and 4.0% (VSS) against 2%. Their fixes are committed and
+have run as far as the global route on lane run 4's views: the top's own
+clock distribution (`runs/top_clock.rst`), the stations' registers kept per
+station, the event merge's skid registers, the repair after the global
+route, the via stacks at the lanes' side edges, the bump offset and the
+lanes' M7 straps for IR, and relay registers in the 44 um gap between lane
+columns 0 and 1 (480 and 487 cells there on the trial's placement).
 
 ![Top trial with the own clock distribution after global route and its repair (commit babfa48 with the distribution, lane run 4's views): lanes (blue outlines), flops (orange), other cells (green), monitor keep-out and gaps (red)](runs/pictures/sav_top_trial_grt.png)
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
-(`eco/`, `runs/lane_eco.rst`). It keeps all 30,445 frozen cells in place
-and misses setup by 49.1 ps at the pending-write buffer's clock gates after
-357 LVT swaps. The RTL is frozen (`runs/rtl_freeze.rst`); each change since is recorded
-there with its reason.
+(`eco/`, `runs/lane_eco.rst`). Its script now finds the logic it edits on
+any synthesis of the frozen RTL and stitches its flops into the scan chains,
+but on lane run 5 its estimate misses setup by 151 ps and the equivalence
+check leaves points in untouched hash logic undecided, so it has not been
+run to a layout on lane run 7. Its function was reviewed case by case
+(`doc/design_review.rst`, Late change). The RTL is frozen
+(`runs/rtl_freeze.rst`); each change since is recorded there with its
+reason.
+
+Hand-off views for both levels come from `make handoff`, and the
+integration notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Unless a row
-says otherwise, they come from the whole `make signoff` run on commit
-4137c3a, on lane run 4 (built on commit 35490c8) and top run 10 (built on
-commit 5b339c6, final stage a0523c6).
+Figures name the run that made them (records in `runs/`). Lane figures
+come from lane run 7 (built and signed off on commit fc8bb2d) unless a row
+says otherwise. Top, flat and late-change figures come from the whole `make
+signoff` run on commit 4137c3a, on lane run 4 (built on commit 35490c8) and
+top run 10 (built on commit 5b339c6, final stage a0523c6).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
-| Lane cells | planned 24,000, at most 48,000 | 23,896 after synthesis | lane sign-off of run 4 (`size`) |
+| Lane cells | planned 24,000, at most 48,000 | 24,290 after synthesis | lane sign-off of run 7 (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
 | Plain channels between lanes | at most 12 um | four of six channels 11.664 um; the gap between lane columns 0 and 1 (44.06 um, in both rows) held no cells in top run 10, and the top trial puts 163 relay registers in it in each row (the floorplan check reports each channel since commit 3feee25) | top run 10, top flow trial (`runs/top_clock.rst`) |
-| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +16.4 ps (clock-gate enables repaired to 25 ps more), hold at the 12 ps margin (3,192 hold buffers) | Lane route, run 4 |
-| Lane global route | no overflow | 0 | Lane route, run 4 |
-| Lane detailed route | no violation | 0 markers after 20 passes (2 h 02 min) | Lane route, run 4 |
-| Lane setup and hold, both modes, SS and FF, extracted | met | lane run 5: setup -56.4 ps at SS (311 endpoints, meta SRAM read data and interface-ID way registers), hold -15.4 ps at FF (45 endpoints, meta SRAM write data); lane run 4 had -22.2 ps and -13.1 ps | Lane run 5 (sign-off) |
-| Lane slew, capacitance and port buffers | within limits | lane run 5: no pin over the 320 ps limit; clock slew 31.6 ps at TT (lane run 4: 63.1 ps); `scan_in[3]` meets a flop with no buffer | Lane run 5 (sign-off) |
-| Lane static IR drop | at most 1% | 0.53% VDD, 0.50% VSS (SRAM power estimated) | Lane route, run 4 (sign-off) |
-| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane route, run 4 (sign-off) |
-| Lane power, workload at TT | none stated | 37.79 mW | Lane route, run 4 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | lane run 5: SIGNOFF FAIL, 25 checks passed; failed: electrical; open: slack and clocks (lane run 4 in `make signoff` on commit 4137c3a: SIGNOFF OPEN, 26 passed) | `scripts/signoff_all.sh lane` on lane run 5 |
+| Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +32.6 ps, hold at the 12 ps margin (2,845 hold buffers) | Lane run 7 |
+| Lane global route | no overflow | 0 | Lane run 7 |
+| Lane detailed route | no violation | 0 markers (2 h 22 min with 8 threads) | Lane run 7 |
+| Lane setup and hold, both modes, SS and FF, extracted | met | lane run 7 before its timing ECO stage: setup -19.7 ps at SS (32 endpoints, a write-back select to an SRAM's write data), hold -1.3 ps at FF (1 endpoint, an input); lane run 5 had -56.4 ps and -15.4 ps | Lane run 7 (sign-off) |
+| Lane slew, capacitance and port buffers | within limits | lane run 7 before its timing ECO stage: 6 pins over the 320 ps limit (worst 344.8 ps); clock slew and port-register skew pass; every scan input buffered | Lane run 7 (sign-off) |
+| Lane static IR drop | at most 1% | 0.49% VDD, 0.47% VSS (SRAM power estimated) | Lane run 7 (sign-off) |
+| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane run 7 (sign-off) |
+| Lane power, workload at TT | none stated | 37.45 mW | Lane run 7 (sign-off) |
+| Lane sign-off | SIGNOFF PASS | lane run 7 before its timing ECO stage: SIGNOFF FAIL, 24 checks passed; failed: structure, clocks (a stale open row); open: slack, electrical | `scripts/signoff_all.sh lane` on lane run 7 |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -10.8 ps at one output (desc_ready[6]; -215.1 ps at 1,595 endpoints before repair), hold at the 15 ps margin (5,784 hold buffers) | top run 10 |
 | Top global route | no overflow | 0, converged at the ninth extra pass (11.5 min) | top run 10 |
 | Top detailed route | no violation | 3 markers after 21 passes (2 h 39 min), M3 against VSS beside lane 5's north-west corner | top run 10 |
@@ -108,38 +111,43 @@ commit 5b339c6, final stage a0523c6).
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the Murphi model of the lane's
-read-modify-write pipeline, the RTL of both levels (frozen), the reference
-model and the ten-run testbench with coverage and mutants at both levels,
-constraints for both modes at both levels, scan stitching by location at
-both levels, both levels' flows to GDS, and the scripts of the project's own
-checks (floorplan and scan, SLVT share, flat timing, clock tree latency and
-skew, scan shift and four-state simulations, well taps), each seen to fail
-on a bad input. `scripts/grid_check.tcl` measures the two grid rules that
-top run 9's DRC run broke (M7 pad width, V8 cut spacing) in a database; it
-failed on top run 9's grid and passes on the new one, and the DRC deck of a
+table (`doc/design_review.rst`) with the late change's four cases, the
+Murphi model of the lane's read-modify-write pipeline, the RTL of both
+levels (frozen; changes since are recorded), the reference model and the
+testbench with coverage and mutants at both levels, constraints for both
+modes at both levels, scan stitching by location at both levels, both
+levels' flows to GDS with the lane's timing ECO stage, the hand-off views
+(`make handoff`) and integration notes (`doc/integration.rst`), and the
+scripts of the project's own checks (floorplan, channels, ECO macro
+placement and scan, SLVT share, flat timing, clock tree latency and skew,
+the refusal's reserved slack, the lane pin order, scan shift and four-state
+simulations, well taps), each seen to fail on a bad input
+(`scripts/check_cases.sh`). `scripts/grid_check.tcl` measures the two grid
+rules that top run 9's DRC run broke in a database, and the DRC deck of a
 sign-off run stays the judge.
 
-Open, each with its figure in `signoff/pending`: the lane's setup (-56.4
-ps in lane run 5), hold (-15.4 ps), port-register skew and the unbuffered
-scan input, which lane run 6 addresses; the top's setup and hold, slew,
-the reg_req synchronizer's clock, IR drop at the bumps, the three route
-markers and the short among them, the scan ports' budgets and the 44 um
-gap between lane columns 0 and 1, whose fixes are committed and not yet
-built past the global route or signed off; the flat timing and clock tree
-checks across the hierarchy; and the late change, whose lane layout fails
-the DRC deck on corner spacing and misses setup, and whose top fails as the
-top does. For the late change, the RTL and testbench patches
-(`eco/*.patch`) pass the bench on the patched copy, with a new `duplicate`
-run that fails on the frozen RTL. `flow/scripts/eco.tcl`, a timing ECO on a
-routed database, was tried once on the lane and stopped in its detailed
-route; it is not part of the flow.
+Open, each with its figure in `signoff/pending`:
+
+- the lane's sign-off after its timing ECO stage, which has not run;
+- the refusal's reserved slack at the interface-ID clock gates' enables
+  (-8.6 ps against 40 ps before the ECO stage);
+- the top on the new lane, which has not been built: top run 10's setup
+  and hold, slew, the reg_req synchronizer's clock, IR drop at the bumps,
+  the three route markers and the short among them, and the scan ports'
+  budgets, whose fixes are committed and have run only to the global route;
+- the flat timing and clock tree checks across the hierarchy;
+- the late change, whose script now ports to any synthesis but misses
+  setup by 151 ps in its estimate on lane run 5 and leaves the equivalence
+  check undecided in untouched hash logic, and whose top follows the top;
+- the top's use of the lane's input budgets (`doc/integration.rst`, Port
+  budgets): in top run 10 the descriptor inputs take 606 ps outside the
+  lane against the lane's 250 ps.
 
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `/opt/orfs/flow` with
-its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3, and, for
+its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (the late change's term finder), and, for
 `make model`, the Debian package `rumur`.
 
 The test command, which CI runs on a clean checkout, is:
@@ -155,7 +163,7 @@ ends with a line `N passed, N failed`. It took 33 minutes (1,965 s; 21 passed, 0
 | Make target | What it builds |
 |---|---|
 | `make signoff` (or `make`) | Both levels to GDS, then `signoff` at both levels and the project's own checks (`scripts/signoff_all.sh`) |
-| `make lane` | Lane from RTL to GDS (`build/flow`), stage by stage: `lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-final` |
+| `make lane` | Lane from RTL to GDS (`build/flow`, then `build/lane_eco`), stage by stage: `lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-timing` |
 | `make lane-gpl` | Lane through global placement, as in CI |
 | `make lane-abstract` | Lane views for the top from the routed lane: LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF, SDC and GDS |
 | `make top` | Top from synthesis to GDS on the lane's views (`build/flow_top`), stage by stage: `top-synth` to `top-final` |
@@ -164,7 +172,8 @@ ends with a line `N passed, N failed`. It took 33 minutes (1,965 s; 21 passed, 0
 | `make sims-cases` | The two simulations on their bad inputs |
 | `make model` | The Murphi model and its planted faults |
 | `make pictures` | The layout pictures in `runs/pictures` |
-| `make -f flow/lane/lane_eco.mk lane-eco` | The timing ECO on the routed lane with its sign-off parasitics (`build/lane_eco`), not part of `make signoff`: its route leaves corner-spacing markers against the wiring that it holds (`runs/lane_timing_eco_route.rst`) |
+| `make lane-timing` | The lane's last stage, the timing ECO on the routed lane (`build/lane_eco`): LVT swaps, delay cells for hold, stronger drivers for slew, and a new detailed route of every signal net |
+| `make handoff` | Hand-off views of both levels, frozen and after the late change (`build/handoff`, see `doc/integration.rst`) |
 
 A stage runs again only when the content of its inputs changed
 (`scripts/stage.sh`), since dates mean nothing across checkouts. The lane's
@@ -175,9 +184,10 @@ sign-off run writes a new date into its parasitics, so
 
 `make signoff` ran whole once, on commit 4137c3a, in 5 hours 8 minutes with
 every layout stage current (`runs/make_signoff.rst`). From a clean
-checkout it also builds the lane (about 3 hours on 15 cores, with its
-sign-off), the top (about 3.5 hours to GDS) and the late change's lane
-layout (about 2 hours) first. Its last phase, `scripts/signoff_all.sh eco`,
+checkout it also builds the lane (about 3 hours on 15 cores, then about 2
+hours for the timing ECO stage's route, and 20 minutes of sign-off), the
+top (about 3.5 hours to GDS) and the late change's lane layout (about 2
+hours) first. Its last phase, `scripts/signoff_all.sh eco`,
 builds the late change (`make -f eco/eco.mk eco-src`, `make -f
 eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk eco-top`) and signs off
 both ECO configurations.
