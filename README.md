@@ -158,7 +158,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 34 minutes (2,047 s; 21 passed, 0 failed) on a clean clone of commit 77e1d46 with an empty HOME, run at the lowest priority on 15 cores beside the lane's timing ECO route with 12 threads; most of it is the two mutant runs, which now take four jobs each. The later commits change only records, documents and this file.
+ends with a line `N passed, N failed`. It took 34 minutes (2,047 s; 21 passed, 0 failed) on a clean clone of commit 77e1d46 with an empty HOME, run at the lowest priority on 15 cores beside the lane's timing ECO route with 12 threads; most of it is the two mutant runs, which now take four jobs each. The later commits change only records, documents, the open list and this file.
 
 | Make target | What it builds |
 |---|---|
