@@ -206,12 +206,16 @@ proc path_slack {delay corner pin} {
 # endpoint the most slack is kept. Only the data path is touched, from the
 # launching register on, so the clock tree keeps its cells. The paths are
 # read before any swap, which clears the timer's path ends.
-proc swap_setup_paths {margin} {
+proc swap_setup_paths {margin {endpoints {}}} {
   set swaps [dict create]
   for {set round 0} {$round < 8} {incr round} {
     set paths {}
+    set scope {}
+    if {[llength $endpoints]} {
+      set scope [list -to $endpoints]
+    }
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $margin] {
+        -slack_max $margin {*}$scope] {
       set start [get_property $path startpoint]
       set cells {}
       foreach pin [[$path path] pins] {
@@ -269,6 +273,11 @@ proc swap_setup_paths {margin} {
 
 set setup_margin 10
 set swaps [swap_setup_paths $setup_margin]
+
+# Keep the slack reserved for the refusal at the clock gates it extends
+set refusal_gates [get_pins -hierarchical u_pending.g_entry*.g_way*.u_iid_gate.u_gate/ENA]
+say "[llength $refusal_gates] clock-gate enables reserved for the refusal"
+set swaps [dict merge $swaps [swap_setup_paths 40 $refusal_gates]]
 set swapped_lvt 0
 dict for {name master} $swaps {
   set before [lindex [dict get $frozen_cells $name] 3]
