@@ -128,5 +128,10 @@ Not checked
 
 - The timing ECO's layout had not finished its detailed route when this
   record was written, so it has no sign-off run yet.
-- The ECO's swaps do not aim at the refusal's 40 ps, so the clock-gate
-  enables stay short of the plan's target.
+- The layout in build/lane_eco was made on commit 2a00287, whose swaps do
+  not aim at the refusal's 40 ps. Commit d76e3bb adds a second round of
+  swaps on the paths to the interface-ID clock gates' enables. Its
+  estimate on lane run 7 (outside the repository, same parasitics) takes
+  those enables to 25.6 ps or more and the lane's worst setup to +17.6 ps
+  with 58 more swaps, still 14.4 ps short of the plan's 40 ps, so the next
+  ``make lane-timing`` builds the stage again with it.
