@@ -128,7 +128,7 @@ Not checked
 
 - The timing ECO's layout had not finished its detailed route when this
   record was written, so it has no sign-off run yet.
-- The layout in build/lane_eco was made on commit 2a00287, whose swaps do
+- The layout in build/lane_eco was made on commit 8bfbf77, whose swaps do
   not aim at the refusal's 40 ps. Commit d76e3bb adds a second round of
   swaps on the paths to the interface-ID clock gates' enables. Its
   estimate on lane run 7 (outside the repository, same parasitics) takes
