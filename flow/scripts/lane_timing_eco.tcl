@@ -132,6 +132,14 @@ for {set index 0} {$index < 4} {incr index} {
     say "[$buffered getName] renamed scan_in_buffered_$index"
     $buffered rename scan_in_buffered_$index
   }
+
+  # The writer gives an input port's net no assign, so that net takes the port's name
+  set port_net [[$buffer findITerm A] getNet]
+  set port_name [[lindex [$port_net getBTerms] 0] getName]
+  if {[$port_net getName] ne $port_name} {
+    say "[$port_net getName] renamed $port_name"
+    $port_net rename $port_name
+  }
 }
 
 # Start the incremental global route from the frozen guides
