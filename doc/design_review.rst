@@ -197,8 +197,8 @@ Second review
        check ``scripts/refusal_slack.tcl`` on its sign-off parasitics reads
        545.3 ps at the way registers and over 100 ps at ``entry_valid``,
        ``entry_changed`` and ``s4_event_kind``, but -8.6 ps at the
-       interface-ID clock-gate enables, 48.6 ps short of the target (Lane
-       run 7).
+       interface-ID clock-gate enables, 48.6 ps short of the target, and
+       7.6 ps after the lane's timing ECO stage (Lane run 7).
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the

@@ -384,3 +384,13 @@ diagnosis and the fix.
      - 0 after 2 h 22 min
      - 4,470
      - Lane run 7
+   * - Lane run 7 after its timing ECO stage: 166 LVT swaps, 33 delay cells, 3 stronger drivers, every signal net routed again (commit 8bfbf77)
+     - lane
+     - sign-off (``scripts/signoff_all.sh lane``)
+     - +7.6 (func SS, extracted)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 after 1 h 11 min
+     - 4,473
+     - Lane run 7

@@ -123,11 +123,81 @@ lane-eco-estimate`` with lane run 7's sign-off parasitics)::
     3 drivers resized, 0 pins still over the slew limit at SS
     edited lane, global-route estimate on the touched nets: setup SS 11.6 ps, hold FF 5.2 ps
 
+The stage ran as ``make lane-timing`` on commit 8bfbf77 with 12 threads.
+It extracted the routed lane itself (the same setup figure, -19.7 ps, as
+sign-off's parasitics), made the edits above with 1 of 30,334 frozen cells
+moved and 33 added, and routed all 28,314 signal nets again from their
+guides: 0 markers after 1 h 11 min. It then stopped in its report step, after
+writing the database, DEF, netlist and SPEF, with::
+
+    Error: lane_timing_eco.tcl, 824 invalid command name "read_spefs]"
+
+The cause was not found: the same extraction and reads in a session of
+their own ran clean. The GDS was streamed by hand with the stage's own
+commands (``generate_klayout_tech.py`` and ``def2stream.py``), so the stage
+has no stamp and ``make`` builds it again.
+
+The first sign-off run of this layout showed that renaming the buffered
+scan-input nets was not enough: the netlist writer gives an input port's
+net no assign, so the four ports read as unread and the buffers' inputs as
+undriven. The ports' nets were renamed to the ports' names on the ECO
+database by a one-off OpenROAD session (the database, DEF and netlist
+written again, the GDS kept, since no shape changed), and the stage's
+script does the same since commit 00f4b5a.
+
+Sign-off of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bash scripts/signoff_all.sh lane`` on the ECO layout (``signoff/sav_lane.toml``
+now reads ``build/lane_eco``) ended, on its first run::
+
+    SIGNOFF FAIL sav_lane (not signed off): 25 passed; failed: structure, slack, electrical
+
+Each of the three failed only on its open row, which nothing failed under
+any longer: every structure, slack and electrical item passed. The open
+list was then cleared of those rows and the sign-off run again:
+
+
+    SIGNOFF PASS sav_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane run 7, flow
+     - Lane run 7, after the timing ECO stage
+   * - Setup at SS, both modes
+     - -19.7 ps, 32 endpoints
+     - +7.6 ps (an interface-ID clock gate's enable)
+   * - Hold at FF, both modes
+     - -1.3 ps, 1 endpoint
+     - +3.7 ps
+   * - Signal slew at SS
+     - 6 pins over 320 ps
+     - pass
+   * - Structure (scan inputs)
+     - fail
+     - pass
+   * - Routing (sign-off's router check), DRC deck
+     - pass
+     - pass, with no corner-spacing marker
+   * - Power, cell area
+     - 37.45 mW, 4,470.4 um2
+     - 37.45 mW, 4,473.0 um2
+
+The route of every signal net from its guides left none of the
+corner-spacing markers that the earlier ECO routes left against held
+wiring (runs/lane_timing_eco_route.rst). The refusal's reserved slack
+(``scripts/refusal_slack.tcl``) reads 7.6 ps at the clock-gate enables
+after the stage, against 40 ps, and over 100 ps on every other path that
+the term extends.
+
 Not checked
 -----------
 
-- The timing ECO's layout had not finished its detailed route when this
-  record was written, so it has no sign-off run yet.
+- The stage's own reports (setup, hold, electrical and clock slew files)
+  were not written, because of the error above.
 - The layout in build/lane_eco was made on commit 8bfbf77, whose swaps do
   not aim at the refusal's 40 ps. Commit d76e3bb adds a second round of
   swaps on the paths to the interface-ID clock gates' enables. Its

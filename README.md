@@ -23,7 +23,7 @@ verdicts:
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 7 before its timing ECO stage (commit fc8bb2d, `scripts/signoff_all.sh lane`) | SIGNOFF FAIL, 24 checks passed | failed: structure (the scan inputs' buffered nets written under their ports' names), clocks (only its stale open row); open: slack (setup -19.7 ps at 32 endpoints, hold -1.3 ps at 1), electrical (6 pins over the slew limit) |
-| `sav_lane`, lane run 7 after its timing ECO stage (`make lane-timing`) | not yet signed off | its detailed route of the whole lane was running when these figures were written; by its estimate setup +11.6 ps, hold +5.2 ps, no slew pin over |
+| `sav_lane`, lane run 7 after its timing ECO stage (`make lane-timing` on commit 8bfbf77, the scan ports' net names set by hand as commit 00f4b5a's script sets them; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | setup +7.6 ps at SS, hold +3.7 ps at FF; the stage stopped in its report step after writing the layout, so `make` builds it again (`runs/lane_run7.rst`) |
 | `sav_top`, top run 10 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
 | `sav_lane_eco` (`make signoff` on 4137c3a, lane run 4) | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing where the late change was routed); open: slack, routing, lvs, equiv |
 | `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels |
@@ -34,10 +34,11 @@ path from -56.4 ps (lane run 5) to -19.7 ps at sign-off, and its clock tree
 now meets the clock slew and port-register skew limits. The last few
 picoseconds, the six slew pins, the hold miss and the scan inputs' net names
 are fixed by the timing ECO stage on the routed lane, which routes every
-signal net again so that the router checks all of the wiring together. The
-slack that the plan reserves for the late change's refusal term (40 ps at
-SS) is met everywhere but at the interface-ID clock gates' enables, which
-read -8.6 ps before the ECO stage.
+signal net again so that the router checks all of the wiring together; its
+layout has no route or DRC marker and ends at +7.6 ps of setup and +3.7 ps
+of hold. The slack that the plan reserves for the late change's refusal
+term (40 ps at SS) is met everywhere but at the interface-ID clock gates'
+enables, which read 7.6 ps after the stage.
 
 The top (`runs/top_run10.rst`) still has top run 10's misses: three route
 markers beside lane 5's north-west corner, setup -139.1 ps and hold -124.7
@@ -84,12 +85,12 @@ top run 10 (built on commit 5b339c6, final stage a0523c6).
 | Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +32.6 ps, hold at the 12 ps margin (2,845 hold buffers) | Lane run 7 |
 | Lane global route | no overflow | 0 | Lane run 7 |
 | Lane detailed route | no violation | 0 markers (2 h 22 min with 8 threads) | Lane run 7 |
-| Lane setup and hold, both modes, SS and FF, extracted | met | lane run 7 before its timing ECO stage: setup -19.7 ps at SS (32 endpoints, a write-back select to an SRAM's write data), hold -1.3 ps at FF (1 endpoint, an input); lane run 5 had -56.4 ps and -15.4 ps | Lane run 7 (sign-off) |
-| Lane slew, capacitance and port buffers | within limits | lane run 7 before its timing ECO stage: 6 pins over the 320 ps limit (worst 344.8 ps); clock slew and port-register skew pass; every scan input buffered | Lane run 7 (sign-off) |
+| Lane setup and hold, both modes, SS and FF, extracted | met | after the timing ECO stage: setup +7.6 ps at SS, hold +3.7 ps at FF; before it -19.7 ps and -1.3 ps; lane run 5 had -56.4 ps and -15.4 ps | Lane run 7 (sign-off) |
+| Lane slew, capacitance and port buffers | within limits | pass after the timing ECO stage (before it 6 pins over the 320 ps limit, worst 344.8 ps); clock slew and port-register skew pass; every scan input buffered | Lane run 7 (sign-off) |
 | Lane static IR drop | at most 1% | 0.49% VDD, 0.47% VSS (SRAM power estimated) | Lane run 7 (sign-off) |
 | Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | Lane run 7 (sign-off) |
 | Lane power, workload at TT | none stated | 37.45 mW | Lane run 7 (sign-off) |
-| Lane sign-off | SIGNOFF PASS | lane run 7 before its timing ECO stage: SIGNOFF FAIL, 24 checks passed; failed: structure, clocks (a stale open row); open: slack, electrical | `scripts/signoff_all.sh lane` on lane run 7 |
+| Lane sign-off | SIGNOFF PASS | after the timing ECO stage: SIGNOFF PASS, 28 checks passed; before it SIGNOFF FAIL, 24 checks passed | `scripts/signoff_all.sh lane` on lane run 7 |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup -10.8 ps at one output (desc_ready[6]; -215.1 ps at 1,595 endpoints before repair), hold at the 15 ps margin (5,784 hold buffers) | top run 10 |
 | Top global route | no overflow | 0, converged at the ninth extra pass (11.5 min) | top run 10 |
 | Top detailed route | no violation | 3 markers after 21 passes (2 h 39 min), M3 against VSS beside lane 5's north-west corner | top run 10 |
@@ -128,9 +129,10 @@ sign-off run stays the judge.
 
 Open, each with its figure in `signoff/pending`:
 
-- the lane's sign-off after its timing ECO stage, which has not run;
+- the lane's timing ECO stage as `make` runs it: it stopped in its report
+  step after writing the signed-off layout, and the cause is not found;
 - the refusal's reserved slack at the interface-ID clock gates' enables
-  (-8.6 ps against 40 ps before the ECO stage);
+  (7.6 ps against 40 ps after the ECO stage);
 - the top on the new lane, which has not been built: top run 10's setup
   and hold, slew, the reg_req synchronizer's clock, IR drop at the bumps,
   the three route markers and the short among them, and the scan ports'
