@@ -52,18 +52,20 @@ eco-lane-run:
 	  DONT_USE_CELLS="$(LANE_ECO_DONT_USE)" \
 	  yosys -q -c $(ECO_ROOT)/eco/lane_refusal_synth.tcl -l $(LANE_ECO_DIR)/refusal_synth.log
 	@echo "eco-lane: running the ECO on the frozen lane"
+	# OpenROAD reads its main script a command at a time while it runs: run a copy
+	cp $(ECO_ROOT)/eco/lane_eco.tcl $(LANE_ECO_DIR)/lane_eco.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
 	  SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) ECO_NETLIST=$(LANE_ECO_DIR)/refusal_cells.v \
 	  ECO_DIR=$(ECO_ROOT)/eco PYTHON_EXE=$(PYTHON_EXE) \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_MASTERS)" \
-	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(ECO_ROOT)/eco/lane_eco.tcl \
+	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_DIR)/lane_eco.tcl \
 	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
 ifneq ($(ECO_STEP),)
 	@echo "eco-lane: stopped at ECO_STEP=$(ECO_STEP), outputs in $(LANE_ECO_DIR)"
 else
 	@echo "eco-lane: applying the LVT swaps to the routed lane"
 	ECO_STEP=swap PLATFORM_DIR=$(PLATFORM_DIR) FROZEN_DIR=$(FROZEN_DIR) OUTPUT_DIR=$(LANE_ECO_DIR) \
-	  openroad -no_splash -exit $(ECO_ROOT)/eco/lane_eco.tcl 2>&1 | tee $(LANE_ECO_DIR)/lane_eco_swap.log; \
+	  openroad -no_splash -exit $(LANE_ECO_DIR)/lane_eco.tcl 2>&1 | tee $(LANE_ECO_DIR)/lane_eco_swap.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	test -s $(LANE_ECO_DIR)/final.odb
 	@echo "eco-lane: streaming the GDS"

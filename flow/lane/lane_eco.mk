@@ -2,6 +2,11 @@
 #
 # make lane-timing runs it as the lane's last stage. Without LANE_ECO_SPEF it
 # extracts the routed lane as sign-off does; with it, it reads those files.
+#
+# OpenROAD reads its main script a command at a time while it runs, so the
+# script runs from a copy in the output folder: lane run 7's stage read its
+# script after an edit and stopped on a fragment of the new text
+# ('invalid command name "read_spefs]"').
 
 LANE_ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +42,8 @@ lane-eco-run:
 	rm -rf $(LANE_ECO_DIR)
 	mkdir -p $(LANE_ECO_DIR)
 	@echo "lane-eco: running the ECO on $(LANE_ECO_FROZEN)/6_final.odb"
-	$(LANE_ECO_ENV) openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl \
+	cp $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl $(LANE_ECO_DIR)/lane_timing_eco.tcl
+	$(LANE_ECO_ENV) openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_DIR)/lane_timing_eco.tcl \
 	  2>&1 | tee $(LANE_ECO_DIR)/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $(LANE_ECO_DIR)/6_final.odb
 	cp $(LANE_ECO_FROZEN)/6_final.sdc $(LANE_ECO_DIR)/6_final.sdc
@@ -55,6 +61,7 @@ lane-eco-run:
 lane-eco-estimate:
 	rm -rf $(LANE_ECO_DIR)_estimate
 	mkdir -p $(LANE_ECO_DIR)_estimate
+	cp $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl $(LANE_ECO_DIR)_estimate/lane_timing_eco.tcl
 	$(LANE_ECO_ENV) OUTPUT_DIR=$(LANE_ECO_DIR)_estimate LANE_ECO_STEP=estimate \
-	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_ROOT)/flow/scripts/lane_timing_eco.tcl \
+	  openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_DIR)_estimate/lane_timing_eco.tcl \
 	  2>&1 | tee $(LANE_ECO_DIR)_estimate/lane_eco.log; test $${PIPESTATUS[0]} -eq 0
