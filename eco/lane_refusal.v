@@ -3,22 +3,17 @@
 module lane_refusal (
   input  wire        core_clk,
 
-  // Stage 3 compare, from the frozen netlist
-  input  wire        learn_take,
+  // Stage 3 compare, from the frozen netlist and the lane's duplicate gates
   input  wire        any_hit,
-  input  wire [3:0]  iid_match,
-  input  wire [3:0]  sub_match,
+  input  wire        learn_duplicate,
   input  wire [3:0]  valid,
   input  wire        available,
   input  wire [2:0]  event_kind_next,
   input  wire [2:0]  command_result_next,
 
-  // Refusal for the update terms, in both polarities, since a lane can form
-  // either
+  // Refusal, for the selects of the copied update logic and stage 4
   output wire        learn_refused,
   output wire        learn_refused_n,
-  output wire        learn_duplicate,
-  output wire        learn_duplicate_n,
   output wire [2:0]  event_kind_refused,
   output wire [2:0]  command_result_refused,
 
@@ -47,13 +42,10 @@ module lane_refusal (
   output wire [31:0] read_data_refused
 );
 
-  // Find a duplicate way in stage 3
-  wire [3:0] way_duplicate;
-  wire       any_free;
+  // Refuse a duplicate without a hit. The duplicate itself is formed beside
+  // the hit in the lane, from the interface-ID match parts.
+  wire any_free;
 
-  assign way_duplicate = iid_match & ~sub_match & valid;
-  assign learn_duplicate = learn_take & |way_duplicate;
-  assign learn_duplicate_n = ~learn_duplicate;
   assign learn_refused = learn_duplicate & ~any_hit;
   assign learn_refused_n = ~learn_refused;
   assign event_kind_refused = learn_refused ? 3'd6 : event_kind_next;

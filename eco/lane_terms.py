@@ -907,15 +907,65 @@ def main():
             late[net] = (function & ~refused) if plain else ~(function & ~refused)
             late_roots.append((net, plain, name))
     say(f"late gates: {describe([(net, plain) for net, plain, _ in late_roots])}")
-    values = lane.simulate(stimulus, forced_nets=late)
-    wrong = [(net, kind, name) for net, kind, name in lane.endpoints if kind != "port"
-             and not re.match(r"^s4_(command_result|event_kind)\[", name)
-             and not np.array_equal(values.get(net, ZEROS), withheld.get(net, ZEROS))]
 
     gate_of = {}
     for index, gate in enumerate(lane.gates):
         for pin in gate["inputs"]:
             gate_of[(gate["name"], pin)] = index
+
+    # Follow each late term through its buffers
+    late_tree = {}
+    for root, plain, name in late_roots:
+        stack = [root]
+        while stack:
+            current = stack.pop()
+            late_tree[current] = (root, plain, name)
+            for load in lane.loads.get(current, []):
+                index = gate_of.get(load)
+                if index is not None and lane.gates[index]["master"].startswith("BUF"):
+                    stack.append(lane.gates[index]["net"])
+
+    # Logic depth of every net, to tell the early inputs of a gate
+    depth = {}
+    for index in lane.ordered:
+        gate = lane.gates[index]
+        depth[gate["net"]] = 1 + max((depth.get(net, 0) for net in gate["inputs"].values()), default=0)
+
+    # Clock-gate enables formed by an AND of an insert term take the refusal
+    # in that AND, through an early input, and read the late terms ungated.
+    # An insert term holds only without a hit, so the duplicate alone refuses
+    # it, and the update enable's own gate is then redundant there.
+    folds = {}
+    fold_gates = []
+    for net, kind, name in lane.endpoints:
+        index = lane.driver.get(net)
+        if kind != "gate" or index is None:
+            continue
+        gate = lane.gates[index]
+        if not re.match(r"^AND\d", gate["master"]):
+            continue
+        late_pins = sorted(pin for pin, source in gate["inputs"].items() if source in late_tree)
+        early_pins = sorted((depth.get(source, 0), pin) for pin, source in gate["inputs"].items()
+                            if source not in late_tree)
+        insert_fed = [pin for pin in late_pins if late_tree[gate["inputs"][pin]][2].startswith("update_insert")
+                      and late_tree[gate["inputs"][pin]][1]]
+        if not insert_fed or not early_pins or not all(late_tree[gate["inputs"][pin]][1] for pin in late_pins):
+            continue
+        local = {"ONE": ONES, "ZERO": ZEROS}
+        for pin, source in gate["inputs"].items():
+            local[pin] = signature[source]
+        folded = eval(gate["code"], {}, local) & ~duplicate
+        if not np.array_equal(folded, withheld[gate["net"]]):
+            say(f"folding the refusal into {gate['name']} would change {name}, so it is gated as before")
+            continue
+        folds[gate["net"]] = folded
+        fold_gates.append((gate["name"], late_pins, early_pins[0][1]))
+    say(f"{len(fold_gates)} clock-gate enables take the duplicate in their own AND")
+
+    values = lane.simulate(stimulus, forced_nets={**late, **folds})
+    wrong = [(net, kind, name) for net, kind, name in lane.endpoints if kind != "port"
+             and not re.match(r"^s4_(command_result|event_kind)\[", name)
+             and not np.array_equal(values.get(net, ZEROS), withheld.get(net, ZEROS))]
 
     # An endpoint that the late gates miss takes a copy of its logic from
     # entry_available onward, with entry_available held off, through a
@@ -952,7 +1002,12 @@ def main():
         for term, literals in found.items():
             handle.write(f"dict set found_terms {term} [list {tcl_literals(lane, literals)}]\n")
         handle.write(f"set found_available [list {tcl_literals(lane, available_roots)}]\n")
-        handle.write(f"set found_late [list {tcl_literals(lane, [(net, plain) for net, plain, _ in late_roots])}]\n")
+        entries = " ".join("{" + tcl_net(lane, net) + f" {1 if plain else 0} {name}" + "}"
+                           for net, plain, name in late_roots)
+        handle.write(f"set found_late [list {entries}]\n")
+        entries = " ".join("{{" + odb_name(inst) + "} {" + " ".join(late_pins) + "} " + early_pin + "}"
+                           for inst, late_pins, early_pin in fold_gates)
+        handle.write(f"set found_fold_gates [list {entries}]\n")
         entries = " ".join("{" + odb_name(inst) + "}" for inst in clone_cells)
         handle.write(f"set found_clone_cells [list {entries}]\n")
         entries = " ".join("{{" + odb_name(inst) + "} " + pin + " " + tcl_net(lane, net) + "}"

@@ -612,3 +612,173 @@ The new gating costs setup: lane run 5's estimate misses by 151 ps after
 swaps, against 49.1 ps for lane run 4's hand-fitted structure. The next
 step is to meet the hit and the duplicate in the gates' last input, as the
 lane run 4 structure did, on the terms that the finder now returns.
+
+Setup on lane run 7
+-------------------
+
+The estimate step was run on lane run 7 after its timing ECO stage, the lane
+that signed off with +7.6 ps of setup at SS, with that sign-off run's
+parasitics::
+
+    make -f eco/lane_eco.mk eco-lane-run \
+      FROZEN_DIR=/var/cache/penang-sav/keep/lane_run7_eco_signed \
+      SIGNOFF_SPEF_DIR=/work/main/build/signoff_keep/sav_lane \
+      LANE_ECO_DIR=<scratch folder> LANE_ECO_THREADS=2 ECO_STEP=estimate
+
+Each run took 4 to 5 min. With the script as it stood, the estimate missed
+setup at all 16 interface-ID clock-gate enables. The lane forms the insert
+term of a way in one gate after the no-hit terms of ways 0 and 1 and of ways
+2 and 3, but the refusal's gate after it waited for ``any_hit``, which the
+lane forms two gates and an inverter later, and for the refusal netlist's
+duplicate, four gates after the interface-ID parts. The worst path after the
+swaps::
+
+    _24064_/Y (OR4x2_ASAP7_75t_L)                         987.95
+    _25985_/Y (OA21x2_ASAP7_75t_L)                       1039.70
+    _30212_/Y (AND2x2_ASAP7_75t_L)                       1083.57
+    _30213_/Y (INVx1_ASAP7_75t_L)                        1128.03
+    eco_refusal_gate_update_4/Y (OA21x2_ASAP7_75t_L)     1169.83
+    place3700/Y (BUFx6f_ASAP7_75t_L)                     1206.81
+    _41858_/Y (AND3x1_ASAP7_75t_L)                       1280.07
+    u_pending.g_entry[0].g_way[1].u_iid_gate.u_gate/ENA  1281.15   -70.11 (VIOLATED)
+
+The script now makes these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The duplicate is formed in the lane from the interface-ID parts that
+       the finder returns. Each way's parts meet an early term (a learn, the
+       way valid and another subscriber) in one gate, an AND of the match
+       parts or an OR of the miss parts (AND2, AND4, OR4 and OR2 on lane run
+       7), then NOR2 and AND3 (NAND3 for the duplicate itself). The refusal
+       netlist takes the duplicate as an input.
+     - The refusal netlist formed it four gates after the parts.
+   * - An insert term is gated by the duplicate alone, in an AND2 (OR2 for
+       its complement).
+     - An insert term holds only without a hit, so the hit is not needed
+       there.
+   * - The 16 ANDs that drive the clock-gate enables read the insert and
+       update-enable terms ungated, through three copied BUFx6f where the
+       frozen lane buffers them, and take no duplicate through an AND2 on
+       their entry input (four AND2, one for each entry). The finder keeps
+       such a fold only where its random patterns give the same enable as
+       withholding ``entry_available``.
+     - The refusal's gate after the insert term sat on the lane's tightest
+       paths.
+   * - Both scan links of a new flop are checked for hold at FF, and a delay
+       cell is put in where a link has less than 15 ps.
+     - Only the link out of a new flop was checked. The link into
+       ``u_counters.g_counter[7].g_count.total[5]`` comes from
+       ``u_classifier.g_rule[24].value[6]`` on another clock leaf and missed
+       hold by 18.7 ps.
+
+A NAND2 copy of the hit's last AND was also tried for the update-enable
+gates. It loaded the no-hit term of ways 0 and 1 (``_25752_``, NOR2x1) and
+took 5.2 ps from the way-0 enables, so it was taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate (setup at SS, hold at FF, ps)
+     - Setup before swaps
+     - LVT swaps
+     - Setup after swaps
+     - Hold
+   * - Frozen lane run 7, sign-off parasitics
+     - +7.63
+     - none
+     - +7.63
+     - +3.10
+   * - Script unchanged
+     - -130.43, 44 endpoints, TNS -1,590.5
+     - 38
+     - -70.11, 16 enables, TNS -492.3
+     - -18.66 (2 scan inputs)
+   * - All four changes, with the NAND2 copy of the hit
+     - +5.36
+     - 0
+     - +5.36
+     - +3.10
+   * - All four changes (the repository's script)
+     - +9.72
+     - 0
+     - +9.72
+     - +3.10
+
+With the changes, the worst hold path is the frozen lane's own
+(``desc_data[27]`` to ``s1_desc[27]``). The enables of each way, at their
+worst entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enables
+     - Frozen lane
+     - Script unchanged, after swaps
+     - Repository's script
+   * - Way 0
+     - +11.06
+     - -32.03
+     - +9.72
+   * - Way 1
+     - +7.63
+     - -70.11
+     - +32.37
+   * - Way 2
+     - +19.15
+     - -36.31
+     - +24.44
+   * - Way 3
+     - +27.65
+     - -21.40
+     - +26.20
+
+The worst path now runs through frozen cells only, from the interface-ID
+miss of way 2 through the way-0 insert term to the entry-1 enable::
+
+    _24064_/Y (OR4x2_ASAP7_75t_L)                         996.73
+    _25985_/Y (OA21x2_ASAP7_75t_L)                       1048.44
+    _26073_/Y (AND4x1_ASAP7_75t_L)                       1134.97
+    _40651_/Y (AND3x4_ASAP7_75t_L)                       1212.00
+    u_pending.g_entry[1].g_way[0].u_iid_gate.u_gate/ENA  1214.59    9.72 (MET)
+
+The same enable has +11.91 ps in the frozen lane. The difference comes from
+the new way-2 gate on the interface-ID parts, which raises the load of
+``_23755_`` (OR5x1) from 0.73 to 1.10 fF, so that the path through it
+arrives 2.9 ps later than in the frozen lane. The duplicate's complement
+is ready at 1,060 ps, about 75 ps before the insert terms, and the worst
+path through it has 84.25 ps. The worst path through any refusal cell has
++16.12 ps, into ``u_pending.entry_valid[0]`` through ``any_hit`` and the
+update enable's OA21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the repository's script
+     - Result
+   * - Frozen cells moved
+     - 0 of 30,367
+   * - ``eco-compare`` of the netlist written from ``estimate.odb`` (with
+       scan) against lane run 7's resynthesized patched RTL
+     - pass, 5,956 points on 32,768 patterns
+   * - The same with ``eco_refusal_fold_0`` given a constant 1 in place of
+       no duplicate
+     - fail, the 4 enables of entry 0 differ
+   * - Scan shift simulation (``tb/scan/scan_sim.sh lane`` on
+       ``estimate.odb``)
+     - pass, chains of 1,294, 1,294, 1,294 and 1,290 flops
+   * - Scan link delay cells
+     - 5 (HB1xp67 to HB4xp67, at least 17.3 ps of hold before placement)
+
+The route step and sign-off were not run, so there is no routed figure and
+no ``equiv`` or ``slack`` result for this netlist. The estimate keeps each
+touched frozen net's sign-off parasitics from before the edit. The way-0
+insert term (``_07679_``) therefore keeps its old wire of 16.4 fF though
+only five of its pins are left, and a tapped interface-ID part gets the new
+pin without its wire. On lane run 4 the routed lane came 57 ps below its
+estimate, so +9.7 ps is not a routed margin. The finder's own check of a
+fold, which leaves out a fold that would change an enable, was not seen to
+fail, since no bad netlist was made for it.
