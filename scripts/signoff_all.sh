@@ -59,9 +59,10 @@ keep_views() {
 
 # Sign-off runs
 # signoff exits 0 for OPEN, so the verdict line decides the step.
+# SIGNOFF_JOBS caps its cores beside a layout run.
 signoff_level() {
   local level=$1
-  signoff run signoff/$level.toml --record | tee build/signoff_$level.log
+  signoff run signoff/$level.toml --record ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} | tee build/signoff_$level.log
   tail -1 build/signoff_$level.log | grep -q '^SIGNOFF PASS'
 }
 
@@ -105,6 +106,7 @@ phase=${1:-all}
 # top streamed again with it, both sign-off runs and flat timing
 if [[ $phase == eco ]]; then
   step "ECO sources" make -f eco/eco.mk eco-src
+  step "ECO RTL synthesis" make -f eco/lane_eco.mk eco-synth
   step "lane ECO layout" make -f eco/lane_eco.mk eco-lane
   step "lane ECO macros and scan" floorplan_check sav_lane build/eco/lane/final.odb flow/lane/config.mk \
     build/lane_eco/6_final.def
