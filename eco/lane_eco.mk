@@ -10,7 +10,7 @@ STAGE := $(ECO_ROOT)/scripts/stage.sh
 FROZEN_DIR := $(ECO_ROOT)/build/lane_eco
 SIGNOFF_SPEF_DIR := $(ECO_ROOT)/build/signoff_keep/sav_lane
 LANE_ECO_DIR := $(ECO_ROOT)/build/eco/lane
-LANE_ECO_THREADS ?= 4
+LANE_ECO_THREADS ?= 8
 
 # Cells and views of the frozen flow
 LANE_ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
