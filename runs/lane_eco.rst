@@ -621,7 +621,7 @@ that signed off with +7.6 ps of setup at SS, with that sign-off run's
 parasitics::
 
     make -f eco/lane_eco.mk eco-lane-run \
-      FROZEN_DIR=/var/cache/penang-sav/keep/lane_run7_eco_signed \
+      FROZEN_DIR=<copy of build/lane_eco as signed off on commit 8bfbf77> \
       SIGNOFF_SPEF_DIR=/work/main/build/signoff_keep/sav_lane \
       LANE_ECO_DIR=<scratch folder> LANE_ECO_THREADS=2 ECO_STEP=estimate
 
@@ -782,3 +782,16 @@ pin without its wire. On lane run 4 the routed lane came 57 ps below its
 estimate, so +9.7 ps is not a routed margin. The finder's own check of a
 fold, which leaves out a fold that would change an enable, was not seen to
 fail, since no bad netlist was made for it.
+
+On the lane that ``make lane-timing`` built on commit 70a1200, which signs
+off with +24.9 ps at the same enables, the estimate step on commit 1560a83
+(the same command, with that lane and its sign-off parasitics) reads::
+
+    worst slack max 24.30
+    worst slack min 4.19
+    lane_eco: worst setup through eco_refusal_duplicate_none_net 96.34 ps
+    lane_eco: worst setup through eco_refusal_duplicate_any_net 157.94 ps
+    lane_eco: 0 cells swapped from RVT to LVT
+
+So the refusal leaves that lane's worst setup within 0.6 ps of where the
+frozen lane has it, before routing.

@@ -193,15 +193,78 @@ wiring (runs/lane_timing_eco_route.rst). The refusal's reserved slack
 after the stage, against 40 ps, and over 100 ps on every other path that
 the term extends.
 
+The stage as make runs it
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report step's error came from the script being edited while it ran.
+OpenSTA's reader of a main script (``sta::include_file``) reads it a command
+at a time from the open file, so the stage read on into the commits made
+during its 1 h 11 min route and stopped on a fragment of the new text. The
+stage now runs a copy of its script in its output folder (commit 70a1200),
+and so does the late change's ECO.
+
+``make lane-timing`` then ran the stage whole on commit 70a1200 with 12
+threads, beside the top's run, in 2 h 11 min (1 h 53 min of it the detailed
+route). It now includes the second round of swaps on the paths to the
+interface-ID clock gates' enables (commit d76e3bb)::
+
+    frozen lane, sign-off parasitics: setup SS -19.7 ps (32 endpoints, TNS -167.4 ps), hold FF -1.8 ps (2)
+    setup round 7: 6 endpoints under 40 ps, 5 cells swapped
+    224 cells swapped within their footprint, 224 of them from RVT to LVT
+    1 of 30334 frozen cells moved, 33 cells added
+    the detailed route left 0 markers
+    ECO lane, extracted: setup SS 24.9 ps (0 endpoints, TNS 0.0 ps), hold FF 4.2 ps (0), clock slew TT 32.0 ps
+
+``scripts/signoff_all.sh lane`` on this layout (``SIGNOFF_JOBS=4``, 79 min
+beside the top's route)::
+
+    SIGNOFF PASS sav_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    refusal_slack: interface-ID clock-gate enables    16 endpoints, worst    24.9 ps at u_pending.g_entry[0].g_way[1].u_iid_gate.u_gate/ENA
+    refusal_slack: FAIL worst 24.9 ps against 40.0 ps reserved for the refusal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stage on commit 8bfbf77, names set by hand
+     - ``make lane-timing`` on commit 70a1200
+   * - LVT swaps
+     - 166
+     - 224 (58 of them in the refusal round)
+   * - Setup at SS, both modes
+     - +7.6 ps
+     - +24.9 ps (the same enable)
+   * - Hold at FF, both modes
+     - +3.7 ps
+     - +4.2 ps
+   * - Clock slew at TT, port-register skew at SS
+     - pass
+     - 32.0 ps, 21.8 ps
+   * - Static IR drop (VDD, VSS)
+     - 0.49%, 0.47%
+     - 0.49%, 0.47%
+   * - Routing, DRC deck
+     - pass
+     - pass (0 markers on the deck's 38 windows)
+   * - Power, cell area
+     - 37.45 mW, 4,473.0 um2
+     - 37.45 mW, 4,473 um2
+   * - Refusal reserve at the clock-gate enables
+     - 7.6 ps
+     - 24.9 ps
+
+The refusal round stops at its limit of eight passes, with six enables
+still under 40 ps and each pass still swapping three to twelve cells, so
+more passes might have gained a few more picoseconds; that was not tried.
+The reserve is therefore still 15.1 ps short of the plan's figure, and
+review row R3 stays open. The late
+change's own estimate on this lane (runs/lane_eco.rst, Setup on lane run 7)
+leaves its worst path where the frozen lane has it, so the refusal as it is
+now built costs those enables nothing measurable.
+
 Not checked
 -----------
 
-- The stage's own reports (setup, hold, electrical and clock slew files)
-  were not written, because of the error above.
-- The layout in build/lane_eco was made on commit 8bfbf77, whose swaps do
-  not aim at the refusal's 40 ps. Commit d76e3bb adds a second round of
-  swaps on the paths to the interface-ID clock gates' enables. Its
-  estimate on lane run 7 (outside the repository, same parasitics) takes
-  those enables to 25.6 ps or more and the lane's worst setup to +17.6 ps
-  with 58 more swaps, still 14.4 ps short of the plan's 40 ps, so the next
-  ``make lane-timing`` builds the stage again with it.
+- The top has not been built on this layout. Top run 11 carries the layout
+  of commit 8bfbf77 (views made before this stage ran again), and its flat
+  timing reads this one's netlist and parasitics.
