@@ -5,7 +5,8 @@
 # at its north-west corner left top run 10's three route markers (one
 # short) against them. The stacks within 2.5 um of a lane's side edge are
 # taken out between the lane rows, where the spine's rails still reach the
-# straps 10 um to either side.
+# straps 10 um to either side. Their pads go too: top run 11 left them
+# floating, and the final report stopped on them (PSM-0069).
 set block [ord::get_db_block]
 set edges {}
 set spine_low 1e12
@@ -27,7 +28,8 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
+      # The stacks' pads on M3 to M8 are DRC fill shapes of their own
+      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} continue
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
       if {$y < $spine_low || $y > $spine_high} continue
@@ -41,4 +43,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-utl::info FLW 985 "top grid: $removed via cuts taken out beside the lanes' side edges in the spine"
+utl::info FLW 985 "top grid: $removed via cuts and stack pads taken out beside the lanes' side edges in the spine"
