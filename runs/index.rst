@@ -394,3 +394,33 @@ diagnosis and the fix.
      - 0 after 1 h 11 min
      - 4,473
      - Lane run 7
+   * - Lane run 7 as ``make lane-timing`` builds it: the stage whole, with a second round of swaps on the refusal paths (224 LVT swaps; commit 70a1200)
+     - lane
+     - sign-off (``scripts/signoff_all.sh lane``)
+     - +24.9 (func SS, extracted)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 after 1 h 53 min
+     - 4,473
+     - Lane run 7
+   * - Top run 11: the top's own clock distribution and the fixes since run 10, on lane run 7's views (commit 70a1200)
+     - top
+     - final database; no GDS, since the final report stopped on VSS cut off; sign-off run of the checks that need no GDS
+     - -27.4 (func SS, extracted; +6.2 after the tree, +3.6 after the global route's repair, estimated)
+     - -0.50
+     - -2.7 (FF; 3,732 hold buffers after the tree, 79 after the global route)
+     - 0
+     - 0 after 18 passes (2 h 31 min)
+     - not read
+     - Top run 11
+   * - Late change estimate on lane run 7 as signed off: the duplicate formed beside the hit, the refusal in the clock-gate enables' own gates (commits 23590b2, 1560a83)
+     - lane
+     - ECO placement and estimate (``ECO_STEP=estimate``)
+     - +24.3 (SS, sign-off parasitics on frozen nets; +9.72 on the layout of commit 8bfbf77)
+     - 0
+     - +4.2 (FF)
+     - not run
+     - not run
+     - not read
+     - Lane refusal ECO
