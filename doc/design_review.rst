@@ -197,8 +197,13 @@ Second review
        check ``scripts/refusal_slack.tcl`` on its sign-off parasitics reads
        545.3 ps at the way registers and over 100 ps at ``entry_valid``,
        ``entry_changed`` and ``s4_event_kind``, but -8.6 ps at the
-       interface-ID clock-gate enables, 48.6 ps short of the target, and
-       7.6 ps after the lane's timing ECO stage (Lane run 7).
+       interface-ID clock-gate enables, 48.6 ps short of the target. The
+       lane's timing ECO stage, with a round of swaps aimed at those paths,
+       takes them to 24.9 ps as ``make lane-timing`` builds it (Lane run 7),
+       15.1 ps short. The late change now takes the refusal into the
+       enables' own gates, and its estimate on that lane leaves the worst
+       path at +24.3 ps, where the frozen lane has it (Lane refusal ECO,
+       Setup on lane run 7); it has not been routed there.
    * - R4
      - Host writes of a binding through the 32-bit port took several
        accesses, and a learn between them was overwritten or attached to the

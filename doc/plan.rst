@@ -567,6 +567,16 @@ The bypass multiplexers now take the select from ten kept copies of
 ``select_q``, one for each 32 bits of the selected word, each placed beside
 its bits. In lane run 7 this left the way registers 545 ps of setup, and
 the interface-ID clock gates' enables became the refusal's tightest paths
-(-8.6 ps at SS). ``scripts/refusal_slack.tcl`` measures the target on the
-lane's sign-off netlist and parasitics after each lane sign-off.
+(-8.6 ps at SS). The lane's timing ECO stage swaps cells on those paths
+towards the target and leaves them at 24.9 ps. ``scripts/refusal_slack.tcl``
+measures the target on the lane's sign-off netlist and parasitics after
+each lane sign-off.
+
+The ECO no longer gates the enable's last term. It forms the duplicate from
+the per-way interface-ID matches in parallel with the hit and takes it into
+the AND gates that drive the clock-gate enables, through an input that
+settles early. Its estimate on lane run 7 leaves the enables' worst setup
+within 0.6 ps of the frozen lane's. The 40 ps target was derived from the
+older structure, and it stays the target until a routed ECO layout
+measures what the new one costs.
 
