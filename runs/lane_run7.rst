@@ -254,10 +254,14 @@ beside the top's route)::
      - 24.9 ps
 
 The refusal round stops at its limit of eight passes, with six enables
-still under 40 ps and each pass still swapping three to twelve cells, so
-more passes might have gained a few more picoseconds; that was not tried.
-The reserve is therefore still 15.1 ps short of the plan's figure, and
-review row R3 stays open. The late
+still under 40 ps and each pass still swapping three to twelve cells. A
+trial with a limit of twenty (``make -f flow/lane/lane_eco.mk
+lane-eco-estimate`` on commit 54865fe with the limit raised, outside the
+repository) converged after sixteen passes with three enables under 40 ps
+and no cell left to swap, and left the lane's worst setup at the swap step
+where eight passes leave it (+17.6 ps with the frozen lane's extracted
+parasitics), so the limit stays at eight. The reserve is therefore still
+15.1 ps short of the plan's figure, and review row R3 stays open. The late
 change's own estimate on this lane (runs/lane_eco.rst, Setup on lane run 7)
 leaves its worst path where the frozen lane has it, so the refusal as it is
 now built costs those enables nothing measurable.
