@@ -21,7 +21,7 @@ if {[info exists ::env(PIN_ORDER_DEF)]} {
   read_def $::env(PIN_ORDER_DEF)
   set source $::env(PIN_ORDER_DEF)
 } else {
-  set source [setting PIN_ORDER_ODB $root/build/flow/results/asap7/sav_lane/base/6_final.odb]
+  set source [setting PIN_ORDER_ODB $root/build/lane_eco/6_final.odb]
   read_db $source
 }
 if {$label eq ""} {
