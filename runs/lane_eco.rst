@@ -795,3 +795,11 @@ off with +24.9 ps at the same enables, the estimate step on commit 1560a83
 
 So the refusal leaves that lane's worst setup within 0.6 ps of where the
 frozen lane has it, before routing.
+
+``make -f eco/lane_eco.mk eco-lane`` was then started on that lane
+(commit dd49933, 8 threads at low priority beside top run 11's checks). It
+read the frozen lane at +24.86 ps and +4.19 ps, moved none of its 30,367
+cells, stitched the new flops into chains of 1,294, 1,294, 1,294 and 1,290,
+and reached the detailed route (14,361 markers after the first pass). It
+was stopped in the second pass, 52 minutes in, so that the top's checks
+could finish in the session, and it wrote no layout or stamp.
