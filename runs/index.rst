@@ -411,7 +411,7 @@ diagnosis and the fix.
      - -0.50
      - -2.7 (FF; 3,732 hold buffers after the tree, 79 after the global route)
      - 0
-     - 0 after 18 passes (2 h 31 min)
+     - 0 after 19 passes (2 h 31 min)
      - not read
      - Top run 11
    * - Late change estimate on lane run 7 as signed off: the duplicate formed beside the hit, the refusal in the clock-gate enables' own gates (commits 23590b2, 1560a83)
