@@ -234,8 +234,15 @@ and 486 cells in the two 44.06 um gaps, and on its final database none::
     OPEN  channel 162,252        44.06 um wide, y 252.18 to 414.18, 0 cells, 0.0% of 5552 um2 ... plain
 
 So the relay registers that the step after global placement puts in the
-gaps do not stay there, and the picture shows the gaps empty. Where they
-leave was not traced. ``scripts/signoff_all.sh`` runs the check on the
+gaps do not stay there, and the picture shows the gaps empty. The check on
+the stage databases finds 571 and 619 cells in the gaps after the resizer
+(``3_4_place_resized.odb``) and none after the detailed placement
+(``3_5_place_dp.odb``, maximum displacement 82.2 um). The floorplan cuts
+every row in all six gaps (``flow/top/lane_place.tcl``, against repair
+buffers dropped where nets cross the lanes), so the detailed placer finds
+no row there and moves the registers to the nearest rows. The gap between
+columns 0 and 1 needs its rows back for the registers, and the repair's
+buffers kept out of it by other means; that is not done. ``scripts/signoff_all.sh`` runs the check on the
 global placement, which hides this.
 
 Not checked

@@ -133,8 +133,10 @@ Open, each with its figure in `signoff/pending`:
   limit, IR drop on VDD (3.04%) and VSS (not computed), one port register 70.0 ps from the mean, the
   `lvs` wells item as a `tool:` row, and a whole sign-off run;
 - the gap between lane columns 0 and 1, which holds relay registers after
-  global placement and none in the final layout; the floorplan check in
-  `scripts/signoff_all.sh` reads the placement and does not see it;
+  global placement and none in the final layout, because the floorplan
+  cuts its rows and the detailed placement moves them out; the floorplan
+  check in `scripts/signoff_all.sh` reads the placement and does not see
+  it;
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (24.9 ps against 40 ps);
 - flat timing (-27.4 ps of setup at SS and -0.1 ps of hold at FF, both
