@@ -17,41 +17,45 @@ proc clock_tap_means {} {
   return $means
 }
 
-set_propagated_clock [all_clocks]
-set balance_buffers 0
-for {set step 0} {$step < 40} {incr step} {
-  estimate_parasitics -placement
-  set means [clock_tap_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
-  if {$step == 0} {
-    set target $latest
-  }
-  utl::info FLW 980 [format "clock balance: step %d, tap means %.1f to %.1f ps" $step $earliest $latest]
-  if {$step == 0} {
+# Bring every tap whose registers' mean lies more than 9 ps before the target
+# up to it, a buffer at its input each step; returns the buffers added
+proc clock_balance_taps {target tag} {
+  set added 0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set means [clock_tap_means]
+    utl::info FLW 980 [format "clock balance: %s step %d, tap means %.1f to %.1f ps, target %.1f ps" $tag $step \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+    if {$step == 0 && $tag eq "taps"} {
+      dict for {tap mean} $means {
+        set inst [[ord::get_db_block] findInst $tap]
+        lassign [$inst getLocation] x y
+        utl::report [format "  %-16s at (%6.1f, %6.1f) input %6.1f ps, registers %6.1f ps" $tap \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [get_property [get_pins $tap/A] arrival_max_rise] $mean]
+      }
+    }
+    set early 0
     dict for {tap mean} $means {
+      if {$mean > $target - 9.0} continue
       set inst [[ord::get_db_block] findInst $tap]
       lassign [$inst getLocation] x y
-      utl::report [format "  %-16s at (%6.1f, %6.1f) input %6.1f ps, registers %6.1f ps" $tap \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [get_property [get_pins $tap/A] arrival_max_rise] $mean]
+      set name ${tap}_${tag}_$step
+      # Far-off taps take a whole repeater a step
+      set cell [expr {$mean < $target - 60.0 ? "BUFx24_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 540}]]] \
+        -buffer_name $name -net_name ${name}_net
+      incr added
+      incr early
     }
+    if {!$early} break
   }
-  set early 0
-  dict for {tap mean} $means {
-    if {$mean > $target - 9.0} continue
-    set inst [[ord::get_db_block] findInst $tap]
-    lassign [$inst getLocation] x y
-    set name ${tap}_balance_$step
-    # Far-off taps take a whole repeater a step
-    set cell [expr {$mean < $target - 60.0 ? "BUFx24_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 540}]]] \
-      -buffer_name $name -net_name ${name}_net
-    incr balance_buffers
-    incr early
-  }
-  if {!$early} break
+  return $added
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_buffers [clock_balance_taps [tcl::mathfunc::max {*}[dict values [clock_tap_means]]] balance]
 detailed_placement
 estimate_parasitics -placement
 set means [clock_tap_means]
@@ -90,5 +94,21 @@ for {set step 0} {$step < 12} {incr step} {
     -buffer_name $name -net_name ${name}_net
   incr root_buffers
 }
-detailed_placement
 utl::info FLW 983 "clock balance: $root_buffers buffers at the register tree's root"
+
+# Bring the taps outside the register tree level again
+# The taps of the registers outside the spine's band (the west reset
+# synchronizer) hang on the trunk from the clock pin, not under the register
+# tree's root, so the root's buffers above left them behind: in top run 11
+# the west reset synchronizer's register was clocked 70.0 ps before the mean
+# of the port registers at SS (sign-off's port-register skew, limit 56 ps),
+# after four root buffers. They are balanced again against the taps' latest
+# mean now.
+estimate_parasitics -placement
+set late_target [tcl::mathfunc::max {*}[dict values [clock_tap_means]]]
+set outlier_buffers [clock_balance_taps $late_target outlier]
+detailed_placement
+estimate_parasitics -placement
+set means [clock_tap_means]
+utl::info FLW 984 [format "clock balance: %d buffers after the root's, tap means %.1f to %.1f ps" $outlier_buffers \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]

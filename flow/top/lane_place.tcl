@@ -75,34 +75,60 @@ proc cut_rows {block x1 y1 x2 y2} {
 set count [cut_rows $block $x1 $y1 $x2 $y2]
 puts "lane_place: cut $count rows under the keep-out"
 
-# Cut the rows in the gaps between neighbouring lanes of a row
+# Cut the rows in the plain gaps between neighbouring lanes of a row
 # Above a lane the top has no horizontal layer, since the lanes block M2
 # to M6. Buffers that the placement repair strings along a long net were
 # legalized into these gaps at the height where the net crossed a lane, so
 # the net had to cross the lane (top run of commit 53b07cd: global route
 # overflow at the channel between lanes 5 and 6 grew from 11,443 to 17,903
-# gcells from the fifth to the tenth extra pass). With no rows in the gaps
-# every top cell stands in the spine or the strips, where the nets have
+# gcells from the fifth to the tenth extra pass). With no rows in these
+# gaps every top cell stands in the spine or the strips, where the nets have
 # tracks both ways. The soft blockages of the hook before global placement
 # did not bind the repair's buffers.
+#
+# Two kinds of gap keep their rows:
+# - The gap between lane columns 0 and 1 (44 um, for the monitor keep-out),
+#   which holds the relay registers of the lanes beside it. Top run 11 cut
+#   its rows too, and the detailed placement moved the 571 and 619 cells
+#   that the hooks had put there out to the nearest rows.
+# - The south row's channel between columns 2 and 3, up which the event
+#   output's 98 nets run 167 um from the merge in the spine to their pins.
+#   With no rows there, the repair could put no buffer along them, and in
+#   top run 11 each was one wire with up to 487 ps of slew at SS against
+#   320 ps (sign-off's slew check, 40 pins over).
 set lanes_by_row {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sav_lane"} continue
   set box [$inst getBBox]
   dict lappend lanes_by_row [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
+set plain_width [expr {round(($channel_width + 0.5) * $micron)}]
+set event_channel_x [expr {round(([lindex $column_x 3] - 1.0) * $micron)}]
 set gaps 0
+set cut_gaps 0
 set gap_rows 0
 dict for {row_y lanes} $lanes_by_row {
   set lanes [lsort -integer -index 0 $lanes]
   for {set i 1} {$i < [llength $lanes]} {incr i} {
     set left [lindex $lanes [expr {$i - 1}]]
     set right [lindex $lanes $i]
-    incr gap_rows [cut_rows $block [lindex $left 1] $row_y [lindex $right 0] [lindex $right 2]]
     incr gaps
+    set x1 [lindex $left 1]
+    set x2 [lindex $right 0]
+    set south [expr {$row_y < round($top_row_y * $micron)}]
+    if {$x2 - $x1 > $plain_width} {
+      puts [format "lane_place: rows kept in the %.2f um gap at x %.3f" [expr {($x2 - $x1) / double($micron)}] [expr {$x1 / double($micron)}]]
+      continue
+    }
+    if {$south && $x1 < $event_channel_x && $x2 > $event_channel_x} {
+      puts [format "lane_place: rows kept in the event output's channel at x %.3f" [expr {$x1 / double($micron)}]]
+      continue
+    }
+    incr gap_rows [cut_rows $block $x1 $row_y $x2 [lindex $right 2]]
+    incr cut_gaps
   }
 }
-if {$gaps != 6} {
-  error "lane_place: found $gaps gaps between lanes, expected 6"
+if {$gaps != 6 || $cut_gaps != 3} {
+  error "lane_place: found $gaps gaps between lanes with $cut_gaps to cut, expected 6 and 3"
 }
-puts "lane_place: cut $gap_rows rows in the $gaps gaps between lanes"
+puts "lane_place: cut $gap_rows rows in $cut_gaps of the $gaps gaps between lanes"
