@@ -59,10 +59,16 @@ export PRE_RESIZE_TCL = $(TOP_DIR)/top_pre_resize.tcl
 
 # Timing repair
 # Setup is repaired to 10 ps over the limit: flat timing of the routed
-# levels differs from the top's own view of the lanes by a few ps, and no
-# repair runs after global routing.
+# levels differs from the top's own view of the lanes by a few ps. The
+# repair after global routing works on the router's estimates; the timing
+# ECO (make top-timing) then swaps cells on the routed top's extraction.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 25 ps at FF: with 15 ps, top run 11's repair after
+# global routing left every input above it, and sign-off, on the routed
+# top's extraction, read -2.7 ps at desc_data[2535] (-3.8 ps on the lane
+# views of lane run 7 as make builds it) and -2.0 ps at a scan input, a
+# difference of 17 to 19 ps.
+export HOLD_SLACK_MARGIN = 25
 # Repair slew to 20% under the 320 ps limit, because extraction after
 # routing gives longer wires than the estimate that the repair sees; the
 # lane's sign-off run found 56 pins over the limit with no margin.

@@ -19,7 +19,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 TOP_CONFIG := flow/top/config.mk
 
-.PHONY: lane-abstract top top-synth top-floorplan top-gpl top-place top-cts top-route top-final
+.PHONY: lane-abstract top top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-timing
 
 # Lane views for the top, one OpenROAD session per corner
 # They come from the routed lane unless LANE_ODB names another database,
@@ -51,7 +51,7 @@ lane-abstract-run:
 
 # Top stages
 # The top starts from whatever lane views lane-abstract wrote last.
-top: top-final
+top: top-timing
 
 top-synth:
 	@test -f $(LANE_VIEWS)/sav_lane.lef || { echo "top-synth: no lane views, run make lane-abstract"; exit 1; }
@@ -71,7 +71,7 @@ top-gpl: top-floorplan
 	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-floorplan
-	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_pre_gpl.tcl flow/top/top_post_gpl.tcl flow/top/port_registers.tcl flow/top/top_pre_resize.tcl \
+	$(STAGE) top-place build/stamps/top-floorplan $(TOP_CONFIG) flow/top/top_pre_gpl.tcl flow/top/top_post_gpl.tcl flow/top/event_merge_place.tcl flow/top/port_registers.tcl flow/top/top_pre_resize.tcl \
 	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_FLOW) do-place
 
@@ -87,3 +87,38 @@ top-route: top-cts
 top-final: top-route
 	$(STAGE) top-final build/stamps/top-route $(TOP_CONFIG) flow/top/power_layer_rc.tcl -- \
 	  sh -c '$(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds'
+
+# Timing ECO on the routed top: cell swaps within their footprint, timed on
+# the routed top's extraction (flow/top/top_timing_eco.tcl). Its result is
+# the flow variant 'timing', whose final report and GDS the flow then makes
+# from it; sign-off reads that variant.
+TOP_TIMING_RESULTS = $(TOP_WORK)/results/asap7/sav_top/timing
+TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+top_libs = $(foreach vt,LVT RVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(TOP_LIB_GROUPS)))) \
+  $(LANE_VIEWS)/sav_lane_$(2).lib
+
+top-timing: top-final
+	$(STAGE) top-timing build/stamps/top-final flow/top/top_timing_eco.tcl flow/scripts/footprint_twins.tcl \
+	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_responses.sdc -- \
+	  $(MAKE) top-timing-run
+
+.PHONY: top-timing-run
+top-timing-run:
+	rm -rf $(TOP_TIMING_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/timing $(TOP_WORK)/reports/asap7/sav_top/timing \
+	  $(TOP_WORK)/objects/asap7/sav_top/timing
+	mkdir -p $(TOP_TIMING_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/timing
+	cp flow/top/top_timing_eco.tcl $(TOP_TIMING_RESULTS)/top_timing_eco.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_RESULTS) TOP_ECO_OUTPUT=$(TOP_TIMING_RESULTS) \
+	  TOP_FUNC_SDC=constraints/sav_top_func.sdc FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl \
+	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
+	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
+	  > $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log; exit 1; }
+	grep "top_timing_eco:" $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_TIMING_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_TIMING_RESULTS)/5_route.sdc
+	$(TOP_FLOW) FLOW_VARIANT=timing do-6_final.sdc do-6_report
+	$(TOP_FLOW) FLOW_VARIANT=timing do-gds

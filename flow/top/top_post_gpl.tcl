@@ -1,5 +1,6 @@
 # Top hook after global placement: port registers, then scan chains
 
+source [file join $::env(TOP_DIR) event_merge_place.tcl]
 source [file join $::env(TOP_DIR) port_registers.tcl]
 
 # Move the reg_req synchronizer into the spine

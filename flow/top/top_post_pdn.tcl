@@ -75,22 +75,49 @@ foreach net_name {VDD VSS} {
     }
   }
 
+  # Take out a near-edge stack only where its rail keeps a stack of this net
+  # within 20 um on either side. In the 11.7 um channels between lane
+  # columns both VDD stacks of the spine's rails stood within 2.5 um of a
+  # lane edge (x 310.08 and 320.08 um between lanes 5 and 6), and taking
+  # both out left 30 um of rail between stacks: top run 11's worst VDD drop
+  # (3.04% against 2%, at the clock tap buffers at x 316.9 um) sat there.
+  # The drop along a rail loaded evenly grows with the square of that
+  # span. Top run 10, with every stack in place, had its route markers only
+  # at lane 5's north-west corner, where this rule still takes the stack
+  # out.
+  set max_span [ord::microns_to_dbu 20.5]
   dict for {segment shapes} $stacks {
-    set has_far 0
+    # Group the segment's shapes into stacks by their x
+    set by_x [dict create]
     foreach shape $shapes {
-      if {![lindex $shape 1]} {
-        set has_far 1
-        break
-      }
+      lassign $shape sbox near
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      dict lappend by_x $x $shape
     }
-    foreach shape $shapes {
-      if {![lindex $shape 1]} continue
-      if {$has_far || $segment eq "none"} {
+    set xs [lsort -integer [dict keys $by_x]]
+    set remaining $xs
+    foreach x $xs {
+      set near 0
+      foreach shape [dict get $by_x $x] {
+        if {[lindex $shape 1]} { set near 1 }
+      }
+      if {!$near} continue
+      set others [lsearch -all -inline -not -exact $remaining $x]
+      set west ""
+      set east ""
+      foreach other $others {
+        if {$other < $x} { set west $other }
+        if {$other > $x && $east eq ""} { set east $other }
+      }
+      if {$segment ne "none" && ($west eq "" || $east eq "" || $east - $west > $max_span)} {
+        incr kept [llength [dict get $by_x $x]]
+        continue
+      }
+      foreach shape [dict get $by_x $x] {
         odb::dbSBox_destroy [lindex $shape 0]
         incr removed
-      } else {
-        incr kept
       }
+      set remaining $others
     }
   }
 }
