@@ -329,9 +329,13 @@ more than half a padding buffer before the latest tap's gets a buffer, and
 then the register tree's root gets buffers until the registers' median
 arrival lies at least the lane's own insertion delay (its registers' late
 median at SS, from the lane views) after the latest lane pin
-(``flow/top/clock_balance.tcl``). Last, each lane's pin gets a buffer and
-as many more as bring its registers level with the top's
-(``flow/top/lane_clock.tcl``).
+(``flow/top/clock_balance.tcl``). The few registers outside the spine's
+band (the west reset synchronizer, by its pin in the south strip) hang on
+taps of their own, fed from the trunk and not from the register tree's
+root, so the taps are balanced once more after the root's buffers: top run
+11 left the west reset synchronizer 70 ps before the port registers' mean
+at SS. Last, each lane's pin gets a buffer and as many more as bring its
+registers level with the top's (``flow/top/lane_clock.tcl``).
 
 The insertion delay is set by distance. A repeated clock wire costs about
 0.7 ps per um at SS, the farthest registers (the capture block's west
@@ -434,14 +438,15 @@ Top
        the way across, with 2 um clearance, and routes and relays below it
    * - Gaps between lanes 1 and 2, and 2 and 3
      - 12 um
-     - Plain channels
+     - Plain channels in the north row; in the south row the channel
+       between lanes 5 and 6 carries the clock trunk, and the one between
+       lanes 6 and 7 the event output's wires and their repeaters
    * - East strip
      - about 12 um
      - Verdict output registers and pins
    * - South strip
      - about 15 um
-     - Register port, reset synchronizers, event output registers, clock
-       and scan pins
+     - Register port, reset synchronizers, clock, scan and event pins
 
 The lanes sit in two rows of four. The top row (lanes 0 to 3, west to east)
 is placed R0 and the bottom row (lanes 4 to 7) MX, so that every lane's pins
@@ -477,7 +482,9 @@ descriptor pins lie at the lane ends beside it, and the relays of the pins
 within 30 um of the gap stand in it, in rows that start at the spine, each
 lane in its own half of the gap and nearest pin first
 (``flow/top/port_registers.tcl``). The rest of the gap carries the vertical
-routes. The other option, closing the south row's gaps to 12 um, would leave
+routes. The gap keeps its placement rows, which the floorplan cuts in the
+plain channels (``flow/top/lane_place.tcl``): in top run 11 it had none,
+and the detailed placement moved the relays out to the nearest rows. The other option, closing the south row's gaps to 12 um, would leave
 a 44 um strip at the row's east end with no function either, and it would
 move the south lanes off the north lanes' columns. The floorplan check
 reports every channel's width, cells and area share, and fails on a plain
@@ -490,7 +497,22 @@ straps, and its outline leaves M6 open between them, so a top built on its
 views also has M6 above a lane.) The capture registers stand in a block at
 the west end of the spine, in their pins' order from north to south, so
 that a wire from a pin runs along the west strip and a wire to a lane along
-the spine; the verdict output registers stand at their pins. That cut carries about 2,620 wires
+the spine; the verdict output registers stand at their pins.
+
+The event merge stands in the spine above the south row's channel between
+lanes 6 and 7, below which its pins lie. Its round-robin selection of eight
+lanes' buffered events into the output register is the top's longest path
+inside one cycle, so the merge's registers and the logic between them are
+gathered after global placement into one box, half full and 30 um tall,
+keeping the placer's order (``flow/top/event_merge_place.tcl``); the long
+wires then carry the stations' events into the lane buffers, register to
+register. In top run 11 each lane's buffer stood by its station, the
+selection spread over 370 um of the spine, and the path missed setup by
+27.4 ps at SS. The event output registers stay with the merge rather than
+in the south strip, because the selection into them is the critical path;
+the 98 wires from them to the pins run 167 um down the channel, which keeps
+its rows so that the repair can put repeaters on them (top run 11 had none
+there and 40 pins over the slew limit). That cut carries about 2,620 wires
 (2,576 descriptor wires plus clock, scan and reset). M2 (six free tracks a
 row), M4 and M6 give about 41 tracks per um at 70% use, so the spine needs at
 least 64 um. 75 um leaves room for the relay registers' pin access and the
@@ -514,6 +536,16 @@ cells have no M8 outside the lanes, so a rail whose first column lies 50 um
 inside the die leaves the west strip fed only along its M9 straps (3.6% of
 drop on VSS in top run 10, 2.05% with this array). At about 1.6 W/mm2 this
 pitch keeps the top's share under 2%; the power run checks it.
+
+The via stacks of the spine's rails that stand within 2.5 um of a lane's
+side edge are taken out after the grid is built
+(``flow/top/top_post_pdn.tcl``), since top run 10's only route markers sat
+under such a stack at lane 5's north-west corner. A stack stays where taking
+it out would leave more than 20 um of rail between its neighbours, or where
+its rail segment has no other: in the 11.7 um channels both VDD stacks of a
+rail stood within 2.5 um of an edge, and top run 11's worst VDD drop (3.04%
+at the clock tap buffers between lanes 5 and 6) sat on the 30 um of rail
+that their removal left.
 
 Layers and cells
 ----------------

@@ -84,9 +84,11 @@ top-route: top-cts
 	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) flow/top/top_pre_grt.tcl -- \
 	  $(TOP_FLOW) do-route
 
+# The routed top with its fill; the final report and GDS are made once,
+# on the timing ECO's result (top-timing)
 top-final: top-route
-	$(STAGE) top-final build/stamps/top-route $(TOP_CONFIG) flow/top/power_layer_rc.tcl -- \
-	  sh -c '$(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds'
+	$(STAGE) top-final build/stamps/top-route $(TOP_CONFIG) -- \
+	  sh -c '$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc'
 
 # Timing ECO on the routed top: cell swaps within their footprint, timed on
 # the routed top's extraction (flow/top/top_timing_eco.tcl). Its result is
@@ -100,7 +102,7 @@ top_libs = $(foreach vt,LVT RVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_,$(subst 
   $(LANE_VIEWS)/sav_lane_$(2).lib
 
 top-timing: top-final
-	$(STAGE) top-timing build/stamps/top-final flow/top/top_timing_eco.tcl flow/scripts/footprint_twins.tcl \
+	$(STAGE) top-timing build/stamps/top-final flow/top/top_timing_eco.tcl flow/scripts/footprint_twins.tcl flow/top/power_layer_rc.tcl \
 	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_responses.sdc -- \
 	  $(MAKE) top-timing-run
 

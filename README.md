@@ -172,7 +172,7 @@ ends with a line `N passed, N failed`. It took 27 minutes (1,592 s; 21 passed, 0
 | `make lane` | Lane from RTL to GDS (`build/flow`, then `build/lane_eco`), stage by stage: `lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-timing` |
 | `make lane-gpl` | Lane through global placement, as in CI |
 | `make lane-abstract` | Lane views for the top from the routed lane: LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF, SDC and GDS |
-| `make top` | Top from synthesis to GDS on the lane's views (`build/flow_top`), stage by stage: `top-synth` to `top-final` |
+| `make top` | Top from synthesis to GDS on the lane's views (`build/flow_top`), stage by stage: `top-synth` to `top-final`, then `top-timing`, the timing ECO on the routed top (footprint swaps timed on its extraction; flow variant `timing`, which sign-off reads) |
 | `make scan-sim-lane`, `make scan-sim-top` | Scan shift simulation through every chain of the layout netlists |
 | `make four-state` | Four-state reset simulation in Icarus |
 | `make sims-cases` | The two simulations on their bad inputs |
