@@ -803,3 +803,39 @@ cells, stitched the new flops into chains of 1,294, 1,294, 1,294 and 1,290,
 and reached the detailed route (14,361 markers after the first pass). It
 was stopped in the second pass, 52 minutes in, so that the top's checks
 could finish in the session, and it wrote no layout or stamp.
+
+Route on the make-built lane (session of commit 85fabb5)
+--------------------------------------------------------
+
+``make -f eco/eco.mk eco-src``, ``make -f eco/lane_eco.mk eco-synth`` and
+``make -f eco/lane_eco.mk eco-lane`` then ran whole on the same lane
+(commit 6b375a3, 8 threads, beside top run 12), from 11:33 to 13:52. The
+stage moved none of the 30,367 frozen cells, added 429 cells, touched 2,840
+nets and routed every signal net again from its guides. The detailed route
+ended with no marker (14,361, 2,788, 2,311, 704 at 80% of the fourth pass,
+97, 13, 13, 13 and 0 after the later passes). On the routed lane's own
+extraction the stage's report reads::
+
+    lane_eco: ECO lane, extracted
+    worst slack max -111.09
+    worst slack min 2.28
+    tns max -6243.90
+    lane_eco: 45 cells swapped from RVT to LVT
+    lane_eco: ECO lane after the swap
+    worst slack max -78.22
+    worst slack min 2.28
+    tns max -3854.09
+
+The estimate had read +24.3 ps. The worst path is not at the clock-gate
+enables that the estimate and the refusal reserve measure, but at the
+pending buffer's metadata write data: from ``u_pending.select_copy_q[3]``
+through the frozen hit logic (OA33, a buffer, AOI211, OA21, OR5, OR4, OR5,
+OR4, OA21, AND2, INV: 790 ps) into the refusal's select of each entry's
+write data (``eco_refusal_174_``, ``eco_refusal_342_``, the two buffers of
+``eco_refusal_learn_refused_n_select`` and one ``eco_refusal_select_*``
+AO22 a bit: 268 ps) to ``u_pending.entry_meta[204]``. The select net is new
+and reaches 256 AO22 cells: the estimate gives a new net no wire, and its
+two buffers alone take 96 ps once routed. So the estimate's margin does not
+hold for a new net of high fan-out, and the refusal term must not sit on
+the metadata write data's select; that is not changed here (open row
+``sav_lane_eco:slack``).

@@ -443,38 +443,68 @@ proc output_net {inst} {
   return NULL
 }
 
+# The next element of a scan chain after a net: the first scan_out port,
+# lane scan input or flop SI pin found through buffers, inverters and delay
+# cells, nearest first. A chain's net also feeds functional logic, and the
+# late change's layout put functional buffers on such nets, so the first
+# buffer among a net's loads need not be the chain's (the tracer that
+# followed it read three of the late change's four chains as broken, where
+# the scan shift simulation shifted all four).
+proc chain_step {net} {
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current depth
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        return [list out [$bterm getName]]
+      }
+    }
+    set through {}
+    foreach iterm [next_loads $current] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        set out [$inst findITerm "scan_out\[$index\]"]
+        if {$out ne "NULL"} { return [list lane [$out getNet]] }
+      }
+      if {$pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend through $inst
+      }
+    }
+    if {$depth < 8} {
+      foreach inst $through {
+        set out [output_net $inst]
+        if {$out ne "NULL"} { lappend queue [list $out [expr {$depth + 1}]] }
+      }
+    }
+  }
+  return {}
+}
+
 proc trace_chain {block start_net} {
   set net $start_net
   set flops 0
   set visited {}
   while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
     dict set visited [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-        return [list [$bterm getName] $flops]
-      }
-    }
-    set next NULL
-    foreach iterm [next_loads $net] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-        set out [$inst findITerm "scan_out\[$index\]"]
-        if {$out ne "NULL"} { set next [$out getNet] }
-        break
-      }
-      if {$pin eq "SI"} {
+    set step [chain_step $net]
+    switch -- [lindex $step 0] {
+      out { return [list [lindex $step 1] $flops] }
+      lane { set net [lindex $step 1] }
+      flop {
         incr flops
-        set next [output_net $inst]
-        break
+        set net [output_net [lindex $step 1]]
       }
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set next [output_net $inst]
-        break
-      }
+      default { set net NULL }
     }
-    set net $next
   }
   return [list "" $flops]
 }
