@@ -503,8 +503,8 @@ The event merge stands in the spine above the south row's channel between
 lanes 6 and 7, below which its pins lie. Its round-robin selection of eight
 lanes' buffered events into the output register is the top's longest path
 inside one cycle, so the merge's registers and the logic between them are
-gathered after global placement into one box, half full and 30 um tall,
-keeping the placer's order (``flow/top/event_merge_place.tcl``); the long
+gathered after global placement into one box, 40% full, 30 um tall and
+20 um above the spine's south edge, spread evenly in the placer's order (``flow/top/event_merge_place.tcl``); the long
 wires then carry the stations' events into the lane buffers, register to
 register. In top run 11 each lane's buffer stood by its station, the
 selection spread over 370 um of the spine, and the path missed setup by

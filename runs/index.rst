@@ -424,3 +424,23 @@ diagnosis and the fix.
      - not run
      - not read
      - Lane refusal ECO
+   * - Late change routed on lane run 7 as ``make lane-timing`` builds it (commit 6b375a3, ``make -f eco/lane_eco.mk eco-lane``)
+     - lane
+     - ECO layout and GDS; ``sav_lane_eco`` sign-off
+     - -78.2 (func SS, extracted, after 45 LVT swaps; -111.1 before them)
+     - -3.85
+     - +2.3 (FF)
+     - not run (guides of the frozen lane)
+     - 0 after 7 passes
+     - not read
+     - Lane refusal ECO
+   * - Top run 12: event merge gathered, gap and event channel rows, grid stacks, outlier clock taps, hold to 25 ps (commit 85fabb5)
+     - top
+     - detailed route, stopped
+     - +10.3 after the tree, +10.1 after the global route's repair (estimated)
+     - 0
+     - at the 25 ps margin (7,705 hold buffers after the tree, 139 endpoints repaired after the global route)
+     - 0
+     - 958 after 7 passes, 1,121 of the fifth pass's 1,156 at the event channel's mouth
+     - not read
+     - Top run 12

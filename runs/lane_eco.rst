@@ -812,8 +812,8 @@ Route on the make-built lane (session of commit 85fabb5)
 (commit 6b375a3, 8 threads, beside top run 12), from 11:33 to 13:52. The
 stage moved none of the 30,367 frozen cells, added 429 cells, touched 2,840
 nets and routed every signal net again from its guides. The detailed route
-ended with no marker (14,361, 2,788, 2,311, 704 at 80% of the fourth pass,
-97, 13, 13, 13 and 0 after the later passes). On the routed lane's own
+ended with no marker after seven passes (14,361, 2,788, 2,311, 97, 13,
+13 and 0). On the routed lane's own
 extraction the stage's report reads::
 
     lane_eco: ECO lane, extracted

@@ -10,8 +10,8 @@
 # A fence for global placement stopped the placer (GPL-0302: the region's
 # target density came out negative, as it counted the lanes' area), so the
 # merge is gathered here instead: its registers and the logic in their D
-# cones keep their placement's order but are mapped into one box, half
-# full and 30 um tall, above the event output's channel (its pins lie
+# cones keep their placement's order but are spread evenly over one box,
+# 40% full and 30 um tall, above the event output's channel (its pins lie
 # below, at the south edge). The long wires then carry the stations'
 # events into the buffers, with a whole cycle for them, and not the
 # selection. The detailed placement makes the cells legal.
@@ -77,7 +77,10 @@ proc ::event_merge_place::gather {} {
   set area_um2 [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
 
   # The box: centred over the channel between the third and fourth south
-  # lanes, 12 um above the spine's south edge, clear of the relay bands
+  # lanes, 20 um above the spine's south edge, which leaves the relay bands
+  # along lanes 6 and 7 (6 um) and the channel's mouth room for the event
+  # wires' repeaters (12 um in top run 12, where the route's markers
+  # gathered)
   set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set spine_low 1e12
   set south_lanes {}
@@ -95,23 +98,32 @@ proc ::event_merge_place::gather {} {
   set south_lanes [lsort -integer -index 0 $south_lanes]
   set channel_x [expr {([lindex $south_lanes 2 1] + [lindex $south_lanes 3 0]) / 2}]
   set height [ord::microns_to_dbu 30.0]
-  set width [expr {round($area_um2 / 0.5 / 30.0 * [$block getDbUnitsPerMicron])}]
+  set width [expr {round($area_um2 / 0.4 / 30.0 * [$block getDbUnitsPerMicron])}]
   set bx1 [expr {$channel_x - $width / 2}]
-  set by1 [expr {$spine_low + [ord::microns_to_dbu 12.0]}]
+  set by1 [expr {$spine_low + [ord::microns_to_dbu 20.0]}]
 
-  # Map the placement's spread (2% to 98% of the cells) onto the box
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set x_low [quantile $xs 0.02]
-  set x_high [quantile $xs 0.98]
-  set y_low [quantile $ys 0.02]
-  set y_high [quantile $ys 0.98]
-  set x_span [expr {max(1.0, double($x_high - $x_low))}]
-  set y_span [expr {max(1.0, double($y_high - $y_low))}]
+  # Spread the cells over the box by their rank along each axis, which keeps
+  # the placer's order but not its clusters. Top run 12 mapped the spread
+  # linearly: the lane buffers' clusters (one a station, in each row) then
+  # stood as stripes at 60 to 95% of the area of 10 um squares at y 180 to
+  # 200 um, and the detailed route left 1,121 markers there
+  # (runs/top_run12.rst).
+  set count [llength $members]
+  set by_x [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
+  set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 1]}]]
+  set rank_x [dict create]
+  set rank_y [dict create]
+  for {set k 0} {$k < $count} {incr k} {
+    dict set rank_x [lindex $by_x $k 0] $k
+    dict set rank_y [lindex $by_y $k 0] $k
+  }
+  set x_low [lindex $by_x 0 1]
+  set x_high [lindex $by_x end 1]
+  set y_low [lindex $by_y 0 1]
+  set y_high [lindex $by_y end 1]
   foreach inst $members {
-    lassign [$inst getLocation] x y
-    set fx [expr {min(1.0, max(0.0, ($x - $x_low) / $x_span))}]
-    set fy [expr {min(1.0, max(0.0, ($y - $y_low) / $y_span))}]
+    set fx [expr {[dict get $rank_x $inst] / double(max(1, $count - 1))}]
+    set fy [expr {[dict get $rank_y $inst] / double(max(1, $count - 1))}]
     $inst setLocation [expr {round($bx1 + $fx * ($width - 2000))}] [expr {round($by1 + $fy * ($height - 540))}]
   }
   utl::info FLW 941 [format "event merge placement: %d cells, %.0f um2, from x %.1f to %.1f and y %.1f to %.1f um into (%.1f, %.1f) to (%.1f, %.1f) um" \
