@@ -429,7 +429,7 @@ diagnosis and the fix.
      - ECO layout and GDS; ``sav_lane_eco`` sign-off
      - -78.2 (func SS, extracted, after 45 LVT swaps; -111.1 before them)
      - -3.85
-     - +2.3 (FF)
+     - +2.7 (FF, sign-off; +2.3 by the stage)
      - not run (guides of the frozen lane)
      - 0 after 7 passes
      - not read

@@ -839,3 +839,43 @@ two buffers alone take 96 ps once routed. So the estimate's margin does not
 hold for a new net of high fan-out, and the refusal term must not sit on
 the metadata write data's select; that is not changed here (open row
 ``sav_lane_eco:slack``).
+
+
+``sav_lane_eco`` sign-off on this layout (``signoff run
+signoff/sav_lane_eco.toml --record -j 3``, by hand with the steps of the
+ECO phase of ``scripts/signoff_all.sh``, 2 h 40 min beside top run 12)::
+
+    SIGNOFF FAIL sav_lane_eco (not signed off): 23 passed; failed: rtl, routing, drc, lvs; open: equiv, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+- routing, drc and lvs failed only on their open rows from lane run 4's
+  ECO, which had become stale ("nothing fails under the pending row"): the
+  router check, the DRC deck (38 of 187 windows) and the LVS trace find
+  nothing. The rows are removed.
+- slack: ``fail setup/func/SS: -0.078221 ns``, as above; 60 of 10,967
+  endpoints miss, by 3.854 ns in all. Hold is +2.7 ps at FF.
+- equiv: one register undecided, ``u_regs.bind_bucket[3]`` (ten points on
+  lane run 4's ECO).
+- rtl: ``1573 of 5169 registers' next states differ from the RTL:
+  u_pending.writeback_select, s3_bucket[0], ...`` and ``383 of 525 macro
+  inputs differ``; ``9 registers of the RTL have no partner:
+  u_pending.select_q[2], ...`` and ``4 registers of the final netlist have
+  no partner: u_pending.writeback_select[0], ...``. The same check passed
+  on lane run 4's ECO. Since the equivalence check of this netlist against
+  the patched RTL's own synthesis leaves one register open, the difference
+  lies between the check's reading of the RTL and that synthesis; the cause
+  was not found in the session.
+- frozen, macros, placement, grid, bench, coverage, mutants, gatesim,
+  power (37.53 mW), ir, clocks, electrical, sdc and the rest pass.
+
+The floorplan check's step in the ECO phase (``scripts/check_floorplan.tcl``
+with the frozen DEF) first read three of the four chains of this layout as
+broken (``scan_in[0] ends after 73 flops``, ``[2]`` after 638, ``[3]``
+after 18), while ``make scan-sim-lane`` on the same database shifted all
+four (1,294, 1,294, 1,294 and 1,290 flops, no mismatch). The tracer
+followed the first buffer among a chain net's loads, and the ECO had put
+functional buffers on such nets. It now takes the first SI pin, lane scan
+input or scan_out port found behind buffers, inverters and delay cells,
+nearest first: the check then reads 4 complete chains of 4. Run by hand on
+a copy of the layout with the SI pin of ``u_classifier.g_rule[22].value[24]``
+cut, it fails (``scan_in[1] ends after 1205 flops without reaching
+scan_out``, ``FAIL scan_chains 3 complete of 4 started``).

@@ -20,7 +20,7 @@ namespace eval ::event_merge_place {
 }
 
 # The merge's named cells and the logic in the D cones of its registers,
-# back to any register, port or lane
+# back to any register, port buffer or lane
 proc ::event_merge_place::members {} {
   variable block
   set members [dict create]
@@ -44,6 +44,15 @@ proc ::event_merge_place::members {} {
       set inst [$driver getInst]
       set master [$inst getMaster]
       if {[dict exists $members $inst] || [$master isSequential] || [$master isBlock]} continue
+      # A port's own buffer stays by its pin (evt_ready's, whose cone reaches
+      # the output register's enable)
+      set at_port 0
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+          set at_port 1
+        }
+      }
+      if {$at_port} continue
       dict set members $inst 1
       foreach input [$inst getITerms] {
         if {[$input isInputSignal]} { lappend frontier $input }

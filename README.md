@@ -15,20 +15,24 @@ power-grid and scan scripts.
 ![Routed lane of lane run 7 as `make lane-timing` builds it (commit 70a1200): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane is: `make lane-timing` builds
-lane run 7 to its final layout, which passes sign-off. The top is not:
-top run 11, the first top on the signed-off lane, routed with no marker and
-cut its worst setup miss from -139.1 ps to -27.4 ps, but its grid left
-eight short VSS rails floating, so it has no GDS and no verdict. `make signoff` ran
-whole once, on commit 4137c3a (`runs/make_signoff.rst`), on lane run 4 and
-top run 10; its top figures are superseded below where top run 11 has one.
+lane run 7 to its final layout, which passes sign-off. The top is not: no
+top has a whole sign-off run on that lane. Top run 11 routed with no marker
+but has no GDS, since its grid left eight short VSS rails floating; its
+figures below come from a sign-off run of the checks that need no GDS. Top
+run 12, built with the fixes those figures called for, was stopped in its
+detailed route with 923 markers at the event output's channel mouth, so it
+has no routed layout. `make signoff` ran whole once, on commit 4137c3a
+(`runs/make_signoff.rst`), on lane run 4 and top run 10; its top figures
+are superseded below where top run 11 has one.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 7 as `make lane-timing` builds it (commit 70a1200; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +24.9 ps at SS, hold +4.2 ps at FF (`runs/lane_run7.rst`) |
+| `sav_top`, top run 12 (commit 85fabb5) | no verdict: detailed route stopped after 8 passes, 923 markers | (`runs/top_run12.rst`) |
 | `sav_top`, top run 11 (commit 70a1200; `signoff run --only` the checks that need no GDS) | no verdict (partial run) | failed: grid (VSS cut off); open: slack, electrical, ir, clocks; passed: placement, parasitics, corners, power, and routing and sdc, whose stale open rows were then removed (`runs/top_run11.rst`) |
 | `sav_top`, top run 10 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
-| `sav_lane_eco` (`make signoff` on 4137c3a, lane run 4) | SIGNOFF FAIL, 24 checks passed | failed: drc (corner spacing where the late change was routed); open: slack, routing, lvs, equiv |
-| `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels |
+| `sav_lane_eco`, the late change routed on lane run 7 as `make lane-timing` builds it (commit 6b375a3) | SIGNOFF FAIL, 23 checks passed | failed: rtl (1,573 of 5,169 registers' next states differ from the patched RTL, cause not found), and routing, drc and lvs only because their open rows from lane run 4 had become stale (no route or DRC marker, no short; rows removed); open: slack (-78.2 ps at SS), equiv (1 register undecided) (`runs/lane_eco.rst`) |
+| `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels; not run since |
 
 Lane run 7 (`runs/lane_run7.rst`) feeds the pending-write buffer's bypass
 multiplexers from ten kept copies of the entry select, and its clock tree
@@ -45,22 +49,37 @@ distribution, relay registers kept per station, the event merge's skid
 registers, the repair after the global route and the lanes' M7 straps. Its
 setup at SS went from -139.1 ps at 1,097 endpoints (top run 10) to -27.4 ps
 at 44, hold from -103.8 ps to -2.7 ps at FF, and slew from 276 pins over
-the limit to 40. The grid hook that takes out via stacks beside the lanes'
-side edges also took the only stack of eight short VSS rails, so VSS is cut
-off there and its IR drop was not computed; the hook is fixed and the
-floorplan stage now checks both supplies, but no top has been built with
-it. Static drop on VDD reads 3.04% against 2%, but without the lanes'
-current, which this partial run left out.
+the limit to 40. Static drop on VDD read 3.04% against 2%, without the
+lanes' current, which that partial run left out.
+
+Top run 12 (`runs/top_run12.rst`) took each of those misses to its cause:
+the 44 um gap and the event output's channel keep their placement rows
+(relay registers stay in the gap, and the 98 event wires get repeaters);
+the event merge is gathered after global placement above its channel,
+since its selection had spread over 370 um of the spine; the grid hook
+keeps a via stack where taking it out would leave over 20 um of rail (run
+11's VDD hot spot) or none; the clock taps outside the register tree are
+balanced again after the root's buffers (run 11's west reset synchronizer,
+70 ps early); hold is repaired to 25 ps; and a new last stage, `make
+top-timing`, swaps cells on the routed top for their footprint twins, timed
+on its extraction. Run 12 reached +10.1 ps of setup and no overflow at the
+global route, but its detailed route stalled at 923 markers where the
+gathered merge's cells stood in stripes at up to 95% of the area at the
+channel's mouth. The gathering now spreads them evenly at 40%, which no
+run has tried yet. On run 11's layout the timing ECO stage read -27.4 ps as
+sign-off did and its swaps alone reached -19.5 ps.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
-(`eco/`, `runs/lane_eco.rst`). The duplicate is now formed beside the hit
-and the refusal enters the clock-gate enables' own gates, so that its
-estimate on the signed-off lane leaves setup at +24.3 ps, within 0.6 ps of
-the frozen lane. It has not been routed on lane run 7, and its equivalence
-check was left undecided in untouched hash logic on earlier netlists. Its
-function was reviewed case by case (`doc/design_review.rst`, Late change).
-The RTL is frozen (`runs/rtl_freeze.rst`); each change since is recorded
-there with its reason.
+(`eco/`, `runs/lane_eco.rst`). It now has a layout on the signed-off lane:
+no frozen cell moved, 429 cells added, and its route of every signal net
+left no marker. But its setup misses by 78.2 ps at SS, where its estimate
+had read +24.3 ps: the refusal also selects the pending buffer's metadata
+write data, a new net of 256 loads that the estimate gave no wire.
+Equivalence leaves one register's next state undecided
+(`u_regs.bind_bucket[3]`, against ten points before). Its function was
+reviewed case by case (`doc/design_review.rst`, Late change). The RTL is
+frozen (`runs/rtl_freeze.rst`); each change since is recorded there with
+its reason.
 
 Hand-off views for both levels come from `make handoff`, and the
 integration notes are in `doc/integration.rst`.
@@ -69,7 +88,8 @@ integration notes are in `doc/integration.rst`.
 
 Figures name the run that made them (records in `runs/`). Lane figures
 come from lane run 7 as `make lane-timing` built it on commit 70a1200, and
-top figures from top run 11 (commit 70a1200), unless a row says otherwise.
+top figures from top run 11 (commit 70a1200), unless a row names top run
+12 (commit 85fabb5), which did not finish its detailed route.
 Rows marked top run 10 come from the whole `make signoff` run on commit
 4137c3a, on lane run 4 and top run 10.
 
@@ -80,7 +100,7 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Lane cells | planned 24,000, at most 48,000 | 24,290 after synthesis | lane sign-off (`size`) |
 | Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
-| Plain channels between lanes | at most 12 um | four of six channels 11.664 um, plain; the gap between lane columns 0 and 1 (44.06 um, both rows) holds 479 and 486 cells after global placement, and none in the final layout | top run 11, floorplan check on its global placement and final database |
+| Plain channels between lanes | at most 12 um | three of six channels 11.664 um and plain; the south row's channel between lanes 6 and 7 holds the event wires' 224 repeaters, and the gap between lane columns 0 and 1 (44.06 um, both rows) 764 and 849 cells (top run 11's final layout had none there) | top run 12, floorplan check after the global route's repair (the detailed route moves no cell) |
 | Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +32.6 ps, hold at the 12 ps margin (2,845 hold buffers) | lane run 7 (commit fc8bb2d) |
 | Lane global and detailed route | no overflow, no violation | 0 and 0; the timing ECO stage's new route of every signal net 0 markers | lane run 7 |
 | Lane setup and hold, both modes, SS and FF, extracted | met | setup +24.9 ps at SS, hold +4.2 ps at FF (before the timing ECO stage -19.7 ps and -1.3 ps) | lane sign-off |
@@ -90,9 +110,9 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Lane power, workload at TT | none stated | 37.45 mW | lane sign-off |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `scripts/signoff_all.sh lane` on commit 70a1200 |
 | Slack reserved for the refusal | 40 ps at SS (the plan's target) | 24.9 ps at the interface-ID clock-gate enables; over 100 ps on every other path that the term extends | `scripts/refusal_slack.tcl` after the lane sign-off |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +6.2 ps after repair, hold at the 15 ps margin (3,732 hold buffers) | top run 11 |
-| Top global route | no overflow | 0; after its repair setup +3.6 ps, hold +15.0 ps | top run 11 |
-| Top detailed route | no violation | 0 markers after 19 passes (2 h 31 min); sign-off's router check passes | top run 11 |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps after repair, hold at the 25 ps margin (7,705 hold buffers); top run 11: +6.2 ps, 15 ps margin, 3,732 | top run 12 |
+| Top global route | no overflow | 0 (1.84 m); after its repair setup +10.1 ps, hold +24.9 ps; top run 11: 0, +3.6 ps, +15.0 ps | top run 12 |
+| Top detailed route | no violation | top run 11: 0 markers after 19 passes (2 h 31 min), sign-off's router check passes; top run 12: 923 markers after 8 passes (2 h 46 min), stopped | top runs 11 and 12 |
 | Top setup and hold, both modes, SS and FF, extracted | met | setup -27.4 ps at SS (44 endpoints, -0.50 ns), output evt_valid -24.0 ps; hold -2.7 ps at FF (2 endpoints) | top run 11 (`--only`) |
 | Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 1 of 2,881 port registers over (`u_west_reset_sync.rst_out_n`, 70.0 ps before the mean at SS); clock slew passes; 40 pins over the slew limit at SS, worst 487 ps | top run 11 (`--only`) |
 | Top supplies in one piece | each net in one piece | VSS: 208 pins and shapes cut off on eight short rails | top run 11 (`--only`) |
@@ -101,7 +121,7 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Top power, workload at TT | none stated | 54.76 mW for the top's own cells, since each lane reads 0 W in this partial run (top run 10: 355.99 mW with each lane at 37.79 mW) | top run 11 (`--only`) |
 | Flat timing across the hierarchy, extracted | met | func SS setup -27.4 ps (the event merge), hold +9.7 ps; func FF setup +225.6 ps, hold -0.1 ps (input desc_data[2535]); across a lane boundary +195.0 and +64.2 ps at SS, +538.0 and +9.4 ps at FF; shift hold +9.7 ps (SS) and -0.1 ps (FF) (top run 10: -190.6 and -140.5 ps at SS) | `scripts/flat_timing.tcl` on top run 11 and the signed-off lane |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 565.7 to 670.0 ps at SS, farthest port register 70.0 ps from the mean (the west reset synchronizer, 2 over); across the hierarchy 72.5 ps (SS) and 65.9 ps (FF), 2 over; the lane alone passes (21.8 ps); top run 10 had 209.4 and 238.9 ps | `scripts/clock_tree.tcl` on top run 11 and the signed-off lane |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | estimate on lane run 7 as signed off: setup +24.3 ps at SS with no LVT swap, hold +4.2 ps at FF, 0 of 30,367 frozen cells moved, scan shift passes; not routed on lane run 7. On lane run 4 (second layout, commit c3df21e): setup -49.1 ps, 598 corner-spacing markers, sav_lane_eco and sav_top_eco SIGNOFF FAIL | `runs/lane_eco.rst` |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | on lane run 7 as signed off: 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS after 45 LVT swaps (estimate +24.3 ps), hold +2.7 ps at FF in sign-off, scan shift passes through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops; `sav_lane_eco` SIGNOFF FAIL, 23 checks passed (rtl failed; routing, DRC and LVS clean); equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
 | SLVT share | at most 25% at each level | 0 of 28,383 lane cells, 0 of 54,427 top cells (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` in `make signoff` on commit 4137c3a |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
@@ -121,29 +141,31 @@ handoff`) and integration notes (`doc/integration.rst`), and the scripts of
 the project's own checks (floorplan, channels, ECO macro placement and
 scan, SLVT share, flat timing, clock tree latency and skew, the refusal's
 reserved slack, the lane pin order, scan shift and four-state simulations,
-well taps), each seen to fail on a bad input (`scripts/check_cases.sh`).
+well taps), each seen to fail on a bad input (`scripts/check_cases.sh`;
+the floorplan check's scan-chain tracer, rewritten in this session, was
+seen to fail by hand, on the late change's layout with one scan input cut,
+`runs/lane_eco.rst`).
 `scripts/grid_check.tcl` measures the two grid rules that top run 9's DRC
 run broke in a database, and the DRC deck of a sign-off run stays the
 judge.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top: VSS cut off in top run 11 (fixed in the flow, not yet built),
-  its setup (-27.4 ps) and hold (-2.7 ps) misses, 40 pins over the slew
-  limit, IR drop on VDD (3.04%) and VSS (not computed), one port register 70.0 ps from the mean, the
-  `lvs` wells item as a `tool:` row, and a whole sign-off run;
-- the gap between lane columns 0 and 1, which holds relay registers after
-  global placement and none in the final layout, because the floorplan
-  cuts its rows and the detailed placement moves them out; the floorplan
-  check in `scripts/signoff_all.sh` reads the placement and does not see
-  it;
+- the top: no routed top on the signed-off lane has passed a whole
+  sign-off run. Top run 12's detailed route stalled at 923 markers at the
+  event channel's mouth (the gathering that caused it is changed, untried).
+  Top run 11's figures stand for the rest: setup -27.4 ps and hold
+  -2.7 ps, 40 pins over the slew limit, IR drop on VDD 3.04% without the
+  lanes' current and VSS not computed, one port register 70.0 ps from the
+  mean, the `lvs` wells item as a `tool:` row;
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (24.9 ps against 40 ps);
 - flat timing (-27.4 ps of setup at SS and -0.1 ps of hold at FF, both
   inside the top) and the clock tree check (the west reset synchronizer,
-  70 ps from the mean) across the hierarchy;
-- the late change: its route on lane run 7, its equivalence check, and the
-  top on its views;
+  70 ps from the mean) across the hierarchy, on top run 11;
+- the late change: setup -78.2 ps at the metadata write data's refusal
+  select, one register undecided in its equivalence check, and the top on
+  its views (`sav_top_eco`);
 - the top's use of the lane's input budgets (`doc/integration.rst`, Port
   budgets): in top run 10 the descriptor inputs take 606 ps outside the
   lane against the lane's 250 ps;
@@ -164,7 +186,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 27 minutes (1,592 s; 21 passed, 0 failed) on a clean clone of commit 3169ddc with an empty HOME, run at the lowest priority on 15 cores beside top run 11's checks; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents, the open list, this file, and the default lane database of two check scripts (the clock tree check and the pin order), which CI's bad-input cases do not read.
+ends with a line `N passed, N failed`. It took 21 minutes (1,271 s; 21 passed, 0 failed) on a clean clone of commit c460526 with an empty HOME, run at the lowest priority on 15 cores beside the late change's sign-off run and a top placement; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents, the open list, this file, and the top's event-merge placement hook, which CI does not run (CI takes the top through synthesis only).
 
 | Make target | What it builds |
 |---|---|
