@@ -444,3 +444,13 @@ diagnosis and the fix.
      - 958 after 7 passes, 1,121 of the fifth pass's 1,156 at the event channel's mouth
      - not read
      - Top run 12
+   * - Top run 13 (trial): the event merge spread by rank at 40%, 20 um above the spine's edge (commit cae5794)
+     - top
+     - clock tree and repair
+     - +10.5 (after the tree, estimated)
+     - 0
+     - at the 25 ps margin (8,072 hold buffers)
+     - not run
+     - not run
+     - not read
+     - Top run 12

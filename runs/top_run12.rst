@@ -147,3 +147,25 @@ VSS cut-off (PSM-0069), and the flow's GDS step on the variant wrote the
 GDS. Two faults found on the way were fixed before the run: the worst-slack
 reader took a list of path groups as one path (STA-2201), and the hold
 swaps read a path after a swap had cleared it (a crash).
+
+Top run 13, placement and clock tree only
+-----------------------------------------
+
+With the cores free again, ``make top-place`` and ``make top-cts`` ran on
+commit cae5794 (the gathering by rank at 40%, 20 um above the spine's
+edge; synthesis and floorplan as in run 12), to see the placement before
+the next session routes it::
+
+    [INFO FLW-0941] event merge placement: 7450 cells, 1160 um2, from x 140.0 to 533.5 and y 1.5 to 250.8 um into (381.7, 197.1) to (478.4, 227.1) um
+
+In the detailed placement's database the cell area in 10 um squares stays
+at or under 62% inside the box, and the channel's mouth below it (y 180 to
+200 um) reads 7 to 29% against run 12's 60 to 95%. After the tree and its
+repair, setup is +10.5 ps by the flow's estimate (worst at
+``u_reg_core.core_rdata[30]``, no longer the event merge) and hold is at
+the 25 ps margin with 8,072 hold buffers. The spread's y range reached
+1.5 um because evt_ready's port buffer, whose cone reaches the output
+register's enable, had been counted in the merge and moved into the box;
+the hook now leaves a port's own buffer by its pin (commit f19d1b3), which
+changes the placement stage's input, so the next ``make`` places the top
+again. Run 13 was not routed.

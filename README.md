@@ -65,8 +65,10 @@ top-timing`, swaps cells on the routed top for their footprint twins, timed
 on its extraction. Run 12 reached +10.1 ps of setup and no overflow at the
 global route, but its detailed route stalled at 923 markers where the
 gathered merge's cells stood in stripes at up to 95% of the area at the
-channel's mouth. The gathering now spreads them evenly at 40%, which no
-run has tried yet. On run 11's layout the timing ECO stage read -27.4 ps as
+channel's mouth. The gathering now spreads them evenly at 40%, higher in
+the spine: a trial to the clock tree (top run 13, not routed) reads at most
+62% of the area in any 10 um square there and +10.5 ps of setup after the
+tree. On run 11's layout the timing ECO stage read -27.4 ps as
 sign-off did and its swaps alone reached -19.5 ps.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
