@@ -243,17 +243,23 @@ class Lane:
         self.ordered = ordered
         self.position = {index: order for order, index in enumerate(ordered)}
 
-    def simulate(self, source_value, forced_nets=None, forced_pins=None):
+    # A gated pin reads its net through an AND and an OR mask, as a new gate
+    # in front of that pin would give it
+    def simulate(self, source_value, forced_nets=None, forced_pins=None, gated_pins=None):
         values = {"1'b1": ONES, "1'b0": ZEROS}
         for net, source in self.sources.items():
             values[net] = source_value(source)
         forced_nets = forced_nets or {}
         forced_pins = forced_pins or {}
+        gated_pins = gated_pins or {}
         for index in self.ordered:
             gate = self.gates[index]
             local = {"ONE": ONES, "ZERO": ZEROS}
             for pin, net in gate["inputs"].items():
                 local[pin] = forced_pins.get((gate["name"], pin), values.get(net, ZEROS))
+                if (gate["name"], pin) in gated_pins:
+                    and_mask, or_mask = gated_pins[(gate["name"], pin)]
+                    local[pin] = (local[pin] & and_mask) | or_mask
             values[gate["net"]] = forced_nets.get(gate["net"], eval(gate["code"], {}, local))
         return values
 
@@ -625,7 +631,7 @@ def cone(lane, net, stop_nets=()):
 
 # Prove that the AND of some nets, each plain or inverted, equals the RTL
 # function over the registers and SRAM outputs, with ABC
-def prove(lane, literals, build, copies, work):
+def prove(lane, literals, build, copies, work, sensitive=None):
     symbolic = Symbolic()
     reference = build(Terms(symbolic, copies))
     names = {}
@@ -638,8 +644,13 @@ def prove(lane, literals, build, copies, work):
         return names[current]
 
     lines = []
-    gates = sorted({index for net, _ in literals for index in cone(lane, net)}, key=lambda index: lane.position[index])
-    used = {net for net, _ in literals}
+    # A sensitive pin (gate, pin) also ANDs in where that gate's output
+    # depends on the pin
+    nets = [net for net, _ in literals]
+    if sensitive:
+        nets += list(lane.gates[sensitive[0]]["inputs"].values())
+    gates = sorted({index for net in nets for index in cone(lane, net)}, key=lambda index: lane.position[index])
+    used = set(nets)
     for index in gates:
         used.update(lane.gates[index]["inputs"].values())
     for current in sorted(used):
@@ -666,6 +677,16 @@ def prove(lane, literals, build, copies, work):
     declarations = [f"  wire {name};" for name in names.values()]
     ports = ", ".join(f"input {name}" for name in symbolic.inputs.values())
     formed = " & ".join(variable(net) if plain else f"~{variable(net)}" for net, plain in literals)
+    if sensitive:
+        gate = lane.gates[sensitive[0]]
+
+        def with_pin(value):
+            text = gate["text"]
+            for pin, input_net in gate["inputs"].items():
+                text = re.sub(rf"\b{pin}\b", value if pin == sensitive[1] else variable(input_net), text)
+            return text.replace("ONE", "1'b1").replace("ZERO", "1'b0")
+        high, low = with_pin("1'b1"), with_pin("1'b0")
+        formed = f"({formed}) & (({high}) ^ ({low}))"
     compare = f"({formed}) ^ {reference}"
     verilog = "\n".join([f"module miter({ports}{', ' if ports else ''}output bad);"] + declarations + lines +
                         symbolic.lines + [f"  assign bad = {compare};", "endmodule", ""])
@@ -809,9 +830,11 @@ def main():
     failures = []
 
     # Check the two terms that come by register name
+    register_nets = {}
     for name, register in (("learn_take", "s4_learn_take"), ("any_hit", "s4_any_hit")):
         data = lane.registers[register]
         net = [n for n, pins in lane.loads.items() if (data, "D") in pins][0]
+        register_nets[name] = net
         reference = term_function(terms, name)
         if not np.array_equal(signature[net], reference):
             failures.append(f"the D input of {register} ({net}) is not {name} on the random patterns")
@@ -962,40 +985,88 @@ def main():
         fold_gates.append((gate["name"], late_pins, early_pins[0][1]))
     say(f"{len(fold_gates)} clock-gate enables take the duplicate in their own AND")
 
-    values = lane.simulate(stimulus, forced_nets={**late, **folds})
-    wrong = [(net, kind, name) for net, kind, name in lane.endpoints if kind != "port"
-             and not re.match(r"^s4_(command_result|event_kind)\[", name)
-             and not np.array_equal(values.get(net, ZEROS), withheld.get(net, ZEROS))]
+    def differing(values):
+        return [(net, kind, name) for net, kind, name in lane.endpoints if kind != "port"
+                and not re.match(r"^s4_(command_result|event_kind)\[", name)
+                and not np.array_equal(values.get(net, ZEROS), withheld.get(net, ZEROS))]
 
-    # An endpoint that the late gates miss takes a copy of its logic from
-    # entry_available onward, with entry_available held off, through a
-    # select that only the refusal drives. The refusal then comes last.
-    fanout = set()
-    stack = [net for net, _ in available_roots]
-    while stack:
-        for load in lane.loads.get(stack.pop(), []):
-            index = gate_of.get(load)
-            if index is not None and index not in fanout:
-                fanout.add(index)
-                stack.append(lane.gates[index]["net"])
-    clones = set()
-    for net, kind, name in wrong:
-        clones |= set(cone(lane, net)) & fanout
-    held_off = lane.simulate(stimulus, forced_nets={net: ZEROS if plain else ONES for net, plain in available_roots})
-    selected = []
-    for net, kind, name in wrong:
-        chosen = (refused & held_off[net]) | (~refused & values[net])
-        if not np.array_equal(chosen, withheld[net]):
-            stop(f"{name} differs from withholding entry_available even with its copied logic")
-        if kind == "register":
-            selected.append((lane.registers[name], "D", net))
-        elif kind == "gate":
-            selected.append((name, "ENA", net))
-        else:
-            selected.append((*name.split("/"), net))
-    clone_cells = sorted({lane.gates[index]["name"] for index in clones})
-    say(f"{len(wrong)} endpoints that the late gates miss take copies of {len(clone_cells)} cells: "
-        + ", ".join(sorted(name for _, _, name in wrong)[:6]) + (" and more" if len(wrong) > 6 else ""))
+    values = lane.simulate(stimulus, forced_nets={**late, **folds})
+    wrong = differing(values)
+    if wrong:
+        say(f"{len(wrong)} endpoints differ after the late gates: "
+            + ", ".join(sorted(name for _, _, name in wrong)[:6]) + (" and more" if len(wrong) > 6 else ""))
+
+    # Gate the no-hit parts of the update terms at the pins where they reach
+    # the endpoints that the late gates miss. Synthesis shares the insert
+    # term's no-hit part with the clear of the age fields (insert or refresh)
+    # ahead of the entry-available term, so those fields see the insert
+    # before the late gates. Where a pin's part holds only without a hit
+    # whenever the gate's output depends on it, the duplicate refuses it as
+    # the refusal would, and the duplicate comes well before the refusal.
+    # Each pin is proved so with ABC and simulated against withholding
+    # entry_available at every endpoint.
+    hit_net = register_nets["any_hit"]
+    hit = signature[hit_net]
+    late_drivers = {lane.driver[net] for net in late_tree if net in lane.driver}
+    reached = {}
+    for net, _, _ in wrong:
+        for index in cone(lane, net):
+            reached[index] = reached.get(index, 0) + 1
+    candidates = []
+    for index in reached:
+        gate = lane.gates[index]
+        if index in late_drivers:
+            continue
+        for pin, net in gate["inputs"].items():
+            if net in late_tree or net in folds or net not in lane.driver \
+                    or not np.array_equal(values[net], signature[net]):
+                continue
+            local = {"ONE": ONES, "ZERO": ZEROS}
+            for other, source in gate["inputs"].items():
+                local[other] = values.get(source, ZEROS)
+            local[pin] = ONES
+            high = eval(gate["code"], {}, local)
+            local[pin] = ZEROS
+            sensitive = high ^ eval(gate["code"], {}, local)
+            for plain in (True, False):
+                value = signature[net] if plain else ~signature[net]
+                if not np.any(value & hit & sensitive) and np.any(value & refused & sensitive):
+                    candidates.append((reached[index], depth.get(gate["net"], 0), gate["name"], pin, net, plain))
+    parts = {}
+    gated_pins = {}
+    tried = 0
+    for _, _, name, pin, net, plain in sorted(candidates, reverse=True):
+        if not wrong or tried == 40:
+            break
+        tried += 1
+        mask = (~duplicate, ZEROS) if plain else (ONES, duplicate)
+        trial_pins = {**gated_pins, (name, pin): mask}
+        trial = lane.simulate(stimulus, forced_nets={**late, **folds}, gated_pins=trial_pins)
+        left = differing(trial)
+        if not set(left) < set(wrong):
+            continue
+        problem = prove(lane, [(net, plain), (hit_net, True)], lambda t: "1'b0", copies, work,
+                        sensitive=(gate_of[(name, pin)], pin))
+        if problem:
+            say(f"{name}/{pin} puts {len(wrong) - len(left)} endpoints right, but its part was not proved "
+                f"free of the hit: {problem}")
+            continue
+        say(f"no-hit part {describe([(net, plain)])} at {name}/{pin} gated by the duplicate, "
+            f"{len(wrong) - len(left)} endpoints right, proved free of the hit")
+        parts.setdefault((net, plain), []).append((name, pin))
+        gated_pins = trial_pins
+        values = trial
+        wrong = left
+
+    # A select after the late logic would put the refusal last on these
+    # endpoints, where it missed setup by 78 ps on lane run 7, so a lane
+    # that needs one is not fitted
+    if wrong:
+        stop(f"the endpoints that the late gates miss have no pin before them with a part free of the hit "
+             f"({len(wrong)}: " + ", ".join(sorted(name for _, _, name in wrong)[:6])
+             + (" and more" if len(wrong) > 6 else "") + ")")
+    say(f"{sum(len(loads) for loads in parts.values())} pins of {len(parts)} no-hit parts gated, "
+        "every endpoint as with entry_available withheld")
 
     with open(arguments.output, "w") as handle:
         handle.write("# Stage-3 terms found by lane_terms.py\n")
@@ -1008,11 +1079,10 @@ def main():
         entries = " ".join("{{" + odb_name(inst) + "} {" + " ".join(late_pins) + "} " + early_pin + "}"
                            for inst, late_pins, early_pin in fold_gates)
         handle.write(f"set found_fold_gates [list {entries}]\n")
-        entries = " ".join("{" + odb_name(inst) + "}" for inst in clone_cells)
-        handle.write(f"set found_clone_cells [list {entries}]\n")
-        entries = " ".join("{{" + odb_name(inst) + "} " + pin + " " + tcl_net(lane, net) + "}"
-                           for inst, pin, net in selected)
-        handle.write(f"set found_selected_pins [list {entries}]\n")
+        entries = " ".join("{" + tcl_net(lane, net) + f" {1 if plain else 0} {{"
+                           + " ".join("{{" + odb_name(inst) + "} " + pin + "}" for inst, pin in loads) + "}}"
+                           for (net, plain), loads in sorted(parts.items()))
+        handle.write(f"set found_insert_parts [list {entries}]\n")
     say(f"wrote {arguments.output}")
 
 

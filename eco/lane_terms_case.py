@@ -19,14 +19,18 @@ def main():
     arguments = parser.parse_args()
 
     removed_nets = []
+    connections = {}
     with open(arguments.case) as handle:
         for line in handle:
             words = line.split()
             if not words or words[0].startswith("#") or words[0] == "expect":
                 continue
-            if words[0] != "remove" or len(words) != 2:
+            if words[0] == "remove" and len(words) == 2:
+                removed_nets.append(words[1])
+            elif words[0] == "connect" and len(words) == 4:
+                connections.setdefault(words[1], {})[words[2]] = words[3]
+            else:
                 sys.exit(f"lane_terms_case: unparsed line in {arguments.case}: {line.strip()}")
-            removed_nets.append(words[1])
 
     # Remove each net's driver and every gate that only it uses
     lane = lane_terms.Lane(arguments.netlist, lane_terms.read_liberty(arguments.liberty))
@@ -54,10 +58,19 @@ def main():
     kept = []
     for statement in text.split(";"):
         match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", statement)
-        if match and not match.group(1) in ("module", "input", "output", "wire", "assign") and \
-                lane_terms.net_name(match.group(2)) in removed:
-            continue
+        if match and not match.group(1) in ("module", "input", "output", "wire", "assign"):
+            name = lane_terms.net_name(match.group(2))
+            if name in removed:
+                continue
+            for pin, net in connections.pop(name, {}).items():
+                reference = net if re.fullmatch(r"\w+", net) else f"\\{net} "
+                statement, count = re.subn(rf"\.{pin}\((?:[^()]*)\)", lambda _: f".{pin}({reference})", statement)
+                if count != 1:
+                    sys.exit(f"lane_terms_case: {name} has no pin {pin} in {arguments.netlist}")
+                print(f"lane_terms_case: {name}/{pin} connected to {net}")
         kept.append(statement)
+    if connections:
+        sys.exit(f"lane_terms_case: no instance {', '.join(connections)} in {arguments.netlist}")
     with open(arguments.output, "w") as handle:
         handle.write(";".join(kept))
     print(f"lane_terms_case: wrote {arguments.output} without {len(removed)} gates")

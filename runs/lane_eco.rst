@@ -22,7 +22,8 @@ You can stop the script early with ``ECO_STEP`` in its environment:
 ``netlist`` writes the edited netlist (``netlist.v``) and stops before
 placement, and ``estimate`` stops after the global route and reports timing
 twice, first with parasitics estimated from the global route and then with
-the sign-off parasitics put back on the frozen nets.
+the sign-off parasitics on the frozen nets and a placement estimate on every
+net that the ECO made or connected anew.
 
 ``make -f eco/lane_eco.mk eco-synth`` synthesizes the patched RTL in
 ``build/eco/src`` alone into ``build/eco/lane/synth`` and copies the netlist
@@ -879,3 +880,203 @@ nearest first: the check then reads 4 complete chains of 4. Run by hand on
 a copy of the layout with the SI pin of ``u_classifier.g_rule[22].value[24]``
 cut, it fails (``scan_in[1] ends after 1205 flops without reaching
 scan_out``, ``FAIL scan_chains 3 complete of 4 started``).
+
+Refusal at the age fields (lane run 7)
+--------------------------------------
+
+The routed layout above misses setup at 60 write-data pins of the pending
+buffer's metadata registers. They are the age fields (bits 11 to 15) of ways
+0, 2 and 3 in each of the four entries. The refusal reached them through an
+AO22x2 select (``eco_refusal_select_*``) after the frozen update logic, from
+a net of 60 loads behind two buffers.
+
+The select was needed, because no clock gate blocks the write. The
+``entry_meta`` registers of entry *i* are clocked by
+``u_pending.g_entry[i].meta_clk``, whose enable is ``update_possible &
+target[i]``. The patch leaves that enable as it is, and the ECO folds the
+duplicate only into the 16 enables of the interface-ID gates
+(``u_iid_gate``), not into the four metadata gates. Every learn raises
+``update_possible``, so a refused learn writes ``update_meta`` into its
+target entry (the entry that holds its bucket, or else the lowest free
+one). In the patched RTL that word is the entry's own word, since a refused
+learn has no hit, so no refresh, and its insert term takes
+``~learn_duplicate``. The frozen netlist clears the age of way *w* when
+``(learn | insert) & entry_available & (way_hit[w] | way_free[w] &
+~any_hit)``, and synthesis formed the no-hit part of that clear apart from
+the insert terms that the late gates refuse. Without the select, a refused
+learn with an entry available therefore clears the age of the lowest invalid
+way of its target entry, where that way is 0, 2 or 3. Way 1's fields were
+already right after the late gates. The host can read that word
+(*Penang-SAV interface*, Requests on one resource) and the equivalence check
+compares every D pin, so the difference is real.
+
+The refusal now enters where the insert term's no-hit part meets the clear.
+``eco/lane_terms.py`` looks, in the cones of the endpoints that the late
+gates miss, for a gate pin whose net holds only without a hit wherever the
+gate's output depends on that pin. There the duplicate refuses the part as
+the refusal would, and the duplicate is ready well before the hit. Each pin
+is proved with ABC (the part, the hit and the gate's dependence on the pin
+never hold together) and simulated against withholding ``entry_available``
+at every endpoint. On lane run 7 it finds three pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - No-hit part
+     - Pin gated
+     - Endpoints put right
+   * - 0
+     - ``_07657_`` (AND3x1)
+     - ``_26048_/A2`` (OAI21x1)
+     - 20
+   * - 2
+     - ``_22761_`` (OA211x2)
+     - ``_25780_/A2`` (OA211x2)
+     - 20
+   * - 3
+     - ``_07699_`` (OA211x2)
+     - ``_26107_/A1`` (OA211x2)
+     - 20
+
+``eco/lane_eco.tcl`` puts an AND2x2 (``eco_refusal_gate_part_*``) in front of
+each pin. The three take the duplicate from their own INVx2 of its
+complement, which has about 60 ps to spare, so that they add no load to the
+no-duplicate net that the clock-gate enables wait for. The copies of 47
+cells, the two held-off ties, the 60 selects and their four buffers are
+gone. The finder now stops where an endpoint would still need a select
+(``tests/cases/lane_terms_hit_in_part.txt``, below).
+
+Estimate of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate gave the new nets no wire. OpenSTA drops every parasitic of a
+corner when it reads a SPEF file, so reading the sign-off parasitics for the
+frozen nets also dropped the global-route estimate of the new ones. On the
+routed layout, ``eco_refusal_learn_refused_select_net_buffered`` read 29.6 fF
+of pins and no wire after ``read_spef``, and a second ``read_spef`` drops the
+first in the same way. The estimate step now writes the placement estimate
+(``estimate_parasitics -placement -spef_file``) and, for each corner, copies
+the sign-off SPEF file with every changed net replaced by its estimate in
+the sign-off file's units (``estimate_SS.spef``, ``estimate_FF.spef``). The
+changed nets are those that the route step takes as touched, without the
+frozen nets that it only clears over new cells (483 on lane run 7). The
+step stops if a changed net of two pins or more has no estimate.
+
+To see that the estimate now shows the miss, the structure as routed (the
+script before this change) was run to its estimate with the new parasitics.
+It finds the routed lane's worst endpoint::
+
+    _30213_/Y (INVx1_ASAP7_75t_R)                                  1144.09
+    eco_refusal_343_/Y (INVx1_ASAP7_75t_L)                         1271.87
+    eco_refusal_learn_refused_select/Y (BUFx4f_ASAP7_75t_L)        1304.11
+    eco_refusal_learn_refused_select_net_buffer/Y (BUFx6f_ASAP7_75t_L) 1359.77  35.76 fF
+    eco_refusal_select_31/Y (AO22x2_ASAP7_75t_L)                   1408.26
+    u_pending.entry_meta[204]$_DFF_P_/D                            1409.48   -67.13 (VIOLATED)
+
+Results
+~~~~~~~
+
+All runs are on lane run 7 as ``make lane-timing`` built it, with the
+sign-off parasitics of ``build/signoff_keep/sav_lane``. The estimates come
+from ``make -f eco/lane_eco.mk eco-lane-run ECO_STEP=estimate
+LANE_ECO_THREADS=2`` with ``LANE_ECO_DIR`` outside the repository (4 to 5 min
+each). The row of the select with the changed nets estimated is the script
+before this change with the new estimate step, run by hand with the target's
+environment. Setup is at SS and hold at FF, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup before swaps
+     - LVT swaps
+     - Setup after swaps
+     - Hold before and after swaps
+     - Cells added
+   * - Frozen lane, sign-off parasitics
+     - +24.86
+     - none
+     - +24.86
+     - +4.19
+     - none
+   * - Select at the write data, estimate with the sign-off SPEF read last
+       (commit 1560a83)
+     - +24.30
+     - 0
+     - +24.30
+     - +4.19
+     - not recorded
+   * - Select at the write data, routed (commit 6b375a3), the ECO's own
+       extraction and sign-off
+     - -111.09
+     - 45
+     - -78.22 (60 endpoints, TNS -3,854)
+     - +2.28, +2.7 at sign-off
+     - 429
+   * - Select at the write data, estimate with the changed nets estimated
+     - -67.13 (``entry_meta[204]``), TNS -3,261.7
+     - 16
+     - -37.53, TNS -1,483.8
+     - +1.42, -1.56
+     - 429
+   * - Gated parts on the no-duplicate net, same estimate
+     - -3.06 (enable of entry 0, way 1)
+     - 16
+     - +9.47
+     - +1.42, -1.56
+     - 319
+   * - Gated parts through their own inverter (the repository's script),
+       same estimate
+     - -1.69 (``entry_valid[0]``), TNS -1.7
+     - 14
+     - +9.47
+     - +1.42, -1.56
+     - 320
+
+No frozen cell moved in any run (0 of 30,367). In the repository's script
+the worst path through a refusal cell is the one into ``entry_valid[0]``, from
+``g_iid_macro[2]`` through the hit and the update enable's gate
+(``eco_refusal_gate_update_0``, OA21x2), which this change does not touch.
+The worst path through the no-duplicate net has +3.95 ps, the one through
+the duplicate +63.37 ps, and every metadata register at least +54.85 ps. After the swaps the worst setup path is the
+``evt_ready`` input into ``u_events.evt_data[87]``, under the flow's SDC.
+
+The worst hold path in both estimates is a frozen scan link,
+``u_pending.g_entry[0].g_way[1].way_iid[32]`` to the SI pin of
+``u_pending.entry_meta[211]`` (+4.19 ps is the frozen lane's worst, on
+another path). The swaps include the clock gate of that register
+(``u_iid_gate.u_gate`` of entry 0, way 1, ICGx1 to LVT), whose enable ends
+the worst setup path, and its clock then comes 3 ps earlier, which gives
+-1.56 ps. Why the link reads +1.42 ps before the swaps was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the repository's script
+     - Result
+   * - Finder's proofs and simulation (in the run)
+     - 12 of 12 terms, 9 late gates, 16 folds, 3 no-hit parts proved, every
+       endpoint as with ``entry_available`` withheld
+   * - ``eco-terms-case`` with ``tests/cases/lane_terms_hit_in_part.txt``
+       (way 0's part replaced by the no-match term of ways 0 and 1)
+     - fail, as it should: ``the endpoints that the late gates miss have no
+       pin before them with a part free of the hit (20: ...)``
+   * - ``eco-compare`` of the netlist written from ``estimate.odb`` against
+       ``build/eco/lane/eco_synth.v``
+     - pass, 5,956 points on 32,768 patterns
+   * - ``eco-compare-case`` with ``tests/cases/lane_compare_part_ungated.txt``
+       (way 0's clear reading its ungated part)
+     - fail, as it should: 20 ``u_pending.entry_meta[*]`` points differ
+   * - The merge of an estimate without one of the named nets (by hand, on
+       the routed layout's estimate)
+     - the net is returned as missing, which stops the script
+
+The route step, sign-off, the ``equiv`` check and the scan shift
+simulation were not run on this netlist, so there is no routed figure. The
+estimate takes no coupling and no detour of the route, and on the routed
+lane the structure with the select came about 40 ps below this estimate
+(-78.22 against -37.53 after the swaps), so +9.47 ps is not a routed margin.
+``make -f eco/lane_eco.mk eco-terms-case`` with its own case file
+(``lane_terms_missing_term.txt``) stops before the finder on this lane,
+because lane run 7 has no net named ``u_binding.way_sub_match[1]``.
