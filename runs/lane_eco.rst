@@ -1050,7 +1050,7 @@ another path). The swaps include the clock gate of that register
 the worst setup path, and its clock then comes 3 ps earlier, which gives
 -1.56 ps. Why the link reads +1.42 ps before the swaps was not traced.
 The swaps now leave clock gates alone. Run again to its estimate (same
-command, commit after b7d848e), the ECO makes 13 swaps and reads +8.17 ps of
+command, commit 3238214), the ECO makes 13 swaps and reads +8.17 ps of
 setup at SS and +1.42 ps of hold at FF, with 0 frozen cells moved.
 
 .. list-table::
