@@ -454,3 +454,13 @@ diagnosis and the fix.
      - not run
      - not read
      - Top run 12
+   * - Top run 13: the event merge spread by rank, port buffers by their pins (flow of commit 07210fb)
+     - top
+     - detailed route, timing ECO stage, sign-off
+     - +20.5 (func SS, sign-off, after 20 LVT swaps; -30.4 before them, +12.3 after the global route's repair, estimated)
+     - 0
+     - -6.3 (FF, sign-off; 8,089 hold buffers after the tree)
+     - 0
+     - 1 after 18 passes (M3 spacing under the west strip's VSS stack); sign-off's router check 8,196 corner-spacing places where the timing stage's extraction had dropped the router's patches
+     - not read
+     - Top run 13

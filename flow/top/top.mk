@@ -51,7 +51,7 @@ lane-abstract-run:
 
 # Top stages
 # The top starts from whatever lane views lane-abstract wrote last.
-top: top-timing
+top: top-repair
 
 top-synth:
 	@test -f $(LANE_VIEWS)/sav_lane.lef || { echo "top-synth: no lane views, run make lane-abstract"; exit 1; }
@@ -98,6 +98,7 @@ TOP_TIMING_RESULTS = $(TOP_WORK)/results/asap7/sav_top/timing
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
   SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+TOP_FILL_CELLS = $(foreach vt,R L,$(addsuffix ASAP7_75t_$(vt),FILLERxp5_ FILLER_ DECAPx1_ DECAPx2_ DECAPx4_ DECAPx6_ DECAPx10_))
 top_libs = $(foreach vt,LVT RVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(TOP_LIB_GROUPS)))) \
   $(LANE_VIEWS)/sav_lane_$(2).lib
 
@@ -117,10 +118,45 @@ top-timing-run:
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
+	  > $(TOP_WORK)/logs/asap7/sav_top/timing/top_extraction.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/timing/top_extraction.log; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_RESULTS) TOP_ECO_OUTPUT=$(TOP_TIMING_RESULTS) \
+	  TOP_ECO_SPEF=$(TOP_TIMING_RESULTS)/top_timing_eco.spef \
+	  TOP_FUNC_SDC=constraints/sav_top_func.sdc FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl \
+	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
+	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
 	  > $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log 2>&1 \
 	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log; exit 1; }
-	grep "top_timing_eco:" $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log
+	grep "top_timing_eco:" $(TOP_WORK)/logs/asap7/sav_top/timing/top_extraction.log $(TOP_WORK)/logs/asap7/sav_top/timing/top_timing_eco.log
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_TIMING_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_TIMING_RESULTS)/5_route.sdc
 	$(TOP_FLOW) FLOW_VARIANT=timing do-6_final.sdc do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=timing do-gds
+
+# Repair of the last hold misses and route markers on the swapped top, with
+# every other net's wiring kept (flow variant 'repair', which sign-off reads)
+TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/sav_top/repair
+
+top-repair: top-timing
+	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl -- \
+	  $(MAKE) top-repair-run
+
+.PHONY: top-repair top-repair-run
+top-repair-run:
+	rm -rf $(TOP_REPAIR_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/repair $(TOP_WORK)/reports/asap7/sav_top/repair \
+	  $(TOP_WORK)/objects/asap7/sav_top/repair
+	mkdir -p $(TOP_REPAIR_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/repair
+	cp flow/top/top_repair.tcl $(TOP_REPAIR_RESULTS)/top_repair.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_REPAIR_INPUT=$(TOP_TIMING_RESULTS) TOP_REPAIR_OUTPUT=$(TOP_REPAIR_RESULTS) \
+	  TOP_REPAIR_MARKERS=$(TOP_WORK)/reports/asap7/sav_top/base/5_route_drc.rpt TOP_FUNC_SDC=constraints/sav_top_func.sdc \
+	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
+	  FAST_LIB_FILES="$(call top_libs,FF,fast)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_repair.tcl \
+	  > $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log; exit 1; }
+	grep "top_repair:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPAIR_RESULTS)/5_route.sdc
+	$(TOP_FLOW) FLOW_VARIANT=repair do-6_final.sdc do-6_report
+	$(TOP_FLOW) FLOW_VARIANT=repair do-gds

@@ -40,16 +40,21 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 file mkdir $output
-if {[info exists ::env(TOP_ECO_SPEF)]} {
-  # A trial on a database already extracted
-  file copy -force $::env(TOP_ECO_SPEF) $output/top_timing_eco.spef
-  say "took the parasitics of $::env(TOP_ECO_SPEF)"
-} else {
+# Extraction orders each net's wiring again and drops the router's patches
+# from it, and a database written after it streamed 8 wires short of itself
+# (top run 13). So the extraction runs in a session of its own, which writes
+# only the SPEF file, and the swaps in a second one that reads it.
+if {![info exists ::env(TOP_ECO_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $output/top_timing_eco.spef
   say "extracted the routed top into $output/top_timing_eco.spef"
+  exit
 }
+if {[file normalize $::env(TOP_ECO_SPEF)] ne [file normalize $output/top_timing_eco.spef]} {
+  file copy -force $::env(TOP_ECO_SPEF) $output/top_timing_eco.spef
+}
+say "took the parasitics of $::env(TOP_ECO_SPEF)"
 proc read_parasitics {} {
   foreach corner {slow typical fast} {
     read_spef -corner $corner $::output/top_timing_eco.spef

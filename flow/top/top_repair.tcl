@@ -1,0 +1,358 @@
+# Top repair on the routed top
+#
+# The last few hold misses at FF and the detailed route's last markers are
+# mended here, after the timing stage's swaps, with the routed wiring of
+# every other net kept. Nets over the slew limit on the extraction are
+# repaired by the resizer, and a register input under the hold margin gets a
+# delay cell beside its register. A cell whose pin the router could reach only
+# beside a supply via stack (the markers between a signal and a supply) is
+# moved along its row to where its pins are clear of the stacks. The nets of
+# the new and moved cells are then routed again, and the router checks them
+# against the wiring that stays.
+
+set platform $::env(PLATFORM_DIR)
+set input $::env(TOP_REPAIR_INPUT)
+set output $::env(TOP_REPAIR_OUTPUT)
+set hold_margin [expr {[info exists ::env(TOP_REPAIR_HOLD_MARGIN)] ? $::env(TOP_REPAIR_HOLD_MARGIN) : 8.0}]
+set setup_margin 10.0
+
+proc say {message} {
+  puts "top_repair: $message"
+}
+
+# Read the swapped top with its extraction, at the three sign-off corners
+source $platform/liberty_suppressions.tcl
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $input/6_1_fill.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc read_parasitics {} {
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $::input/top_timing_eco.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+source $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+proc least_slack {paths} {
+  set least ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+proc path_slack {delay corner pin} {
+  return [least_slack [find_timing_paths -path_delay $delay -corner $corner -to $pin]]
+}
+
+proc hold_slack {pin} {
+  set fast [path_slack min fast $pin]
+  set typical [path_slack min typical $pin]
+  if {$typical ne "" && ($fast eq "" || $typical < $fast)} {
+    return $typical
+  }
+  return $fast
+}
+
+# Read the detailed route's markers
+proc read_markers {file} {
+  set markers {}
+  set nets {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend nets [string map {\\ {}} $name]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+        -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $type $nets [list $x0 $y0 $x1 $y1] $layer]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|cellName)} $line]} {
+      error "top_repair: unparsed line in $file: $line"
+    }
+  }
+  close $in
+  return $markers
+}
+set markers [read_markers $::env(TOP_REPAIR_MARKERS)]
+say "[llength $markers] markers in $::env(TOP_REPAIR_MARKERS)"
+
+# Start the incremental global route before any edit
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M5-M7
+global_route -start_incremental
+remove_fillers
+set new_cells {}
+set touched [dict create]
+
+# Supply via stacks between M2 and M4, as boxes
+set stacks {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[regexp {^(VIA23|VIA34)} [$via getName]]} {
+        lappend stacks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc overlaps {a0 a1 b0 b1} {
+  return [expr {$a0 < $b1 && $b0 < $a1}]
+}
+
+# Find free sites in the cell's row, clear of every supply via stack,
+# nearest first
+proc clear_place {inst} {
+  global block stacks
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set row_stacks {}
+  foreach stack $stacks {
+    lassign $stack sx0 sy0 sx1 sy1
+    if {[overlaps $sy0 $sy1 $y0 $y1]} {
+      lappend row_stacks [list $sx0 $sx1]
+    }
+  }
+  set row_cells {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [overlaps [$other_box yMin] [$other_box yMax] $y0 $y1]} {
+      lappend row_cells [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set row_box ""
+  foreach row [$block getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate yMin] == $y0 && [$candidate xMin] <= [$box xMin] && [$candidate xMax] >= [$box xMax]} {
+      set row_box $candidate
+    }
+  }
+  if {$row_box eq ""} {
+    return ""
+  }
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set origin [$box xMin]
+  for {set offset $step} {$offset < 200 * $step} {incr offset $step} {
+    foreach x [list [expr {$origin - $offset}] [expr {$origin + $offset}]] {
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+      set clear 1
+      foreach span [concat $row_stacks $row_cells] {
+        if {[overlaps $x [expr {$x + $width}] {*}$span]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
+# Markers: move the cell whose pin meets a supply, and route the nets again
+set moved 0
+foreach marker $markers {
+  lassign $marker type nets bbox layer
+  set signals [lsearch -all -inline -not -regexp $nets {^(VDD|VSS)$}]
+  foreach name $signals {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "top_repair: net $name of a marker is not in the design"
+    }
+    dict set touched $net 1
+  }
+  if {[llength $signals] != 1 || [llength $nets] != 2} continue
+
+  # Take the signal's cell nearest the marker
+  lassign $bbox x0 y0 x1 y1
+  set mx [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+  set my [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+  set nearest ""
+  set nearest_distance ""
+  foreach iterm [[$block findNet [lindex $signals 0]] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set distance [expr {max(0, [$box xMin] - $mx, $mx - [$box xMax]) + max(0, [$box yMin] - $my, $my - [$box yMax])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "" || $nearest_distance > $dbu} {
+    say "marker at ($x0, $y0) on $layer: no cell of [lindex $signals 0] within 1 um, its nets are routed again only"
+    continue
+  }
+  set x [clear_place $nearest]
+  if {$x eq ""} {
+    error "top_repair: no free place clear of the supply stacks for [$nearest getName] in its row"
+  }
+  set from [lindex [$nearest getLocation] 0]
+  $nearest setLocation $x [lindex [$nearest getLocation] 1]
+  incr moved
+  foreach iterm [$nearest getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+  say [format "%s at a %s marker moved from x %.3f to %.3f um, clear of the supply stacks" \
+    [$nearest getName] $type [expr {double($from) / $dbu}] [expr {double($x) / $dbu}]]
+}
+say "$moved cells moved clear of supply stacks"
+
+# Slew: repair the nets near the limit on the extracted top
+# Sign-off's own extraction read 10 pins over the limit at SS on top run 13
+# where the resizer, on this one, found 4 nets, so it repairs down to 90% of
+# the limit. Every cell that it adds or resizes is legalized below, and its
+# nets are routed again.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+set resized 0
+set buffered 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]} {
+    if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    incr resized
+  } else {
+    incr buffered
+  }
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+say "repair of slew and capacitance: $buffered cells added, $resized resized"
+
+# Hold: delay cells at register inputs
+# Each register input under the margin at FF or TT gets the smallest delay
+# cell that meets it, as long as the endpoint keeps the setup margin at SS.
+set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_pins {}
+foreach corner {fast typical} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      say "output [get_full_name $pin] under the hold margin is left to its budget"
+      continue
+    }
+    if {[lsearch -exact $hold_pins $pin] < 0} {
+      lappend hold_pins $pin
+    }
+  }
+}
+foreach pin $hold_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set register [$iterm getInst]
+  set before [hold_slack $pin]
+  set net [$iterm getNet]
+  set label [string map {[ _ ] {} . _ $ {} / _ \\ {}} [$register getName]]_[[$iterm getMTerm] getName]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_masters 0]] top_repair_hold_$label]
+  set delayed [odb::dbNet_create $block top_repair_hold_${label}_out]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  set sta_inst [get_cells [$inst getName]]
+  set chosen ""
+  foreach master $hold_masters {
+    replace_cell $sta_inst $master
+    set hold [hold_slack $pin]
+    set setup [path_slack max slow $pin]
+    if {$hold >= $hold_margin && ($setup eq "" || $setup >= $setup_margin)} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "top_repair: no delay cell gives [get_full_name $pin] its hold margin and keeps its setup margin"
+  }
+  lappend new_cells $inst
+  dict set touched $net 1
+  dict set touched $delayed 1
+  say [format "%s: %s, hold %.1f ps before, %.1f ps after, setup %.1f ps" [get_full_name $pin] $chosen \
+    $before [hold_slack $pin] [path_slack max slow $pin]]
+}
+say "[llength $hold_pins] register inputs under $hold_margin ps of hold at FF or TT"
+
+# Legalize the new and resized cells with every other cell held in place
+if {[llength $new_cells]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Check the placement without fill
+# The router sees no fill, as in the flow's own detailed route, and the fill
+# goes in after it.
+check_placement
+
+# Route the touched nets again beside the wiring that stays
+dict for {net unused} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+say "[dict size $touched] nets routed again"
+if {[dict size $touched]} {
+  detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1
+  say "[llength [read_markers $output/top_repair_drc.rpt]] markers after the repair"
+} else {
+  close [open $output/top_repair_drc.rpt w]
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $output/6_1_fill.odb
+say "wrote $output/6_1_fill.odb"

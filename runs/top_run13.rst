@@ -1,0 +1,174 @@
+Top run 13: the spread event merge, routed and signed off
+=========================================================
+
+Top run 13 is top run 12 with the event merge spread by rank at 40% in a
+box 20 um above the spine's south edge (``flow/top/event_merge_place.tcl``),
+and with the port buffers left by their pins. It is built on the lane as
+``make lane-timing`` builds it (lane run 7, signed off), from the lane views
+that ``make lane-abstract`` wrote with the lane sign-off run's parasitics.
+``make top`` ran on commit 07210fb with 12 threads. Synthesis and the
+floorplan were current from run 12, so the run started at placement.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Placement
+     - 7 min
+     - ``event merge placement: 7449 cells, 1160 um2, from x 140.0 to 533.5
+       and y 119.2 to 250.8 um into (381.7, 197.1) to (478.4, 227.1) um``;
+       relay registers in the gap as in run 12
+   * - Clock tree and repair
+     - 12 min
+     - 8,220 registers under 33 taps, 37 balance buffers, 5 at the register
+       root, 34 after them (tap means 755.1 to 768.9 ps); setup +10.3 ps
+       after repair; 8,089 hold buffers at the 25 ps margin
+   * - Global route and repair
+     - 16 min
+     - no overflow (1.79 m of wire); 230 slew violations; 56 setup
+       endpoints repaired to +12.3 ps; 154 hold buffers
+   * - Detailed route
+     - 1 h 57 min
+     - 20,254 markers after the first pass, then 4,803, 3,942, 193, 19,
+       16, 16, then 2 for seven passes, 6, and 1 after each of the last
+       three (18 passes; run 12: 26,099, 9,303, 8,114, 2,237, 1,564, 1,156,
+       958, 923 when stopped)
+   * - Timing ECO (``make top-timing``)
+     - 17 min
+     - extracted: setup -30.4 ps at SS (6 endpoints), hold -5.7 ps at FF;
+       20 cells swapped from RVT to LVT, setup +20.5 ps; hold unchanged
+       (no LVT cell on the two paths)
+
+The floorplan check on the database after the global route's repair::
+
+    PASS  channel 162,252        44.06 um wide, y 252.18 to 414.18, 761 cells, 2.2% of 5552 um2 (g_lane\[0\].u_lane | g_lane\[1\].u_lane), holds cells
+    PASS  channel 424,15         11.66 um wide, y 15.12 to 177.12, 223 cells, 2.0% of 1890 um2 (g_lane\[6\].u_lane | g_lane\[7\].u_lane), holds cells
+    PASS  scan_chains            9 complete of 9 started (target 9)
+
+The spread merge cured run 12's stall. No marker of the fifth pass lies
+at the event channel's mouth, and the route converged in about the time of
+run 11.
+
+The last marker
+~~~~~~~~~~~~~~~
+
+The one marker left is an M3 spacing between ``net31343`` (the scan
+enable of the west capture block) and VSS::
+
+    violation type: Metal Spacing
+        srcs: net:net31343 net:VSS
+        bbox = (5.9760, 179.7890) - (5.9940, 179.8030) on Layer M3
+
+It stood in every report from the fifth pass on. The flop
+``desc_capture_data[2269]`` sits under the west strip's VSS via stack
+(x 5.88 to 6.28 um, at each VSS rail), and its SE pin's only M2 shape runs
+along the rail under the stack, so the router's access via lands 14 nm from
+the stack's M3 pad.
+
+Sign-off of the timing ECO's result
+-----------------------------------
+
+``scripts/signoff_all.sh``'s top steps ran on this layout (flow variant
+``timing``) with ``SIGNOFF_JOBS=9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +20.5 ps at SS (run 11: -27.4 ps); hold -6.3 ps at FF (3
+       endpoints) and -1.0 ps at TT (1), all inputs ``desc_data`` into the
+       west capture block (``desc_capture_data[2295]`` the worst)
+   * - electrical
+     - 10 pins over 320 ps at SS (run 11: 40), the worst 350.7 ps at
+       ``desc_capture_data[2036]/D`` behind the hold buffer ``hold54940``,
+       and two scan links (``QN`` to ``SI``) in the capture block and in
+       station 6
+   * - ir
+     - VDD passes; VSS 2.826% (19.8 mV) at a clock buffer at (422.8,
+       182.5 um), at the spine's south edge beside the event channel's
+       mouth, with the hot area over the gathered merge (x 380 to 460, y
+       160 to 230 um)
+   * - grid, clocks
+     - pass but for their stale open rows (VSS is in one piece, and the
+       port registers are within the skew limit)
+   * - lvs
+     - ``gds/wires``: 8 wires of the database missing from the GDS (on M2,
+       at 190.374, 172.143 um and seven more); wells as before (the
+       ``tool:`` row); the shorts row is stale
+   * - design, structure, crossings, equiv, bench, placement, rtl,
+       coverage, parasitics, macros, corners, power, gatesim, exceptions,
+       constrained, sdc
+     - pass
+
+Wiring lost to the timing stage's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router check's 8,196 corner-spacing places and the GDS's 8 missing
+wires have one cause. ``flow/top/top_timing_eco.tcl`` extracted the routed
+top and then, in the same session, swapped cells and wrote the database.
+The extraction orders each net's wiring again and drops the router's
+patches (the short ``RECT`` shapes with which the router mends corner and
+end-of-line spacing) from it. The DEF written from the stage's database
+held 2,992 ``RECT`` shapes, against 96,882 in a DEF of the routed database
+(``5_route.odb``); the sign-off run then found the corners that the patches
+had filled, and the stream of the re-ordered wiring left 8 M2 shapes out.
+The lane's ECO script had met the same behaviour and writes its views
+before it extracts.
+
+The stage now runs OpenROAD twice: the first session extracts and writes
+only the SPEF file, and the second reads it, swaps and writes the
+database. On run 13 the second stage's DEF holds 96,875 ``RECT`` shapes,
+with the same 20 swaps and the same timing (+20.5 ps at SS, -5.7 ps of hold
+at FF). That layout has had no sign-off run of its own.
+
+Repair stage
+~~~~~~~~~~~~
+
+``make top-repair`` (``flow/top/top_repair.tcl``, flow variant ``repair``)
+runs after the timing stage, on its database and extraction:
+
+- A cell at a marker between a signal and a supply is moved along its row
+  to the nearest free sites clear of the supply's via stacks, and its
+  nets are routed again. On run 13 ``desc_capture_data[2269]`` moves from
+  x 5.076 to 4.536 um, so that its SE pin's access lies 0.12 um from the
+  stack's M3 pad.
+- The resizer repairs slew and capacitance on the extracted top down to
+  90% of the limits. Sign-off read 10 pins over at SS where the resizer
+  counted 4 nets at the limit itself; at 90% it finds 44 and resizes 15
+  cells.
+- Each register input under 8 ps of hold at FF or TT gets the smallest
+  delay cell that meets it with 10 ps of setup kept. On run 13 that is 19
+  inputs of the west capture block, at -20.5 to +6.6 ps after the slew
+  repair (which sped up some of the flow's hold buffers) and at +8.0 ps or
+  more with their delay cells, on the extraction (setup 294 ps or more).
+- The new and resized cells are legalized with every other cell locked,
+  and the nets of the new, resized and moved cells (58 on run 13) are
+  routed again by an incremental global route and the detailed router,
+  which keeps every other net's wiring and checks the new wiring against
+  it. The fill goes in after the route, as in the flow.
+
+A first try kept the fill cells in place through the detailed route, and
+its first pass counted 1.6 million markers at 20% of the die before it was
+stopped: the router read the fill cells' shapes against the wiring, which
+the flow's own route never sees. A test before that, with the fill left
+out of the route but the old database, counted 26 to 96 markers in its
+first pass at 10 to 40% and was stopped to free memory.
+
+VSS drop
+~~~~~~~~
+
+Sign-off reads VSS 2.826% (19.8 mV) at a clock buffer at (422.8, 182.5 um)
+and 1.4 to 2.8% over x 380 to 460, y 160 to 230 um, which is the gathered
+event merge (7,449 cells in 97 by 30 um) and the repeaters of the event
+channel below it. VDD passes. The gathering put a dense block of logic in
+a part of the spine where the grid hook had taken out via stacks near the
+lanes' edges (the stacks are kept only where their removal would leave
+over 20 um of rail). This needs a change to the grid there or to the
+merge's spread, and a new top run; it was not tried.
