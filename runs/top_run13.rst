@@ -102,10 +102,22 @@ Sign-off of the timing ECO's result
      - ``gds/wires``: 8 wires of the database missing from the GDS (on M2,
        at 190.374, 172.143 um and seven more); wells as before (the
        ``tool:`` row); the shorts row is stale
+   * - routing
+     - corner spacing on M2 to M7 at 8,196 places (302, 4,211, 2,018,
+       1,637, 25 and 3) and the route's one marker
+   * - drc (482 of 2,408 windows)
+     - 43,590 V1.M2.EN.2, 3,325 M3.S.6, 271 M2.S.6, 4 V1.S.3 and 2
+       M4.S.2, and the 8 missing wires; 2 h of the run
+   * - levels
+     - passes but for its stale open row
    * - design, structure, crossings, equiv, bench, placement, rtl,
-       coverage, parasitics, macros, corners, power, gatesim, exceptions,
-       constrained, sdc
+       coverage, parasitics, macros, corners, power (355.22 mW), gatesim,
+       exceptions, constrained, sdc, mutants, goals
      - pass
+
+The run ended ``SIGNOFF FAIL sav_top (not signed off): 20 passed; failed:
+grid, routing, drc, lvs, clocks, levels; open: ir, slack, electrical``, in
+2 h 0 min beside the repair stage's runs.
 
 Wiring lost to the timing stage's extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

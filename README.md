@@ -17,19 +17,19 @@ power-grid and scan scripts.
 The design is **not signed off**. The lane is: `make lane-timing` builds
 lane run 7 to its final layout, which passes sign-off. The top is not. Top
 run 13 routed with one marker, and its whole sign-off run (after the timing
-ECO stage) passes setup (+20.5 ps at SS), clock skew, the grid, VDD drop
-and 19 other checks. It fails on hold at the west capture block (-6.3 ps at
+ECO stage) ends SIGNOFF FAIL with 20 checks passed, setup (+20.5 ps at SS),
+clock skew, the grid and VDD drop among them. It fails on hold at the west capture block (-6.3 ps at
 FF), 10 pins over the slew limit, VSS drop (2.826% against 2%) beside the
 gathered event merge, and on wiring that the timing stage's own extraction
-had taken from the database (8,196 corner-spacing places, 8 wires missing
-from the GDS). The stage is fixed, and a new last stage, `make top-repair`,
+had taken from the database (8,196 corner-spacing places in the router
+check, 47,192 markers in the DRC deck, 8 wires missing from the GDS). The stage is fixed, and a new last stage, `make top-repair`,
 mends the hold, slew and route misses on the routed top. The top built
 with both has no sign-off run yet.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 7 as `make lane-timing` builds it (commit 70a1200; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +24.9 ps at SS, hold +4.2 ps at FF (`runs/lane_run7.rst`) |
-| `sav_top`, top run 13 after the timing ECO stage of commit 07210fb (`scripts/signoff_all.sh`'s top steps) | see below | open: slack (hold -6.3 ps at FF), electrical (10 slew pins), ir (VSS 2.826%); failed: routing (8,196 corner-spacing places and 1 marker), lvs (8 wires missing from the GDS; wells as a `tool:` row), and grid and clocks only on their stale rows, since removed; 19 more checks passed (`runs/top_run13.rst`) |
+| `sav_top`, top run 13 after the timing ECO stage of commit 07210fb (`scripts/signoff_all.sh`'s top steps) | SIGNOFF FAIL, 20 checks passed | open: slack (hold -6.3 ps at FF), electrical (10 slew pins), ir (VSS 2.826%); failed: routing (8,196 corner-spacing places and 1 marker) and drc (43,590 V1 enclosures, 3,596 corner spacings and 6 more), both on wiring that the timing stage's extraction had dropped, lvs (8 wires missing from the GDS; wells as a `tool:` row), and grid, clocks and levels only on their stale rows, since removed (`runs/top_run13.rst`) |
 | `sav_top`, top run 10 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
 | `sav_lane_eco`, the late change routed on lane run 7 as `make lane-timing` builds it (commit 6b375a3) | SIGNOFF FAIL, 23 checks passed | slack (-78.2 ps at SS), equiv (1 register undecided); rtl failed in that run and passed alone on the same layout afterwards (`signoff run --only rtl`); routing, drc and lvs failed only on stale rows (`runs/lane_eco.rst`) |
 | `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels; not run since |
@@ -114,7 +114,7 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Top supplies in one piece | each net in one piece | pass (both nets) | top run 13, sign-off |
 | Top static IR drop at the bumps | at most 2% | VDD passes; VSS 2.826% beside the gathered event merge | top run 13, sign-off |
 | Top sign-off | SIGNOFF PASS | top run 13: see the verdict table; top run 10: SIGNOFF OPEN, 21 checks passed | `runs/top_run13.rst`, `runs/make_signoff.rst` |
-| Top power, workload at TT | none stated | 54.76 mW for the top's own cells, since each lane reads 0 W in this partial run (top run 10: 355.99 mW with each lane at 37.79 mW) | top run 11 (`--only`) |
+| Top power, workload at TT | none stated | 355.22 mW, each lane counted at the 37.45 mW of its own run | top run 13, sign-off |
 | Flat timing across the hierarchy, extracted | met | func SS setup -27.4 ps (the event merge), hold +9.7 ps; func FF setup +225.6 ps, hold -0.1 ps (input desc_data[2535]); across a lane boundary +195.0 and +64.2 ps at SS, +538.0 and +9.4 ps at FF; shift hold +9.7 ps (SS) and -0.1 ps (FF) (top run 10: -190.6 and -140.5 ps at SS) | `scripts/flat_timing.tcl` on top run 11 and the signed-off lane |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 565.7 to 670.0 ps at SS, farthest port register 70.0 ps from the mean (the west reset synchronizer, 2 over); across the hierarchy 72.5 ps (SS) and 65.9 ps (FF), 2 over; the lane alone passes (21.8 ps); top run 10 had 209.4 and 238.9 ps | `scripts/clock_tree.tcl` on top run 11 and the signed-off lane |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | routed on lane run 7 (commit 6b375a3): 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS, hold +2.7 ps at FF, scan shift through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF FAIL with 23 checks passed; the ECO now (commit 3238214, estimate only): 320 cells added, 0 frozen cells moved, setup +8.2 ps at SS after 13 LVT swaps, hold +1.4 ps at FF; equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
