@@ -119,6 +119,37 @@ The run ended ``SIGNOFF FAIL sav_top (not signed off): 20 passed; failed:
 grid, routing, drc, lvs, clocks, levels; open: ir, slack, electrical``, in
 2 h 0 min beside the repair stage's runs.
 
+Flat timing (``scripts/flat_timing.tcl``, both netlists with the sign-off
+parasitics of the top and of lane run 7) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Across a lane boundary, setup and hold (ps)
+   * - func SS
+     - +20.5
+     - +12.7
+     - +93.2, +84.6
+   * - shift SS
+     - +5,324.6
+     - +12.7
+     - +8,973.2, +84.6
+   * - func FF
+     - +204.2
+     - -4.4
+     - +474.6, +22.2
+
+Its one miss is the west capture block's hold, which sign-off reads too.
+The clock tree check (``scripts/clock_tree.tcl``) puts the top's core_clk
+registers at 638.3 to 687.4 ps at SS with the farthest port register
+22.3 ps from the mean (run 11: 70.0 ps, the west reset synchronizer), and
+across the hierarchy at 628.5 to 703.7 ps with 31.4 ps, both within the
+56 ps limit. Its flat view at FF, and the floorplan, well-tap, SLVT and
+scan-shift steps after it, had not ended when this record was written.
+
 Wiring lost to the timing stage's extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -165,6 +196,11 @@ runs after the timing stage, on its database and extraction:
   routed again by an incremental global route and the detailed router,
   which keeps every other net's wiring and checks the new wiring against
   it. The fill goes in after the route, as in the flow.
+
+On run 13 the stage's detailed route counted 434, 220 and 217 markers after its first three passes
+(the first over the whole die), with the fill left out. Its later passes had not ended
+when this record was written, so the repair variant has no layout or
+sign-off run yet, and sign-off still reads the timing variant.
 
 A first try kept the fill cells in place through the detailed route, and
 its first pass counted 1.6 million markers at 20% of the die before it was

@@ -115,8 +115,8 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Top static IR drop at the bumps | at most 2% | VDD passes; VSS 2.826% beside the gathered event merge | top run 13, sign-off |
 | Top sign-off | SIGNOFF PASS | top run 13: see the verdict table; top run 10: SIGNOFF OPEN, 21 checks passed | `runs/top_run13.rst`, `runs/make_signoff.rst` |
 | Top power, workload at TT | none stated | 355.22 mW, each lane counted at the 37.45 mW of its own run | top run 13, sign-off |
-| Flat timing across the hierarchy, extracted | met | func SS setup -27.4 ps (the event merge), hold +9.7 ps; func FF setup +225.6 ps, hold -0.1 ps (input desc_data[2535]); across a lane boundary +195.0 and +64.2 ps at SS, +538.0 and +9.4 ps at FF; shift hold +9.7 ps (SS) and -0.1 ps (FF) (top run 10: -190.6 and -140.5 ps at SS) | `scripts/flat_timing.tcl` on top run 11 and the signed-off lane |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 565.7 to 670.0 ps at SS, farthest port register 70.0 ps from the mean (the west reset synchronizer, 2 over); across the hierarchy 72.5 ps (SS) and 65.9 ps (FF), 2 over; the lane alone passes (21.8 ps); top run 10 had 209.4 and 238.9 ps | `scripts/clock_tree.tcl` on top run 11 and the signed-off lane |
+| Flat timing across the hierarchy, extracted | met | func SS setup +20.5 ps, hold +12.7 ps; func FF setup +204.2 ps, hold -4.4 ps (the west capture block's inputs); across a lane boundary +93.2 and +84.6 ps at SS, +474.6 and +22.2 ps at FF (top run 11: -27.4 ps setup at SS) | `scripts/flat_timing.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 638.3 to 687.4 ps at SS, farthest port register 22.3 ps from the mean (17.5 ps at FF); across the hierarchy 31.4 ps at SS (49,332 registers, 628.5 to 703.7 ps); the lane alone 21.8 ps; the flat view at FF had not ended when this was written (top run 11: 70.0 ps) | `scripts/clock_tree.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | routed on lane run 7 (commit 6b375a3): 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS, hold +2.7 ps at FF, scan shift through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF FAIL with 23 checks passed; the ECO now (commit 3238214, estimate only): 320 cells added, 0 frozen cells moved, setup +8.2 ps at SS after 13 LVT swaps, hold +1.4 ps at FF; equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
 | SLVT share | at most 25% at each level | 0 of 28,383 lane cells, 0 of 54,427 top cells (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` in `make signoff` on commit 4137c3a |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
@@ -153,7 +153,9 @@ Open, each with its figure in `signoff/pending`:
   database had lost the router's patches to the stage's extraction
   (8,196 corner-spacing places, 8 wires missing from the GDS). The stage
   now extracts in a session of its own, and `make top-repair` mends the
-  hold, slew and marker; neither has a sign-off run yet. The VSS drop
+  hold, slew and marker; neither has a sign-off run yet. Flat timing
+  across the hierarchy misses the same hold (-4.4 ps at FF) and no path
+  across a lane boundary misses. The VSS drop
   needs a change to the grid or to the merge's placement. The `lvs` wells
   item stays a `tool:` row (2,720 n-wells inside the lanes);
 - the refusal's reserved slack at the interface-ID clock gates' enables
@@ -180,7 +182,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 25 minutes (1,515 s; 21 passed, 0 failed) on a clean clone of commit b7d848e with an empty HOME, run at the lowest priority on 15 cores beside the top's detailed route; most of it is the two mutant runs, which take four jobs each. The later commits change the top's flow after its detailed route, its records, documents, the open list and this file, which CI does not run (CI takes the top through synthesis only).
+ends with a line `N passed, N failed`. It took 28 minutes (1,703 s; 21 passed, 0 failed) on a clean clone of commit 05f0b24 with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route and flat timing; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
