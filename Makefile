@@ -32,7 +32,7 @@ all: signoff
 signoff: lane-timing
 	bash scripts/signoff_all.sh lane
 	$(MAKE) lane-abstract LANE_SPEF_DIR=$(CURDIR)/build/signoff_keep/sav_lane
-	$(MAKE) top-timing
+	$(MAKE) top-repair
 	bash scripts/signoff_all.sh top
 
 # Lane partition
@@ -86,7 +86,7 @@ lane-timing: lane-final
 PYTHON_EXE ?= python3
 PICTURE_STAGE ?= routed
 PICTURE_ODB_LANE ?= $(LANE_FINAL)/6_final.odb
-PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/timing/6_final.odb
+PICTURE_ODB_TOP ?= $(CURDIR)/build/flow_top/results/asap7/sav_top/repair/6_final.odb
 
 pictures:
 	mkdir -p build/pictures runs/pictures

@@ -537,6 +537,15 @@ inside the die leaves the west strip fed only along its M9 straps (3.6% of
 drop on VSS in top run 10, 2.05% with this array). At about 1.6 W/mm2 this
 pitch keeps the top's share under 2%; the power run checks it.
 
+Each rail's M9 straps stand 10 um apart, so a 16 um pad holds two straps of
+its rail only when it is centred near the middle between them. Each bump is
+therefore centred on the nearest such middle: the VDD bumps move by 0.08 um
+and the VSS bumps by 3.92 um to the west of their 50 um grid points
+(``scripts/bump_sources.tcl``). Before that, each VSS pad held one strap,
+and top run 13 read 2.826% of VSS drop over the gathered event merge (its
+sign-off run); sign-off's own drop script, run again by hand on the same
+layout with the centred VSS pads, read 1.49%.
+
 The via stacks of the spine's rails that stand within 2.5 um of a lane's
 side edge are taken out after the grid is built
 (``flow/top/top_post_pdn.tcl``), since top run 10's only route markers sat

@@ -6,8 +6,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SHELL := /bin/bash
 STAGE := $(ECO_ROOT)/scripts/stage.sh
 
-TOP_FROZEN_DIR := $(ECO_ROOT)/build/flow_top/results/asap7/sav_top/timing
-TOP_FROZEN_OBJECTS := $(ECO_ROOT)/build/flow_top/objects/asap7/sav_top/timing
+TOP_FROZEN_DIR := $(ECO_ROOT)/build/flow_top/results/asap7/sav_top/repair
+TOP_FROZEN_OBJECTS := $(ECO_ROOT)/build/flow_top/objects/asap7/sav_top/repair
 ECO_LANE_DIR := $(ECO_ROOT)/build/eco/lane
 ECO_LANE_VIEWS := $(ECO_ROOT)/build/eco/lane_views
 ECO_LANE_SPEF_DIR ?= $(ECO_ROOT)/build/signoff_keep/sav_lane_eco

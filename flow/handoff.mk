@@ -19,9 +19,9 @@ HANDOFF_LANE_ECO_NETLIST ?= $(HANDOFF_ROOT)/build/eco/lane/final.v
 HANDOFF_LANE_ECO_SPEF_DIR ?= $(HANDOFF_ROOT)/build/signoff_keep/sav_lane_eco
 
 # Frozen top, with the lane views that it was built on
-HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/timing/6_final.odb
-HANDOFF_TOP_GDS ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/timing/6_final.gds
-HANDOFF_TOP_NETLIST ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/timing/6_final.v
+HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/repair/6_final.odb
+HANDOFF_TOP_GDS ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/repair/6_final.gds
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_ROOT)/build/flow_top/results/asap7/sav_top/repair/6_final.v
 HANDOFF_TOP_SPEF_DIR ?= $(HANDOFF_ROOT)/build/signoff_keep/sav_top
 HANDOFF_TOP_LANE_VIEWS ?= $(HANDOFF_ROOT)/build/flow_top/lane_views
 

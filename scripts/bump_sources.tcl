@@ -8,7 +8,12 @@
 # 25 um from each side of the die. With VSS offset in x as well, its first
 # column lay 50 um from the west edge, and the west strip, which has no M8,
 # read up to 3.6% of VSS drop in top run 10. One point a bump read 3.7% on
-# top run 9, so the points follow the strap under the pad.
+# top run 9, so the points follow the strap under the pad. Each rail's M9
+# straps stand 10 um apart, so a 16 um pad holds two of them only if it is
+# centred near the middle between them. Each bump is therefore moved in x to
+# the nearest such middle (VDD by 0.08 um, VSS by 3.92 um on the top's
+# grid). On the grid's VSS straps the unmoved pads held one strap each, and
+# top run 13 read 2.826% of VSS drop against 1.49% with two.
 set database $::env(BUMP_DB)
 set output $::env(BUMP_TOML)
 set pitch 50.0
@@ -48,6 +53,31 @@ proc feed_points {straps first_x first_y pitch pad die_x die_y} {
   set points {}
   for {set y $first_y} {$y + $pad / 2 <= $die_y} {set y [expr {$y + $pitch}]} {
     for {set x $first_x} {$x + $pad / 2 <= $die_x} {set x [expr {$x + $pitch}]} {
+      # Centre the pad between the two straps of this rail nearest to it
+      set centres {}
+      foreach strap $straps {
+        lassign $strap left low right high
+        if {$y < $low || $y > $high} continue
+        lappend centres [expr {($left + $right) / 2.0}]
+      }
+      set centres [lsort -real -unique $centres]
+      set best_x $x
+      set best_shift 1e9
+      for {set i 1} {$i < [llength $centres]} {incr i} {
+        set a [lindex $centres [expr {$i - 1}]]
+        set b [lindex $centres $i]
+        if {$b - $a > $pad - 2.0} continue
+        set middle [expr {($a + $b) / 2.0}]
+        if {abs($middle - $x) < $best_shift} {
+          set best_shift [expr {abs($middle - $x)}]
+          set best_x $middle
+        }
+      }
+      if {$best_shift > $pitch / 4} {
+        puts "bump_sources: no pair of straps within [expr {$pitch / 4}] um of the bump at $x, $y"
+        exit 1
+      }
+      set pad_x $best_x
       set under {}
       set nearest {}
       set nearest_distance 1e9
@@ -55,11 +85,11 @@ proc feed_points {straps first_x first_y pitch pad die_x die_y} {
         lassign $strap left low right high
         if {$y < $low || $y > $high} continue
         set centre [expr {($left + $right) / 2.0}]
-        if {$right >= $x - $pad / 2 && $left <= $x + $pad / 2} {
+        if {$right >= $pad_x - $pad / 2 && $left <= $pad_x + $pad / 2} {
           lappend under $centre
         }
-        if {abs($centre - $x) < $nearest_distance} {
-          set nearest_distance [expr {abs($centre - $x)}]
+        if {abs($centre - $pad_x) < $nearest_distance} {
+          set nearest_distance [expr {abs($centre - $pad_x)}]
           set nearest $centre
         }
       }

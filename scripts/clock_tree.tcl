@@ -148,7 +148,7 @@ if {$view eq "flat"} {
 # estimated from the placement with the platform's layer values.
 if {$view in {lane top}} {
   set level sav_$view
-  set flow [expr {$view eq "lane" ? "build/lane_eco" : "build/flow_top/results/asap7/sav_top/timing"}]
+  set flow [expr {$view eq "lane" ? "build/lane_eco" : "build/flow_top/results/asap7/sav_top/repair"}]
   set upper [string toupper $view]
   set database [named_file CLOCK_${upper}_ODB $flow/6_final.odb]
   set spef [setting CLOCK_${upper}_SPEF_[string toupper $corner] build/signoff/$level/parasitics/$kit_corner.spef]

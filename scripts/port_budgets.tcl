@@ -263,7 +263,7 @@ if {$kind eq "lane"} {
 
 # Top: every lane pin against the lane's reference register
 lassign $::env(BUDGET_REFERENCE) reference_early reference_late reference_pin
-set top_odb [setting BUDGET_TOP_ODB build/flow_top/results/asap7/sav_top/timing/6_final.odb]
+set top_odb [setting BUDGET_TOP_ODB build/flow_top/results/asap7/sav_top/repair/6_final.odb]
 set top_spef [setting BUDGET_TOP_SPEF_$corner build/signoff_keep/sav_top/$corner.spef]
 read_liberty $lane_views/sav_lane_[dict get $lane_library_names $corner].lib
 read_db $top_odb

@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 lane_flow=build/flow/results/asap7/sav_lane/base
 lane_final=build/lane_eco
-top_flow=build/flow_top/results/asap7/sav_top/timing
+top_flow=build/flow_top/results/asap7/sav_top/repair
 keep=build/signoff_keep
 passed=0
 failed=0

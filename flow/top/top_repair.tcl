@@ -344,7 +344,8 @@ dict for {net unused} $touched {
 global_route -end_incremental
 say "[dict size $touched] nets routed again"
 if {[dict size $touched]} {
-  detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1
+  # The flow's own end iteration: the route on top run 13 converged in 5 passes
+  detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1 -droute_end_iter 20
   say "[llength [read_markers $output/top_repair_drc.rpt]] markers after the repair"
 } else {
   close [open $output/top_repair_drc.rpt w]
