@@ -29,13 +29,16 @@ LANE_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 LANE_ECO_INPUTS := $(FROZEN_DIR)/6_final.odb $(FROZEN_DIR)/6_final.def $(FROZEN_DIR)/6_final.sdc \
   $(SIGNOFF_SPEF_DIR)/SS.spef $(SIGNOFF_SPEF_DIR)/FF.spef \
   $(ECO_ROOT)/eco/lane_eco.tcl $(ECO_ROOT)/eco/lane_eco.mk $(ECO_ROOT)/eco/lane_refusal.v \
-  $(ECO_ROOT)/eco/lane_refusal_synth.tcl $(ECO_ROOT)/eco/lane_terms.py
+  $(ECO_ROOT)/eco/lane_refusal_synth.tcl $(ECO_ROOT)/eco/lane_terms.py \
+  $(ECO_ROOT)/flow/scripts/slew_twins.tcl $(ECO_ROOT)/flow/scripts/footprint_twins.tcl \
+  $(ECO_ROOT)/constraints/sav_lane_func.sdc $(ECO_ROOT)/constraints/sav_lane.sdc
 
 # Other files in the folder, such as the synthesized RTL for the
 # equivalence check, are left alone
 LANE_ECO_OUTPUTS := refusal_cells.v refusal_synth.log frozen.v terms.tcl netlist.v netlist.odb estimate.odb \
   lane_eco.log final.odb final.def final.v final.spef final.gds gds.log klayout.lyt placement.rpt route_drc.rpt \
-  setup_slow.rpt hold_fast.rpt lvt_swaps.txt lane_eco_swap.log
+  setup_slow.rpt hold_fast.rpt lvt_swaps.txt lane_eco_swap.log slew_twins.tcl slew_twins.spef \
+  slew_extraction.log slew_twins.log
 
 .PHONY: eco-lane eco-lane-run eco-synth eco-synth-run
 
@@ -68,14 +71,10 @@ else
 	  openroad -no_splash -exit $(LANE_ECO_DIR)/lane_eco.tcl 2>&1 | tee $(LANE_ECO_DIR)/lane_eco_swap.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	test -s $(LANE_ECO_DIR)/final.odb
+	@echo "eco-lane: footprint twins for drivers near the slew limit"
+	$(MAKE) -f $(ECO_ROOT)/eco/lane_eco.mk eco-lane-slew
 	@echo "eco-lane: streaming the GDS"
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(LANE_ECO_DIR)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_ECO_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sav_lane -rd in_def=$(LANE_ECO_DIR)/final.def \
-	  -rd in_files="$(LANE_GDS)" -rd seal_file="" -rd out_file=$(LANE_ECO_DIR)/final.gds \
-	  -rd tech_file=$(LANE_ECO_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
-	test -s $(LANE_ECO_DIR)/final.gds
+	$(MAKE) -f $(ECO_ROOT)/eco/lane_eco.mk eco-lane-gds
 	@echo "eco-lane: done, outputs in $(LANE_ECO_DIR)"
 endif
 
@@ -151,3 +150,33 @@ eco-compare-case:
 	else \
 	  echo "eco-compare-case: $(notdir $(LANE_TERMS_CASE)) was not caught (status $$status)"; exit 1; \
 	fi
+
+# Footprint twins for the cells that drive a pin over 90% of the slew limit
+# on the routed ECO lane's own extraction, one session extracting and one
+# swapping (flow/scripts/slew_twins.tcl); the route of every signal net
+# moves frozen nets' wires, and one frozen AND2 then read 320.7 ps.
+LANE_SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLEW_DB=$(LANE_ECO_DIR)/final.odb \
+  SLEW_SPEF_FILE=$(LANE_ECO_DIR)/slew_twins.spef SLEW_SDC=$(ECO_ROOT)/constraints/sav_lane_func.sdc \
+  SLEW_DEF=$(LANE_ECO_DIR)/final.def SLEW_VERILOG=$(LANE_ECO_DIR)/final.v \
+  FOOTPRINT_TWINS=$(ECO_ROOT)/flow/scripts/footprint_twins.tcl \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
+
+.PHONY: eco-lane-slew
+eco-lane-slew:
+	cp $(ECO_ROOT)/flow/scripts/slew_twins.tcl $(LANE_ECO_DIR)/slew_twins.tcl
+	$(LANE_SLEW_ENV) openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_DIR)/slew_twins.tcl \
+	  > $(LANE_ECO_DIR)/slew_extraction.log 2>&1 || { tail -30 $(LANE_ECO_DIR)/slew_extraction.log; exit 1; }
+	$(LANE_SLEW_ENV) SLEW_SPEF=1 openroad -no_splash -threads $(LANE_ECO_THREADS) -exit $(LANE_ECO_DIR)/slew_twins.tcl \
+	  > $(LANE_ECO_DIR)/slew_twins.log 2>&1 || { tail -30 $(LANE_ECO_DIR)/slew_twins.log; exit 1; }
+	grep "slew_twins:" $(LANE_ECO_DIR)/slew_extraction.log $(LANE_ECO_DIR)/slew_twins.log
+
+# Stream the ECO lane's GDS from its DEF
+.PHONY: eco-lane-gds
+eco-lane-gds:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(LANE_ECO_DIR)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_ECO_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sav_lane -rd in_def=$(LANE_ECO_DIR)/final.def \
+	  -rd in_files="$(LANE_GDS)" -rd seal_file="" -rd out_file=$(LANE_ECO_DIR)/final.gds \
+	  -rd tech_file=$(LANE_ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_ECO_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(LANE_ECO_DIR)/final.gds

@@ -464,3 +464,13 @@ diagnosis and the fix.
      - 1 after 18 passes (M3 spacing under the west strip's VSS stack); sign-off's router check 8,196 corner-spacing places where the timing stage's extraction had dropped the router's patches
      - not read
      - Top run 13
+   * - Top run 13, repair stage and slew twins (flow of commit 65458d8), sign-off with the bumps centred between straps
+     - top
+     - repair stage (19 hold delay cells, 15 resized, 1 cell moved off a via stack, 58 nets routed again), 24 footprint-twin swaps for slew, sign-off
+     - +20.4 (func SS, sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 434, 220, 217, 3, 0 in the repair route; sign-off's router check 0 and the DRC deck clean
+     - not read
+     - Top run 13

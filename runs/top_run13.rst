@@ -1,5 +1,5 @@
-Top run 13: the spread event merge, routed and signed off
-=========================================================
+Top run 13: the spread event merge, routed, repaired and signed off
+===================================================================
 
 Top run 13 is top run 12 with the event merge spread by rank at 40% in a
 box 20 um above the spine's south edge (``flow/top/event_merge_place.tcl``),
@@ -197,10 +197,14 @@ runs after the timing stage, on its database and extraction:
   which keeps every other net's wiring and checks the new wiring against
   it. The fill goes in after the route, as in the flow.
 
-On run 13 the stage's detailed route counted 434, 220 and 217 markers after its first three passes
-(the first over the whole die), with the fill left out. Its later passes had not ended
-when this record was written, so the repair variant has no layout or
-sign-off run yet, and sign-off still reads the timing variant.
+On run 13 the stage's detailed route counted 434, 220, 217, 3 and 0
+markers after its five passes (1 h 38 min at 12 threads; the first two
+passes, over the whole die, took 50 and 42 minutes; 28.9 GB at its peak),
+and its DEF holds 96,889 ``RECT`` patches. Its log does not say where the
+434 markers of the first pass lay. The first session that ran it was ended
+by the end of the twelfth session while its final report was extracting;
+the final report and GDS steps of the recipe were then run by hand with the
+recipe's own commands, on the stage's database.
 
 A first try kept the fill cells in place through the detailed route, and
 its first pass counted 1.6 million markers at 20% of the die before it was
@@ -209,14 +213,105 @@ the flow's own route never sees. A test before that, with the fill left
 out of the route but the old database, counted 26 to 96 markers in its
 first pass at 10 to 40% and was stopped to free memory.
 
+A sign-off run on that layout (stopped after its first 15 checks, because
+of the slew result below) passed slack (+20.4 ps setup at SS, +7.6 ps hold
+at FF, both modes), the grid, the macros, power, and gds/wires (the missing
+wires are gone), and read 6 pins over the slew limit at SS: two scan flops'
+QN nets, each with the next flop's SI beside it and a functional load 57 and
+70 um away (``desc_capture_data[1410]`` 327.5 ps at ``_23018_/A``, station
+6's ``rbus_return_rdata[27]`` 346.8 ps at ``_18502_/A2``). The resizer in
+the repair stage may not size them: ``SDF*`` is on the flow's don't-use
+list, so that no repair adds a scan flop.
+
+Slew twins
+~~~~~~~~~~
+
+The repair stage's recipe now ends with a slew step (``flow/top/top_slew_twins.tcl`` when it ran,
+since moved unchanged in its logic to ``flow/scripts/slew_twins.tcl`` so that the late change's
+ECO uses it too): a
+session that extracts the repaired top and writes only the SPEF file, and a
+second that reads it and gives each cell whose output net has a pin over
+90% of the slew limit (288 ps) at SS the footprint twin that lowers that
+slew most, where hold at FF through the cell keeps 5 ps and setup at SS
+through it keeps 10 ps (or does not fall). On run 13::
+
+  top_slew_twins: 24 cells with a twin drive a pin over 288.0 ps at SS
+  top_slew_twins: g_lane\[6\].u_station.rbus_return_rdata\[27\]$_DFF_P_: SDFHx1_ASAP7_75t_R, 346.8 ps before, SDFHx1_ASAP7_75t_L 283.2 ps after
+  top_slew_twins: desc_capture_data\[1410\]$_DFF_P_: SDFHx1_ASAP7_75t_R, 327.5 ps before, SDFHx1_ASAP7_75t_L 267.2 ps after
+  top_slew_twins: place22296: BUFx5_ASAP7_75t_R, 316.0 ps before, BUFx5_ASAP7_75t_L 295.0 ps after
+  ...
+  top_slew_twins: 24 cells swapped within their footprint
+  top_slew_twins: 0 of them still drive a pin over 320.0 ps
+
+The stage's own slews equal sign-off's on the two worst nets (346.8 and
+327.5 ps). The two sessions and the final report and GDS steps were run
+with ``make top-slew-twins`` and the recipe's commands on the repaired
+database; the stage as a whole (``make top-repair``) has not run since
+the slew step was added, so it has no stamp, and the next ``make`` runs it
+again (about 2 h 10 min).
+
 VSS drop
 ~~~~~~~~
 
-Sign-off reads VSS 2.826% (19.8 mV) at a clock buffer at (422.8, 182.5 um)
+Sign-off read VSS 2.826% (19.8 mV) at a clock buffer at (422.8, 182.5 um)
 and 1.4 to 2.8% over x 380 to 460, y 160 to 230 um, which is the gathered
 event merge (7,449 cells in 97 by 30 um) and the repeaters of the event
-channel below it. VDD passes. The gathering put a dense block of logic in
-a part of the spine where the grid hook had taken out via stacks near the
-lanes' edges (the stacks are kept only where their removal would leave
-over 20 um of rail). This needs a change to the grid there or to the
-merge's spread, and a new top run; it was not tried.
+channel below it. VDD passes, with at most 1.0% there. The two rails see
+the same current, so the difference lay in their feed: each rail's M9
+straps stand 10 um apart, and the bump array put each VDD bump (a 16 um
+pad) centred between two VDD straps and each VSS bump over one VSS strap,
+so the VSS bumps fed half as many straps. Sign-off's own VSS drop script,
+run again by hand on the same layout with each VSS pad moved 3.92 um west,
+between two VSS straps (1,584 feed points instead of 792), read 1.49%.
+``scripts/bump_sources.tcl`` now centres every bump between two straps of
+its rail, and the feed points in the sign-off configuration were written
+again from the repaired top's database.
+
+Sign-off of the repaired top
+----------------------------
+
+``scripts/signoff_all.sh``'s top steps ran on the repair variant after its
+slew step (flow of commit 65458d8, bump feed points of commit 61d6aa9,
+``SIGNOFF_JOBS=9``, 1 h 48 min). Every check passes but the wells item,
+whose ``tool:`` row stays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Timing variant (first sign-off)
+     - Repair variant with slew twins
+   * - slack, setup at SS
+     - +20.5 ps
+     - +20.4 ps (``u_event_merge.u_output.out_data[8]``)
+   * - slack, hold at FF and TT
+     - -6.3 ps and -1.0 ps
+     - +7.6 ps and +14.7 ps (``desc_capture_data[2296]``)
+   * - electrical, worst slew at SS
+     - 350.7 ps, 10 pins over 320 ps
+     - 304.1 ps, none over
+   * - clocks
+     - pass (stale row)
+     - port registers within 22.1 ps of the mean at SS; clock slew 38.9 ps at TT
+   * - ir at the bumps
+     - VSS 2.826%
+     - VDD 1.717%, VSS 1.492%
+   * - routing
+     - 8,196 corner-spacing places and 1 marker
+     - 0 violations, 0 shorts, 0 opens
+   * - drc, 482 of 2,408 windows
+     - 47,192 markers and 8 missing wires
+     - pass
+   * - lvs
+     - 8 missing wires; wells
+     - wells only (2,720 n-wells, the ``tool:`` row)
+   * - power
+     - 355.22 mW
+     - 355.2 mW
+
+The run ended ``SIGNOFF OPEN sav_top (not signed off): 28 passed; open:
+lvs; not applicable: frozen, antenna, rebuilt, faults, record``. The open
+rows for slack, electrical, ir, routing, drc and the missing wires were
+taken out of ``signoff/pending`` before the run, since a row under which
+nothing fails fails the run; a first start with them in read slack and
+electrical as passing and was stopped.

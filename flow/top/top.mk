@@ -139,7 +139,7 @@ top-timing-run:
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/sav_top/repair
 
 top-repair: top-timing
-	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/top/top_slew_twins.tcl \
+	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/scripts/slew_twins.tcl \
 	  flow/scripts/footprint_twins.tcl -- \
 	  $(MAKE) top-repair-run
 
@@ -164,21 +164,21 @@ top-repair-run:
 	$(TOP_FLOW) FLOW_VARIANT=repair do-gds
 
 # Footprint twins for the cells that still drive a pin over 90% of the slew
-# limit, on the repaired top's own extraction (flow/top/top_slew_twins.tcl):
+# limit, on the repaired top's own extraction (flow/scripts/slew_twins.tcl):
 # one session extracts, and the second swaps and writes the database.
 .PHONY: top-slew-twins
-TOP_SLEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_SLEW_DB=$(TOP_REPAIR_RESULTS)/6_1_fill.odb \
-  TOP_SLEW_SPEF_FILE=$(TOP_REPAIR_RESULTS)/top_slew_twins.spef TOP_FUNC_SDC=constraints/sav_top_func.sdc \
+TOP_SLEW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLEW_DB=$(TOP_REPAIR_RESULTS)/6_1_fill.odb \
+  SLEW_SPEF_FILE=$(TOP_REPAIR_RESULTS)/top_slew_twins.spef SLEW_SDC=constraints/sav_top_func.sdc \
   FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl \
   SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
   FAST_LIB_FILES="$(call top_libs,FF,fast)"
 top-slew-twins:
-	cp flow/top/top_slew_twins.tcl $(TOP_REPAIR_RESULTS)/top_slew_twins.tcl
+	cp flow/scripts/slew_twins.tcl $(TOP_REPAIR_RESULTS)/top_slew_twins.tcl
 	$(TOP_SLEW_ENV) openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_slew_twins.tcl \
 	  > $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_extraction.log 2>&1 \
 	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_extraction.log; exit 1; }
-	$(TOP_SLEW_ENV) TOP_SLEW_SPEF=1 openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_slew_twins.tcl \
+	$(TOP_SLEW_ENV) SLEW_SPEF=1 openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_slew_twins.tcl \
 	  > $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_twins.log 2>&1 \
 	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_twins.log; exit 1; }
-	grep "top_slew_twins:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_extraction.log \
+	grep "slew_twins:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_extraction.log \
 	  $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_twins.log

@@ -1,38 +1,43 @@
-# Slew repair on the repaired top by footprint twins
+# Slew repair by footprint twins on a routed block
 #
-# The repair stage (flow/top/top_repair.tcl) repairs slew with the resizer,
-# which may not size the scan flops: SDF* is on the flow's don't-use list,
-# so that synthesis and the repairs never add one. On top run 13 its result
-# still had two scan flops whose QN drives the next flop's SI beside it and a
-# functional load 57 and 70 um away (desc_capture_data[1410] and station 6's
-# rbus_return_rdata[27]); sign-off read 327.5 and 346.8 ps at SS on those
-# loads against 320 ps. This stage times the routed top on its own
-# extraction and gives each cell whose output net has a pin over 90% of the
-# slew limit at SS the footprint twin (the LVT flavour, or a drive strength
-# of the same size and pin shapes) that lowers that slew most, where hold at
-# FF through the cell keeps its margin and setup through it at SS keeps its
-# margin or does not fall. A twin has the same size and pin shapes, so no
-# cell moves and no wire changes.
+# The repairs in the flows may not size the scan flops: SDF* is on the
+# flows' don't-use list, so that synthesis and the repairs never add one.
+# On top run 13 the repair stage still left two scan flops whose QN drives
+# the next flop's SI beside it and a functional load 57 and 70 um away
+# (desc_capture_data[1410] and station 6's rbus_return_rdata[27]); sign-off
+# read 327.5 and 346.8 ps at SS on those loads against 320 ps. The late
+# change's route of every signal net left an AND2 at 320.7 ps. This script
+# times the routed block on its own extraction and gives each cell whose
+# output net has a pin over 90% of the slew limit at SS the footprint twin
+# (the LVT flavour, or a drive strength of the same size and pin shapes)
+# that lowers that slew most, where hold at FF through the cell keeps its
+# margin and setup through it at SS keeps its margin or does not fall. A
+# twin has the same size and pin shapes, so no cell moves and no wire
+# changes.
 #
 # Extraction orders each net's wiring again and drops the router's patches,
 # so it runs in a session of its own, which writes only the SPEF file
-# (TOP_SLEW_SPEF unset), and the swaps in a second session, which reads it.
+# (SLEW_SPEF unset), and the swaps in a second session, which reads it.
 
 set platform $::env(PLATFORM_DIR)
-set database $::env(TOP_SLEW_DB)
-set spef $::env(TOP_SLEW_SPEF_FILE)
+set database $::env(SLEW_DB)
+set spef $::env(SLEW_SPEF_FILE)
 set limit_ps 320.0
-set share [expr {[info exists ::env(TOP_SLEW_SHARE)] ? $::env(TOP_SLEW_SHARE) : 0.9}]
+set share [expr {[info exists ::env(SLEW_SHARE)] ? $::env(SLEW_SHARE) : 0.9}]
 set hold_margin 5.0
 set setup_margin 10.0
 
 proc say {message} {
-  puts "top_slew_twins: $message"
+  puts "slew_twins: $message"
 }
 
 source $platform/liberty_suppressions.tcl
-define_corners slow typical fast
-foreach corner {slow typical fast} {
+set corners {slow fast}
+if {[info exists ::env(TYPICAL_LIB_FILES)]} {
+  set corners {slow typical fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $file
   }
@@ -45,16 +50,16 @@ set block [ord::get_db_block]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-if {![info exists ::env(TOP_SLEW_SPEF)]} {
+if {![info exists ::env(SLEW_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  say "extracted the repaired top into $spef"
+  say "extracted [$block getName] into $spef"
   exit
 }
 
 proc read_parasitics {} {
-  foreach corner {slow typical fast} {
+  foreach corner $::corners {
     read_spef -corner $corner $::spef
   }
 }
@@ -62,7 +67,7 @@ proc read_parasitics {} {
 # clock arrival, so the parasitics are read before them and again after
 read_parasitics
 set ::clock_tree_built 1
-source $::env(TOP_FUNC_SDC)
+source $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
 source $::env(FOOTPRINT_TWINS)
@@ -169,3 +174,21 @@ foreach entry $over {
 say "$left of them still drive a pin over $limit_ps ps"
 write_db $database
 say "wrote $database"
+
+# Write the views that a flow without a final report streams from
+if {[info exists ::env(SLEW_DEF)]} {
+  write_def $::env(SLEW_DEF)
+  say "wrote $::env(SLEW_DEF)"
+}
+if {[info exists ::env(SLEW_VERILOG)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(SLEW_VERILOG)
+  say "wrote $::env(SLEW_VERILOG)"
+}
