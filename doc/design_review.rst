@@ -130,7 +130,8 @@ First review
      - pass: top run 10's global route reached no overflow on M2 to M7 after
        its extra passes (top run 10's record), and so did the global route of
        the trial with the top's own clock distribution (0 overflow, 1.79 m
-       of wire, 6 min 41 s). The early runs' overflow (30,391 gcells in the
+       of wire, 6 min 41 s), and top run 13's, on which the top is signed
+       off but for a ``tool:`` row (0 overflow, 1.79 m). The early runs' overflow (30,391 gcells in the
        first, 716 in the fifth, 147 in the sixth with congestion allowed)
        came from cells and repair buffers in the gaps and from nets with no
        track in their direction over a lane, before the lane left M6 open

@@ -12,14 +12,21 @@ M7 and its supplies on M8 and M9, with the supply pins on M9. The pins,
 formats and registers are given in the *Penang-SAV interface* document and
 the structure in the *Penang-SAV implementation plan*.
 
-The design is not signed off. The top's views come from top run 10 (commit
-5b339c6, final stage on a0523c6), which was built on the views of lane run 4
-(commit 35490c8). Its sign-off run ended SIGNOFF OPEN with 21 checks passed,
-and its open items (setup, hold, slew, IR drop, three route markers) are
-given in the record *Top run 10: the top on lane run 4's views* and in
-*Make signoff, whole run*. The lane's own views in the checks below come from
-lane run 5 (commits e66f062 and b7a0416), whose sign-off run ended SIGNOFF
-FAIL (*Lane run 5*).
+The top's views come from top run 13 as the flow of commit 65458d8 leaves
+it, after its timing ECO, repair and slew-twin stages (flow variant
+``repair``). It was built on the views of lane run 7, the lane as ``make
+lane-timing`` builds it on commit 70a1200, whose sign-off run ended SIGNOFF
+PASS (*Lane run 7*). The top's sign-off run on that layout, with the
+configuration of commit e887ed0, ended SIGNOFF OPEN with 28 checks passed. Its one open
+item is the ``lvs`` wells item, which is listed as a fault of the sign-off
+command: it names 2,720 n-wells inside the lanes as reaching no tap, while
+the lane's own run passes the same lane GDS, and ``scripts/well_taps.py``
+stands in for it. The design is therefore not signed off.
+
+The top figures below come from that layout and that sign-off run unless
+another run is named with them. The run is recorded in *Top run 13: the
+spread event merge, routed, repaired and signed off*, cited below as *Top
+run 13*.
 
 Hand-off views
 --------------
@@ -81,8 +88,9 @@ The targets ``handoff-lane`` and ``handoff-top`` build one level, and
 ``build/handoff/LEVEL/frozen/`` and ``build/handoff/LEVEL/eco/``, or under
 the folder that you give as ``HANDOFF_DIR``. They are build outputs and are
 not committed. Every OpenROAD session uses ``HANDOFF_THREADS`` threads (2 by
-default). On two threads, beside other layout runs, all four sets take about
-20 minutes, 3 for a lane set and 7 for a top set.
+default). On two threads, beside other layout runs, the frozen top's set of
+top run 13 takes about 6 minutes, and a lane set took about 3 minutes on
+lane run 5.
 
 .. list-table:: Sources, and the variables that name them
    :header-rows: 1
@@ -92,8 +100,8 @@ default). On two threads, beside other layout runs, all four sets take about
      - Parasitics
      - Lane models
    * - Frozen lane
-     - ``HANDOFF_LANE_GDS``, ``_ODB``, ``_NETLIST``: the lane flow's
-       ``6_final.*``
+     - ``HANDOFF_LANE_GDS``, ``_ODB``, ``_NETLIST``: the lane's timing ECO
+       stage's ``build/lane_eco/6_final.*``
      - ``HANDOFF_LANE_SPEF_DIR``: ``build/signoff_keep/sav_lane``
      -
    * - Lane after the change
@@ -103,7 +111,7 @@ default). On two threads, beside other layout runs, all four sets take about
      -
    * - Frozen top
      - ``HANDOFF_TOP_GDS``, ``_ODB``, ``_NETLIST``: the top flow's
-       ``6_final.*``
+       ``repair/6_final.*``
      - ``HANDOFF_TOP_SPEF_DIR``: ``build/signoff_keep/sav_top``
      - ``HANDOFF_TOP_LANE_VIEWS``: ``build/flow_top/lane_views``
    * - Top after the change
@@ -147,25 +155,24 @@ arrival, as at sign-off, and each ``set_input_delay`` and
 Lane versions
 ~~~~~~~~~~~~~
 
-The top's views carry lane run 4. Its GDS holds lane run 4's layout, and
-its models were written with lane run 4's models. The lane's own frozen views
-are of whatever lane run the flow finished last, lane run 5 in the checks
-below. The two are not interchangeable. The pins and the abstract are the
-same (see `Lane pins`_), but at SS lane run 5's longest clock tree path is
-109.4 ps longer than lane run 4's (estimate, as the longest path may end at
-an SRAM's clock pin), and its clock-to-output times differ by
--113.9 to +38.7 ps (comparison of the two SS models). A top built on lane
-run 5 must have its lane clocks balanced again.
+The top's views and the lane's frozen views carry the same lane, lane run
+7. The top was built on the views that ``make lane-abstract`` wrote from
+the lane's final layout and its sign-off parasitics
+(``build/flow_top/lane_views``), so the top's GDS holds that layout and
+its models were written with that lane's models. A lane built again is not
+interchangeable with it, even with the same pins and abstract. The top
+sizes each lane's clock buffers from the lane's insertion delay in the
+views (275.0 ps at SS for lane run 7) so that the lane's registers sit
+level with its own, and a top on another lane must have its lane clocks
+balanced again.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-Each set was timed again in OpenSTA from its own netlist, SS or FF
-parasitics and func constraints (the top with its lane models), and the
-worst slacks equal those of the sign-off runs. The TNS of the top counts
-its outputs too, which sign-off's setup figure leaves out. Lane figures marked
-(estimate) start or end at an SRAM, whose timing at SS and FF is its typical
-view with a 10% derate.
+The frozen top's set of top run 13 was timed again in OpenSTA from its own
+netlist, SS or FF parasitics and func constraints, with lane run 7's models.
+The lane sets were not built from lane run 7 or timed again, so their rows
+give the sign-off runs only.
 
 .. list-table::
    :header-rows: 1
@@ -174,42 +181,46 @@ view with a 10% derate.
      - Setup, func, SS (ps)
      - Hold, func, FF (ps)
      - Sign-off run
-   * - Lane run 5, frozen
-     - -56.4, TNS -4.18 ns (estimate)
-     - -15.4 (estimate)
-     - -56.4 and -15.4 (*Lane run 5*)
+   * - Top run 13, frozen
+     - +20.4 at ``u_event_merge.u_output.out_data[8]``, TNS 0
+     - +10.8 at ``desc_capture_data[2296]`` (+20.4 at SS)
+     - +20.4 and +7.6 at the same endpoints (*Top run 13*, Sign-off of
+       the repaired top)
+   * - Lane run 7, frozen
+     - not timed again
+     - not timed again
+     - +24.9 and +4.2 (*Lane run 7*)
    * - Lane after the change
-     - -49.1
-     - -5.7 (estimate)
-     - -49.1 and -5.7 (*Lane refusal ECO*, second layout)
-   * - Top run 10, frozen
-     - -164.4, TNS -40.18 ns
-     - -103.8 (-124.7 at SS)
-     - -164.4 at the output ``desc_ready[5]`` and -139.1 at the registers,
-       hold -103.8 (-124.7 at SS) (*Make signoff, whole run*)
-   * - Top after the change
-     - -164.4, TNS -40.24 ns
-     - -103.8 (-122.8 at SS)
-     - no figures recorded
+     - no views
+     - no views
+     - -78.2 and +2.7 on the layout of commit 6b375a3 (*Lane refusal ECO*)
+
+The top's views read 3.2 ps more hold at FF than its sign-off run on the
+same input. The hand-off constraints count every port budget from the
+register that was nearest the mean clock arrival at SS
+(``g_lane[1].u_station.desc_out_data[158]``), while sign-off finds that
+register again at each corner, and at FF it lies in lane 4's station. Take
+the sign-off figure as the block's hold margin at FF.
 
 Other checks on the same views:
 
-- Clock-to-output is shorter at FF than at TT and at TT than at SS on every
-  output arc of every model (158 arcs in each lane model, 347 in each top
-  model). At SS the lane run 5 model's median is 686.6 ps, at FF 358.6 ps.
-- The changed lane's models are the same, apart from their library name,
-  as the ones that ``eco/top_eco.mk`` wrote for the top after the change
-  (``build/eco/lane_views``). The abstracts of lane run 5 and of the changed
-  lane are the same as the one that top run 10 was built on.
-- The lane's GDS is 103.248 x 162.023 um. Shapes on several layers reach
-  up to 0.023 um past the north edge of the outline, which was not traced
-  further. The top's GDS is 551.232 x 420.12 um, so in the top they stay
-  within the die.
-- In the top's models the minimum clock tree path of ``core_clk`` reads
-  353.6 ps at FF against 256.9 ps at TT and 341.0 ps at SS. The earliest
-  ``core_clk`` sink at FF is lane 6's clock pin at 198.5 ps in the same
-  views, so the FF figure does not describe the tree. The cause was not
-  traced. Do not use it for balancing.
+- Clock-to-output is shorter at FF than at TT and at TT than at SS in every
+  table entry of every output arc, for the 347 arcs of each top model and
+  the 158 of each lane model in lane run 7's views
+  (``build/flow_top/lane_views``).
+- The top's GDS is 551.232 x 420.12 um. The lane's GDS of lane run 7 is
+  103.248 x 162.023 um, because shapes on several layers reach up to
+  0.023 um past the north edge of the outline, which was not traced further.
+  In the top they stay within the die.
+- The top's abstract has its ``VDD`` and ``VSS`` pins on M9 only (60 and 56
+  shapes) and an obstruction on M1 to M9.
+- The top models' clock tree paths of ``core_clk`` (rising edge, SS 381.4
+  to 412.2 ps) lie within the spread of the lanes' clock pins and leave out
+  the top's own registers, which the same views clock up to 716.3 ps at SS.
+  At FF the minimum path reads 255.3 ps rising and 418.6 ps falling, above
+  the maximum falling path (292.6 ps). The cause was not traced. Do not use
+  the models' clock tree paths for balancing, and take the clock arrivals
+  in `Clocks, resets and scan`_ instead.
 
 Clocks, resets and scan
 -----------------------
@@ -242,35 +253,56 @@ Clocks, resets and scan
      - x = 27 to 32 um
      - Chains 0 to 7 on ``core_clk``, chain 8 on ``reg_clk``
 
-The top's models give these clock insertion delays (the models' minimum and
-maximum clock tree paths, rising edge, in ps):
+The top distributes ``core_clk`` with a tree of its own (*Penang-SAV
+implementation plan*, Clock trees). The clock runs from its pin up the
+channel between lanes 5 and 6 to the spine and along it to a root, and from
+there to tap buffers at equal wire length, under each of which the flow's
+tree builder makes a leaf tree. Balance buffers level the taps, and buffers
+at the register tree's root hold the registers' median arrival at least the
+lane's insertion delay after the latest lane pin. The lanes' clock pins hang
+on a branch of their own from the root, and each has buffers beside it
+(``lane_clock_N_*``) that bring its registers level with the top's. In top
+run 13 (flow of commit 07210fb) the tree carries 8,220 ``core_clk``
+registers under 33 taps, with 80 distribution buffers, 37 balance buffers,
+5 at the register tree's root, 34 more after them and 42 at the lanes'
+pins. ``reg_clk`` is distributed by the tree builder alone.
+
+The clocks arrive as follows with the sign-off parasitics (ps, rising
+edge):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Sinks
      - SS
      - TT
      - FF
-   * - ``core_clk``
-     - 341.0 to 894.9
-     - 256.9 to 704.9
-     - see above, to 587.9
-   * - ``reg_clk``
-     - 79.0 to 95.6
-     - 61.5 to 75.9
-     - 51.4 to 64.8
+   * - ``core_clk`` at the lanes' clock pins, earliest to latest
+     - 373.8 to 448.9
+     - not measured
+     - 248.1 to 296.7
+   * - ``core_clk`` at the top's port registers, mean
+     - 665.2
+     - 516.0
+     - 430.6
+   * - ``reg_clk`` at its port registers, mean
+     - 90.6
+     - 65.7
+     - 51.9
 
-In top run 10, ``core_clk`` is distributed by the flow's tree builder, and
-the lanes' clock pins hang on a tree of their own beside the registers'
-tree. Each lane's clock pin has a chain of ``BUFx24`` buffers beside it
-(``lane_clock_N_*``), sized so that the lane's registers sit level with the
-top's. With the sign-off parasitics the lanes' clock pins are reached at
-382.5 to 408.3 ps (late, SS) and 231.4 to 260.2 ps (late, FF), and lane run
-4's reference register is clocked 304.1 ps (SS) and 194.7 ps (FF) after
-the pin (``scripts/port_budgets.tcl`` on top run 10). The top's own clock
-distribution that the *Penang-SAV implementation plan* describes (Clock
-trees) is committed and has run only to the global route.
+The lane pins are measured by ``scripts/port_budgets.tcl`` and the register
+means by the sign-off run, whose port registers lie within 22.1 ps of the
+mean at SS (limit 56 ps) with a clock slew of 38.9 ps at TT (limit 60 ps).
+Inside a lane, its reference register is clocked 231.9 to 275.9 ps after
+the lane's pin at SS (lane run 7's views). ``scripts/clock_tree.tcl`` on
+the same layout and parasitics puts the top's ``core_clk`` registers at
+638.4 to 687.3 ps at SS and 412.3 to 447.9 ps at FF, with the farthest port
+register 22.1 ps (SS) and 17.4 ps (FF) from the mean, and the lanes' clock
+pins at 400.9 to 421.7 ps (SS) and 265.8 to 278.7 ps (FF). Across the
+hierarchy, with lane run 7's netlist and parasitics, it puts the 49,332
+``core_clk`` registers of both levels at 628.5 to 703.7 ps at SS and
+412.3 to 462.0 ps at FF, with the farthest port register 31.3 ps (SS,
+inside lane 5's event queue) and 25.7 ps (FF) from the mean.
 
 Each reset is released through a two-stage synchronizer in its own domain.
 The lanes take ``core_rst_n`` through three registered stages from the core
@@ -279,14 +311,16 @@ data. ``desc_ready`` and ``evt_valid`` fall with the reset pin. After the
 release each lane clears its SRAMs for 256 cycles with ``desc_ready`` low.
 
 Chain *n* (0 to 7) runs from ``scan_in[n]`` through the top's ``core_clk``
-flops nearest lane *n* (977 or 978) and then through the lane's four chains
-(1,275 or 1,276 flops each), which the top joins from each lane's
-``scan_out[k]`` to its ``scan_in[k+1]`` through a buffer. Chain 8 holds the
-35 ``reg_clk`` flops. The reset synchronizers are in no chain. In the shift
-mode both clocks run at 10 ns with ``scan_en`` high, and the chains'
-budgets at the top's pins are 40% of the period each way. The scan flop
-has only an inverted output, so a chain inverts some bits. The order and
-the inversions are in the stitched netlist.
+flops nearest lane *n* and then through the lane's four chains, which the
+top joins from each lane's ``scan_out[k]`` to its ``scan_in[k+1]`` through a
+buffer. Chain 8 holds the 35 ``reg_clk`` flops. In top run 13 the top's part
+of chains 0 to 7 holds 1,020 to 1,028 flops, and each lane chain of lane run
+7 holds 1,284 or 1,285 flops (the floorplan check's chain tracer on both
+final layouts). The reset synchronizers are in no chain. In the shift mode
+both clocks run at 10 ns with ``scan_en`` high, and the chains' budgets at
+the top's pins are 40% of the period each way. The scan flop has only an
+inverted output, so a chain inverts some bits. The order and the inversions
+are in the stitched netlist.
 
 Lane pins
 ---------
@@ -296,9 +330,10 @@ spine in both rows, on M3 and M5 in turn at a pitch of 0.187 um, from
 ``desc_ready`` at 1.089 um to ``vrd_data[23]`` at 102.156 um. An M3 pin is
 0.018 x 0.144 um and an M5 pin 0.024 x 0.192 um. Offsets run from the
 lane's south-west corner along the edge, so they hold for the mirrored
-lanes of the south row too. The table below is generated by
-``scripts/pin_order.tcl`` from the routed lane of lane run 5. Lane runs 4
-and 5 and the lane after the late change give the same table.
+lanes of the south row too. The table below was generated by
+``scripts/pin_order.tcl`` from the routed lane of lane run 5, and the same
+script on lane run 7's final layout (``build/lane_eco/6_final.odb``) writes
+the same table. Lane run 4 gave it too.
 
 .. include:: integration_pins.rst
 
@@ -311,15 +346,16 @@ Port budgets
 
 One lane constraint file serves all eight placements, so each budget must
 hold in the worst of them. ``scripts/port_budgets.tcl`` measures the budgets
-that the top presents at every pin of every lane in top run 10 (commit
-5b339c6, final stage a0523c6), with the sign-off parasitics of the top
-(SS and FF) and lane run 4's views. Each figure is a port delay as the
+that the top presents at every pin of every lane, here on top run 13 (flow
+of commit 65458d8, variant ``repair``) with the parasitics of its sign-off
+run at SS and FF and lane run 7's views. Each figure is a port delay as the
 lane's constraints count one, from the clock arrival at the lane's
 reference register (its register nearest the mean clock arrival, found in
 the lane views), without the driving cell that the lane's constraints put
-on its clock pin. That driving cell moves the lane's mean clock arrival at
-SS from 281.0 to 348.2 ps in lane run 4's views, and at the top the tree
-drives the pin instead.
+on its clock pin, because at the top the tree drives the pin. At SS in the
+func mode that register (``u_classifier.g_rule[10].value[12]``) is clocked
+231.9 ps (early) to 275.9 ps (late) after the lane's pin. At FF the
+reference is another register, clocked 152.1 to 177.8 ps after the pin.
 
 For each pin the script gives four figures. The top *uses* a maximum delay
 (SS) and leaves a minimum delay, the *margin* (SS and FF). The lane model
@@ -327,10 +363,10 @@ has *room* for a maximum delay as large as the use plus the top's set-up
 slack at the pin, and *needs* a minimum delay as large as the margin less
 the top's hold slack there. A budget holds in every placement when it lies
 between the largest use and the smallest room, and a minimum delay when it
-lies between the largest need and the smallest margin. Functional pins are timed in the func mode and scan pins in the
-shift mode. In lane run 4's views no port's worst set-up or hold path
-starts or ends at an SRAM, so these figures do not rest on the SRAM's
-typical view.
+lies between the largest need and the smallest margin. Functional pins are
+timed in the func mode and scan pins in the shift mode. In lane run 7's
+views no port's path at SS or FF, in either mode, starts or ends at an
+SRAM, so these figures do not rest on the SRAM's typical view.
 
 .. list-table:: Maximum delays in ps, SS, worst lane in parentheses
    :header-rows: 1
@@ -342,64 +378,64 @@ typical view.
      - Budget that holds
    * - ``desc_valid``, ``desc_data`` in
      - 250
-     - 605.6 (5)
-     - 660.9 (3)
-     - 610
+     - 344.4 (4)
+     - 707.8 (3)
+     - 350
    * - ``rbus_valid``, ``rbus_wr``, ``rbus_addr``, ``rbus_wdata`` in
      - 250
-     - 936.7 (7)
-     - 650.3 (3)
-     - none
+     - 265.2 (0)
+     - 684.4 (3)
+     - 270
    * - ``age_valid``, ``age_bucket`` in
      - 250
-     - 745.1 (7)
-     - 805.4 (3)
-     - 750
+     - 298.7 (4)
+     - 746.7 (3)
+     - 300
    * - ``core_rst_n`` in
      - 250
-     - 765.1 (6)
-     - 850.8 (2)
-     - 770
+     - 284.4 (2)
+     - 866.1 (2)
+     - 290
    * - ``evt_ready`` in
      - 450
-     - 396.9 (0)
-     - 518.5 (3)
+     - 376.5 (0)
+     - 527.9 (3)
      - 450
    * - ``scan_in`` in (shift)
      - 250
-     - 336.5 (0)
-     - 9,716.7 (7)
-     - 340
+     - 364.0 (1)
+     - 9,731.3 (3)
+     - 370
    * - ``vrd_valid``, ``vrd_data`` out
      - 250
-     - 195.4 (1)
-     - 793.9 (3)
+     - 91.0 (1)
+     - 755.0 (0)
      - 250
    * - ``rbus_ack``, ``rbus_rdata`` out
      - 250
-     - 99.5 (2)
-     - 753.4 (3)
+     - 91.6 (4)
+     - 752.3 (3)
      - 250
    * - ``age_done`` out
      - 250
-     - 102.6 (2)
-     - 790.7 (3)
+     - 104.8 (4)
+     - 679.8 (3)
      - 250
    * - ``evt_valid``, ``evt_data`` out
      - 450
-     - 432.9 (0)
-     - 719.5 (3)
+     - 413.6 (0)
+     - 692.6 (3)
      - 450
    * - ``desc_ready`` out
      - 750
-     - 532.9 (7)
-     - 739.4 (2)
-     - 540
+     - 559.1 (7)
+     - 740.5 (3)
+     - 560
    * - ``scan_out`` out (shift)
      - 250
-     - 4,455.1 (3)
-     - 9,613.9 (3)
-     - 4,460
+     - 473.2 (7)
+     - 9,601.1 (3)
+     - 480
 
 .. list-table:: Minimum delays in ps, SS and FF, worst lane and corner in parentheses
    :header-rows: 1
@@ -411,63 +447,63 @@ typical view.
      - Minimum that holds
    * - ``desc_valid``, ``desc_data`` in
      - 0
-     - 20.2 (3, SS)
-     - 9.9 (3, FF)
-     - none
-   * - ``rbus_*`` in
+     - 22.5 (3, SS)
+     - 32.7 (3, FF)
+     - 30
+   * - ``rbus_valid``, ``rbus_wr``, ``rbus_addr``, ``rbus_wdata`` in
      - 0
-     - 4.5 (3, FF)
-     - 32.4 (3, FF)
+     - 5.2 (3, FF)
+     - 35.1 (5, FF)
      - 30
    * - ``age_valid``, ``age_bucket`` in
      - 0
-     - 4.8 (4, FF)
-     - 85.9 (5, FF)
-     - 80
+     - 2.1 (3, FF)
+     - 41.1 (1, FF)
+     - 40
    * - ``core_rst_n`` in
      - 0
-     - -13.3 (3, FF)
-     - 165.4 (1, FF)
+     - -10.4 (2, FF)
+     - 65.8 (1, FF)
      - 0
    * - ``evt_ready`` in
      - 0
-     - 0.1 (7, FF)
-     - 12.1 (3, FF)
-     - 10
+     - -6.1 (3, FF)
+     - 77.4 (2, FF)
+     - 0
    * - ``scan_in`` in (shift)
      - 0
-     - -16.0 (5, FF)
-     - 37.5 (7, FF)
+     - -22.5 (3, FF)
+     - 33.5 (6, FF)
      - 0
    * - ``vrd_valid``, ``vrd_data`` out
      - 0
-     - -14.8 (3, FF)
-     - -176.2 (4, SS)
-     - none
+     - -8.5 (3, FF)
+     - 28.4 (0, FF)
+     - 0
    * - ``rbus_ack``, ``rbus_rdata`` out
      - 0
-     - -6.3 (7, FF)
-     - -35.1 (4, SS)
-     - none
+     - 0.0 (3, FF)
+     - 33.0 (0, FF)
+     - 0
    * - ``age_done`` out
      - 0
-     - -30.0 (7, FF)
-     - -6.0 (4, SS)
-     - -10
+     - -63.7 (3, FF)
+     - 52.5 (5, FF)
+     - 0
    * - ``evt_valid``, ``evt_data`` out
      - 0
-     - -5.0 (3, FF)
-     - -24.5 (4, FF)
-     - none
+     - 3.1 (3, FF)
+     - 60.3 (6, FF)
+     - 60
    * - ``desc_ready`` out
      - 0
-     - -48.9 (3, FF)
-     - -26.2 (4, SS)
-     - -30
+     - -41.7 (3, FF)
+     - 69.5 (0, FF)
+     - 0
    * - ``scan_out`` out (shift)
      - 0
-     - -38.6 (3, FF)
-     - 96.1 (1, FF)
+     - -10.5 (3, FF)
+     - 47.7 (4, FF)
      - 0
    * - ``scan_en`` in
      - 500 (maximum)
@@ -475,20 +511,56 @@ typical view.
      - not timed
      - not timed
 
-The budgets that hold are rounded to 10 ps from the use and the margin. Where
-the lane's own budget already lies in the interval it is kept. The figures
-show that top run 10 does not keep the lane's descriptor, register-bus,
-aging, reset and scan-input budgets. The relay registers beside the lanes
-are clocked late. Lane 5's descriptor relay register gets its clock at
-954.7 ps (SS), 246.7 ps of it in one leaf buffer far down its parent's
-wire, while the lane's registers see the clock at about 690 ps. The
-register-bus, aging and reset inputs of all eight lanes come from station 6's registers,
-because synthesis merged the eight stations' equal registers, and lane 7's
-``rbus_addr[10]`` arrives 1,632 ps after the clock edge, with no budget
-left that the lane can meet. The RTL change that keeps the stations'
-registers apart and the top's own clock distribution are committed and
-have not yet run to a top GDS. The hold figures of the outputs show the
-top's hold misses of top run 10 at lane 4's verdict relays.
+The budgets that hold are rounded to 10 ps from the use and the margin.
+Where the lane's own budget already lies in the interval it is kept.
+
+Top run 13 keeps the lane's functional output budgets and its event budgets
+in every placement. For ``desc_ready`` the lane's 750 ps lies above the
+740.5 ps that the lane model has room for at lane 3, so the budget that
+holds is 560 ps. The top uses more than the lane's 250 ps on a few input
+pins, mostly of lanes 0 and 4 at the west end, on the reset input of six
+lanes, and on the scan ports (the cause at lanes 0 and 4 was not traced):
+
+.. list-table:: Pins over the lane's 250 ps budget, SS
+   :header-rows: 1
+
+   * - Lane pins
+     - Pins over
+     - Worst pin
+   * - ``desc_valid``, ``desc_data`` in
+     - 19 of 2,568
+     - lane 4's ``desc_data[276]``, 344.4 ps (lane 0: 314 ps)
+   * - ``rbus_*`` in
+     - 2 of 368
+     - lane 0's ``rbus_addr[11]``, 265.2 ps
+   * - ``age_valid``, ``age_bucket`` in
+     - 2 of 72
+     - lane 4's ``age_valid``, 298.7 ps
+   * - ``core_rst_n`` in
+     - 6 of 8
+     - lane 2, 284.4 ps
+   * - ``scan_in`` in (shift)
+     - 12 of 32
+     - lane 1's ``scan_in[0]``, 364.0 ps
+   * - ``scan_out`` out (shift)
+     - 5 of 32
+     - lane 7's ``scan_out[3]``, 473.2 ps
+
+The lane model has room for at least twice these figures, and the top's
+sign-off run, which times each lane by its model, passes setup and hold. A
+lane that is closed again must therefore take the budgets in the last
+column of the first table as its maximum delays, or the top must be timed
+again with the new lane's models.
+
+At the descriptor, register-bus and aging inputs and the event outputs the
+lane model needs a minimum delay above 0 ps (up to 22.5 ps, at lane 3's
+``desc_data[17]`` at SS), so the lane's own minimum of 0 lies outside the
+interval there. The top leaves at least 32.7 ps at those pins, which covers
+the need, and its hold slack is positive at every lane pin. Flat timing of
+the top and lane netlists with their sign-off parasitics
+(``scripts/flat_timing.tcl`` in the same session, func mode) reads
++93.0 ps of setup and +84.5 ps of hold across the lane boundaries at SS,
+and +474.4 and +22.1 ps at FF.
 
 ``scan_en`` is held constant by case analysis in both sign-off modes, and
 the top's constraints set no input delay on it, so it is not timed at
@@ -510,20 +582,22 @@ Power
      - ``VDD`` and ``VSS`` on M1, M2 and M6, 310 shapes each
    * - ``sav_top``
      - M1 and M2 rails, M9 straps 1.6 um wide every 10 um for each net over
-       the whole block, M8 straps of the same size over the lanes, and via
-       stacks from M2 and from the lanes' M6 pins to M9
+       the whole block, M8 straps of the same size over the lanes, a VDD
+       strap on M7 over each lane's centre line with a VSS strap 1 um to
+       either side, and via stacks from M2 and from the lanes' M6 pins to M9
      - ``VDD`` and ``VSS`` on M9
 
 You connect the block at its M9 straps. Each lane's M6 pins are joined to
-the top's M9 straps by via stacks where the straps cross them. The top's
-IR-drop analysis assumes a flip-chip bump array above the block, with a
-16 um pad on M9 for each rail every 50 um. The *Penang-SAV implementation
-plan* (Power) offsets the VSS array from the VDD array by 25 um in y only, which puts a bump column of each rail 25 um
-inside each side of the die. Top run 10 was analysed with the offset in x
-as well. Since top run 10 the top also has a VDD strap on M7 over each
-lane's centre line and a VSS strap 1 um to either side, joined to the M6
-pins and to M8. That strap pair and the new bump offset are committed and
-have not run to a top GDS.
+the top's M9 straps by via stacks where the straps cross them, and to the
+M7 straps on the lane's centre line, which lead up to M8.
+
+The top's IR-drop analysis assumes a flip-chip bump array above the block,
+as the *Penang-SAV implementation plan* (Power) gives it. Each rail has a
+16 um pad on M9 every 50 um, the VSS array is offset from the VDD array by
+25 um in y, and each pad is centred between two M9 straps of its rail, so
+that it feeds both. The sign-off run feeds each rail at 1,584 points along
+those straps. If the chip's bumps lie elsewhere, the top's figures below do
+not hold for it.
 
 The static IR-drop limit is 3% of the supply on each rail, from the bumps
 to a cell. The two levels' drops add, so the limit is split as 1% inside a
@@ -537,28 +611,34 @@ The sign-off limits of each level hold these figures.
      - Limit
      - VDD
      - VSS
-   * - Lane run 4 (sign-off)
+   * - Lane run 7 (sign-off)
      - 1%
-     - 0.53% (estimate)
-     - 0.50% (estimate)
-   * - Lane run 5 (sign-off)
-     - 1%
-     - 0.57% on the worse rail (estimate)
-     - not recorded apart
-   * - Top run 10, at the bumps (*Make signoff, whole run*)
+     - 0.49% (estimate)
+     - 0.47% (estimate)
+   * - Top run 13 after its timing ECO stage, each VSS pad over one strap
      - 2%
-     - 3.511% (estimate)
-     - 3.959% (estimate)
+     - pass
+     - 2.826% (estimate)
+   * - Top run 13 after its repair stage, each pad between two straps
+     - 2%
+     - 1.717% (estimate)
+     - 1.492% (estimate)
 
-In top run 10 the worst points lie at the middle of the lanes' M6 pins,
-where the analysis feeds each lane's current, and the top's own cells read
-at most 1.85% on VDD and 3.62% on VSS. With the VSS bumps offset in y only,
-``signoff run --only ir`` on top run 10 read 2.05% at worst for the top's
-cells on VSS, with the lanes' centre points unchanged or worse (lane 4
-4.35%, *Make signoff, whole run*). Every IR-drop and power figure is an
-estimate, because the SRAM has a typical view only and its power is taken
-as 2.0 mW. The lane's power at TT in the workload is 37.79 mW (estimate,
-lane run 4) and the top's 355.99 mW (estimate, top run 10).
+In the repaired top the worst points are clock buffers at the spine's west
+end, beside the descriptor capture block: 12.0 mV on VDD at
+``clkbuf_leaf_0_clock_tap_net_19`` (60.2, 247.1 um) and 10.4 mV on VSS at
+``clkbuf_1_1__f_clock_tap_net_10`` (40.3, 223.6 um). The points at which the
+analysis feeds each lane's current read 0.67 to 1.26% on VDD and 0.70 to
+1.26% on VSS, so with lane run 7's own drop a lane's cells see at most
+about 1.75% of the 3% (estimate). The VSS drop of 2.826% over the gathered
+event merge, on the earlier bump array, is described in *Top run 13*, VSS
+drop.
+
+Every IR-drop and power figure is an estimate, because the SRAM has a
+typical view only and its power is taken as 2.0 mW. The lane's power at TT
+in the workload is 37.45 mW (estimate, lane run 7) and the top's 355.22 mW
+(estimate, top run 13, each lane counted at 37.45 mW, so 55.6 mW for the
+top's own cells).
 
 Monitor keep-out
 ----------------
@@ -571,27 +651,28 @@ clearance of 2 um (x = 162.032 to 206.032 um, y = 378.12 um to the edge)
 for cells and for routing on M1 to M7, with no rows under it
 (``flow/top/lane_place.tcl``).
 
-In top run 10 no instance overlaps the blocked area, and it carries the
-routing obstruction on M1 to M7. The top's supply straps cross it, with
-four VDD and five VSS shapes on M9 and three VSS shapes on M8 with their
-vias. If the monitor
+In top run 13 no instance overlaps the blocked area, and the routing
+obstruction on M1 to M7 covers it (the floorplan check and a read of the
+final database). The top's M9 straps cross it, four VDD and four VSS shapes
+over the 40 um square, and no M8 shape or via lies in it. If the monitor
 needs M8 and M9 clear too, the top's grid must leave them out there.
 
-In top run 10 the rest of the gap holds no cells, only routes. The
-committed flow puts the relay registers of the pins within 30 um of the gap
-(lane 0's and lane 4's verdict pins, lane 1's and lane 5's descriptor pins)
-in rows that start at the spine, and the second flow trial ran with them
-(*Top clock distribution trials*). They stay below the keep-out.
+Below the keep-out the gap keeps its placement rows, and the relay registers
+of the pins within 30 um of the gap (lane 0's and lane 4's verdict pins,
+lane 1's and lane 5's descriptor pins) stand in it, in rows that start at
+the spine. The floorplan check on top run 13's final layout counts 761
+cells in the north row's part of the gap (2.2% of its area outside the
+keep-out) and 853 in the south row's (2.0%). The highest of them ends at
+y = 360.45 um, 17.7 um below the blocked area.
 
 Late change
 -----------
 
 The late change refuses a learn whose interface ID is already bound to
-another subscriber in the same bucket. It was made after the lane was
-routed, as an ECO on the routed lane of lane run 4 (second layout, commit
-c3df21e), and it is described in the record *Lane refusal ECO*. The RTL
-change is ``eco/sav_lane_refusal.patch``, which also carries its changes to
-the interface document and the plan. At the block's pins it changes the
+another subscriber in the same bucket. It is made as an ECO on the routed
+lane, and it is described in the record *Lane refusal ECO*. The RTL change
+is ``eco/sav_lane_refusal.patch``, which also carries its changes to the
+interface document and the plan. At the block's pins it changes the
 following.
 
 .. list-table::
@@ -611,19 +692,21 @@ following.
      - counts refused learns, a write clears it
    * - Pins, outline, SRAM placement
      - as frozen
-     - unchanged, all 30,445 frozen cells in place
+     - unchanged; routed on lane run 7, the change moved none of the 30,367
+       frozen cells
 
 The sign-off check of the changed lane against the frozen one passed for
-ports, pins, pin order and outline. The changed lane's models differ from
-lane run 4's at SS by -30.8 to +25.8 ps in clock-to-output, -10.7 to +34.9
-ps in setup and -12.5 to +11.3 ps in hold. The top's models after the
-change differ from the frozen top's only in clock-to-output on ``scan_out``,
-by up to +20.3 ps, and by 0.7 ps in the minimum clock tree path (comparison
-of the SS models).
+ports, pins, pin order and outline. The ECO stitches its new flops into the
+lane's four chains, which then hold 1,294, 1,294, 1,294 and 1,290 flops.
 
-The changed lane is not clean. It misses setup by 49.1 ps at SS at the
-interface-ID clock gates after 357 LVT swaps and hold by 5.7 ps at FF
-(estimate), and sign-off's DRC deck finds 88 M2 and 197 M3 corner-spacing
-markers where the change was routed. ``sav_lane_eco`` ended SIGNOFF FAIL
-with 24 checks passed and ``sav_top_eco`` SIGNOFF FAIL with 19 (*Make
-signoff, whole run*). The 33 new flops are on no scan chain.
+The changed lane is not clean. Routed on lane run 7 (commit 6b375a3), it
+missed setup by 78.2 ps at SS at 60 metadata write-data pins, which the
+refusal reached through a select net of 60 loads, and it kept +2.7 ps of
+hold at FF. ``sav_lane_eco`` ended SIGNOFF FAIL with 23 checks passed. The
+refusal now enters the age clear's no-hit part through three AND2 gates
+(commit 3238214), which the ECO's estimate puts at +8.2 ps of setup at SS
+after 13 LVT swaps and +1.4 ps of hold at FF, with no frozen cell moved.
+That structure has no routed layout yet, and equivalence leaves one
+register's next state undecided (``u_regs.bind_bucket[3]``). The top after
+the change (``sav_top_eco``) has not been built or signed off since commit
+4137c3a, on top run 10.

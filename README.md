@@ -10,27 +10,24 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Routed top level of top run 13 after its timing ECO (flow of commit 07210fb, lane run 7's views): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
+![Routed top level of top run 13 after its repair stage (flow variant repair, flow of commit 65458d8, lane run 7's views): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
 
 ![Routed lane of lane run 7 as `make lane-timing` builds it (commit 70a1200): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
 The design is **not signed off**. The lane is: `make lane-timing` builds
-lane run 7 to its final layout, which passes sign-off. The top is not. Top
-run 13 routed with one marker, and its whole sign-off run (after the timing
-ECO stage) ends SIGNOFF FAIL with 20 checks passed, setup (+20.5 ps at SS),
-clock skew, the grid and VDD drop among them. It fails on hold at the west capture block (-6.3 ps at
-FF), 10 pins over the slew limit, VSS drop (2.826% against 2%) beside the
-gathered event merge, and on wiring that the timing stage's own extraction
-had taken from the database (8,196 corner-spacing places in the router
-check, 47,192 markers in the DRC deck, 8 wires missing from the GDS). The stage is fixed, and a new last stage, `make top-repair`,
-mends the hold, slew and route misses on the routed top. The top built
-with both has no sign-off run yet.
+lane run 7 to its final layout, which passes sign-off. The top, top run 13
+after its timing, repair and slew-twin stages, passes every sign-off check
+but one: the `lvs` wells item names 2,720 n-wells inside the lanes, which
+the lane's own run passes on the same lane GDS. That item stays open as a
+`tool:` row, so the top's verdict is SIGNOFF OPEN, and the project's own
+well-tap check stands in for it. The late change is not signed off at
+either level.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 7 as `make lane-timing` builds it (commit 70a1200; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +24.9 ps at SS, hold +4.2 ps at FF (`runs/lane_run7.rst`) |
-| `sav_top`, top run 13 after the timing ECO stage of commit 07210fb (`scripts/signoff_all.sh`'s top steps) | SIGNOFF FAIL, 20 checks passed | open: slack (hold -6.3 ps at FF), electrical (10 slew pins), ir (VSS 2.826%); failed: routing (8,196 corner-spacing places and 1 marker) and drc (43,590 V1 enclosures, 3,596 corner spacings and 6 more), both on wiring that the timing stage's extraction had dropped, lvs (8 wires missing from the GDS; wells as a `tool:` row), and grid, clocks and levels only on their stale rows, since removed (`runs/top_run13.rst`) |
-| `sav_top`, top run 10 (`make signoff` on 4137c3a) | SIGNOFF OPEN, 21 checks passed | slack, clocks, electrical, sdc, routing, lvs, ir, levels |
+| `sav_top`, top run 13 after its repair stage and slew twins (flow of commit 65458d8; `scripts/signoff_all.sh`'s top steps on commit e887ed0's configuration) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF, IR 1.717% and 1.492% (`runs/top_run13.rst`) |
+| `sav_top`, top run 13 after the timing ECO stage of commit 07210fb | SIGNOFF FAIL, 20 checks passed | hold, slew, VSS drop, and wiring that the timing stage's extraction had dropped (`runs/top_run13.rst`) |
 | `sav_lane_eco`, the late change routed on lane run 7 as `make lane-timing` builds it (commit 6b375a3) | SIGNOFF FAIL, 23 checks passed | slack (-78.2 ps at SS), equiv (1 register undecided); rtl failed in that run and passed alone on the same layout afterwards (`signoff run --only rtl`); routing, drc and lvs failed only on stale rows (`runs/lane_eco.rst`) |
 | `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels; not run since |
 
@@ -47,20 +44,24 @@ interface-ID clock gates' enables, which read 24.9 ps.
 Top run 13 (`runs/top_run13.rst`) carries the top's own clock
 distribution, relay registers kept per station and placed in the 44 um gap,
 repeaters in the event output's channel, and the event merge gathered above
-that channel and spread evenly at 40% of the area. Run 12's detailed route
-had stalled at 923 markers where the merge stood in dense stripes; run 13's
-fell from 20,254 to 1 marker in 18 passes (1 h 57 min). The last marker is
-a scan-enable pin under the west strip's VSS via stack. The timing ECO
-stage took setup from -30.4 ps to +20.5 ps with 20 LVT swaps, but it wrote
-its database in the session that extracted it, and the extraction drops
-the router's patches from each net's wiring: sign-off's router check then
-found 8,196 corner-spacing places and the GDS lacked 8 wires. The stage now
-extracts in a session of its own. `make top-repair` gives register inputs
-under 8 ps of hold a delay cell (19 on run 13), repairs slew on the extracted top down to
-90% of the limit, moves the cell at a marker clear of the supply stack,
-and routes the touched nets again beside the wiring that stays. The VSS
-drop sits over the gathered event merge and needs a change to the grid or
-the merge's placement, so it stays open.
+that channel and spread evenly at 40% of the area. Its detailed route fell
+from 20,254 to 1 marker in 18 passes (run 12 had stalled at 923). Three
+scripted stages follow on the routed top, each timed on its own extraction
+in a session of its own, because extraction drops the router's patches
+from the wiring of the session that runs it:
+
+- `make top-timing` swaps 20 cells to LVT (setup -30.4 to +20.5 ps at SS).
+- `make top-repair` gives 19 register inputs a hold delay cell, repairs
+  slew on the extracted top, moves the flop at the last marker off the
+  VSS via stack, and routes the 58 touched nets again beside the wiring
+  that stays (0 markers after five passes).
+- Its slew step gives 24 cells that drive a pin over 90% of the slew
+  limit their footprint twin, among them two scan flops whose QN reaches a
+  load 57 and 70 um away (the resizer may not size scan flops).
+
+The bumps are now centred between two M9 straps of their rail. Each VSS
+bump had fed one strap, and top run 13's first sign-off read 2.826% of VSS
+drop over the gathered merge.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
 (`eco/`, `runs/lane_eco.rst`). Its layout on the signed-off lane moved no
@@ -84,8 +85,10 @@ integration notes are in `doc/integration.rst`.
 
 Figures name the run that made them (records in `runs/`). Lane figures
 come from lane run 7 as `make lane-timing` built it on commit 70a1200, and
-top figures from top run 13 (the flow of commit 07210fb, sign-off after
-its timing ECO stage), unless a row names top run 11 (commit 70a1200).
+top figures from top run 13 (placed and routed by the flow of commit
+07210fb; its repair stage and slew twins by the flow of commit 65458d8,
+signed off with the configuration of commit e887ed0), unless a row names
+another run.
 Rows marked top run 10 come from the whole `make signoff` run on commit
 4137c3a, on lane run 4 and top run 10.
 
@@ -108,13 +111,13 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Slack reserved for the refusal | 40 ps at SS (the plan's target) | 24.9 ps at the interface-ID clock-gate enables; over 100 ps on every other path that the term extends | `scripts/refusal_slack.tcl` after the lane sign-off |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps after repair, hold at the 25 ps margin (8,089 hold buffers); top run 11: +6.2 ps, 15 ps margin, 3,732 | top run 13 |
 | Top global route | no overflow | 0 (1.79 m); after its repair setup +12.3 ps, hold at the 25 ps margin | top run 13 |
-| Top detailed route | no violation | 1 marker after 18 passes (1 h 57 min), an M3 spacing at a scan-enable pin under the west strip's VSS via stack; top run 12 stalled at 923 markers; top run 11 reached 0 | top run 13 |
-| Top setup and hold, both modes, SS and FF, extracted | met | setup +20.5 ps at SS after 20 LVT swaps (-30.4 ps before them); hold -6.3 ps at FF (3 endpoints) and -1.0 ps at TT, inputs `desc_data` into the west capture block | top run 13, sign-off after the timing ECO stage |
-| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | port-register skew and clock slew pass; 10 pins over the slew limit at SS, worst 350.7 ps | top run 13, sign-off |
-| Top supplies in one piece | each net in one piece | pass (both nets) | top run 13, sign-off |
-| Top static IR drop at the bumps | at most 2% | VDD passes; VSS 2.826% beside the gathered event merge | top run 13, sign-off |
-| Top sign-off | SIGNOFF PASS | top run 13: see the verdict table; top run 10: SIGNOFF OPEN, 21 checks passed | `runs/top_run13.rst`, `runs/make_signoff.rst` |
-| Top power, workload at TT | none stated | 355.22 mW, each lane counted at the 37.45 mW of its own run | top run 13, sign-off |
+| Top detailed route | no violation | 1 marker after 18 passes (1 h 57 min), an M3 spacing at a scan-enable pin under the west strip's VSS via stack; the repair stage's route of 58 nets beside the kept wiring: 0 after 5 passes; top run 12 stalled at 923 markers | top run 13 |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup +20.4 ps at SS, hold +7.6 ps at FF and +14.7 ps at TT (before the repair stage -6.3 ps at FF; before the timing stage -30.4 ps setup) | top run 13 after the repair stage, sign-off |
+| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 22.1 ps at SS; 38.9 ps at TT; worst 304.1 ps at SS, no pin over (before the slew twins 6 pins, 346.8 ps) | top run 13 after the repair stage, sign-off |
+| Top supplies in one piece | each net in one piece | pass (both nets) | top run 13 after the repair stage, sign-off |
+| Top static IR drop at the bumps | at most 2% | VDD 1.717%, VSS 1.492% with the bumps centred between two straps (VSS 2.826% before, with one strap under each VSS bump) | top run 13 after the repair stage, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the wells item of lvs open on its `tool:` row; router check and DRC deck (482 of 2,408 windows) clean | `runs/top_run13.rst` |
+| Top power, workload at TT | none stated | 355.2 mW, each lane counted at the 37.45 mW of its own run | top run 13 after the repair stage, sign-off |
 | Flat timing across the hierarchy, extracted | met | func SS setup +20.5 ps, hold +12.7 ps; func FF setup +204.2 ps, hold -4.4 ps (the west capture block's inputs); across a lane boundary +93.2 and +84.6 ps at SS, +474.6 and +22.2 ps at FF (top run 11: -27.4 ps setup at SS) | `scripts/flat_timing.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 638.3 to 687.4 ps at SS, farthest port register 22.3 ps from the mean (17.5 ps at FF); across the hierarchy 31.4 ps at SS (49,332 registers, 628.5 to 703.7 ps); the lane alone 21.8 ps; the flat view at FF had not ended when this was written (top run 11: 70.0 ps) | `scripts/clock_tree.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | routed on lane run 7 (commit 6b375a3): 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS, hold +2.7 ps at FF, scan shift through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF FAIL with 23 checks passed; the ECO now (commit 3238214, estimate only): 320 cells added, 0 frozen cells moved, setup +8.2 ps at SS after 13 LVT swaps, hold +1.4 ps at FF; equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
@@ -147,24 +150,23 @@ judge.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top: top run 13's sign-off after its timing ECO stage misses hold
-  at the west capture block (-6.3 ps at FF), has 10 pins over the slew
-  limit and 2.826% of VSS drop beside the gathered event merge, and its
-  database had lost the router's patches to the stage's extraction
-  (8,196 corner-spacing places, 8 wires missing from the GDS). The stage
-  now extracts in a session of its own, and `make top-repair` mends the
-  hold, slew and marker; neither has a sign-off run yet. Flat timing
-  across the hierarchy misses the same hold (-4.4 ps at FF) and no path
-  across a lane boundary misses. The VSS drop
-  needs a change to the grid or to the merge's placement. The `lvs` wells
-  item stays a `tool:` row (2,720 n-wells inside the lanes);
+- the top's `lvs` wells item, a `tool:` row: sign-off names 2,720
+  n-wells inside the lanes with no tap, where the lane's own run passes
+  the same lane GDS, and `scripts/well_taps.py` stands in for it;
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (24.9 ps against 40 ps);
 - the late change: its new structure is not routed, one register is
   undecided in its equivalence check, and the top on its views
   (`sav_top_eco`) has not been run since commit 4137c3a;
-- the top's use of the lane's input budgets (`doc/integration.rst`, Port
-  budgets), whose figures still come from top run 10;
+- the lane's input budgets in the top: the lane is signed off with 250 ps
+  outside it on its descriptor, register-bus, aging, reset and scan
+  inputs, and top run 13 uses up to 344.4 ps (desc_data at lane 4), 265.2,
+  298.7, 284.4 and 364.0 ps on 41 of those pins, and 473.2 ps on 5 scan
+  outputs (port budgets measured by `scripts/port_budgets.tcl` on top run
+  13 with its sign-off parasitics). The lane's own paths leave at least
+  684 ps on those inputs, and flat timing across the hierarchy
+  passes, but the lane has not been signed off again with the budgets that
+  hold in all eight placements (`doc/integration.rst`, Port budgets);
 - a release run.
 
 ## Using the repository
