@@ -118,13 +118,13 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Top static IR drop at the bumps | at most 2% | VDD 1.717%, VSS 1.492% with the bumps centred between two straps (VSS 2.826% before, with one strap under each VSS bump) | top run 13 after the repair stage, sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the wells item of lvs open on its `tool:` row; router check and DRC deck (482 of 2,408 windows) clean | `runs/top_run13.rst` |
 | Top power, workload at TT | none stated | 355.2 mW, each lane counted at the 37.45 mW of its own run | top run 13 after the repair stage, sign-off |
-| Flat timing across the hierarchy, extracted | met | func SS setup +20.5 ps, hold +12.7 ps; func FF setup +204.2 ps, hold -4.4 ps (the west capture block's inputs); across a lane boundary +93.2 and +84.6 ps at SS, +474.6 and +22.2 ps at FF (top run 11: -27.4 ps setup at SS) | `scripts/flat_timing.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | top alone 638.3 to 687.4 ps at SS, farthest port register 22.3 ps from the mean (17.5 ps at FF); across the hierarchy 31.4 ps at SS (49,332 registers, 628.5 to 703.7 ps); the lane alone 21.8 ps; the flat view at FF had not ended when this was written (top run 11: 70.0 ps) | `scripts/clock_tree.tcl` on top run 13 after its timing ECO stage and the signed-off lane |
+| Flat timing across the hierarchy, extracted | met | pass: func SS setup +20.4 ps, hold +16.9 ps; func FF setup +205.0 ps, hold +4.2 ps; across a lane boundary +93.0 and +84.5 ps at SS, +474.4 and +22.1 ps at FF (after the timing stage alone: -4.4 ps of hold at FF) | `scripts/flat_timing.tcl` on top run 13 after its repair stage and the signed-off lane, sign-off parasitics of both |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | pass: top alone 638.4 to 687.3 ps at SS, farthest port register 22.1 ps from the mean (17.4 ps at FF); across the hierarchy 31.3 ps at SS (49,332 registers, 628.5 to 703.7 ps) and 25.7 ps at FF; the lane alone 21.8 ps | `scripts/clock_tree.tcl` on top run 13 after its repair stage and the signed-off lane |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | routed on lane run 7 (commit 6b375a3): 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS, hold +2.7 ps at FF, scan shift through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF FAIL with 23 checks passed; the ECO now (commit 3238214, estimate only): 320 cells added, 0 frozen cells moved, setup +8.2 ps at SS after 13 LVT swaps, hold +1.4 ps at FF; equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
-| SLVT share | at most 25% at each level | 0 of 28,383 lane cells, 0 of 54,427 top cells (no SLVT cell is allowed in either flow) | `scripts/slvt_share.tcl` in `make signoff` on commit 4137c3a |
+| SLVT share | at most 25% at each level | 0 of 55,941 top cells on top run 13 after its repair stage; 0 of 28,383 lane cells (commit 4137c3a); no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
-| Scan chains | every flop on a chain, each chain flushes | lane 4 chains of 1,275 to 1,276 flops; top chains 0 to 7 of 977 or 978 top flops and a lane's 4 chains (6,080 or 6,081 long), chain 8 of 35 flops on reg_clk; all flush | `make scan-sim-lane`, `make scan-sim-top` in `make signoff` on commit 4137c3a (top run 10, lane run 4) |
+| Scan chains | every flop on a chain, each chain flushes | top run 13 after its repair stage: top chains 0 to 7 of 1,020 to 1,028 top flops and a lane's 4 chains each (6,159 to 6,167 long), chain 8 of 35 flops on reg_clk, all 9 shift their patterns; lane 4 chains of 1,275 to 1,276 flops (lane run 4) | `make scan-sim-top` in `scripts/signoff_all.sh`'s top steps; `make scan-sim-lane` in `make signoff` on commit 4137c3a |
 | No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) in `make signoff` on commit 4137c3a |
 
 ## What is closed and what is open
