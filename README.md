@@ -28,8 +28,8 @@ either level.
 | `sav_lane`, lane run 7 as `make lane-timing` builds it (commit 70a1200; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +24.9 ps at SS, hold +4.2 ps at FF (`runs/lane_run7.rst`) |
 | `sav_top`, top run 13 after its repair stage and slew twins (flow of commit 65458d8; `scripts/signoff_all.sh`'s top steps on commit e887ed0's configuration) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF, IR 1.717% and 1.492% (`runs/top_run13.rst`) |
 | `sav_top`, top run 13 after the timing ECO stage of commit 07210fb | SIGNOFF FAIL, 20 checks passed | hold, slew, VSS drop, and wiring that the timing stage's extraction had dropped (`runs/top_run13.rst`) |
-| `sav_lane_eco`, the late change routed on lane run 7 as `make lane-timing` builds it (commit 6b375a3) | SIGNOFF FAIL, 23 checks passed | slack (-78.2 ps at SS), equiv (1 register undecided); rtl failed in that run and passed alone on the same layout afterwards (`signoff run --only rtl`); routing, drc and lvs failed only on stale rows (`runs/lane_eco.rst`) |
-| `sav_top_eco` (`make signoff` on 4137c3a) | SIGNOFF FAIL, 19 checks passed | the top's items, drc inside the lanes, levels; not run since |
+| `sav_lane_eco`, the late change routed on lane run 7 with its slew twins (`make -f eco/lane_eco.mk eco-lane` on commit 53f3b79, slew step and GDS on commit e887ed0) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, which ABC's iprove proves equal by hand on the check's own leftover miter; setup +6.7 ps at SS, hold +4.8 ps at FF, 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
+| `sav_top_eco`, top run 13 after its repair stage with the late change's lanes | running when these figures were written | not run to its end since commit 4137c3a |
 
 Lane run 7 (`runs/lane_run7.rst`) feeds the pending-write buffer's bypass
 multiplexers from ten kept copies of the entry select, and its clock tree
@@ -64,19 +64,21 @@ bump had fed one strap, and top run 13's first sign-off read 2.826% of VSS
 drop over the gathered merge.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
-(`eco/`, `runs/lane_eco.rst`). Its layout on the signed-off lane moved no
-frozen cell, added 429 cells, and its route of every signal net left no
-marker, but its setup missed by 78.2 ps at SS. The refusal reached 60
-metadata write-data pins (the age fields) through selects behind a net of
-60 loads, to which the estimate had given no wire. The ECO now refuses the
-age clear's no-hit part through three AND2 gates on the early duplicate
-term, and its estimate keeps a placement estimate on every changed net:
-+8.2 ps at SS after 13 LVT swaps and +1.4 ps of hold at FF, with no frozen
-cell moved (estimate only, not routed). Equivalence leaves one register's
-next state undecided (`u_regs.bind_bucket[3]`). Its function was
-reviewed case by case (`doc/design_review.rst`, Late change). The RTL is
-frozen (`runs/rtl_freeze.rst`); each change since is recorded there with
-its reason.
+(`eco/`, `runs/lane_eco.rst`). The refusal enters the pending buffer's
+update enables and, through three AND2 gates on the early duplicate term,
+the age clear's no-hit part. On the signed-off lane it moved no frozen
+cell, added 320 cells, and its route of every signal net left no marker.
+31 LVT swaps on its own extraction met setup (+6.7 ps at SS, at the
+interface-ID clock-gate enable), and the top's slew step gave 4 frozen AND2
+drivers their LVT twins, since the new route had made one net 0.7 ps too
+slow. Its sign-off ends SIGNOFF OPEN: every check passes but equivalence,
+which leaves 11 registers and 11 SRAM address inputs undecided at its
+conflict limit. ABC's iprove, run by hand on the check's own leftover
+miter, proves them all equal, so the points are equal, but the check does
+not decide them. Its function was reviewed case by case
+(`doc/design_review.rst`, Late change). The RTL is frozen
+(`runs/rtl_freeze.rst`); each change since is recorded there with its
+reason.
 
 Hand-off views for both levels come from `make handoff`, and the
 integration notes are in `doc/integration.rst`.
@@ -120,7 +122,7 @@ Rows marked top run 10 come from the whole `make signoff` run on commit
 | Top power, workload at TT | none stated | 355.2 mW, each lane counted at the 37.45 mW of its own run | top run 13 after the repair stage, sign-off |
 | Flat timing across the hierarchy, extracted | met | pass: func SS setup +20.4 ps, hold +16.9 ps; func FF setup +205.0 ps, hold +4.2 ps; across a lane boundary +93.0 and +84.5 ps at SS, +474.4 and +22.1 ps at FF (after the timing stage alone: -4.4 ps of hold at FF) | `scripts/flat_timing.tcl` on top run 13 after its repair stage and the signed-off lane, sign-off parasitics of both |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | pass: top alone 638.4 to 687.3 ps at SS, farthest port register 22.1 ps from the mean (17.4 ps at FF); across the hierarchy 31.3 ps at SS (49,332 registers, 628.5 to 703.7 ps) and 25.7 ps at FF; the lane alone 21.8 ps | `scripts/clock_tree.tcl` on top run 13 after its repair stage and the signed-off lane |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | routed on lane run 7 (commit 6b375a3): 0 of 30,367 frozen cells moved, 429 cells added, 0 route markers, setup -78.2 ps at SS, hold +2.7 ps at FF, scan shift through 4 chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF FAIL with 23 checks passed; the ECO now (commit 3238214, estimate only): 320 cells added, 0 frozen cells moved, setup +8.2 ps at SS after 13 LVT swaps, hold +1.4 ps at FF; equivalence leaves `u_regs.bind_bucket[3]` undecided | `runs/lane_eco.rst` |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane: 0 of 30,367 frozen cells moved, 320 cells added, 35 resized, 0 route markers, setup +6.7 ps at SS, hold +4.8 ps at FF, scan chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it not yet signed off | `runs/lane_eco.rst`, `sav_lane_eco` sign-off by `scripts/signoff_all.sh`'s eco-phase steps |
 | SLVT share | at most 25% at each level | 0 of 55,941 top cells on top run 13 after its repair stage; 0 of 28,383 lane cells (commit 4137c3a); no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
 | Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
@@ -155,9 +157,10 @@ Open, each with its figure in `signoff/pending`:
   the same lane GDS, and `scripts/well_taps.py` stands in for it;
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (24.9 ps against 40 ps);
-- the late change: its new structure is not routed, one register is
-  undecided in its equivalence check, and the top on its views
-  (`sav_top_eco`) has not been run since commit 4137c3a;
+- the late change: its equivalence check leaves 11 registers and 11
+  macro inputs undecided (proved equal by hand with ABC's iprove), and
+  the top on its lanes (`sav_top_eco`) has no finished sign-off run since
+  commit 4137c3a;
 - the lane's input budgets in the top: the lane is signed off with 250 ps
   outside it on its descriptor, register-bus, aging, reset and scan
   inputs, and top run 13 uses up to 344.4 ps (desc_data at lane 4), 265.2,
