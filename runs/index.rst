@@ -475,12 +475,12 @@ diagnosis and the fix.
      - not read
      - Top run 13
    * - Late change with the age-field refusal, routed on lane run 7 (make -f eco/lane_eco.mk eco-lane on commit 53f3b79, slew step on e887ed0)
-     - lane ECO
-     - route of every signal net, 31 LVT swaps, 4 slew twins, sign-off
+     - lane
+     - ECO layout and GDS, 31 LVT swaps, 4 slew twins; ``sav_lane_eco`` sign-off
      - +6.7 (func SS, sign-off; -33.85 before the swaps, ECO's own extraction)
      - 0
      - +4.8 (FF, sign-off)
-     - 0
+     - not run (guides of the frozen lane)
      - 14,477, 2,676, 2,189, 104, 12, 1, 1, 0
      - not read
-     - Lane ECO
+     - Lane refusal ECO
