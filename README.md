@@ -29,7 +29,7 @@ either level.
 | `sav_top`, top run 13 after its repair stage and slew twins (flow of commit 65458d8; `scripts/signoff_all.sh`'s top steps on commit e887ed0's configuration) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF, IR 1.717% and 1.492% (`runs/top_run13.rst`) |
 | `sav_top`, top run 13 after the timing ECO stage of commit 07210fb | SIGNOFF FAIL, 20 checks passed | hold, slew, VSS drop, and wiring that the timing stage's extraction had dropped (`runs/top_run13.rst`) |
 | `sav_lane_eco`, the late change routed on lane run 7 with its slew twins (`make -f eco/lane_eco.mk eco-lane` on commit 53f3b79, slew step and GDS on commit e887ed0) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, which ABC's iprove proves equal by hand on the check's own leftover miter; setup +6.7 ps at SS, hold +4.8 ps at FF, 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
-| `sav_top_eco`, top run 13 after its repair stage with the late change's lanes | running when these figures were written | not run to its end since commit 4137c3a |
+| `sav_top_eco`, top run 13 after its repair stage with the late change's lanes (`make -f eco/top_eco.mk eco-top`, configuration of commit fec3ca1) | no verdict: the run was stopped with the session after 40 minutes | the checks that had ended: lock, size, design, structure, crossings, placement, grid, equiv, macros and rtl pass; lvs open on its wells item (2,704 n-wells inside the lanes, the `tool:` row); slack, electrical, ir, routing, drc and the rest not reached |
 
 Lane run 7 (`runs/lane_run7.rst`) feeds the pending-write buffer's bypass
 multiplexers from ten kept copies of the entry select, and its clock tree
@@ -150,7 +150,7 @@ seen to fail by hand, on the late change's layout with one scan input cut,
 run broke in a database, and the DRC deck of a sign-off run stays the
 judge.
 
-Open, each with its figure in `signoff/pending`:
+Open (the sign-off items with their figures in `signoff/pending`):
 
 - the top's `lvs` wells item, a `tool:` row: sign-off names 2,720
   n-wells inside the lanes with no tap, where the lane's own run passes
@@ -158,9 +158,14 @@ Open, each with its figure in `signoff/pending`:
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (24.9 ps against 40 ps);
 - the late change: its equivalence check leaves 11 registers and 11
-  macro inputs undecided (proved equal by hand with ABC's iprove), and
-  the top on its lanes (`sav_top_eco`) has no finished sign-off run since
-  commit 4137c3a;
+  macro inputs undecided (proved equal by hand with ABC's iprove); the
+  top on its lanes (`sav_top_eco`) has no finished sign-off run since
+  commit 4137c3a, and flat timing with its lanes was not run;
+- `make top-repair` and `make -f eco/lane_eco.mk eco-lane` are not
+  current by their stamps: their last steps (the final report, GDS and
+  slew steps) were run by hand with their recipes' commands after those
+  steps were added, so the next `make` runs both again (about 2 h 10 min
+  and 2 h 20 min);
 - the lane's input budgets in the top: the lane is signed off with 250 ps
   outside it on its descriptor, register-bus, aging, reset and scan
   inputs, and top run 13 uses up to 344.4 ps (desc_data at lane 4), 265.2,
