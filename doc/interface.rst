@@ -58,9 +58,9 @@ The resets are independent. A reset of one domain alone has these effects.
        otherwise kept, but every binding and prefix entry is invalid after the
        clear.
    * - ``reg_rst_n``
-     - ``reg_ack`` falls and ``reg_rdata`` returns to zero. An access that
-       has reached the core completes there, and only its acknowledge is
-       dropped. The core is not reset.
+     - ``reg_ack`` falls at once, and ``reg_rdata`` returns to zero at the
+       next ``reg_clk`` edge. An access that has reached the core completes
+       there, and only its acknowledge is dropped. The core is not reset.
 
 Descriptors, verdicts and events
 --------------------------------
@@ -248,7 +248,9 @@ Each lane keeps a queue of 4 events. A lane whose queue is full drops the new
 event, counts it, and sets the loss bit of the next event that it queues. A
 full queue never stalls lookups. The top merges the lanes' queues round-robin
 into one stream. Events of one lane leave in the order in which they were
-queued; the order between lanes is free.
+queued; the order between lanes is free. Up to 4 more events of a lane can
+wait in the top's merge (two places for each lane and two shared by all
+lanes), so a lane drops an event only when its own queue of 4 is full.
 
 Packet processing
 -----------------
@@ -260,8 +262,9 @@ Each lane accepts a descriptor in two cycles of every three. The pattern of
 ``desc_ready[n]`` is high, high, low, repeating, for as long as the lane
 runs; its phase is set by the lane's own slot counter and can differ between
 lanes. ``desc_ready[n]`` is low while the core is in reset and during the 256
-cycles in which the lane clears its macros after the reset. It is never
-lowered for any other reason, so a source that keeps ``desc_valid[n]`` high
+cycles in which the lane clears its macros after the reset.
+``desc_ready[n]`` first rises 262 ``core_clk`` cycles after ``core_rst_n``
+rises. It is never lowered for any other reason, so a source that keeps ``desc_valid[n]`` high
 gets 2/3 of the core clock rate: 595.24 M lookups/s at 893 MHz.
 
 Classifier
@@ -441,7 +444,8 @@ Aging
 The top's aging sweeper steps through the buckets 0 to 255 and round again.
 After ``AGE_INTERVAL`` core cycles it sends the next bucket to every lane,
 and it waits until every lane has finished that step before the interval
-starts again. ``AGE_INTERVAL`` of 0 stops the sweeper.
+starts again. ``AGE_INTERVAL`` of 0 stops the sweeper. A write of
+``AGE_INTERVAL`` starts the interval again.
 
 An aging step of bucket *b* in a lane:
 
@@ -455,7 +459,8 @@ new pending-write entry and finds none free is not applied, and is counted
 and reported with an aging-skipped event. One entry is kept for aging and
 register updates, so a flood of learns alone cannot stop aging, but a step can
 still be skipped when learns hold the other entries and the previous step or a
-host command still holds the kept one.
+host command still holds the kept one. Which steps are skipped then is free;
+every skip is counted and reported.
 
 Aging, learns and register updates of one bucket take effect in the order in
 which they reach the lane's SRAM read cycle, and each sees the result of
@@ -545,7 +550,7 @@ Top registers (``reg_addr[15:12]`` = 0)
      - ``AGE_INTERVAL``
      - read/write
      - 0
-     - Core cycles between aging steps; 0 stops the sweeper
+     - Bits 31:0: core cycles between aging steps; 0 stops the sweeper
    * - 0x001
      - ``AGE_NEXT``
      - read
@@ -769,9 +774,14 @@ Requests on one resource
      - A lookup whose SRAM read comes after the write's M cycle sees the new
        word; an earlier one sees the old. The order is free for a lookup
        accepted within 3 cycles of the write's acknowledge leaving the lane.
+       At the pins, a lookup accepted before ``reg_req`` rises sees the old
+       value and one accepted after ``reg_ack`` rises sees the new, and the
+       change happens once.
    * - Host rule or ``WAN_PREFIX`` write and lookup
      - The same: the order is free for lookups accepted within 3 cycles of
-       the write reaching the lane, fixed after that
+       the write reaching the lane, fixed after that. At the pins, a lookup
+       accepted before ``reg_req`` rises sees the old value and one accepted
+       after ``reg_ack`` rises sees the new, and the change happens once.
    * - Counter clear and count in one cycle
      - The clear wins
    * - Two register accesses
