@@ -19,7 +19,7 @@ expect_failure() {
   echo "case $name"
   "$@" >"$scratch/$name.log" 2>&1
   local status=$?
-  grep -E '^(FAIL|slvt_share: |check_floorplan: |well_taps: |refusal_slack: |pin_order: )' "$scratch/$name.log" | sed 's/^/  /'
+  grep -E '^(FAIL|slvt_share: |check_floorplan: |well_taps: |refusal_slack: |sram_derate: |pin_order: )' "$scratch/$name.log" | sed 's/^/  /'
   if [[ $status -eq 1 ]] && grep -qx "$verdict" "$scratch/$name.log"; then
     echo "  failed as expected"
     passed=$((passed + 1))
@@ -49,6 +49,11 @@ expect_failure top_floorplan "check_floorplan: FAIL" \
 expect_failure refusal_slack 'refusal_slack: FAIL worst .*' \
   env REFUSAL_NETLIST=$cases/refusal_lane.v REFUSAL_SPEF=none REFUSAL_SDC=$cases/refusal_tight.sdc REFUSAL_MIN_ENDPOINTS=5 \
   sta -no_splash -exit scripts/refusal_slack.tcl
+
+# SRAM paths at the kit's corner ratio
+expect_failure sram_derate 'sram_derate: FAIL at SS, 1 of 4 groups miss .*' \
+  env SRAM_NETLIST=$cases/sram_derate_lane.v SRAM_SPEF=none SRAM_SDC=$cases/sram_derate_tight.sdc SRAM_CORNER=SS \
+  sta -no_splash -exit scripts/sram_derate.tcl
 
 # Lane pin order
 expect_failure pin_order 'pin_order: FAIL, 2 problems, .* not written' \

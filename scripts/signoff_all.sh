@@ -86,6 +86,16 @@ flat_timing() {
     sta -no_splash -exit scripts/flat_timing.tcl
 }
 
+# SRAM paths of a lane at the kit's corner ratio, one corner a session
+sram_paths() {
+  local level=$1 corner status=0
+  for corner in SS TT FF; do
+    SRAM_CORNER=$corner SRAM_NETLIST=$keep/$level/final.v SRAM_SPEF=$keep/$level/$corner.spef \
+      sta -no_splash -exit scripts/sram_derate.tcl || status=1
+  done
+  return $status
+}
+
 # Every n-well of the layout, the lanes' included, holds an n+ tap
 well_taps() {
   ${PYTHON_EXE:-python3} scripts/well_taps.py "$1" "$2"
@@ -112,6 +122,7 @@ if [[ $phase == eco ]]; then
     build/lane_eco/6_final.def
   step "sav_lane_eco sign-off" signoff_level sav_lane_eco
   step "sav_lane_eco views kept" keep_views sav_lane_eco
+  step "ECO SRAM paths at the kit's ratio" sram_paths sav_lane_eco
   step "ECO lane views and top GDS" make -f eco/top_eco.mk eco-top
   step "sav_top_eco sign-off" signoff_level sav_top_eco
   step "ECO top well taps" well_taps build/eco/top/final.gds sav_top
@@ -128,6 +139,7 @@ if [[ $phase == lane || $phase == all ]]; then
   step "sav_lane sign-off" signoff_level sav_lane
   step "sav_lane views kept" keep_views sav_lane
   step "slack reserved for the refusal" sta -no_splash -exit scripts/refusal_slack.tcl
+  step "SRAM paths at the kit's ratio" sram_paths sav_lane
   mkdir -p "$keep"
   printf '%s\n' "${timings[@]}" >"$keep/lane.timings"
   echo "$passed $failed" >"$keep/lane.counts"
