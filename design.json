@@ -47,6 +47,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
+      "+test=reset_port",
       "+test=full",
       "+test=aging",
       "+test=registers"

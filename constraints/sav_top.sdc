@@ -86,7 +86,8 @@ set_false_path -hold -from $register_inputs -to [get_clocks core_clk]
 # while the acknowledge is high. Bound both to one core period, with no hold check.
 source constraints/sav_top_responses.sdc
 
-# Resets are asserted asynchronously and released through sav_reset_sync in each domain.
+# Resets are asserted asynchronously and released through sav_reset_sync in each domain. The core
+# reset also reaches reg_clk as data through the two-stage sav_sync u_core_alive_sync.
 # Bound the reset wires to one core period, with no removal check.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]

@@ -307,8 +307,13 @@ inside lane 5's event queue) and 25.7 ps (FF) from the mean.
 Each reset is released through a two-stage synchronizer in its own domain.
 The lanes take ``core_rst_n`` through three registered stages from the core
 synchronizer, and their ``core_rst_n`` pin is a synchronous reset timed as
-data. ``desc_ready`` and ``evt_valid`` fall with the reset pin. After the
-release each lane clears its SRAMs for 256 cycles with ``desc_ready`` low.
+data. ``desc_ready``, ``vrd_valid`` and ``evt_valid`` fall with the reset
+pin. After the release each lane clears its SRAMs for 256 cycles with
+``desc_ready`` low. The core reset's level also enters ``reg_clk`` through a
+two-stage synchronizer (``u_core_alive_sync``), which decides whether the
+register port may still capture an acknowledge that was crossing as the
+reset fell (the *Penang-SAV interface* document, Resets and the register
+port).
 
 Chain *n* (0 to 7) runs from ``scan_in[n]`` through the top's ``core_clk``
 flops nearest lane *n* and then through the lane's four chains, which the

@@ -50,8 +50,9 @@ The resets are independent. A reset of one domain alone has these effects.
    * - ``core_rst_n``
      - Every lane and every core-domain unit of the top returns to its reset
        state: rules, registers, counters, pending writes, event queues and the
-       aging sweeper. ``desc_ready`` and ``evt_valid`` fall in the same cycle
-       as the pin (they are gated by the synchronizer output). No verdict is
+       aging sweeper. ``desc_ready``, ``vrd_valid`` and ``evt_valid`` fall in
+       the same cycle as the pin (they are gated by the synchronizer output).
+       No verdict is
        produced for a descriptor that was accepted before the reset and had not
        reached ``vrd_valid``. After the release each lane clears its macros
        for 256 cycles with ``desc_ready`` low. The SRAM contents are
@@ -521,19 +522,35 @@ Resets and the register port
 
    * - Case
      - Outcome
+   * - An access whose ``reg_req`` rises while the core is in reset or the
+       lanes clear their macros
+     - Not acknowledged until the clear is over. It is then served like any
+       other access: a write takes effect, and a read returns the register's
+       value
    * - ``core_rst_n`` falls after ``reg_ack`` has risen
-     - The host keeps ``reg_ack`` and the read data until it lowers
+     - ``reg_ack`` and the read data stay until the host lowers
        ``reg_req``
    * - ``core_rst_n`` falls while an access is in progress and not yet
        acknowledged
      - After the reset and the lanes' clear, the access is acknowledged with
        read data 0, and a write has no effect (the reset has cleared the state
        that it could have changed)
+   * - ``core_rst_n`` falls while the core's acknowledge crosses to
+       ``reg_clk``
+     - If the acknowledge is captured at the first or second ``reg_clk``
+       edge after the fall, ``reg_ack`` rises with the access's read data.
+       A later one is dropped, and the access is acknowledged after the
+       clear with read data 0. Where the synchronizer resolves late, the
+       third edge can still capture it.
    * - ``reg_rst_n`` falls during an access
      - ``reg_ack`` falls at once. The core completes the access (a write takes
        effect), then waits for ``reg_req`` to be low before it serves the next
-   * - An access while the core is in reset or the lanes clear their macros
-     - Not acknowledged until the clear is over
+
+The fall of ``core_rst_n`` and the rise of ``reg_req`` are asynchronous. An
+access whose ``reg_req`` rises from one ``core_clk`` cycle before the fall to
+two cycles after it is either completed with read data 0 and no effect, or
+served after the clear. Every other access has exactly the outcome in the
+table.
 
 Top registers (``reg_addr[15:12]`` = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

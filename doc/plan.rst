@@ -235,6 +235,15 @@ is synchronized into ``reg_clk`` in the same way, and ``reg_rdata`` is
 captured from the core's read-data hold register, which has no reset and is
 stable while the acknowledge is high.
 
+A core reset reaches the port in two places. The core takes the reset's
+assertion through a ``sav_sync`` of its own and, two or three cycles after
+the fall, marks the request that it then sees as stale. A stale request is
+acknowledged after the lanes' clear with read data 0, and any request that
+rises later in the reset is served after the clear. On the ``reg_clk`` side,
+the core reset's level passes another two-stage ``sav_sync``
+(``u_core_alive_sync``), and the acknowledge and its 32 data registers load
+only while that copy is high, so all 33 load on one decision.
+
 Clocks and resets
 -----------------
 
@@ -262,8 +271,10 @@ Every functional flop has a synchronous reset or none, because no ASAP7 scan
 flop has an asynchronous reset. Each reset is asserted asynchronously and
 released through a two-stage synchronizer in its own domain (the only
 asynchronous-reset flops). The outputs that complete a transfer
-(``desc_ready``, ``evt_valid``) are gated at the pins by the synchronizer
-output, which falls with the reset pin.
+(``desc_ready``, ``vrd_valid``, ``evt_valid``) are gated at the pins by the
+synchronizer output, which falls with the reset pin. The gate follows the
+pin's register, so that no register that drives a pin samples the reset's
+asynchronous assertion.
 
 The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles: 2 for the
 synchronizer, 3 for the reset tree, 1 for the lane's own reset register, and

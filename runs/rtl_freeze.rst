@@ -109,6 +109,53 @@ Changes after the freeze
   lane's bench passed with the change (``signoff run --only
   lock,design,bench``).
 
+- After top run 13, ``rtl/top/sav_top_reg_core.sv``,
+  ``rtl/top/sav_top_reg_host.sv`` and ``rtl/top/sav_top.sv``: the register
+  port around a core reset.
+
+  The core's sequencer loaded ``stale`` from the synchronized request in
+  every cycle of the reset, so a request that rose during the reset was
+  marked as held through it. After the clear it was acknowledged with data
+  0 and never decoded: a write of ``PREFIX_STAGE`` of lane 7 whose request
+  rose 9 cycles after the fall read back 0, and a read started in the reset
+  returned 0 instead of the register's value. ``stale`` is now loaded once,
+  two or three cycles after the fall, from a ``sav_sync`` of the reset in
+  ``core_clk`` (``u_reset_seen_sync``), and only cleared after that.
+
+  On the ``reg_clk`` side, ``core_alive`` came from the core reset's own
+  synchronizer, whose output falls with the pin, and formed the load
+  condition of ``ack_held`` and the 32 ``reg_rdata`` registers. Its fall
+  could reach those 33 flops at any time against the clock edge, so some
+  could load and some hold, and ``ack_held`` drives ``reg_ack``. The core
+  reset's level now passes a two-stage ``sav_sync`` (``u_core_alive_sync``,
+  in place of ``u_core_reset_reg_sync``) and the port decides on its
+  output.
+
+  The same cause stood at the east edge: ``vrd_valid`` loaded the relay's
+  valid ANDed with the east reset synchronizer's output, so the registers
+  that drive the pins sampled the reset's asynchronous assertion. They now
+  load the relay's valid alone (``vrd_valid_return``), and the gate follows
+  them, as for ``desc_ready``. The other registers that sample a
+  synchronizer's output as a synchronous reset are all held in reset for
+  the reset's minimum length, so their first cycle settles before anything
+  leaves them; the descriptor capture valid (``desc_ready`` at its input)
+  feeds only the relay stations, which the reset tree clears after it.
+
+  The bench's new test ``reset_port`` starts a write, a read of a kept
+  interface-ID word and a read of a cleared register in every core cycle
+  from 5 before the fall to 4 after the release of 16- and 40-cycle resets,
+  and sweeps the fall over every core cycle from 28 before to 7 after the
+  edge that captures an acknowledge. With the change the top's bench passed
+  15 of 15 (``signoff run --only bench``). On the RTL before it,
+  ``reset_port`` failed alone, with 138 mismatches (the bench stops at 40),
+  among them::
+
+    MISMATCH PREFIX_STAGE of lane 7 reads 00000000, expected 299a1d89
+    MISMATCH read with a fall 0.45 ns before the capture: reg_ack 340.00 ns after it, 00000000, expected fe36653b
+
+  The change has not been laid out. Top run 13 is built from the RTL
+  before it.
+
 What the first full pass showed about the RTL
 ---------------------------------------------
 

@@ -1621,6 +1621,7 @@ module sav_tb;
 
   task automatic test_reset_core();
     bit [31:0] rdata;
+    string message;
     int first_accept [LANES];
 
     note("reset_core: traffic in every lane");
@@ -1673,7 +1674,10 @@ module sav_tb;
         reg_raw(0, lane_address(4, ADDR_AGE_LIMIT), 0, rdata);
         if (reg_ack_cycle < core_release_cycle + CLEAR_CYCLES)
           fail("read during the core reset acknowledged before the clear was over");
-        if (rdata != 0) fail($sformatf("read during the core reset returned %08h", rdata));
+
+        // Served after the clear, so it returns the register's value after the reset
+        message = model.lanes[4].check_read(ADDR_AGE_LIMIT, rdata);
+        if (message != "") fail($sformatf("read during the core reset returned %08h: %s", rdata, message));
       end
     join
     wait_clear();
@@ -1872,6 +1876,260 @@ module sav_tb;
     end
     evt_ready_percent = 100;
     stop_traffic();
+  endtask
+
+  // Register accesses around a core reset
+
+  localparam real FALL_OFFSET = 0.25;
+  localparam real RISE_GAP = 0.02;
+  localparam int PORT_EARLY = 5;
+  localparam int PORT_LATE = 4;
+  localparam int PORT_LONG_RESET = 40;
+  localparam int CAPTURE_BEFORE = 28;
+  localparam int CAPTURE_AFTER = 7;
+  localparam int PHASE_WAIT = 1000;
+
+  realtime   reg_req_rise_time;
+  realtime   reg_ack_rise_time;
+  int        reg_ack_rise_cycle;
+  realtime   core_fall_time;
+  bit [63:0] kept_iid [LANES];
+  bit [11:0] kept_address [LANES];
+  int        window_served;
+  int        window_dropped;
+
+  always @(posedge reg_req) reg_req_rise_time = $realtime;
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_time = $realtime;
+    reg_ack_rise_cycle = cycle;
+  end
+
+  // Assert the core reset an offset after the last core_clk falling edge before the given moment
+  task automatic core_reset_before(realtime moment, int low_cycles, real offset = FALL_OFFSET);
+    realtime last_edge;
+    last_edge = $floor((moment - offset) / period_ns) * period_ns;
+    @(negedge core_clk);
+    if ($realtime > last_edge - 0.01) fail($sformatf("core reset planned for %0.3f ns, which has passed", moment));
+    while ($realtime + period_ns < last_edge - 0.01) @(negedge core_clk);
+    core_reset(low_cycles, offset);
+  endtask
+
+  // Raise reg_req the given number of core cycles after the fall of a core reset (before it when negative),
+  // then wait for the clear
+  task automatic access_in_reset(bit write, int lane, bit [11:0] address, bit [31:0] data, int low_cycles, int start,
+                                 output bit [31:0] rdata, output bit window);
+    realtime request_time;
+    real offset;
+    int lead;
+    string kind;
+
+    // Leave room for the reset ahead of reg_req, which rises on a reg_clk falling edge
+    @(posedge reg_clk);
+    lead = start < 0 ? 0 : int'($ceil((start + 2) * period_ns / (2 * REG_HALF)));
+    request_time = $realtime + lead * 2 * REG_HALF + REG_HALF;
+
+    fork
+      begin
+        repeat (lead) @(posedge reg_clk);
+        reg_raw(write, lane_address(lane, address), data, rdata);
+      end
+      core_reset_before(request_time - start * period_ns, low_cycles);
+    join
+    wait_clear();
+
+    // Measure the start against the fall
+    offset = (reg_req_rise_time - core_fall_time) / period_ns;
+    window = offset >= -1.0 && offset <= 2.0;
+    if (int'($floor(offset)) != start)
+      fail($sformatf("reg_req rose %0.2f core cycles from the fall, planned %0d", offset, start));
+    kind = write ? "write" : "read";
+    if (reg_status != 0)
+      fail($sformatf("%s of 0x%03h in lane %0d, %0d cycles from the fall, did not complete", kind, address, lane,
+                     start));
+    else if (reg_ack_rise_time < reg_req_rise_time || reg_ack_rise_cycle < core_release_cycle + CLEAR_CYCLES)
+      fail($sformatf("%s of 0x%03h in lane %0d, %0d cycles from the fall, acknowledged %0d cycles after the release",
+                     kind, address, lane, start, reg_ack_rise_cycle - core_release_cycle));
+  endtask
+
+  // A write, a read of a word that the reset keeps and a read of one that it clears, each in a reset of its own
+  task automatic port_start(int low_cycles, int start, int lane, bit [11:0] address);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit [31:0] seen;
+    bit [31:0] kept;
+    bit [31:0] kept_seen;
+    bit window;
+    bit high;
+    int other;
+    string outcome;
+
+    // Write, then read it back after the clear
+    value = rng.next32() | 32'h1;
+    access_in_reset(1, lane, address, value, low_cycles, start, rdata, window);
+    reg_raw(0, lane_address(lane, address), 0, seen);
+    if (seen == value) model.lanes[lane].apply_write(address, value);
+    if (seen != value && seen != 0)
+      fail($sformatf("write of %08h to 0x%03h in lane %0d, %0d cycles from the fall, reads back %08h", value, address,
+                     lane, start, seen));
+    else if (!window && (seen == value) != (start > 0))
+      fail($sformatf("write of %08h to 0x%03h in lane %0d, %0d cycles from the fall, reads back %08h, expected %08h",
+                     value, address, lane, start, seen, start > 0 ? value : 0));
+    else if (window && seen == value) window_served++;
+    else if (window) window_dropped++;
+
+    // Read an interface ID word of another lane
+    other = (lane + 3) % LANES;
+    high = start[0];
+    kept = high ? kept_iid[other][63:32] : kept_iid[other][31:0];
+    access_in_reset(0, other, kept_address[other] + 12'(high), 0, low_cycles, start, kept_seen, window);
+    if (kept_seen != kept && kept_seen != 0)
+      fail($sformatf("read of 0x%03h in lane %0d, %0d cycles from the fall, returned %08h", kept_address[other] + high,
+                     other, start, kept_seen));
+    else if (!window && (kept_seen == kept) != (start > 0))
+      fail($sformatf("read of 0x%03h in lane %0d, %0d cycles from the fall, returned %08h, expected %08h",
+                     kept_address[other] + high, other, start, kept_seen, start > 0 ? kept : 0));
+    else if (window && kept_seen == kept) window_served++;
+    else if (window) window_dropped++;
+
+    // Read the written register again, which this reset returns to 0
+    access_in_reset(0, lane, address, 0, low_cycles, start, rdata, window);
+    if (rdata != 0)
+      fail($sformatf("read of 0x%03h in lane %0d, %0d cycles from the fall, returned %08h, expected 0", address, lane,
+                     start, rdata));
+
+    outcome = seen == value ? "took effect" : "had no effect";
+    note($sformatf("reset_port: %0d-cycle reset, reg_req %0d cycles from the fall: write %s, kept word read %08h",
+                   low_cycles, start, outcome, kept_seen));
+  endtask
+
+  task automatic port_sweep(int low_cycles);
+    bit [11:0] registers [6] = '{ADDR_PREFIX_STAGE, ADDR_WAN_PREFIX_LO, ADDR_BIND_IID_HI, ADDR_RULE_BASE + 12'h011,
+                                 ADDR_BIND_IID_LO, ADDR_WAN_PREFIX_HI};
+    int step;
+    note($sformatf("reset_port: accesses started in each cycle of a %0d-cycle core reset", low_cycles));
+    for (int start = -PORT_EARLY; start <= low_cycles + PORT_LATE; start++) begin
+      step = start + PORT_EARLY;
+      port_start(low_cycles, start, step % LANES, registers[step % 6]);
+    end
+  endtask
+
+  // Wait for a reg_clk falling edge at the given phase of core_clk, in ps
+  task automatic align_reg_phase(longint phase);
+    longint period;
+    int waited;
+    period = longint'(period_ns * 1000.0);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (longint'($realtime * 1000.0) % period != phase && waited < PHASE_WAIT);
+    if (waited >= PHASE_WAIT) fail($sformatf("no reg_clk falling edge at %0d ps into a core cycle", phase));
+  endtask
+
+  // A read whose acknowledge is crossing to reg_clk as the core reset falls
+  task automatic capture_sweep(int lane, real offset);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    realtime delay;
+    realtime capture;
+    realtime lead;
+    longint phase;
+    int edges;
+    bit on_time;
+
+    // Dry run without a reset
+    value = rng.next32() | 32'h1;
+    lane_write(lane, ADDR_PREFIX_STAGE, value);
+    @(negedge reg_clk);
+    phase = longint'($realtime * 1000.0) % longint'(period_ns * 1000.0);
+    @(posedge reg_clk);
+    reg_raw(0, lane_address(lane, ADDR_PREFIX_STAGE), 0, rdata, 2);
+    delay = reg_ack_rise_time - reg_req_rise_time;
+    if (rdata != value) fail($sformatf("dry run read %08h, expected %08h", rdata, value));
+    note($sformatf("reset_port: dry run from %0d ps into a core cycle, reg_ack %0.2f ns after reg_req", phase, delay));
+
+    for (int ahead = -CAPTURE_AFTER; ahead <= CAPTURE_BEFORE; ahead++) begin
+      value = rng.next32() | 32'h1;
+      lane_write(lane, ADDR_PREFIX_STAGE, value);
+      align_reg_phase(phase);
+      @(posedge reg_clk);
+      capture = $realtime + REG_HALF + delay;
+      fork
+        reg_raw(0, lane_address(lane, ADDR_PREFIX_STAGE), 0, rdata, 2);
+        core_reset_before(capture - ahead * period_ns, CORE_RESET_MIN, offset);
+      join
+      wait_clear();
+
+      // Count the reg_clk rising edges from the fall to the capture edge
+      lead = capture - core_fall_time;
+      edges = lead < 0 ? 0 : int'($ceil(lead / (2 * REG_HALF)));
+      on_time = reg_ack_rise_time > capture - 0.001 && reg_ack_rise_time < capture + 0.001;
+      if (edges == 0)
+        note($sformatf("reset_port: fall %0.2f ns after the capture edge, data %08h", -lead, rdata));
+      else
+        note($sformatf("reset_port: fall %0.2f ns before the capture edge, rising edge %0d after the fall, data %08h",
+                       lead, edges, rdata));
+
+      if (reg_status != 0)
+        fail($sformatf("read with a fall %0.2f ns before the capture did not complete", lead));
+      else if (core_fall_time < reg_req_rise_time + period_ns)
+        fail($sformatf("fall %0.2f ns after reg_req, which leaves the sweep", core_fall_time - reg_req_rise_time));
+      else if (rdata != value && rdata != 0)
+        fail($sformatf("read with a fall %0.2f ns before the capture returned %08h, a mix of %08h and 0", lead, rdata,
+                       value));
+      else if (edges <= 2 && (rdata != value || !on_time))
+        fail($sformatf("read with a fall %0.2f ns before the capture: reg_ack %0.2f ns after it, %08h, expected %08h",
+                       lead, reg_ack_rise_time - capture, rdata, value));
+      else if (edges > 2 && (rdata != 0 || reg_ack_rise_cycle < core_release_cycle + CLEAR_CYCLES))
+        fail($sformatf("read with a fall %0.2f ns before the capture: reg_ack %0d cycles after the release with %08h",
+                       lead, reg_ack_rise_cycle - core_release_cycle, rdata));
+    end
+  endtask
+
+  task automatic test_reset_port();
+    bit [31:0] rdata;
+    bit [31:0] seen;
+    bit [2:0] result;
+    bit [7:0] bucket;
+    bit window;
+    int way;
+
+    note("reset_port: one binding in every lane, whose interface ID the core reset keeps");
+    for (int l = 0; l < LANES; l++) begin
+      kept_iid[l] = rng.next64();
+      bind_command(l, kept_iid[l], 9'(20 + l), 0, 1, result);
+      if (result != RESULT_INSERTED) fail($sformatf("lane %0d insert gave result %0d", l, result));
+      bucket = crc8(kept_iid[l]);
+      way = model.lanes[l].find_way(model.lanes[l].buckets[bucket], 9'(20 + l), 0, kept_iid[l]);
+      if (way < 0) fail($sformatf("lane %0d binding of %016h not in the model", l, kept_iid[l]));
+      kept_address[l] = ADDR_BIND_IID_BASE + 12'(8 * bucket + 2 * way);
+      lane_check(l, kept_address[l]);
+      lane_check(l, kept_address[l] + 12'd1);
+    end
+
+    note("reset_port: write of PREFIX_STAGE in lane 7, 9 cycles into a 21-cycle core reset");
+    access_in_reset(1, 7, ADDR_PREFIX_STAGE, 32'h299a_1d89, 21, 9, rdata, window);
+    reg_raw(0, lane_address(7, ADDR_PREFIX_STAGE), 0, seen);
+    note($sformatf("reset_port: PREFIX_STAGE of lane 7 reads %08h after the clear", seen));
+    if (seen != 32'h299a_1d89) fail($sformatf("PREFIX_STAGE of lane 7 reads %08h, expected 299a1d89", seen));
+    else model.lanes[7].apply_write(ADDR_PREFIX_STAGE, seen);
+
+    note("reset_port: core reset around the capture of a read's acknowledge, 0.25 ns after a core_clk falling edge");
+    capture_sweep(5, FALL_OFFSET);
+
+    // A fall just after a core_clk rising edge leaves core_ack high for almost a cycle, so one trial has the
+    // acknowledge in the first synchronizer stage while core_alive is already low
+    note("reset_port: the same, 0.02 ns after a core_clk rising edge");
+    capture_sweep(5, core_half + RISE_GAP);
+
+    window_served = 0;
+    window_dropped = 0;
+    port_sweep(CORE_RESET_MIN);
+    port_sweep(PORT_LONG_RESET);
+    note($sformatf("reset_port: of the accesses from one cycle before the fall to two after it, %0d served, %0d dropped",
+                   window_served, window_dropped));
   endtask
 
   // Table full, pending writes full and event back-pressure
@@ -2679,6 +2937,7 @@ module sav_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
+      "reset_port": test_reset_port();
       "full": test_full();
       "aging": test_aging();
       "registers": test_registers();

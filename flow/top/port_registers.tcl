@@ -25,7 +25,7 @@ namespace eval ::port_registers {
     {desc_capture_valid desc_valid west 8}
     {desc_ready_return  desc_ready west 8}
     {vrd_data           vrd_data   east 192}
-    {vrd_valid          vrd_valid  east 8}
+    {vrd_valid_return   vrd_valid  east 8}
   }
   # Column pitch and the number of columns along the edge (um)
   variable column_pitch 1.512

@@ -37,7 +37,7 @@ module sav_top (
   logic              core_rst_root_n;
   logic              core_rst_spine_n;
   logic              reg_rst_sync_n;
-  logic              core_rst_reg_n;
+  logic              core_alive_reg;
   logic [7:0]        lane_rst_n;
 
   logic [7:0]        desc_ready_return;
@@ -51,6 +51,7 @@ module sav_top (
   logic [7:0]        lane_vrd_valid;
   logic [7:0][23:0]  lane_vrd_data;
   logic [7:0]        relay_vrd_valid;
+  logic [7:0]        vrd_valid_return;
   logic [7:0][23:0]  relay_vrd_data;
 
   logic              core_ack;
@@ -108,11 +109,13 @@ module sav_top (
     .rst_out_n(east_rst_sync_n)
   );
 
-  // Copy the core reset into reg_clk so the port can hold back an acknowledge from before the reset
-  sav_reset_sync u_core_reset_reg_sync (
-    .clk      (reg_clk),
-    .rst_in_n (core_rst_n),
-    .rst_out_n(core_rst_reg_n)
+  // Take the core reset's level into reg_clk, so that the register port decides
+  // on a settled value whether an acknowledge from before the reset may still be
+  // captured
+  sav_sync u_core_alive_sync (
+    .clk(reg_clk),
+    .d  (core_rst_n),
+    .q  (core_alive_reg)
   );
 
   sav_reset_sync u_reg_reset_sync (
@@ -152,15 +155,20 @@ module sav_top (
 
   // Register verdicts at the east edge
   always_ff @(posedge core_clk) begin
-    vrd_valid <= relay_vrd_valid & {8{east_rst_sync_n}};
+    vrd_valid_return <= relay_vrd_valid;
     vrd_data <= relay_vrd_data;
   end
+
+  // Gate vrd_valid with the synchronizer so it falls with the reset pin
+  // Gating after the register keeps the reset's asynchronous assertion out of
+  // the register, which drives the pin.
+  assign vrd_valid = vrd_valid_return & {8{east_rst_sync_n}};
 
   // Register port
   sav_top_reg_host u_reg_host (
     .reg_clk   (reg_clk),
     .rst_n     (reg_rst_sync_n),
-    .core_alive(core_rst_reg_n),
+    .core_alive(core_alive_reg),
     .reg_req   (reg_req),
     .core_ack  (core_ack),
     .core_rdata(core_rdata),

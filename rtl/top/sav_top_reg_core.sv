@@ -44,6 +44,9 @@ module sav_top_reg_core (
   logic [31:0] response_rdata;
   logic [31:0] top_rdata;
   logic        request_live;
+  logic        reset_seen_n;
+  logic        reset_seen_q_n;
+  logic        reset_start;
 
   // Synchronize the request from the pin
   sav_sync u_request_sync (
@@ -51,6 +54,31 @@ module sav_top_reg_core (
     .d  (reg_req),
     .q  (request_sync)
   );
+
+  // Take the reset's assertion into core_clk, so that the decision below is
+  // made on a settled value two or three edges after the fall
+  sav_sync u_reset_seen_sync (
+    .clk(core_clk),
+    .d  (rst_n),
+    .q  (reset_seen_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    reset_seen_q_n <= reset_seen_n;
+  end
+
+  assign reset_start = reset_seen_q_n && !reset_seen_n;
+
+  // Mark the request that is in progress as the reset falls. It is acknowledged
+  // after the clear with zero data and no effect. A request that rises later in
+  // the reset is not marked, and is served after the clear.
+  always_ff @(posedge core_clk) begin
+    if (reset_start) begin
+      stale <= request_sync;
+    end else if (!request_sync) begin
+      stale <= 1'b0;
+    end
+  end
 
   // Note each lane once it has raised desc_ready after its clear
   always_ff @(posedge core_clk) begin
@@ -93,15 +121,12 @@ module sav_top_reg_core (
       interval_write <= 1'b0;
       rbus_issue_valid <= '0;
       request_dropped <= 1'b0;
-      // Mark a request held through the reset. It is acknowledged after the clear with zero data and no effect.
-      stale <= request_sync;
     end else begin
       interval_write <= 1'b0;
       rbus_issue_valid <= '0;
 
       if (!request_sync) begin
         request_dropped <= 1'b1;
-        stale <= 1'b0;
       end
 
       case (state)

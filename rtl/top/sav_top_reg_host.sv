@@ -22,7 +22,10 @@ module sav_top_reg_host (
   );
 
   // Capture the held core read data as the acknowledge rises
-  // An acknowledge still in the synchronizer when the core reset falls is dropped, so the access completes with zero data after the clear.
+  // core_alive is the core reset's level through a two-stage synchronizer, so
+  // every register here loads on one decision. An acknowledge that arrives
+  // after it has fallen, two or three reg_clk edges after core_rst_n, is
+  // dropped, and the access completes with zero data after the clear.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       ack_held <= 1'b0;
