@@ -89,3 +89,28 @@ pointer). The top catches 27 of 30 (bar 26) and passes. The three survivors:
   cycles after release, so ``vrd_valid`` is the same at the pin.
 - Bit 16 of a table-full counter, which needs 65,536 table-full events
   (about 98,000 cycles of learns), beyond the bench's 40 s budget.
+
+Fifth and sixth runs (register port around a core reset)
+--------------------------------------------------------
+
+After the register port change of the RTL freeze record's entry "After top
+run 13", ``signoff run --only coverage,mutants`` on commit 4e9eda7 caught 27
+of 30 (bar 26) and 20 of 20 control mutants, and coverage passed. The
+survivors were the station's ``desc_out_valid`` reset and counter bit 16, as
+above, and a new draw: bit 46 of the pending-write buffer's bypass word in
+lane 3, the interface ID of way 3 (``rtl/lane/sav_lane_pending.sv``, the
+``bypass_word`` term, stuck at 1). No check looked up a way 3 that was
+still pending in any lane but lane 0.
+
+The ``hazards`` test now fills one bucket in every lane, learns into way 3
+and looks the same ID up one cycle later, so that the lookup compares the ID
+that the pending buffer holds; a second round uses the complemented ID, so
+each bit is compared at 0 and at 1. Both words of the metadata and way 3 are
+read back. On the same RTL the sixth run (``--only mutants``) caught 28 of 30;
+mutant 9 is now caught by ``hazards``. The survivors are mutants 1 and 16,
+as above. The bench passed its 15 tests.
+
+Weaknesses seen while writing the test and left open: the ID groups of ways
+0 to 2 reach the bypass in lane 0 only, a host read while a write is pending
+is driven in lane 2 only, and the bench binary exits with status 0 after
+BENCH FAIL (the sign-off runs read its report, not its status).

@@ -206,6 +206,10 @@ module sav_tb;
     return count;
   endfunction
 
+  function automatic bit empty_bucket(int lane, bit [7:0] bucket);
+    return free_ways(lane, bucket) == WAYS && !model.lanes[lane].bucket_uncertain[bucket];
+  endfunction
+
   function automatic bit [19:0] take_handle(int lane);
     next_handle[lane] = next_handle[lane] + 1;
     return next_handle[lane];
@@ -1222,6 +1226,7 @@ module sav_tb;
     bit [11:0] other;
     bit [2:0] result;
     int lane;
+    bit [63:0] lane_iid [LANES];
 
     note("hazards: configuring lanes 0 to 3");
     for (int l = 0; l < 4; l++) configure_lane(l, 4, 0);
@@ -1366,6 +1371,39 @@ module sav_tb;
     model.steps_done = data[7:0];
     sweeper_settled = 1;
     for (int l = 2; l < 4; l++) check_counters(l);
+
+    // Fill one bucket per lane, then look up way 3 one cycle after the learn that inserts it
+    // The lookup compares the interface ID that the pending-write buffer holds for way 3. The second round
+    // uses the complement of the first round's ID, so that every bit is compared at 0 and at 1.
+    note("hazards: lookups of a pending way 3 at gap 1 in every lane");
+    for (int l = 4; l < LANES; l++) configure_lane(l, 2, 0);
+    for (int l = 0; l < LANES; l++) begin
+      do lane_iid[l] = rng.next64();
+      while (!empty_bucket(l, crc8(lane_iid[l])) || !empty_bucket(l, crc8(~lane_iid[l])));
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sub = lane_subs[l][0];
+        iid_c = (round == 0) ? lane_iid[l] : ~lane_iid[l];
+        bucket = crc8(iid_c);
+        for (int w = 0; w < WAYS - 1; w++)
+          send_expect(l, build(l, sub, key_ns(), link_local(iid_in_bucket(bucket)), link_local(64'h1)), 1,
+                      REASON_BINDING);
+        send_expect(l, build(l, sub, key_ns(), link_local(iid_c), link_local(64'h1)), 1, REASON_BINDING);
+        send_expect(l, build(l, sub, key_data(), link_local(iid_c), 0), 1, REASON_BINDING, 0, 1);
+      end
+      drain_lanes();
+
+      // Read back the metadata word and way 3
+      for (int l = 0; l < LANES; l++) begin
+        bucket = crc8((round == 0) ? lane_iid[l] : ~lane_iid[l]);
+        lane_check(l, ADDR_BIND_META_BASE + 12'(2 * bucket));
+        lane_check(l, ADDR_BIND_META_BASE + 12'(2 * bucket + 1));
+        lane_check(l, ADDR_BIND_IID_BASE + 12'(8 * bucket + 6));
+        lane_check(l, ADDR_BIND_IID_BASE + 12'(8 * bucket + 7));
+      end
+      note($sformatf("hazards: round %0d of the pending way 3 lookups done", round + 1));
+    end
   endtask
 
   // Binding capacity with 1,024 distinct interface IDs in every lane
