@@ -6,13 +6,13 @@ sav_lane,core_area_um2,16614.7
 sav_lane,die_area_um2,16726.2
 sav_lane,excepted_endpoints,0
 sav_lane,exceptions,2
-sav_lane,hold_slack_ns,0.004187
+sav_lane,hold_slack_ns,0.003574
 sav_lane,period_ns,1.12
-sav_lane,power_mw,37.4525
-sav_lane,setup_slack_ns,0.024864
+sav_lane,power_mw,37.4536
+sav_lane,setup_slack_ns,0.019739
 sav_lane,synth_cells,24290
 sav_lane,timed_endpoints,22118
-sav_lane,wire_length_um,235170
+sav_lane,wire_length_um,235235
 sav_lane_eco,bench_latency_cycles,8
 sav_lane_eco,bench_mlookups_per_s,595.24
 sav_lane_eco,cell_area_um2,4510.61

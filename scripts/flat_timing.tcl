@@ -236,8 +236,26 @@ set_operating_conditions -analysis_type on_chip_variation
 
 # Derate the SRAMs as the lane constraints do
 # The top's constraints never see the macro, which has a typical view only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# With FLAT_SRAM_DERATE=kit the macro is derated instead as the kit's own flop
+# moves from TT to the corner (scripts/kit_ratio.tcl), with the design's 5%
+# stacked on it, as scripts/sram_derate.tcl does for a lane alone.
+set sram_late 1.10
+set sram_early 0.90
+if {[setting FLAT_SRAM_DERATE design] eq "kit"} {
+  source [file join [file dirname $script] kit_ratio.tcl]
+  set ratio [kit_ratio [file join $platform lib NLDM] $kit_corner]
+  if {[lindex $ratio 0] ne "ok"} {
+    unread "the kit's ratio: [lindex $ratio 1]"
+  } else {
+    set sram_late [expr {[lindex $ratio 2] * 1.05}]
+    set sram_early [expr {[lindex $ratio 1] * 0.95}]
+  }
+} elseif {[setting FLAT_SRAM_DERATE design] ne "design"} {
+  unread "FLAT_SRAM_DERATE [setting FLAT_SRAM_DERATE design]"
+}
+puts [format "flat_timing: fakeram_256x64 derated %.3f late and %.3f early" $sram_late $sram_early]
+set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeram_256x64]
 
 # Read the parasitics again
 # OpenSTA keeps each net's reduced model once an arrival was asked for, so the

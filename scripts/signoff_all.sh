@@ -86,6 +86,16 @@ flat_timing() {
     sta -no_splash -exit scripts/flat_timing.tcl
 }
 
+# Flat timing of the func mode with the SRAMs derated at the kit's corner ratio
+flat_timing_kit() {
+  local lane=${1:-sav_lane}
+  FLAT_SRAM_DERATE=kit FLAT_MODES=func FLAT_WORK=build/timing/flat_kit_$lane \
+    FLAT_TOP_NETLIST=$keep/sav_top/final.v FLAT_LANE_NETLIST=$keep/$lane/final.v \
+    FLAT_TOP_SPEF_SLOW=$keep/sav_top/SS.spef FLAT_TOP_SPEF_FAST=$keep/sav_top/FF.spef \
+    FLAT_LANE_SPEF_SLOW=$keep/$lane/SS.spef FLAT_LANE_SPEF_FAST=$keep/$lane/FF.spef \
+    sta -no_splash -exit scripts/flat_timing.tcl
+}
+
 # SRAM paths of a lane at the kit's corner ratio, one corner a session
 sram_paths() {
   local level=$1 corner status=0
@@ -127,6 +137,7 @@ if [[ $phase == eco ]]; then
   step "sav_top_eco sign-off" signoff_level sav_top_eco
   step "ECO top well taps" well_taps build/eco/top/final.gds sav_top
   step "flat timing after the ECO" flat_timing sav_lane_eco
+  step "flat timing after the ECO, SRAMs at the kit's ratio" flat_timing_kit sav_lane_eco
   echo
   echo "=== summary"
   printf '%s\n' "${timings[@]}"
@@ -165,6 +176,7 @@ step "top well taps" well_taps $top_flow/6_final.gds sav_top
 step "lane SLVT share" slvt_check $lane_final/6_final.odb
 step "top SLVT share" slvt_check $top_flow/6_final.odb
 step "flat timing" flat_timing
+step "flat timing, SRAMs at the kit's ratio" flat_timing_kit
 step "clock trees" clock_trees
 step "lane scan shift" make scan-sim-lane SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb
 step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb SCAN_TOP_ODB=$PWD/$top_flow/6_final.odb

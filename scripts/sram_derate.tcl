@@ -19,80 +19,23 @@ set sdc [setting SRAM_SDC constraints/sav_lane_func.sdc]
 set top [setting SRAM_TOP sav_lane]
 set macro [setting SRAM_MACRO fakeram_256x64]
 set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set reference_cell DFFHQNx1_ASAP7_75t_R
 set unread 0
 
-# Read the clock-to-output tables of one flop from a kit Liberty file
-# Returns every entry of the cell_rise and cell_fall tables of its CLK to QN
-# arc, in file order.
-proc clock_to_output {file cell} {
-  if {[string match *.gz $file]} {
-    set channel [open "|gzip -dc $file"]
-  } else {
-    set channel [open $file]
-  }
-  set text [read $channel]
-  close $channel
-  set start [string first "cell ($cell)" $text]
-  if {$start < 0} {
-    return {}
-  }
-  set end [string first "\n  cell (" $text [expr {$start + 1}]]
-  if {$end < 0} {
-    set end [string length $text]
-  }
-  set body [string range $text $start $end]
-  set pin [string first "pin (QN)" $body]
-  if {$pin < 0} {
-    return {}
-  }
-  set body [string range $body $pin end]
-  set values {}
-  foreach table {cell_rise cell_fall} {
-    set at [string first "$table (" $body]
-    if {$at < 0} {
-      return {}
-    }
-    if {![regexp -start $at {values \(([^)]*)\)} $body -> numbers]} {
-      return {}
-    }
-    foreach number [regexp -all -inline {[-0-9.eE+]+} [string map {\\ { } \" { } , { }} $numbers]] {
-      lappend values $number
-    }
-  }
-  return $values
-}
-
 # Derive the corner ratio from the kit's own flop
-set typical_file [lindex [glob -nocomplain $library_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib*] 0]
-set corner_file [lindex [glob -nocomplain $library_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib*] 0]
-if {$typical_file eq "" || $corner_file eq ""} {
-  puts "sram_derate: FAIL, the kit's TT or $corner sequential Liberty is missing"
+source [file join [file dirname $script] kit_ratio.tcl]
+set reference_cell $kit_reference_cell
+set ratio [kit_ratio $library_dir $corner]
+if {[lindex $ratio 0] ne "ok"} {
+  puts "sram_derate: FAIL, [lindex $ratio 1]"
   exit 1
 }
-set typical [clock_to_output $typical_file $reference_cell]
-set scaled [clock_to_output $corner_file $reference_cell]
-if {[llength $typical] == 0 || [llength $typical] != [llength $scaled]} {
-  puts "sram_derate: FAIL, $reference_cell clock-to-output tables unread ([llength $typical] and [llength $scaled] entries)"
-  exit 1
-}
-set ratio_low ""
-set ratio_high ""
-foreach a $typical b $scaled {
-  if {$a <= 0} {
-    puts "sram_derate: FAIL, $reference_cell has a table entry of $a at TT"
-    exit 1
-  }
-  set ratio [expr {$b / $a}]
-  if {$ratio_low eq "" || $ratio < $ratio_low} { set ratio_low $ratio }
-  if {$ratio_high eq "" || $ratio > $ratio_high} { set ratio_high $ratio }
-}
+lassign $ratio unused ratio_low ratio_high entries
 
 # Stack the design's own 5% on the corner ratio, as every kit cell gets it on its corner's Liberty
 set late [expr {$ratio_high * 1.05}]
 set early [expr {$ratio_low * 0.95}]
 puts [format "sram_derate: %s %s clock-to-output at %s over TT, %.3f to %.3f on %d entries" \
-  $reference_cell QN $corner $ratio_low $ratio_high [llength $typical]]
+  $reference_cell QN $corner $ratio_low $ratio_high $entries]
 puts [format "sram_derate: %s derated %.3f late and %.3f early at %s, in place of 1.10 and 0.90" $macro $late $early $corner]
 
 # Read the corner and the design

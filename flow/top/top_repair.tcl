@@ -344,8 +344,38 @@ dict for {net unused} $touched {
 global_route -end_incremental
 say "[dict size $touched] nets routed again"
 if {[dict size $touched]} {
-  # The flow's own end iteration: the route on top run 13 converged in 5 passes
-  detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1 -droute_end_iter 20
+  # The flow's own end iteration: the route on top run 13 converged in 5 passes.
+  # The router can stop with DRT-1231 (a pin without access point) on a kept
+  # net that it rips up: the first try of this stage on top run 14 stopped in
+  # its third pass at the scan input of a flop whose net had not been touched
+  # here, as far as the log shows. Such a net's wiring goes too, and the route
+  # runs again, three times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1 -droute_end_iter 20} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "top_repair: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "top_repair: the cell of $pin in DRT-1231 is not in the design"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "top_repair: the pin $pin in DRT-1231 is not connected"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      say "attempt $attempt stopped with DRT-1231 at $pin: net [$net getName] is routed again"
+    }
+  }
   say "[llength [read_markers $output/top_repair_drc.rpt]] markers after the repair"
 } else {
   close [open $output/top_repair_drc.rpt w]
