@@ -12,21 +12,33 @@ M7 and its supplies on M8 and M9, with the supply pins on M9. The pins,
 formats and registers are given in the *Penang-SAV interface* document and
 the structure in the *Penang-SAV implementation plan*.
 
-The top's views come from top run 13 as the flow of commit 65458d8 leaves
-it, after its timing ECO, repair and slew-twin stages (flow variant
-``repair``). It was built on the views of lane run 7, the lane as ``make
-lane-timing`` builds it on commit 70a1200, whose sign-off run ended SIGNOFF
-PASS (*Lane run 7*). The top's sign-off run on that layout, with the
-configuration of commit e887ed0, ended SIGNOFF OPEN with 28 checks passed. Its one open
-item is the ``lvs`` wells item, which is listed as a fault of the sign-off
-command: it names 2,720 n-wells inside the lanes as reaching no tap, while
-the lane's own run passes the same lane GDS, and ``scripts/well_taps.py``
-stands in for it. The design is therefore not signed off.
+``make handoff`` writes the views from the layouts that the build holds.
+The layouts of the current RTL are top run 14 (*Top run 14: the register
+port change laid out*), after its timing ECO, repair and slew-twin stages
+(flow variant ``repair``), built on lane run 8 (*Lane run 8*), the lane as
+``make lane-timing`` builds it, whose sign-off run ended SIGNOFF PASS. The
+sign-off verdicts and figures of those layouts are given in the README and
+in those records.
 
-The top figures below come from that layout and that sign-off run unless
-another run is named with them. The run is recorded in *Top run 13: the
-spread event merge, routed, repaired and signed off*, cited below as *Top
-run 13*.
+The figures in the rest of this document were measured on top run 13 and
+lane run 7, the layouts of the RTL before the register port change of the
+RTL freeze record's entry "After top run 13", and were not measured again on
+top run 14 unless a figure names that run. Top run 13 is recorded in *Top
+run 13: the spread event merge, routed, repaired and signed off*, cited
+below as *Top run 13*. The register port change moves no pin and changes no
+lane.
+
+SRAM model. ``fakeram_256x64`` has a typical view only, derated by 1.10 late
+and 0.90 early at every corner. Every figure below on a path that starts or
+ends at an SRAM (the lanes' own setup and hold, flat timing inside the
+lanes) rests on that view and is an estimate. Derated instead as the kit's
+own flop's clock-to-output moves from TT to the corner
+(``scripts/sram_derate.tcl``), lane run 8 misses setup at SS by 76.5 ps from
+the binding macros' read data to the pending buffer's clock-gate enables,
+and passes at TT and FF (*Lane run 8*, SRAM paths at the kit's corner ratio).
+Closure of the SRAM paths at SS and FF is therefore not shown. No lane port
+path starts or ends at an SRAM (`Port budgets`_), so the port budgets do not
+rest on the SRAM's view.
 
 Hand-off views
 --------------

@@ -153,8 +153,8 @@ Changes after the freeze
     MISMATCH PREFIX_STAGE of lane 7 reads 00000000, expected 299a1d89
     MISMATCH read with a fall 0.45 ns before the capture: reg_ack 340.00 ns after it, 00000000, expected fe36653b
 
-  The change has not been laid out. Top run 13 is built from the RTL
-  before it.
+  Top run 13 is built from the RTL before the change, and top run 14 lays
+  it out (*Top run 14: the register port change laid out*).
 
 What the first full pass showed about the RTL
 ---------------------------------------------

@@ -228,6 +228,147 @@ foreach marker $markers {
 }
 say "$moved cells moved clear of supply stacks"
 
+# Long wires: repeaters on nets over 90% of the slew limit on the extraction
+# The resizer below reads no wire (it has no placement estimate in this
+# session, EST-0027), and the slew twins read only cell pins, not ports. On
+# top run 14 sign-off read 16 evt_data outputs over the limit, up to 736.9
+# ps at SS: their last driver stood in the spine, 227 um above the pin at
+# the die's south edge, with no repeater on the way. A net whose pins or
+# ports read over 90% of the limit at SS on the timing stage's extraction,
+# and whose farthest load lies more than 40 um from its driver, gets
+# repeaters every 60 um along an L path (first along y, then x) from the
+# driver to that load, and its loads move to the last repeater. The loads
+# must lie within 30 um of the farthest one; a net whose loads spread wider
+# is reported and left.
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set slew_threshold 288.0
+set repeater_spacing [expr {60 * $dbu}]
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    set box [[$term getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net eq ""} continue
+  set worst 0.0
+  foreach pin [concat [get_pins -quiet -of_objects $sta_net] [get_ports -quiet -of_objects $sta_net]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $slew_threshold} {
+    lappend long_nets [list $net $worst]
+  }
+}
+set repeaters 0
+foreach entry $long_nets {
+  lassign $entry net worst
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads $bterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    say [format "net %s at %.1f ps has no driver or no load, left" [$net getName] $worst]
+    continue
+  }
+  lassign [term_location $driver] dx dy
+  set far ""
+  set far_distance -1
+  foreach load $loads {
+    lassign [term_location $load] lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance > $far_distance} {
+      set far $load
+      set far_distance $distance
+    }
+  }
+  lassign [term_location $far] fx fy
+  set spread 0
+  foreach load $loads {
+    lassign [term_location $load] lx ly
+    set spread [expr {max($spread, abs($lx - $fx) + abs($ly - $fy))}]
+  }
+  if {$far_distance <= 40 * $dbu} {
+    say [format "net %s at %.1f ps: farthest load %.1f um from its driver, left to the resizer and the slew twins" \
+      [$net getName] $worst [expr {double($far_distance) / $dbu}]]
+    continue
+  }
+  if {$spread > 30 * $dbu} {
+    say [format "net %s at %.1f ps: loads spread over %.1f um, left" [$net getName] $worst \
+      [expr {double($spread) / $dbu}]]
+    continue
+  }
+  set count [expr {max(1, int(ceil(double($far_distance) / $repeater_spacing)) - 1)}]
+  set vertical [expr {abs($fy - $dy)}]
+  # The chain runs from the driver's new net to the old net, which keeps its
+  # loads and its name (a port's net keeps the port's name); an input port
+  # that drives keeps the old net, and the loads move to the chain's end.
+  set from_port [string match *dbBTerm* $driver]
+  set chain_net [odb::dbNet_create $block top_repair_repeater_${repeaters}_in]
+  dict set touched $net 1
+  dict set touched $chain_net 1
+  if {$from_port} {
+    foreach load $loads {
+      $load disconnect
+      $load connect $chain_net
+    }
+    set upstream $net
+    set last $chain_net
+  } else {
+    $driver disconnect
+    $driver connect $chain_net
+    set upstream $chain_net
+    set last $net
+  }
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$far_distance * $k / double($count + 1)}]
+    if {$along <= $vertical} {
+      set x $dx
+      set y [expr {$dy + ($fy > $dy ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$dx + ($fx > $dx ? 1 : -1) * ($along - $vertical)}]
+      set y $fy
+    }
+    set name top_repair_repeater_${repeaters}
+    set inst [odb::dbInst_create $block $repeater_master $name]
+    [$inst findITerm A] connect $upstream
+    if {$k == $count} {
+      set output $last
+    } else {
+      set output [odb::dbNet_create $block ${name}_out]
+      dict set touched $output 1
+    }
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    set upstream $output
+    incr repeaters
+  }
+  say [format "net %s at %.1f ps: %d repeaters over %.1f um to %s" [$net getName] $worst $count \
+    [expr {double($far_distance) / $dbu}] [expr {[string match *dbBTerm* $far] ? [$far getName] : [[$far getInst] getName]}]]
+}
+say "[llength $long_nets] nets over $slew_threshold ps at SS, $repeaters repeaters added"
+
 # Slew: repair the nets near the limit on the extracted top
 # Sign-off's own extraction read 10 pins over the limit at SS on top run 13
 # where the resizer, on this one, found 4 nets, so it repairs down to 90% of
