@@ -484,3 +484,23 @@ diagnosis and the fix.
      - 14,477, 2,676, 2,189, 104, 12, 1, 1, 0
      - not read
      - Lane refusal ECO
+   * - Lane run 8: lane run 7's flow built again from an empty build folder on a new machine (``make lane-timing`` on commit 4e9eda7)
+     - lane
+     - sign-off (``scripts/signoff_all.sh lane``)
+     - +19.7 (func SS, sign-off; -19.7 before the timing stage)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 11,999 after the first pass, 0 after the eighth; the timing stage's route 0
+     - 4,473
+     - Lane run 8
+   * - Top run 14: the register port change laid out on lane run 8 (``make top-repair`` on commit 4e9eda7's flow; repair stage tried again on commits 3b99670 and 596d771)
+     - top
+     - repair stage, second try, judged by sign-off's routing, slack and electrical checks; third try stopped in its route (DRT-0206)
+     - +20.9 (func SS, sign-off; +3.0 before the timing stage's 30 swaps)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 20,372 to 0 in 8 passes; the repair route's own count 228, sign-off's router check 0
+     - not read
+     - Top run 14

@@ -15,19 +15,19 @@ sav_lane,timed_endpoints,22118
 sav_lane,wire_length_um,235235
 sav_lane_eco,bench_latency_cycles,8
 sav_lane_eco,bench_mlookups_per_s,595.24
-sav_lane_eco,cell_area_um2,4510.61
+sav_lane_eco,cell_area_um2,4510.63
 sav_lane_eco,core_area_um2,16614.7
 sav_lane_eco,die_area_um2,16726.2
 sav_lane_eco,excepted_endpoints,0
 sav_lane_eco,exceptions,2
 sav_lane_eco,frozen_cells_moved_pct,0
-sav_lane_eco,hold_slack_ns,0.00483
+sav_lane_eco,hold_slack_ns,0.004174
 sav_lane_eco,period_ns,1.12
-sav_lane_eco,power_mw,37.5202
-sav_lane_eco,setup_slack_ns,0.006658
+sav_lane_eco,power_mw,37.5219
+sav_lane_eco,setup_slack_ns,0.007748
 sav_lane_eco,synth_cells,24411
 sav_lane_eco,timed_endpoints,22250
-sav_lane_eco,wire_length_um,240584
+sav_lane_eco,wire_length_um,240642
 sav_top,bench_latency_cycles,8
 sav_top,bench_mlookups_per_s,595.24
 sav_top,cell_area_um2,7836.27

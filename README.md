@@ -10,124 +10,153 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Routed top level of top run 13 after its repair stage (flow variant repair, flow of commit 65458d8, lane run 7's views): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
+![Routed top level of top run 14 after its repair stage's second try (flow variant repair, repair stage of commit 3b99670, lane run 8's views; drawn from the sign-off run's copy of its database, since the third try removed the stage's results): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
 
-![Routed lane of lane run 7 as `make lane-timing` builds it (commit 70a1200): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
+![Routed lane of lane run 8 as `make lane-timing` builds it (commit 4e9eda7): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
-The design is **not signed off**. The lane is: `make lane-timing` builds
-lane run 7 to its final layout, which passes sign-off. The top, top run 13
-after its timing, repair and slew-twin stages, passes every sign-off check
-but one: the `lvs` wells item names 2,720 n-wells inside the lanes, which
-the lane's own run passes on the same lane GDS. That item stays open as a
-`tool:` row, so the top's verdict is SIGNOFF OPEN, and the project's own
-well-tap check stands in for it. The late change is not signed off at
-either level.
+The design is **not signed off**. The lane is: `make lane-timing` builds lane run 8 to its
+final layout, which passes sign-off, though every figure on its SRAM paths
+is an estimate on the SRAM's typical view, and those paths miss setup at SS
+when the SRAM is derated as the kit's own flop moves between corners. The
+top of the current RTL, top run 14, has no whole sign-off run. Its repair
+stage's second try passed sign-off's router check and timing and failed
+slew on 19 pins; the third try, which adds repeaters on those nets, stopped
+in its detailed route, so `make top-repair` does not complete on the
+committed flow. The last top with a whole sign-off run, top run 13, is of
+the RTL before the register port change. The late change is not signed off
+at either level.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
-| `sav_lane`, lane run 7 as `make lane-timing` builds it (commit 70a1200; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +24.9 ps at SS, hold +4.2 ps at FF (`runs/lane_run7.rst`) |
-| `sav_top`, top run 13 after its repair stage and slew twins (flow of commit 65458d8; `scripts/signoff_all.sh`'s top steps on commit e887ed0's configuration) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF, IR 1.717% and 1.492% (`runs/top_run13.rst`) |
-| `sav_top`, top run 13 after the timing ECO stage of commit 07210fb | SIGNOFF FAIL, 20 checks passed | hold, slew, VSS drop, and wiring that the timing stage's extraction had dropped (`runs/top_run13.rst`) |
-| `sav_lane_eco`, the late change routed on lane run 7 with its slew twins (`make -f eco/lane_eco.mk eco-lane` on commit 53f3b79, slew step and GDS on commit e887ed0) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, which ABC's iprove proves equal by hand on the check's own leftover miter; setup +6.7 ps at SS, hold +4.8 ps at FF, 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
-| `sav_top_eco`, top run 13 after its repair stage with the late change's lanes (`make -f eco/top_eco.mk eco-top`, configuration of commit fec3ca1) | no verdict: the run was stopped with the session after 40 minutes | the checks that had ended: lock, size, design, structure, crossings, placement, grid, equiv, macros and rtl pass; lvs open on its wells item (2,704 n-wells inside the lanes, the `tool:` row); slack, electrical, ir, routing, drc and the rest not reached |
+| `sav_lane`, lane run 8 as `make lane-timing` builds it (commit 4e9eda7; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +19.7 ps at SS, hold +3.6 ps at FF, both on paths that reach an SRAM and so estimates on its typical view; at the kit's corner ratio the SRAM paths miss setup at SS by 76.5 ps (`runs/lane_run8.rst`) |
+| `sav_top`, top run 14 after the repair stage's second try (RTL of commit 4e9eda7, repair stage of commit 3b99670; `signoff run --only routing,slack,electrical`, configuration of commit 4e9eda7) | partial run, FAIL on electrical | electrical: 19 pins over the slew limit at SS (16 `evt_data` outputs, up to 736.9 ps); routing passes (sign-off's router check 0); setup +20.9 ps at SS, hold +11.2 ps; the other checks not run (`runs/top_run14.rst`) |
+| `sav_top`, top run 14, repair stage's third try (commit 596d771) | no layout | the route stopped with DRT-1231 and, on its second attempt in the same session, DRT-0206 (`runs/top_run14.rst`) |
+| `sav_top`, top run 13 (RTL before the register port change; repair stage and slew twins by the flow of commit 65458d8) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF (`runs/top_run13.rst`) |
+| `sav_lane_eco`, the late change routed on lane run 8 (`make -f eco/lane_eco.mk eco-lane` on the sources of commit dcec2e5; sign-off by `scripts/signoff_all.sh`'s eco-phase lane steps, run by hand) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, as on lane run 7 (proved equal by hand with ABC's iprove there); setup +7.7 ps at SS, hold +4.2 ps at FF (estimates: SRAM paths); at the kit's SRAM ratio setup -90.9 ps at SS; 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
+| `sav_top_eco` | not built on top run 14 | the ECO top is streamed from the top's repair-stage DEF, which top run 14 does not have; its last run, on top run 13 (configuration of commit fec3ca1), was stopped after 40 minutes |
 
-Lane run 7 (`runs/lane_run7.rst`) feeds the pending-write buffer's bypass
-multiplexers from ten kept copies of the entry select, and its clock tree
-meets the clock slew and port-register skew limits. Its last stage, a
-timing ECO on the routed lane, swaps 224 cells to LVT, adds hold delay cells
-and stronger slew drivers, names the scan ports' nets, and routes every
-signal net again so that the router checks all of the wiring together. The
-layout has no route or DRC marker. The slack that the plan reserves for the
-late change's refusal term (40 ps at SS) is met everywhere but at the
-interface-ID clock gates' enables, which read 24.9 ps.
+Lane run 8 (`runs/lane_run8.rst`) is lane run 7's flow built again from
+an empty build folder; no lane RTL, constraint or lane flow script changed.
+It feeds the pending-write buffer's bypass multiplexers from ten kept
+copies of the entry select, and its last stage, a timing ECO on the routed
+lane, swaps 224 cells to LVT, adds hold delay cells and stronger slew
+drivers, names the scan ports' nets, and routes every signal net again so
+that the router checks all of the wiring together. The layout has no route
+or DRC marker. It reads 5.2 ps less setup slack than lane run 7 (+19.7
+against +24.9 ps); the cause was not found. The slack that the plan
+reserves for the late change's refusal term (40 ps at SS) is met everywhere
+but at the interface-ID clock gates' enables, which read 27.1 ps.
 
-Top run 13 (`runs/top_run13.rst`) carries the top's own clock
-distribution, relay registers kept per station and placed in the 44 um gap,
-repeaters in the event output's channel, and the event merge gathered above
-that channel and spread evenly at 40% of the area. Its detailed route fell
-from 20,254 to 1 marker in 18 passes (run 12 had stalled at 923). Three
-scripted stages follow on the routed top, each timed on its own extraction
-in a session of its own, because extraction drops the router's patches
-from the wiring of the session that runs it:
+The SRAM has one Liberty view, typical, which the constraints derate by
+1.10 late and 0.90 early at every corner. Every lane, top and flat-timing
+figure on a path that starts or ends at an SRAM is therefore an estimate on
+that view. `scripts/sram_derate.tcl` times those paths with the macro
+derated as the kit's own flop's clock-to-output moves from TT to the corner
+(1.664 late and 1.343 early at SS, 0.767 and 0.640 at FF, the design's 5%
+included): lane run 8 then misses setup at SS by 76.5 ps, from the binding
+macros' read data to the pending buffer's clock-gate enables, and passes at
+TT (+35.3 ps) and FF (+7.6 ps). Closure of the SRAM paths at SS and FF is
+not shown. Flat timing can derate the SRAMs the same way (`FLAT_SRAM_DERATE=kit`,
+a step of `scripts/signoff_all.sh`); it needs a top sign-off run's
+parasitics and has not been run.
 
-- `make top-timing` swaps 20 cells to LVT (setup -30.4 to +20.5 ps at SS).
-- `make top-repair` gives 19 register inputs a hold delay cell, repairs
-  slew on the extracted top, moves the flop at the last marker off the
-  VSS via stack, and routes the 58 touched nets again beside the wiring
-  that stays (0 markers after five passes).
-- Its slew step gives 24 cells that drive a pin over 90% of the slew
-  limit their footprint twin, among them two scan flops whose QN reaches a
-  load 57 and 70 um away (the resizer may not size scan flops).
+Top run 14 (`runs/top_run14.rst`) lays out the register port change of
+the RTL freeze record's entry "After top run 13": an access that starts
+while the core is in reset is served after the clear, and the `reg_clk`
+side decides its capture on a synchronized copy of the core reset. It
+carries the top's own clock distribution, relay registers kept per station
+and placed in the 44 um gap, repeaters in the event output's channel, and
+the event merge gathered above that channel and spread evenly at 40% of the
+area. Its detailed route converged from 20,372 markers to none in 8 passes.
+Three scripted stages follow on the routed top, each timed on its own
+extraction in a session of its own, because extraction drops the router's
+patches from the wiring of the session that runs it:
 
-The bumps are now centred between two M9 straps of their rail. Each VSS
-bump had fed one strap, and top run 13's first sign-off read 2.826% of VSS
-drop over the gathered merge.
+- `make top-timing` swaps 30 cells to LVT (setup +3.0 to +20.2 ps at SS).
+- `make top-repair` gives register inputs under the hold margin a delay cell,
+  repairs slew, moves cells off supply stacks at route markers, and, since
+  the second try on top run 14, adds repeaters on long nets over 90% of the
+  slew limit; then it routes the touched nets again beside the wiring that
+  stays. A kept net that stops the router with DRT-1231 loses its wiring
+  and the route runs again in the same session.
+- Its slew step gives the cells that drive a pin over 90% of the slew
+  limit their footprint twin (26 cells on top run 14).
+
+On top run 14 the repair stage's second try gave 22 register inputs a
+delay cell; its route stopped once with DRT-1231 at a scan input whose net
+it had not touched, routed again, and ended with 228 markers by its own
+count, 203 of them on kept clock wiring held to the clock nets'
+non-default spacing. Sign-off's router check, which holds those nets to the
+LEF's spacing, found none, and setup (+20.9 ps) and hold (+11.2 ps) passed,
+but 16 `evt_data` outputs read up to 736.9 ps of slew: their last driver
+stands in the spine, up to 231.6 um above its pin at the die's south edge,
+and neither the stage's resizer (which reads no wire in that session) nor
+the slew twins (which read cell pins, not ports) saw them. The third try
+adds repeaters on those nets (89 on 50 nets), and its route stopped with
+DRT-1231 at the same pin and then with DRT-0206 (a connectivity error at a
+hold delay cell on `desc_data[728]`) on the second attempt in the same
+session. It wrote no layout.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
 (`eco/`, `runs/lane_eco.rst`). The refusal enters the pending buffer's
 update enables and, through three AND2 gates on the early duplicate term,
-the age clear's no-hit part. On the signed-off lane it moved no frozen
-cell, added 320 cells, and its route of every signal net left no marker.
-31 LVT swaps on its own extraction met setup (+6.7 ps at SS, at the
-interface-ID clock-gate enable), and the top's slew step gave 4 frozen AND2
-drivers their LVT twins, since the new route had made one net 0.7 ps too
-slow. Its sign-off ends SIGNOFF OPEN: every check passes but equivalence,
-which leaves 11 registers and 11 SRAM address inputs undecided at its
-conflict limit. ABC's iprove, run by hand on the check's own leftover
-miter, proves them all equal, so the points are equal, but the check does
-not decide them. Its function was reviewed case by case
-(`doc/design_review.rst`, Late change). The RTL is frozen
+the age clear's no-hit part. Routed on lane run 8, it moved no frozen cell, its route of every signal
+net went from 14,239 markers to none in 9 passes, 32 LVT swaps met setup
+(+7.7 ps at SS at sign-off), and 6 AND2 drivers got their LVT twins for
+slew. Its sign-off ends SIGNOFF OPEN: every check passes but equivalence,
+which leaves the same 11 registers and 11 SRAM address inputs undecided at
+its conflict limit as on lane run 7, where ABC's iprove, run by hand on the
+check's own leftover miter, proved them all equal. Its function was reviewed case by
+case (`doc/design_review.rst`, Late change). The RTL is frozen
 (`runs/rtl_freeze.rst`); each change since is recorded there with its
 reason.
 
 Hand-off views for both levels come from `make handoff`, and the
-integration notes are in `doc/integration.rst`.
+integration notes are in `doc/integration.rst`; their figures come from top
+run 13 and lane run 7 unless they name another run.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Lane figures
-come from lane run 7 as `make lane-timing` built it on commit 70a1200, and
-top figures from top run 13 (placed and routed by the flow of commit
-07210fb; its repair stage and slew twins by the flow of commit 65458d8,
-signed off with the configuration of commit e887ed0), unless a row names
-another run.
-Rows marked top run 10 come from the whole `make signoff` run on commit
-4137c3a, on lane run 4 and top run 10.
+come from lane run 8 as `make lane-timing` built it on commit 4e9eda7, and
+top figures from top run 14 (built by `make top-repair` on the flow of
+commit 3b99670, signed off with the configuration of commit
+4e9eda7), unless a row names another run. Figures on paths that reach an
+SRAM are estimates on its typical view (see above).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
 | Lane cells | planned 24,000, at most 48,000 | 24,290 after synthesis | lane sign-off (`size`) |
-| Top cells (own) | planned 16,000, at most 32,000 | 21,389 after synthesis | top synthesis |
+| Top cells (own) | planned 16,000, at most 32,000 | 21,405 after synthesis | top run 14, the flow's synthesis report |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
-| Plain channels between lanes | at most 12 um | three of six channels 11.664 um and plain; the south row's channel between lanes 6 and 7 holds the event wires' 223 repeaters, and the gap between lane columns 0 and 1 (44.06 um, both rows) 761 and 853 cells | top run 13, floorplan check after the global route's repair |
+| Plain channels between lanes | at most 12 um | not checked on top run 14 (its database counts 165 cells in the event output's channel, top run 13's check 223 repeaters); top run 13: three of six channels 11.664 um and plain, the 44.06 um gap between lane columns 0 and 1 holding 761 and 853 cells | top run 14, floorplan check on the final layout |
 | Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +32.6 ps, hold at the 12 ps margin (2,845 hold buffers) | lane run 7 (commit fc8bb2d) |
-| Lane global and detailed route | no overflow, no violation | 0 and 0; the timing ECO stage's new route of every signal net 0 markers | lane run 7 |
-| Lane setup and hold, both modes, SS and FF, extracted | met | setup +24.9 ps at SS, hold +4.2 ps at FF (before the timing ECO stage -19.7 ps and -1.3 ps) | lane sign-off |
-| Lane slew, capacitance, clock slew and port-register skew | within limits | pass; clock slew 32.0 ps at TT, port registers within 21.8 ps of the mean at SS | lane sign-off |
+| Lane global and detailed route | no overflow, no violation | 0 and 0; the timing ECO stage's new route of every signal net 0 markers | lane run 8 |
+| Lane setup and hold, both modes, SS and FF, extracted | met | setup +19.7 ps at SS, hold +3.6 ps at FF (estimates: both paths reach an SRAM); at the kit's SRAM ratio setup -76.5 ps at SS, hold +7.6 ps at FF | lane sign-off; `scripts/sram_derate.tcl` |
+| Lane slew, capacitance, clock slew and port-register skew | within limits | pass; worst slew 316.6 ps at SS, clock slew 30.2 ps at TT, port registers within 22.4 ps of the mean at SS | lane sign-off |
 | Lane static IR drop | at most 1% | 0.49% VDD, 0.47% VSS (SRAM power estimated) | lane sign-off |
-| Lane DRC deck and LVS trace | clean | DRC deck 0 markers (on 38 of 187 windows, as the check samples them); LVS trace clean | lane sign-off |
-| Lane power, workload at TT | none stated | 37.45 mW | lane sign-off |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `scripts/signoff_all.sh lane` on commit 70a1200 |
-| Slack reserved for the refusal | 40 ps at SS (the plan's target) | 24.9 ps at the interface-ID clock-gate enables; over 100 ps on every other path that the term extends | `scripts/refusal_slack.tcl` after the lane sign-off |
-| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +10.3 ps after repair, hold at the 25 ps margin (8,089 hold buffers); top run 11: +6.2 ps, 15 ps margin, 3,732 | top run 13 |
-| Top global route | no overflow | 0 (1.79 m); after its repair setup +12.3 ps, hold at the 25 ps margin | top run 13 |
-| Top detailed route | no violation | 1 marker after 18 passes (1 h 57 min), an M3 spacing at a scan-enable pin under the west strip's VSS via stack; the repair stage's route of 58 nets beside the kept wiring: 0 after 5 passes; top run 12 stalled at 923 markers | top run 13 |
-| Top setup and hold, both modes, SS and FF, extracted | met | setup +20.4 ps at SS, hold +7.6 ps at FF and +14.7 ps at TT (before the repair stage -6.3 ps at FF; before the timing stage -30.4 ps setup) | top run 13 after the repair stage, sign-off |
-| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | 22.1 ps at SS; 38.9 ps at TT; worst 304.1 ps at SS, no pin over (before the slew twins 6 pins, 346.8 ps) | top run 13 after the repair stage, sign-off |
-| Top supplies in one piece | each net in one piece | pass (both nets) | top run 13 after the repair stage, sign-off |
-| Top static IR drop at the bumps | at most 2% | VDD 1.717%, VSS 1.492% with the bumps centred between two straps (VSS 2.826% before, with one strap under each VSS bump) | top run 13 after the repair stage, sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; the wells item of lvs open on its `tool:` row; router check and DRC deck (482 of 2,408 windows) clean | `runs/top_run13.rst` |
-| Top power, workload at TT | none stated | 355.2 mW, each lane counted at the 37.45 mW of its own run | top run 13 after the repair stage, sign-off |
-| Flat timing across the hierarchy, extracted | met | pass: func SS setup +20.4 ps, hold +16.9 ps; func FF setup +205.0 ps, hold +4.2 ps; across a lane boundary +93.0 and +84.5 ps at SS, +474.4 and +22.1 ps at FF (after the timing stage alone: -4.4 ps of hold at FF) | `scripts/flat_timing.tcl` on top run 13 after its repair stage and the signed-off lane, sign-off parasitics of both |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | pass: top alone 638.4 to 687.3 ps at SS, farthest port register 22.1 ps from the mean (17.4 ps at FF); across the hierarchy 31.3 ps at SS (49,332 registers, 628.5 to 703.7 ps) and 25.7 ps at FF; the lane alone 21.8 ps | `scripts/clock_tree.tcl` on top run 13 after its repair stage and the signed-off lane |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane: 0 of 30,367 frozen cells moved, 320 cells added, 35 resized, 0 route markers, setup +6.7 ps at SS, hold +4.8 ps at FF, scan chains of 1,294, 1,294, 1,294 and 1,290 flops, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it not yet signed off | `runs/lane_eco.rst`, `sav_lane_eco` sign-off by `scripts/signoff_all.sh`'s eco-phase steps |
-| SLVT share | at most 25% at each level | 0 of 55,941 top cells on top run 13 after its repair stage; 0 of 28,383 lane cells (commit 4137c3a); no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
-| Line and branch coverage | at least 90% each | top 99.14% and 99.14%, lane 100% and 100% | `signoff run --only coverage` in CI on a clean clone of b77520b |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20, lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants` in CI on a clean clone of b77520b |
-| Scan chains | every flop on a chain, each chain flushes | top run 13 after its repair stage: top chains 0 to 7 of 1,020 to 1,028 top flops and a lane's 4 chains each (6,159 to 6,167 long), chain 8 of 35 flops on reg_clk, all 9 shift their patterns; lane 4 chains of 1,275 to 1,276 flops (lane run 4) | `make scan-sim-top` in `scripts/signoff_all.sh`'s top steps; `make scan-sim-lane` in `make signoff` on commit 4137c3a |
-| No unknown control output after reset | none | none in 600 core and 65 register cycles | `make four-state` (synthesized netlists) in `make signoff` on commit 4137c3a |
+| Lane DRC deck and LVS trace | clean | DRC deck 0 markers; LVS trace clean (0 opens of 28,825 nets, 0 shorts) | lane sign-off |
+| Lane power, workload at TT | none stated | 37.45 mW (estimate, SRAM power assumed) | lane sign-off |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `scripts/signoff_all.sh lane` on commit 4e9eda7 |
+| Slack reserved for the refusal | 40 ps at SS (the plan's target) | 27.1 ps at the interface-ID clock-gate enables; over 100 ps on every other path that the term extends | `scripts/refusal_slack.tcl` after the lane sign-off |
+| Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +11.4 ps after repair, hold at the 25 ps margin (8,372 hold buffers) | top run 14 |
+| Top global route | no overflow | 0 (1.77 m); after its repair setup -19.0 ps (estimated), 131 hold buffers | top run 14 |
+| Top detailed route | no violation | 0 markers after 8 passes (1 h 02 min); the repair stage's second try: 228 markers by its own count (203 on kept clock wiring under the non-default rule), 0 by sign-off's router check; the third try stopped in its route | top run 14 |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup +20.9 ps at SS, hold +11.2 ps, both modes, every corner (repair stage's second try, sign-off's slack check); top run 13: +20.4 ps and +7.6 ps at FF | top run 14 after the repair stage, sign-off |
+| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | slew: 19 pins over at SS, worst `evt_data[70]` 736.9 ps (repair stage's second try); clock skew and clock slew not checked on top run 14 (top run 13: 22.1 ps, 38.9 ps) | top run 14 after the repair stage, sign-off |
+| Top static IR drop at the bumps | at most 2% | not measured on top run 14; top run 13: VDD 1.717%, VSS 1.492% | top run 14 after the repair stage, sign-off |
+| Top sign-off | SIGNOFF PASS | no whole run on top run 14 (partial run FAIL on electrical); top run 13, of the RTL before: SIGNOFF OPEN, 28 checks passed, the wells item on its `tool:` row | `runs/top_run14.rst` |
+| Top power, workload at TT | none stated | not measured on top run 14; top run 13: 355.2 mW (estimate, SRAM power assumed) | top run 14 after the repair stage, sign-off |
+| Flat timing across the hierarchy, extracted | met | not run on top run 14; top run 13 on lane run 7: pass, func SS setup +20.4 ps, hold +16.9 ps, func FF hold +4.2 ps, across a lane boundary +93.0 and +84.5 ps at SS | `scripts/flat_timing.tcl` on top run 14 after its repair stage and lane run 8, sign-off parasitics of both |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | not run on top run 14; top run 13 on lane run 7: pass, 31.3 ps across the hierarchy at SS, 25.7 ps at FF | `scripts/clock_tree.tcl` on top run 14 after its repair stage and lane run 8 |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane on lane run 8: 0 of 30,367 frozen cells moved, 0 route markers, setup +7.7 ps at SS, hold +4.2 ps at FF, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it not built on top run 14 | `runs/lane_eco.rst`, `sav_lane_eco` sign-off |
+| SLVT share | at most 25% at each level | 0 of 28,305 lane cells on lane run 8; not checked on top run 14 (top run 13: 0 of 55,941 cells); no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
+| Line and branch coverage | at least 90% each | top pass (`signoff run --only coverage` on commit 4e9eda7); top 99.14% and 99.14%, lane 100% and 100% on commit b77520b | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20 with the testbench of commit dcec2e5 on the RTL of commit 4e9eda7 (27 of 30 before its new case); lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants`, `runs/mutants.rst` |
+| Scan chains | every flop on a chain, each chain flushes | lane run 8: 4 chains of 1,284 to 1,285 flops, all shift their patterns; not run on top run 14 (top run 13: 9 chains shift) | `make scan-sim-top`, `make scan-sim-lane` |
+| No unknown control output after reset | none | none in 600 core and 65 register cycles (`make four-state` on the synthesized netlists, in CI on a clean clone of commit 596d771) | `make four-state` (synthesized netlists) |
 
 ## What is closed and what is open
 
@@ -141,41 +170,53 @@ levels' flows to GDS, the lane's sign-off, the hand-off views (`make
 handoff`) and integration notes (`doc/integration.rst`), and the scripts of
 the project's own checks (floorplan, channels, ECO macro placement and
 scan, SLVT share, flat timing, clock tree latency and skew, the refusal's
-reserved slack, the lane pin order, scan shift and four-state simulations,
-well taps), each seen to fail on a bad input (`scripts/check_cases.sh`;
-the floorplan check's scan-chain tracer, rewritten in this session, was
-seen to fail by hand, on the late change's layout with one scan input cut,
-`runs/lane_eco.rst`).
+reserved slack, SRAM paths at the kit's corner ratio, the lane pin order,
+scan shift and four-state simulations, well taps), each seen to fail on a
+bad input (`scripts/check_cases.sh`; the floorplan check's scan-chain
+tracer was seen to fail by hand, on the late change's layout with one scan
+input cut, `runs/lane_eco.rst`). Flat timing's new option to derate the
+SRAMs at the kit's ratio has not been run, on a bad input or otherwise.
 `scripts/grid_check.tcl` measures the two grid rules that top run 9's DRC
 run broke in a database, and the DRC deck of a sign-off run stays the
 judge.
 
 Open (the sign-off items with their figures in `signoff/pending`):
 
-- the top's `lvs` wells item, a `tool:` row: sign-off names 2,720
-  n-wells inside the lanes with no tap, where the lane's own run passes
-  the same lane GDS, and `scripts/well_taps.py` stands in for it;
+- the top: top run 14, the layout of the current RTL, has no whole
+  sign-off run. Its repair stage's second try fails slew on 19 pins
+  (`sav_top:electrical`), and the third try, with repeaters on those
+  nets, stopped in its route (DRT-1231, then DRT-0206), so `make
+  top-repair` does not complete. A next try can destroy the wiring of the
+  net at the DRT-1231 pin before its first route, in a fresh session. The
+  project's own checks (flat timing, clock trees, floorplan and scan, well
+  taps, SLVT, scan shift) were not run on top run 14;
+- the top's `lvs` wells item, a `tool:` row, not retried on top run 14:
+  on top run 13 sign-off named 2,720 n-wells inside the lanes with no tap,
+  where the lane's own run passes the same lane GDS, and
+  `scripts/well_taps.py` stands in for it;
+- the SRAM paths at SS and FF: on the typical view with its 10% derate the
+  lane meets them, but derated as the kit's own flop moves between corners
+  it misses setup at SS by 76.5 ps (`sram_derate`), so their closure is not
+  shown and every figure on them is an estimate;
 - the refusal's reserved slack at the interface-ID clock gates' enables
-  (24.9 ps against 40 ps);
+  (27.1 ps against 40 ps on lane run 8);
 - the late change: its equivalence check leaves 11 registers and 11
-  macro inputs undecided (proved equal by hand with ABC's iprove); the
-  top on its lanes (`sav_top_eco`) has no finished sign-off run since
-  commit 4137c3a, and flat timing with its lanes was not run;
-- `make top-repair` and `make -f eco/lane_eco.mk eco-lane` are not
-  current by their stamps: their last steps (the final report, GDS and
-  slew steps) were run by hand with their recipes' commands after those
-  steps were added, so the next `make` runs both again (about 2 h 10 min
-  and 2 h 20 min);
+  macro inputs undecided (proved equal by hand with ABC's iprove on lane
+  run 7's ECO); the top on its lanes (`sav_top_eco`) was not built on top
+  run 14 and has no finished sign-off run since commit 4137c3a, and flat
+  timing with its lanes was not run;
 - the lane's input budgets in the top: the lane is signed off with 250 ps
   outside it on its descriptor, register-bus, aging, reset and scan
-  inputs, and top run 13 uses up to 344.4 ps (desc_data at lane 4), 265.2,
-  298.7, 284.4 and 364.0 ps on 41 of those pins, and 473.2 ps on 5 scan
-  outputs (port budgets measured by `scripts/port_budgets.tcl` on top run
-  13 with its sign-off parasitics). The lane's own paths leave at least
-  684 ps on those inputs, and flat timing across the hierarchy
-  passes, but the lane has not been signed off again with the budgets that
-  hold in all eight placements (`doc/integration.rst`, Port budgets);
-- a release run.
+  inputs, and top run 13 used up to 344.4 ps on 41 of those pins and 473.2
+  ps on 5 scan outputs (`scripts/port_budgets.tcl`, not run again on top
+  run 14). The lane's own paths leave at least 684 ps on those inputs, and
+  flat timing across the hierarchy passes, but the lane has not been signed
+  off again with the budgets that hold in all eight placements
+  (`doc/integration.rst`, Port budgets);
+- the figures of `doc/integration.rst` (port budgets, view checks, drop
+  map) were measured on top run 13 and lane run 7 and not again on top run
+  14;
+- no whole `make signoff` run on this RTL, and no release run.
 
 ## Using the repository
 
@@ -192,7 +233,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 28 minutes (1,703 s; 21 passed, 0 failed) on a clean clone of commit 05f0b24 with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route and flat timing; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
+ends with a line `N passed, N failed`. It took 17 min 37 s (21 passed, 0 failed) on a clean clone of commit 596d771 with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route and a sign-off run; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
@@ -218,19 +259,19 @@ sign-off run writes a new date into its parasitics, so
 
 `make signoff` ran whole once, on commit 4137c3a, in 5 hours 8 minutes with
 every layout stage current (`runs/make_signoff.rst`). From a clean
-checkout it also builds the lane (about 3 hours on 15 cores, then about 2
-hours for the timing ECO stage's route, and 20 minutes of sign-off), the
-top (about 3.5 hours to GDS) and the late change's lane layout (about 2
-hours) first. Its last phase, `scripts/signoff_all.sh eco`,
-builds the late change (`make -f eco/eco.mk eco-src`, `make -f
-eco/lane_eco.mk eco-lane`, `make -f eco/top_eco.mk eco-top`) and signs off
-both ECO configurations.
+checkout it also builds the lane (lane run 8 took 1 h 51 min to its final
+layout on 15 cores, and 13 minutes of sign-off), the top (top run 14 took
+about 2 h 10 min to its timing stage, and 77 minutes for its repair stage)
+and the late change's lane layout (about 1 h 25 min at 3 threads beside the
+top). Its last phase, `scripts/signoff_all.sh eco`, builds the late change
+(`make -f eco/eco.mk eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f
+eco/top_eco.mk eco-top`) and signs off both ECO configurations.
 
 One item of the top's sign-off, before and after the late change, is
 listed as a fault of the command (a `tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
 reaching no tap, while the lane's own run passes the same lane GDS. It
 named the same 2,536 n-wells again in the whole `make signoff` run, with
-signoff 1.6d, and 2,720 (8 x 340) on top run 13. The layout is the same in both runs; at the top the check
+signoff 1.6d, and 2,720 (8 x 340) on top run 13; it was not retried on top run 14, which has no repair-stage GDS. The layout is the same in both runs; at the top the check
 holds the lane's GDS to the top's database, where each lane is one macro
 with no tap instance, while in the lane's own run the lane's taps are
 instances of its database. `scripts/well_taps.py` stands in for it. It reads the GDS
