@@ -139,8 +139,8 @@ top-timing-run:
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/sav_top/repair
 
 top-repair: top-timing
-	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/scripts/slew_twins.tcl \
-	  flow/scripts/footprint_twins.tcl -- \
+	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/top/repair_reroute.txt \
+	  flow/scripts/slew_twins.tcl flow/scripts/footprint_twins.tcl -- \
 	  $(MAKE) top-repair-run
 
 .PHONY: top-repair top-repair-run
@@ -149,14 +149,27 @@ top-repair-run:
 	  $(TOP_WORK)/objects/asap7/sav_top/repair
 	mkdir -p $(TOP_REPAIR_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/repair
 	cp flow/top/top_repair.tcl $(TOP_REPAIR_RESULTS)/top_repair.tcl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_REPAIR_INPUT=$(TOP_TIMING_RESULTS) TOP_REPAIR_OUTPUT=$(TOP_REPAIR_RESULTS) \
-	  TOP_REPAIR_MARKERS=$(TOP_WORK)/reports/asap7/sav_top/base/5_route_drc.rpt TOP_FUNC_SDC=constraints/sav_top_func.sdc \
-	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
-	  FAST_LIB_FILES="$(call top_libs,FF,fast)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_repair.tcl \
-	  > $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log 2>&1 \
-	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log; exit 1; }
-	grep "top_repair:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair.log
+	# A route stopped at a kept net (DRT-1231, DRT-0206) writes the net to
+	# top_repair_reroute.txt, and a new session routes it again too (three
+	# sessions at most)
+	for session in 1 2 3; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_REPAIR_INPUT=$(TOP_TIMING_RESULTS) TOP_REPAIR_OUTPUT=$(TOP_REPAIR_RESULTS) \
+	    TOP_REPAIR_MARKERS=$(TOP_WORK)/reports/asap7/sav_top/base/5_route_drc.rpt TOP_FUNC_SDC=constraints/sav_top_func.sdc \
+	    TOP_REPAIR_REROUTE=$(CURDIR)/flow/top/repair_reroute.txt \
+	    SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
+	    FAST_LIB_FILES="$(call top_libs,FF,fast)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	    openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_repair.tcl \
+	    > $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair_$$session.log 2>&1 && break; \
+	  tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair_$$session.log; \
+	  sed -n -e 's/^.*Pin \(.*\) does not have access point.*$$/pin \1/p' \
+	    -e 's/^.*checkConnectivity break, net \(.*\)$$/net \1/p' \
+	    $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair_$$session.log > $(TOP_REPAIR_RESULTS)/top_repair_new.txt; \
+	  cat $(TOP_REPAIR_RESULTS)/top_repair_new.txt; \
+	  [ -s $(TOP_REPAIR_RESULTS)/top_repair_new.txt ] && [ $$session -lt 3 ] || exit 1; \
+	  cat $(TOP_REPAIR_RESULTS)/top_repair_new.txt >> $(TOP_REPAIR_RESULTS)/top_repair_reroute.txt; \
+	  echo "top-repair: session $$session stopped at a kept net, starting session $$((session + 1))"; \
+	done
+	grep -h "top_repair:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair_*.log
 	$(MAKE) top-slew-twins
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPAIR_RESULTS)/5_route.sdc

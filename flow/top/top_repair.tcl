@@ -352,16 +352,16 @@ foreach entry $long_nets {
     set inst [odb::dbInst_create $block $repeater_master $name]
     [$inst findITerm A] connect $upstream
     if {$k == $count} {
-      set output $last
+      set repeater_net $last
     } else {
-      set output [odb::dbNet_create $block ${name}_out]
-      dict set touched $output 1
+      set repeater_net [odb::dbNet_create $block ${name}_out]
+      dict set touched $repeater_net 1
     }
-    [$inst findITerm Y] connect $output
+    [$inst findITerm Y] connect $repeater_net
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     lappend new_cells $inst
-    set upstream $output
+    set upstream $repeater_net
     incr repeaters
   }
   say [format "net %s at %.1f ps: %d repeaters over %.1f um to %s" [$net getName] $worst $count \
@@ -476,6 +476,58 @@ if {[llength $new_cells]} {
 check_placement
 
 # Route the touched nets again beside the wiring that stays
+# The router can stop at a kept net that it rips up: with DRT-1231 (a pin
+# without access point) or DRT-0206 (a net whose wiring no longer reaches
+# one of its pins). Every try of this stage on top run 14 stopped with
+# DRT-1231 in its third pass at desc_capture_data[1218]/SI, whose net it had
+# not touched (in the second try's layout no new or moved cell stands within
+# 2 um of that flop). Routed again in the same session, the second try
+# passed and the third stopped with DRT-0206 at desc_data[728]; the fourth,
+# with the first net's wiring destroyed before the route, converged to no
+# marker and stopped with DRT-0206 at desc_data[728] too. So such a net's
+# wiring goes before the route, in a session of its own: the nets are listed
+# in flow/top/repair_reroute.txt, and the stage's recipe writes one met in a
+# run to top_repair_reroute.txt in the results and starts a new session
+# (three sessions at most).
+proc read_reroute {file} {
+  set entries {}
+  if {![file exists $file]} {
+    return $entries
+  }
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(pin|net) (\S+)$} $line -> kind name]} {
+      error "top_repair: unparsed line in $file: $line"
+    }
+    lappend entries [list $kind $name]
+  }
+  close $in
+  return $entries
+}
+foreach entry [concat [read_reroute $::env(TOP_REPAIR_REROUTE)] [read_reroute $output/top_repair_reroute.txt]] {
+  lassign $entry kind name
+  if {$kind eq "pin"} {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "top_repair: the cell of $name, listed for a new route, is not in the design"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "top_repair: the pin $name, listed for a new route, is not connected"
+    }
+    set net [$iterm getNet]
+  } else {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "top_repair: the net $name, listed for a new route, is not in the design"
+    }
+  }
+  dict set touched $net 1
+  say "$kind $name: net [$net getName] is routed again (listed after a stopped route)"
+}
 dict for {net unused} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -485,37 +537,9 @@ dict for {net unused} $touched {
 global_route -end_incremental
 say "[dict size $touched] nets routed again"
 if {[dict size $touched]} {
-  # The flow's own end iteration: the route on top run 13 converged in 5 passes.
-  # The router can stop with DRT-1231 (a pin without access point) on a kept
-  # net that it rips up: the first try of this stage on top run 14 stopped in
-  # its third pass at the scan input of a flop whose net had not been touched
-  # here, as far as the log shows. Such a net's wiring goes too, and the route
-  # runs again, three times at most.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1 -droute_end_iter 20} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || ![llength $pins]} {
-      error "top_repair: detailed route failed on attempt $attempt: $message"
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "top_repair: the cell of $pin in DRT-1231 is not in the design"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "top_repair: the pin $pin in DRT-1231 is not connected"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      say "attempt $attempt stopped with DRT-1231 at $pin: net [$net getName] is routed again"
-    }
+  # The flow's own end iteration and seed
+  if {[catch {detailed_route -output_drc $output/top_repair_drc.rpt -verbose 1 -droute_end_iter 20 -or_seed 1} message]} {
+    error "top_repair: detailed route failed: $message"
   }
   say "[llength [read_markers $output/top_repair_drc.rpt]] markers after the repair"
 } else {
