@@ -494,13 +494,13 @@ diagnosis and the fix.
      - 11,999 after the first pass, 0 after the eighth; the timing stage's route 0
      - 4,473
      - Lane run 8
-   * - Top run 14: the register port change laid out on lane run 8 (``make top-repair`` on commit 4e9eda7's flow; repair stage tried again on commits 3b99670 and 596d771)
+   * - Top run 14: the register port change laid out on lane run 8 (``make top-repair`` on commit 4e9eda7's flow; repair stage tried again on commits 3b99670, 596d771 and 3397b1e, the sixth try complete)
      - top
-     - repair stage, second try, judged by sign-off's routing, slack and electrical checks; third try stopped in its route (DRT-0206)
-     - +20.9 (func SS, sign-off; +3.0 before the timing stage's 30 swaps)
+     - sign-off of ``sav_top`` and ``sav_top_eco`` (SIGNOFF FAIL on ir, VSS 2.04%), own checks, flat timing (func SS -7.9)
+     - +8.5 (func SS, sign-off; +3.0 before the timing stage's 30 swaps)
      - 0
-     - +11.2 (sign-off)
+     - +12.3 (FF, sign-off)
      - 0
-     - 20,372 to 0 in 8 passes; the repair route's own count 228, sign-off's router check 0
+     - 20,372 to 0 in 8 passes; the repair route 1,270 to 0 in 5 passes; sign-off's router check 0 and the DRC deck clean
      - not read
      - Top run 14

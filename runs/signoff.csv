@@ -30,31 +30,31 @@ sav_lane_eco,timed_endpoints,22250
 sav_lane_eco,wire_length_um,240642
 sav_top,bench_latency_cycles,8
 sav_top,bench_mlookups_per_s,595.24
-sav_top,cell_area_um2,7836.27
+sav_top,cell_area_um2,7848.34
 sav_top,core_area_um2,229490
 sav_top,die_area_um2,231584
-sav_top,excepted_endpoints,372
+sav_top,excepted_endpoints,368
 sav_top,exceptions,7
-sav_top,hold_slack_ns,0.007603
+sav_top,hold_slack_ns,0.01231
 sav_top,max_delays_ns,30.24
 sav_top,period_ns,1.12
-sav_top,power_mw,355.221
-sav_top,setup_slack_ns,0.020437
-sav_top,synth_cells,21117
-sav_top,timed_endpoints,39832
-sav_top,wire_length_um,1.68536e+06
+sav_top,power_mw,355.05
+sav_top,setup_slack_ns,0.008483
+sav_top,synth_cells,21397
+sav_top,timed_endpoints,39834
+sav_top,wire_length_um,1.66367e+06
 sav_top_eco,bench_latency_cycles,8
 sav_top_eco,bench_mlookups_per_s,595.24
-sav_top_eco,cell_area_um2,7536.36
+sav_top_eco,cell_area_um2,7848.34
 sav_top_eco,core_area_um2,229490
 sav_top_eco,die_area_um2,231584
-sav_top_eco,excepted_endpoints,372
+sav_top_eco,excepted_endpoints,368
 sav_top_eco,exceptions,7
-sav_top_eco,hold_slack_ns,-0.122807
+sav_top_eco,hold_slack_ns,0.01231
 sav_top_eco,max_delays_ns,30.24
 sav_top_eco,period_ns,1.12
-sav_top_eco,power_mw,356.473
-sav_top_eco,setup_slack_ns,-0.164408
-sav_top_eco,synth_cells,22249
-sav_top_eco,timed_endpoints,38260
-sav_top_eco,wire_length_um,1.73127e+06
+sav_top_eco,power_mw,355.598
+sav_top_eco,setup_slack_ns,0.008483
+sav_top_eco,synth_cells,21397
+sav_top_eco,timed_endpoints,39834
+sav_top_eco,wire_length_um,1.66367e+06

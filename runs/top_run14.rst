@@ -99,10 +99,122 @@ try's layout survives only as the sign-off run's copy
 (``build/so_quick/layout/final.odb``), from which the README's picture was
 drawn.
 
-Not done on top run 14: a whole sign-off run, the project's own checks
-(flat timing, clock trees, floorplan and scan, well taps, SLVT, scan
-shift), and the ECO top (``sav_top_eco``), which is streamed from the
-repair stage's DEF. The ``DRT-1231`` at ``desc_capture_data[1218]`` comes
-back at the same pin on each try, so a next try can destroy that net's
-wiring before its first route, in a fresh session, as the kit's notes
-advise, rather than after a failed route in the same session.
+Fourth and fifth try
+~~~~~~~~~~~~~~~~~~~~
+
+The stage now destroys, before its route and in a fresh session, the
+wiring of the nets listed in ``flow/top/repair_reroute.txt``, and a route
+that stops at a kept net has that net written to the results, after which
+the recipe starts a new session (three at most). The route also takes the
+flow's seed (``-or_seed 1``).
+
+- Fourth try, with the scan input's net ``_07339_`` listed (143 nets
+  routed again, 12 threads, 29 min): 1,266, 224 and 217 markers, then none
+  in the fourth pass, and the router's connectivity check stopped with
+  ``DRT-0206`` at ``desc_data[728]``: its wiring no longer reached the
+  pin ``hold63564/A`` (a hold delay cell of the flow's route, not touched
+  by the stage). The recipe of that try did not yet read that message.
+- Fifth try, with ``desc_data[728]`` listed too (144 nets, 37 min): 1,270,
+  224, 216, 2 and 0 markers in five passes, with no connectivity error;
+  then writing the route's report failed (``ODB-0269``), since the repeater
+  step had reused the name of the variable that holds the results folder.
+  No database was written. The repeater step's variable was renamed.
+
+Sixth try
+~~~~~~~~~
+
+``make top-repair`` on commit 3397b1e (the committed stage, one session,
+12 threads, 58 min; its detailed route 36 min, 28.4 GB at its peak):
+
+- repeaters as in the third try: 68 nets over 288 ps at SS, 89 repeaters on
+  50 of them (the 16 ``evt_data`` outputs among them), 19 left to the
+  resizer and the slew twins;
+- repair_design: 1 buffer, no cell resized; 1 hold delay cell
+  (``desc_capture_data[2130]/D``, +4.5 to +16.7 ps);
+- 144 nets routed again, ``_07339_`` and ``desc_data[728]`` among them
+  from ``flow/top/repair_reroute.txt``: 1,270, 224, 216, 2 and 0 markers
+  in five passes, no stop;
+- slew step: 17 cells given their footprint twin, none left driving a pin
+  over 320 ps on the stage's own extraction.
+
+On that extraction, before the slew step, no pin or port of the top reads
+over 300 ps at SS (a check by hand in OpenSTA with the SS libraries and the
+functional SDC). The clock wiring kept from the flow's route ended with no
+marker under its non-default rule, where the second try had left 203; the
+cause of the difference was not found (this try's route takes the flow's
+seed). The README's picture is drawn from this layout.
+
+Sign-off of the repaired top
+----------------------------
+
+``scripts/signoff_all.sh``'s top steps ran by hand on the sixth try's
+layout (configuration of commit af2fe1e, signoff 1.6d, ``SIGNOFF_JOBS=6``
+for ``sav_top`` and 5 for ``sav_top_eco`` side by side, 1 h 31 min and
+2 h 23 min)::
+
+   SIGNOFF FAIL sav_top (not signed off): 27 passed; failed: ir; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  ir  fail drop/VSS: 2.0439 % (at most 2), 14.3 mV at clkbuf_1_0__f_clock_tap_net_25 (203.094, 175.5)
+   figures: ... power_mw=355.05 ... setup_slack_ns=0.008483 hold_slack_ns=0.01231
+   SIGNOFF FAIL sav_top_eco (not signed off): 26 passed; failed: ir; open: lvs, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +8.5 ps at SS (``evt_ready`` to
+       ``u_event_merge.u_output.out_data[20]``), hold +12.3 ps at FF
+       (``desc_capture_data[2296]``), both modes, every corner
+   * - electrical
+     - pass; worst slew 291.6 ps at SS (``desc_capture_data[2228]/D``)
+   * - routing, drc
+     - pass (router check 0; the deck on 482 of 2,408 windows)
+   * - ir
+     - VDD 1.97%, VSS 2.04% (limit 2%): the six VSS nodes over the limit lie
+       on one M1 rail at y 175.5 um, x 202.96 to 203.96 um, the east end of
+       a row in the 44 um gap beside lane 5, where the clock tap buffers
+       ``clkbuf_1_0__f_clock_tap_net_25`` and
+       ``clkbuf_leaf_2_clock_tap_net_25`` stand; top run 13 read 1.49%
+   * - lvs
+     - the wells item names 2,720 n-wells inside the lanes (``tool:``
+       row), 2,704 on ``sav_top_eco``
+   * - power
+     - 355.05 mW at TT (355.6 mW with the late change's lanes)
+
+The drop was not mended: a move of that buffer needs its nets routed again
+and a new sign-off run, which did not fit in the session.
+
+The project's own checks on this layout, after the sign-off, by
+``scripts/signoff_all.sh``'s functions:
+
+- floorplan and scan: pass, 29 rules; the four 11.66 um channels, three
+  plain and one (the event output's) with 185 cells; the 44.06 um gaps hold
+  754 and 887 cells; 9 scan chains complete;
+- well taps (``scripts/well_taps.py``): 5,312 n-wells, 30,886 n-well taps,
+  none without a tap;
+- SLVT share: 0 of 56,360 cells;
+- scan shift (``make scan-sim-top``, lane run 8's final netlist in each
+  lane): 9 chains, 8 of 6,159 to 6,167 elements and one of 37, no mismatch;
+- clock trees (``scripts/clock_tree.tcl``): pass; port registers within
+  18.2 ps of the mean at the top at SS, 34.7 ps across the hierarchy at SS
+  and 26.7 ps at FF;
+- flat timing (``scripts/flat_timing.tcl``, sign-off parasitics of the top
+  and of lane run 8): FAIL, func SS setup -7.9 ps on the path that the
+  top's own sign-off times at +8.5 ps (``evt_ready`` to
+  ``u_event_merge.u_output.out_data[20]``). In the flat netlist the input
+  budget is counted from the clock pin that the budget's mean-arrival rule
+  picks there, a gated leaf inside lane 4 (``u_pending.g_entry[1].g_way[3]``)
+  that the clock reaches at 744.3 ps; the capturing register's clock
+  arrives at 630.1 ps after the period. Func SS hold +17.5 ps, func FF
+  hold +3.6 ps, shift mode passes, and paths across a lane boundary pass
+  (+16.2 ps setup at SS, +16.0 ps hold at FF);
+- flat timing with the SRAMs at the kit's ratio: func SS setup -76.4 ps,
+  FF passes (open row ``sram_derate``);
+- four-state reset and the own checks on bad inputs: pass;
+- the simulation checks on bad inputs failed once: the scan cut case read
+  the lane's base-flow database by default, whose netlist has a buffer
+  driving a net of a scan input port's name, which Verilator refuses
+  (ASSIGNIN). ``scripts/signoff_all.sh`` now gives it the lane's final
+  layout, as the scan shift step has, and ``make sims-cases`` with that
+  database passed (both bad inputs caught).

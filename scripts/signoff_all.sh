@@ -182,7 +182,11 @@ step "lane scan shift" make scan-sim-lane SCAN_LANE_ODB=$PWD/$lane_final/6_final
 step "top scan shift" make scan-sim-top SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb SCAN_TOP_ODB=$PWD/$top_flow/6_final.odb
 step "four-state reset" make four-state
 step "own checks on bad inputs" bash scripts/check_cases.sh
-step "simulation checks on bad inputs" make sims-cases
+# The scan cut case cuts a chain of the lane's final layout, the one that the
+# shift step reads. In the netlist written from the base flow's database a
+# buffer drives a net of a scan input port's name, which Verilator refuses
+# (ASSIGNIN).
+step "simulation checks on bad inputs" make sims-cases SCAN_LANE_ODB=$PWD/$lane_final/6_final.odb
 step "late change" bash scripts/signoff_all.sh eco
 
 echo

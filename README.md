@@ -10,7 +10,7 @@ process is ASAP7, and the core clock is 893 MHz (1.12 ns) at SS, 0.63 V,
 100 C. The flow is OpenROAD-flow-scripts with the project's own floorplan,
 power-grid and scan scripts.
 
-![Routed top level of top run 14 after its repair stage's second try (flow variant repair, repair stage of commit 3b99670, lane run 8's views; drawn from the sign-off run's copy of its database, since the third try removed the stage's results): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
+![Routed top level of top run 14 after its repair stage (flow variant repair, `make top-repair` on commit 3397b1e, lane run 8's views): lanes (blue outlines, their insides not drawn), flops (orange), other cells and fill (green), monitor keep-out and the gaps between lanes (red); the descriptor capture block at the spine's west end, the relay registers in bands along the lanes' pin edges and in the 44 um gap, and the event merge gathered above the event output's channel](runs/pictures/sav_top_routed.png)
 
 ![Routed lane of lane run 8 as `make lane-timing` builds it (commit 4e9eda7): SRAMs (blue outlines), stacked 2.16 um apart, flops (orange), other cells and fill (green)](runs/pictures/sav_lane_routed.png)
 
@@ -18,22 +18,19 @@ The design is **not signed off**. The lane is: `make lane-timing` builds lane ru
 final layout, which passes sign-off, though every figure on its SRAM paths
 is an estimate on the SRAM's typical view, and those paths miss setup at SS
 when the SRAM is derated as the kit's own flop moves between corners. The
-top of the current RTL, top run 14, has no whole sign-off run. Its repair
-stage's second try passed sign-off's router check and timing and failed
-slew on 19 pins; the third try, which adds repeaters on those nets, stopped
-in its detailed route, so `make top-repair` does not complete on the
-committed flow. The last top with a whole sign-off run, top run 13, is of
-the RTL before the register port change. The late change is not signed off
-at either level.
+top of the current RTL, top run 14, is laid out whole by `make top-repair`
+with no route marker, and its sign-off run ends SIGNOFF FAIL on one item:
+the static drop on VSS reads 2.04% against the 2% limit, at the east end of
+one row in the 44 um gap beside lane 5. Its timing, slew and routing pass.
+The late change is not signed off at either level.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 8 as `make lane-timing` builds it (commit 4e9eda7; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +19.7 ps at SS, hold +3.6 ps at FF, both on paths that reach an SRAM and so estimates on its typical view; at the kit's corner ratio the SRAM paths miss setup at SS by 76.5 ps (`runs/lane_run8.rst`) |
-| `sav_top`, top run 14 after the repair stage's second try (RTL of commit 4e9eda7, repair stage of commit 3b99670; `signoff run --only routing,slack,electrical`, configuration of commit 4e9eda7) | partial run, FAIL on electrical | electrical: 19 pins over the slew limit at SS (16 `evt_data` outputs, up to 736.9 ps); routing passes (sign-off's router check 0); setup +20.9 ps at SS, hold +11.2 ps; the other checks not run (`runs/top_run14.rst`) |
-| `sav_top`, top run 14, repair stage's third try (commit 596d771) | no layout | the route stopped with DRT-1231 and, on its second attempt in the same session, DRT-0206 (`runs/top_run14.rst`) |
+| `sav_top`, top run 14 after its repair stage (RTL of commit 4e9eda7, `make top-repair` on commit 3397b1e; `scripts/signoff_all.sh`'s top steps, configuration of commit af2fe1e) | SIGNOFF FAIL, 27 checks passed | ir: VSS drop 2.04% at the bumps (limit 2%) on one M1 rail beside lane 5 (`sav_top:ir`); lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +8.5 ps at SS, hold +12.3 ps at FF; DRC deck and routing pass (`runs/top_run14.rst`) |
 | `sav_top`, top run 13 (RTL before the register port change; repair stage and slew twins by the flow of commit 65458d8) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF (`runs/top_run13.rst`) |
 | `sav_lane_eco`, the late change routed on lane run 8 (`make -f eco/lane_eco.mk eco-lane` on the sources of commit dcec2e5; sign-off by `scripts/signoff_all.sh`'s eco-phase lane steps, run by hand) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, as on lane run 7 (proved equal by hand with ABC's iprove there); setup +7.7 ps at SS, hold +4.2 ps at FF (estimates: SRAM paths); at the kit's SRAM ratio setup -90.9 ps at SS; 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
-| `sav_top_eco` | not built on top run 14 | the ECO top is streamed from the top's repair-stage DEF, which top run 14 does not have; its last run, on top run 13 (configuration of commit fec3ca1), was stopped after 40 minutes |
+| `sav_top_eco`, top run 14 after its repair stage with the late change's lanes (`make -f eco/top_eco.mk eco-top`, configuration of commit af2fe1e) | SIGNOFF FAIL, 26 checks passed | ir: VSS 2.04% as `sav_top`; lvs: the wells item (`tool:` row, 2,704 n-wells); levels: the lane after the late change is not signed off (`sav_lane_eco:equiv`); setup +8.5 ps at SS, hold +12.3 ps at FF; DRC deck and routing pass |
 
 Lane run 8 (`runs/lane_run8.rst`) is lane run 7's flow built again from
 an empty build folder; no lane RTL, constraint or lane flow script changed.
@@ -56,9 +53,9 @@ derated as the kit's own flop's clock-to-output moves from TT to the corner
 included): lane run 8 then misses setup at SS by 76.5 ps, from the binding
 macros' read data to the pending buffer's clock-gate enables, and passes at
 TT (+35.3 ps) and FF (+7.6 ps). Closure of the SRAM paths at SS and FF is
-not shown. Flat timing can derate the SRAMs the same way (`FLAT_SRAM_DERATE=kit`,
-a step of `scripts/signoff_all.sh`); it needs a top sign-off run's
-parasitics and has not been run.
+not shown. Flat timing derates the SRAMs the same way in a step of its own
+(`FLAT_SRAM_DERATE=kit`): on top run 14 with lane run 8 it misses setup
+at SS by 76.4 ps and passes FF.
 
 Top run 14 (`runs/top_run14.rst`) lays out the register port change of
 the RTL freeze record's entry "After top run 13": an access that starts
@@ -73,29 +70,27 @@ extraction in a session of its own, because extraction drops the router's
 patches from the wiring of the session that runs it:
 
 - `make top-timing` swaps 30 cells to LVT (setup +3.0 to +20.2 ps at SS).
-- `make top-repair` gives register inputs under the hold margin a delay cell,
-  repairs slew, moves cells off supply stacks at route markers, and, since
-  the second try on top run 14, adds repeaters on long nets over 90% of the
-  slew limit; then it routes the touched nets again beside the wiring that
-  stays. A kept net that stops the router with DRT-1231 loses its wiring
-  and the route runs again in the same session.
+- `make top-repair` puts repeaters on long nets over 90% of the slew limit,
+  gives register inputs under the hold margin a delay cell, repairs slew,
+  moves cells off supply stacks at route markers, and routes the touched
+  nets again beside the wiring that stays, together with the kept nets
+  listed in `flow/top/repair_reroute.txt`, which had stopped its route
+  (DRT-1231, DRT-0206). A route that stops at another kept net has it
+  written to the results, and the stage starts a new session.
 - Its slew step gives the cells that drive a pin over 90% of the slew
-  limit their footprint twin (26 cells on top run 14).
+  limit their footprint twin.
 
-On top run 14 the repair stage's second try gave 22 register inputs a
-delay cell; its route stopped once with DRT-1231 at a scan input whose net
-it had not touched, routed again, and ended with 228 markers by its own
-count, 203 of them on kept clock wiring held to the clock nets'
-non-default spacing. Sign-off's router check, which holds those nets to the
-LEF's spacing, found none, and setup (+20.9 ps) and hold (+11.2 ps) passed,
-but 16 `evt_data` outputs read up to 736.9 ps of slew: their last driver
-stands in the spine, up to 231.6 um above its pin at the die's south edge,
-and neither the stage's resizer (which reads no wire in that session) nor
-the slew twins (which read cell pins, not ports) saw them. The third try
-adds repeaters on those nets (89 on 50 nets), and its route stopped with
-DRT-1231 at the same pin and then with DRT-0206 (a connectivity error at a
-hold delay cell on `desc_data[728]`) on the second attempt in the same
-session. It wrote no layout.
+On top run 14 the repair stage (commit 3397b1e, 58 min at 12 threads) put
+89 repeaters on 50 nets (the 16 `evt_data` outputs, whose drivers stand
+in the spine up to 231.6 um above their pins, among them), gave one
+register input a delay cell, routed 144 nets again to no marker in five
+passes, and gave 17 cells their slew twin. Five earlier tries of the stage
+stopped or failed slew (`runs/top_run14.rst`). Sign-off of that layout
+passes setup and hold in both modes at every corner, slew, routing and the
+DRC deck (see the table), and fails the static drop on VSS: 2.04% at the
+clock tap buffer `clkbuf_1_0__f_clock_tap_net_25`, whose row ends at
+lane 5's edge; the six nodes over the limit lie on that one M1 rail, from
+x 202.96 to 203.96 um at y 175.5 um. Top run 13 read 1.49% on VSS.
 
 The late change (duplicate-address refusal) is an ECO on the routed lane
 (`eco/`, `runs/lane_eco.rst`). The refusal enters the pending buffer's
@@ -120,8 +115,8 @@ run 13 and lane run 7 unless they name another run.
 Figures name the run that made them (records in `runs/`). Lane figures
 come from lane run 8 as `make lane-timing` built it on commit 4e9eda7, and
 top figures from top run 14 (built by `make top-repair` on the flow of
-commit 3b99670, signed off with the configuration of commit
-4e9eda7), unless a row names another run. Figures on paths that reach an
+commit 3397b1e, signed off with the configuration of commit af2fe1e),
+unless a row names another run. Figures on paths that reach an
 SRAM are estimates on its typical view (see above).
 
 | Target | Specification | Measured | Run |
@@ -129,9 +124,9 @@ SRAM are estimates on its typical view (see above).
 | Sustained lookup rate, slowest lane | at least 595 M/s | 595.24 M/s | testbench `workload` in `signoff run --only bench` |
 | Descriptor pin to verdict pin | at most 9 cycles | 8 cycles | testbench `workload` |
 | Lane cells | planned 24,000, at most 48,000 | 24,290 after synthesis | lane sign-off (`size`) |
-| Top cells (own) | planned 16,000, at most 32,000 | 21,405 after synthesis | top run 14, the flow's synthesis report |
+| Top cells (own) | planned 16,000, at most 32,000 | 21,397 after synthesis | top run 14, sign-off (`size`) |
 | Lane utilization at the start of placement | 53% | 52.9% | lane, 28 rules |
-| Plain channels between lanes | at most 12 um | not checked on top run 14 (its database counts 165 cells in the event output's channel, top run 13's check 223 repeaters); top run 13: three of six channels 11.664 um and plain, the 44.06 um gap between lane columns 0 and 1 holding 761 and 853 cells | top run 14, floorplan check on the final layout |
+| Plain channels between lanes | at most 12 um | the four 11.66 um channels: three plain, the event output's channel holds 185 cells (2.0% of its area); the 44.06 um gaps between lane columns 0 and 1 hold 754 and 887 cells | top run 14 after its repair stage, floorplan check |
 | Lane setup and hold after its clock tree, slow corner, estimated wires | met | setup +32.6 ps, hold at the 12 ps margin (2,845 hold buffers) | lane run 7 (commit fc8bb2d) |
 | Lane global and detailed route | no overflow, no violation | 0 and 0; the timing ECO stage's new route of every signal net 0 markers | lane run 8 |
 | Lane setup and hold, both modes, SS and FF, extracted | met | setup +19.7 ps at SS, hold +3.6 ps at FF (estimates: both paths reach an SRAM); at the kit's SRAM ratio setup -76.5 ps at SS, hold +7.6 ps at FF | lane sign-off; `scripts/sram_derate.tcl` |
@@ -143,20 +138,20 @@ SRAM are estimates on its typical view (see above).
 | Slack reserved for the refusal | 40 ps at SS (the plan's target) | 27.1 ps at the interface-ID clock-gate enables; over 100 ps on every other path that the term extends | `scripts/refusal_slack.tcl` after the lane sign-off |
 | Top setup and hold after its clock tree, slow corner, estimated wires | met | setup +11.4 ps after repair, hold at the 25 ps margin (8,372 hold buffers) | top run 14 |
 | Top global route | no overflow | 0 (1.77 m); after its repair setup -19.0 ps (estimated), 131 hold buffers | top run 14 |
-| Top detailed route | no violation | 0 markers after 8 passes (1 h 02 min); the repair stage's second try: 228 markers by its own count (203 on kept clock wiring under the non-default rule), 0 by sign-off's router check; the third try stopped in its route | top run 14 |
-| Top setup and hold, both modes, SS and FF, extracted | met | setup +20.9 ps at SS, hold +11.2 ps, both modes, every corner (repair stage's second try, sign-off's slack check); top run 13: +20.4 ps and +7.6 ps at FF | top run 14 after the repair stage, sign-off |
-| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | slew: 19 pins over at SS, worst `evt_data[70]` 736.9 ps (repair stage's second try); clock skew and clock slew not checked on top run 14 (top run 13: 22.1 ps, 38.9 ps) | top run 14 after the repair stage, sign-off |
-| Top static IR drop at the bumps | at most 2% | not measured on top run 14; top run 13: VDD 1.717%, VSS 1.492% | top run 14 after the repair stage, sign-off |
-| Top sign-off | SIGNOFF PASS | no whole run on top run 14 (partial run FAIL on electrical); top run 13, of the RTL before: SIGNOFF OPEN, 28 checks passed, the wells item on its `tool:` row | `runs/top_run14.rst` |
-| Top power, workload at TT | none stated | not measured on top run 14; top run 13: 355.2 mW (estimate, SRAM power assumed) | top run 14 after the repair stage, sign-off |
-| Flat timing across the hierarchy, extracted | met | not run on top run 14; top run 13 on lane run 7: pass, func SS setup +20.4 ps, hold +16.9 ps, func FF hold +4.2 ps, across a lane boundary +93.0 and +84.5 ps at SS | `scripts/flat_timing.tcl` on top run 14 after its repair stage and lane run 8, sign-off parasitics of both |
-| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | not run on top run 14; top run 13 on lane run 7: pass, 31.3 ps across the hierarchy at SS, 25.7 ps at FF | `scripts/clock_tree.tcl` on top run 14 after its repair stage and lane run 8 |
-| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane on lane run 8: 0 of 30,367 frozen cells moved, 0 route markers, setup +7.7 ps at SS, hold +4.2 ps at FF, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it not built on top run 14 | `runs/lane_eco.rst`, `sav_lane_eco` sign-off |
-| SLVT share | at most 25% at each level | 0 of 28,305 lane cells on lane run 8; not checked on top run 14 (top run 13: 0 of 55,941 cells); no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
+| Top detailed route | no violation | 0 markers after 8 passes (1 h 02 min); the repair stage's route of 144 nets 0 markers after 5 passes; sign-off's router check 0 and the DRC deck pass | top run 14 |
+| Top setup and hold, both modes, SS and FF, extracted | met | setup +8.5 ps at SS (`evt_ready` to the event output register), hold +12.3 ps at FF (`desc_capture_data[2296]`) | top run 14 after its repair stage, sign-off |
+| Top port-register skew, clock slew and slew | within 56 ps; 60 ps; 320 ps | pass (sign-off's clocks and electrical checks); worst slew 291.6 ps at SS; port registers within 18.2 ps of the mean at SS (`scripts/clock_tree.tcl`) | top run 14 after its repair stage, sign-off |
+| Top static IR drop at the bumps | at most 2% | VDD 1.97%, VSS 2.04%: missed at the east end of one row beside lane 5 (`sav_top:ir`) | top run 14 after its repair stage, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; failed: ir; open: lvs (wells, `tool:` row) | `runs/top_run14.rst` |
+| Top power, workload at TT | none stated | 355.05 mW (estimate, SRAM power assumed) | top run 14 after its repair stage, sign-off |
+| Flat timing across the hierarchy, extracted | met | FAIL: func SS setup -7.9 ps at `evt_ready` to the event output register, whose input budget the flat netlist counts from a later clock pin (see `flat_timing` in the open list); hold +17.5 ps at SS and +3.6 ps at FF; across a lane boundary +16.2 ps setup and +16.0 ps hold; at the kit's SRAM ratio -76.4 ps at SS | `scripts/flat_timing.tcl` on top run 14 after its repair stage and lane run 8, sign-off parasitics of both |
+| Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | pass: 34.7 ps across the hierarchy at SS, 26.7 ps at FF; top alone 18.2 ps at SS | `scripts/clock_tree.tcl` on top run 14 after its repair stage and lane run 8 |
+| Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane on lane run 8: 0 of 30,367 frozen cells moved, 0 route markers, setup +7.7 ps at SS, hold +4.2 ps at FF, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it, `sav_top_eco`, SIGNOFF FAIL on the top's drop (ir) | `runs/lane_eco.rst`, `sav_lane_eco` and `sav_top_eco` sign-off |
+| SLVT share | at most 25% at each level | 0 of 28,305 lane cells on lane run 8; 0 of 56,360 top cells on top run 14; no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
 | Line and branch coverage | at least 90% each | top pass (`signoff run --only coverage` on commit 4e9eda7); top 99.14% and 99.14%, lane 100% and 100% on commit b77520b | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 (one more proved equivalent, one set aside) and 20 of 20 with the testbench of commit dcec2e5 on the RTL of commit 4e9eda7 (27 of 30 before its new case); lane 30 of 30 and 19 of 20 (RTL of b77520b) | `signoff run --only mutants`, `runs/mutants.rst` |
-| Scan chains | every flop on a chain, each chain flushes | lane run 8: 4 chains of 1,284 to 1,285 flops, all shift their patterns; not run on top run 14 (top run 13: 9 chains shift) | `make scan-sim-top`, `make scan-sim-lane` |
-| No unknown control output after reset | none | none in 600 core and 65 register cycles (`make four-state` on the synthesized netlists, in CI on a clean clone of commit 596d771) | `make four-state` (synthesized netlists) |
+| Scan chains | every flop on a chain, each chain flushes | lane run 8: 4 chains of 1,284 to 1,285 flops; top run 14: 9 chains (8 of 6,159 to 6,167 elements through the lanes, one of 37), all shift their patterns | `make scan-sim-top`, `make scan-sim-lane` |
+| No unknown control output after reset | none | none in 600 core and 65 register cycles (`make four-state` on the synthesized netlists of top run 14, in `scripts/signoff_all.sh`'s checks) | `make four-state` (synthesized netlists) |
 
 ## What is closed and what is open
 
@@ -174,37 +169,38 @@ reserved slack, SRAM paths at the kit's corner ratio, the lane pin order,
 scan shift and four-state simulations, well taps), each seen to fail on a
 bad input (`scripts/check_cases.sh`; the floorplan check's scan-chain
 tracer was seen to fail by hand, on the late change's layout with one scan
-input cut, `runs/lane_eco.rst`). Flat timing's new option to derate the
-SRAMs at the kit's ratio has not been run, on a bad input or otherwise.
+input cut, `runs/lane_eco.rst`). Flat timing's option to derate the
+SRAMs at the kit's ratio has run on top run 14, but not on a bad input.
 `scripts/grid_check.tcl` measures the two grid rules that top run 9's DRC
 run broke in a database, and the DRC deck of a sign-off run stays the
 judge.
 
 Open (the sign-off items with their figures in `signoff/pending`):
 
-- the top: top run 14, the layout of the current RTL, has no whole
-  sign-off run. Its repair stage's second try fails slew on 19 pins
-  (`sav_top:electrical`), and the third try, with repeaters on those
-  nets, stopped in its route (DRT-1231, then DRT-0206), so `make
-  top-repair` does not complete. A next try can destroy the wiring of the
-  net at the DRT-1231 pin before its first route, in a fresh session. The
-  project's own checks (flat timing, clock trees, floorplan and scan, well
-  taps, SLVT, scan shift) were not run on top run 14;
-- the top's `lvs` wells item, a `tool:` row, not retried on top run 14:
-  on top run 13 sign-off named 2,720 n-wells inside the lanes with no tap,
-  where the lane's own run passes the same lane GDS, and
-  `scripts/well_taps.py` stands in for it;
+- the top's static drop on VSS: 2.04% against 2% on top run 14, on one M1
+  rail at the east end of a row beside lane 5, where a clock tap buffer
+  stands (`sav_top:ir`); VDD reads 1.97%;
+- flat timing of top run 14 with lane run 8: setup at SS -7.9 ps from
+  `evt_ready` to the event output register, where the top's own sign-off
+  reads +8.5 ps; in the flat netlist the input budget is counted from a
+  gated clock leaf inside lane 4, 744.3 ps after the clock port
+  (`flat_timing`);
+- the top's `lvs` wells item, a `tool:` row, retried on top run 14: sign-off
+  names 2,720 n-wells inside the lanes with no tap, where the lane's own run
+  passes the same lane GDS, and `scripts/well_taps.py` stands in for it
+  (0 of 5,312 n-wells without a tap);
 - the SRAM paths at SS and FF: on the typical view with its 10% derate the
   lane meets them, but derated as the kit's own flop moves between corners
-  it misses setup at SS by 76.5 ps (`sram_derate`), so their closure is not
-  shown and every figure on them is an estimate;
+  it misses setup at SS by 76.5 ps, and flat timing by 76.4 ps
+  (`sram_derate`), so their closure is not shown and every figure on them is
+  an estimate;
 - the refusal's reserved slack at the interface-ID clock gates' enables
   (27.1 ps against 40 ps on lane run 8);
 - the late change: its equivalence check leaves 11 registers and 11
   macro inputs undecided (proved equal by hand with ABC's iprove on lane
-  run 7's ECO); the top on its lanes (`sav_top_eco`) was not built on top
-  run 14 and has no finished sign-off run since commit 4137c3a, and flat
-  timing with its lanes was not run;
+  run 7's ECO); the top on its lanes (`sav_top_eco`) fails the top's drop
+  as `sav_top` does, and its levels item stays open while the lane after
+  the late change is not signed off;
 - the lane's input budgets in the top: the lane is signed off with 250 ps
   outside it on its descriptor, register-bus, aging, reset and scan
   inputs, and top run 13 used up to 344.4 ps on 41 of those pins and 473.2
@@ -216,7 +212,9 @@ Open (the sign-off items with their figures in `signoff/pending`):
 - the figures of `doc/integration.rst` (port budgets, view checks, drop
   map) were measured on top run 13 and lane run 7 and not again on top run
   14;
-- no whole `make signoff` run on this RTL, and no release run.
+- `scripts/signoff_all.sh` ran in parts by hand on top run 14 (its top
+  steps, then the late change's top steps); no whole `make signoff` run on
+  this RTL, and no release run.
 
 ## Using the repository
 
@@ -233,7 +231,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 17 min 37 s (21 passed, 0 failed) on a clean clone of commit 596d771 with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route and a sign-off run; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
+ends with a line `N passed, N failed`. It took 18 min 45 s (21 passed, 0 failed) on a clean clone of commit 3397b1e with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents, the open list and `scripts/signoff_all.sh`, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
@@ -261,7 +259,7 @@ sign-off run writes a new date into its parasitics, so
 every layout stage current (`runs/make_signoff.rst`). From a clean
 checkout it also builds the lane (lane run 8 took 1 h 51 min to its final
 layout on 15 cores, and 13 minutes of sign-off), the top (top run 14 took
-about 2 h 10 min to its timing stage, and 77 minutes for its repair stage)
+about 2 h 10 min to its timing stage, and 58 minutes for its repair stage)
 and the late change's lane layout (about 1 h 25 min at 3 threads beside the
 top). Its last phase, `scripts/signoff_all.sh eco`, builds the late change
 (`make -f eco/eco.mk eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f
@@ -271,7 +269,7 @@ One item of the top's sign-off, before and after the late change, is
 listed as a fault of the command (a `tool:` row in `signoff/pending`): `lvs` names n-wells inside the lanes as
 reaching no tap, while the lane's own run passes the same lane GDS. It
 named the same 2,536 n-wells again in the whole `make signoff` run, with
-signoff 1.6d, and 2,720 (8 x 340) on top run 13; it was not retried on top run 14, which has no repair-stage GDS. The layout is the same in both runs; at the top the check
+signoff 1.6d, and 2,720 (8 x 340) on top runs 13 and 14 (2,704 on the ECO top of top run 14). The layout is the same in both runs; at the top the check
 holds the lane's GDS to the top's database, where each lane is one macro
 with no tap instance, while in the lane's own run the lane's taps are
 instances of its database. `scripts/well_taps.py` stands in for it. It reads the GDS
