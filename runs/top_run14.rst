@@ -218,3 +218,12 @@ The project's own checks on this layout, after the sign-off, by
   (ASSIGNIN). ``scripts/signoff_all.sh`` now gives it the lane's final
   layout, as the scan shift step has, and ``make sims-cases`` with that
   database passed (both bad inputs caught).
+
+With the late change's lanes (``sav_top_eco``; flat timing with
+``sav_lane_eco``'s sign-off parasitics): ``make -f eco/top_eco.mk eco-top``
+81 s, the ECO top's well taps 5,296 n-wells and none without a tap, flat
+timing FAIL with func SS setup -8.8 ps (the same ``evt_ready`` path) and
+-4.2 ps across a lane boundary
+(``u_event_merge.g_lane[4].u_buffer.skid_valid`` to
+``g_lane[4].u_lane/u_events.evt_data[87]``), func FF hold +4.4 ps; at the
+kit's SRAM ratio -88.1 ps at SS.

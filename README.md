@@ -21,7 +21,9 @@ when the SRAM is derated as the kit's own flop moves between corners. The
 top of the current RTL, top run 14, is laid out whole by `make top-repair`
 with no route marker, and its sign-off run ends SIGNOFF FAIL on one item:
 the static drop on VSS reads 2.04% against the 2% limit, at the east end of
-one row in the 44 um gap beside lane 5. Its timing, slew and routing pass.
+one row in the 44 um gap beside lane 5. Its timing on the lanes' views,
+slew, routing and DRC deck pass; flat timing across the hierarchy misses
+setup at SS by 7.9 ps on one input path (see the open list).
 The late change is not signed off at either level.
 
 | Configuration | Verdict | Open or failed |
@@ -144,7 +146,7 @@ SRAM are estimates on its typical view (see above).
 | Top static IR drop at the bumps | at most 2% | VDD 1.97%, VSS 2.04%: missed at the east end of one row beside lane 5 (`sav_top:ir`) | top run 14 after its repair stage, sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; failed: ir; open: lvs (wells, `tool:` row) | `runs/top_run14.rst` |
 | Top power, workload at TT | none stated | 355.05 mW (estimate, SRAM power assumed) | top run 14 after its repair stage, sign-off |
-| Flat timing across the hierarchy, extracted | met | FAIL: func SS setup -7.9 ps at `evt_ready` to the event output register, whose input budget the flat netlist counts from a later clock pin (see `flat_timing` in the open list); hold +17.5 ps at SS and +3.6 ps at FF; across a lane boundary +16.2 ps setup and +16.0 ps hold; at the kit's SRAM ratio -76.4 ps at SS | `scripts/flat_timing.tcl` on top run 14 after its repair stage and lane run 8, sign-off parasitics of both |
+| Flat timing across the hierarchy, extracted | met | FAIL: func SS setup -7.9 ps at `evt_ready` to the event output register, whose input budget the flat netlist counts from a later clock pin (see `flat_timing` in the open list); hold +17.5 ps at SS and +3.6 ps at FF; across a lane boundary +16.2 ps setup and +16.0 ps hold; at the kit's SRAM ratio -76.4 ps at SS. With the late change's lanes: -8.8 ps, -4.2 ps across a lane boundary, hold +4.4 ps at FF; -88.1 ps at the kit's ratio | `scripts/flat_timing.tcl` on top run 14 after its repair stage and lane run 8, sign-off parasitics of both |
 | Clock trees at the top and across the hierarchy, SS and FF | port registers within 56 ps of the mean | pass: 34.7 ps across the hierarchy at SS, 26.7 ps at FF; top alone 18.2 ps at SS | `scripts/clock_tree.tcl` on top run 14 after its repair stage and lane run 8 |
 | Late change as an ECO on the routed lane | closes at both levels, 95% of cells kept | lane on lane run 8: 0 of 30,367 frozen cells moved, 0 route markers, setup +7.7 ps at SS, hold +4.2 ps at FF, `sav_lane_eco` SIGNOFF OPEN with equivalence undecided at 11 registers and 11 macro inputs; the top on it, `sav_top_eco`, SIGNOFF FAIL on the top's drop (ir) | `runs/lane_eco.rst`, `sav_lane_eco` and `sav_top_eco` sign-off |
 | SLVT share | at most 25% at each level | 0 of 28,305 lane cells on lane run 8; 0 of 56,360 top cells on top run 14; no SLVT cell is allowed in either flow | `scripts/slvt_share.tcl` |
@@ -183,8 +185,9 @@ Open (the sign-off items with their figures in `signoff/pending`):
 - flat timing of top run 14 with lane run 8: setup at SS -7.9 ps from
   `evt_ready` to the event output register, where the top's own sign-off
   reads +8.5 ps; in the flat netlist the input budget is counted from a
-  gated clock leaf inside lane 4, 744.3 ps after the clock port
-  (`flat_timing`);
+  gated clock leaf inside lane 4, 744.3 ps after the clock port. With the
+  late change's lanes the same path reads -8.8 ps, and a path from the
+  event merge into lane 4's event register -4.2 ps (`flat_timing`);
 - the top's `lvs` wells item, a `tool:` row, retried on top run 14: sign-off
   names 2,720 n-wells inside the lanes with no tap, where the lane's own run
   passes the same lane GDS, and `scripts/well_taps.py` stands in for it
@@ -231,7 +234,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 18 min 45 s (21 passed, 0 failed) on a clean clone of commit 3397b1e with an empty HOME, run at the lowest priority on 15 cores beside the top's repair route; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents, the open list and `scripts/signoff_all.sh`, which CI does not run.
+ends with a line `N passed, N failed`. It took 15 min 44 s (21 passed, 0 failed) on a clean clone of commit e456846 with an empty HOME, run at the lowest priority on 15 cores beside the late change's flat timing; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
