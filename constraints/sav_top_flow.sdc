@@ -9,3 +9,6 @@ set scan_enable free
 
 # Read from the project root, because the flow reads a copy of this file elsewhere
 source constraints/sav_top.sdc
+
+# Margins for timing across the hierarchy, in the flow only
+source constraints/sav_top_margins.sdc

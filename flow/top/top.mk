@@ -60,7 +60,7 @@ top-synth:
 
 top-floorplan: top-synth
 	$(STAGE) top-floorplan build/stamps/top-synth $(TOP_CONFIG) constraints/sav_top.sdc \
-	  constraints/sav_top_flow.sdc flow/top/die_area.tcl flow/top/pin_place.tcl flow/top/lane_place.tcl \
+	  constraints/sav_top_flow.sdc constraints/sav_top_margins.sdc flow/top/die_area.tcl flow/top/pin_place.tcl flow/top/lane_place.tcl \
 	  flow/top/regions.tcl flow/top/pdn.tcl flow/top/top_post_pdn.tcl flow/top/top_post_floorplan.tcl flow/scripts/scan_replace.tcl \
 	  constraints/sav_top_responses.sdc -- \
 	  $(TOP_FLOW) do-floorplan
@@ -77,7 +77,8 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(STAGE) top-cts build/stamps/top-place $(TOP_CONFIG) flow/top/top_pre_cts.tcl \
-	  flow/top/top_post_cts.tcl flow/top/lane_clock.tcl flow/top/clock_distribution.tcl flow/top/clock_balance.tcl -- \
+	  flow/top/top_post_cts.tcl flow/top/lane_clock.tcl flow/top/clock_distribution.tcl flow/top/clock_balance.tcl \
+	  flow/top/clock_rails.tcl -- \
 	  $(TOP_FLOW) do-cts
 
 top-route: top-cts
@@ -104,7 +105,8 @@ top_libs = $(foreach vt,LVT RVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_,$(subst 
 
 top-timing: top-final
 	$(STAGE) top-timing build/stamps/top-final flow/top/top_timing_eco.tcl flow/scripts/footprint_twins.tcl flow/top/power_layer_rc.tcl \
-	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_responses.sdc -- \
+	  flow/top/clock_rails.tcl \
+	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_responses.sdc constraints/sav_top_margins.sdc -- \
 	  $(MAKE) top-timing-run
 
 .PHONY: top-timing-run
@@ -114,7 +116,8 @@ top-timing-run:
 	mkdir -p $(TOP_TIMING_RESULTS) $(TOP_WORK)/logs/asap7/sav_top/timing
 	cp flow/top/top_timing_eco.tcl $(TOP_TIMING_RESULTS)/top_timing_eco.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_RESULTS) TOP_ECO_OUTPUT=$(TOP_TIMING_RESULTS) \
-	  TOP_FUNC_SDC=constraints/sav_top_func.sdc FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl \
+	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
+	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
@@ -122,7 +125,8 @@ top-timing-run:
 	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/timing/top_extraction.log; exit 1; }
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_RESULTS) TOP_ECO_OUTPUT=$(TOP_TIMING_RESULTS) \
 	  TOP_ECO_SPEF=$(TOP_TIMING_RESULTS)/top_timing_eco.spef \
-	  TOP_FUNC_SDC=constraints/sav_top_func.sdc FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl \
+	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
+	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
@@ -140,7 +144,8 @@ TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/sav_top/repair
 
 top-repair: top-timing
 	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/top/repair_reroute.txt \
-	  flow/scripts/slew_twins.tcl flow/scripts/footprint_twins.tcl -- \
+	  flow/scripts/slew_twins.tcl flow/scripts/footprint_twins.tcl flow/top/top_timing_eco.tcl flow/top/clock_rails.tcl \
+	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_margins.sdc -- \
 	  $(MAKE) top-repair-run
 
 .PHONY: top-repair top-repair-run
@@ -155,7 +160,7 @@ top-repair-run:
 	for session in 1 2 3; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_REPAIR_INPUT=$(TOP_TIMING_RESULTS) TOP_REPAIR_OUTPUT=$(TOP_REPAIR_RESULTS) \
 	    TOP_REPAIR_MARKERS=$(TOP_WORK)/reports/asap7/sav_top/base/5_route_drc.rpt TOP_FUNC_SDC=constraints/sav_top_func.sdc \
-	    TOP_REPAIR_REROUTE=$(CURDIR)/flow/top/repair_reroute.txt \
+	    TOP_REPAIR_REROUTE=$(CURDIR)/flow/top/repair_reroute.txt TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
 	    SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	    FAST_LIB_FILES="$(call top_libs,FF,fast)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	    openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_repair.tcl \
@@ -171,6 +176,7 @@ top-repair-run:
 	done
 	grep -h "top_repair:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_repair_*.log
 	$(MAKE) top-slew-twins
+	$(MAKE) top-setup-twins
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPAIR_RESULTS)/5_route.sdc
 	$(TOP_FLOW) FLOW_VARIANT=repair do-6_final.sdc do-6_report
@@ -195,3 +201,22 @@ top-slew-twins:
 	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_twins.log; exit 1; }
 	grep "slew_twins:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_extraction.log \
 	  $(TOP_WORK)/logs/asap7/sav_top/repair/top_slew_twins.log
+
+# Footprint twins for setup on the repaired top, after the slew twins: the
+# timing stage's script (flow/top/top_timing_eco.tcl) with the flow's
+# margins, on the parasitics of the slew step's extraction, which footprint
+# swaps leave valid. The repair's repeaters and reroutes change the paths
+# that the timing stage swapped for.
+.PHONY: top-setup-twins
+top-setup-twins:
+	cp flow/top/top_timing_eco.tcl $(TOP_REPAIR_RESULTS)/top_setup_twins.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_REPAIR_RESULTS) TOP_ECO_OUTPUT=$(TOP_REPAIR_RESULTS) \
+	  TOP_ECO_SPEF=$(TOP_REPAIR_RESULTS)/top_slew_twins.spef \
+	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
+	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
+	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
+	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_setup_twins.tcl \
+	  > $(TOP_WORK)/logs/asap7/sav_top/repair/top_setup_twins.log 2>&1 \
+	  || { tail -30 $(TOP_WORK)/logs/asap7/sav_top/repair/top_setup_twins.log; exit 1; }
+	grep "top_timing_eco:" $(TOP_WORK)/logs/asap7/sav_top/repair/top_setup_twins.log

@@ -7,9 +7,15 @@
 # estimate of 157 ps.
 repair_clock_nets -max_wire_length 100
 
+# Clock buffers within reach of the supply stacks, before the balance
+# measures the tree, and again for the balance buffers and after the
+# repairs' placements
+source $::env(TOP_DIR)/clock_rails.tcl
+
 # Balance the taps, then the lanes' clock pins against the top's registers
 source $::env(TOP_DIR)/clock_balance.tcl
 source $::env(TOP_DIR)/lane_clock.tcl
+source $::env(TOP_DIR)/clock_rails.tcl
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again here.
@@ -48,6 +54,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
+source $::env(TOP_DIR)/clock_rails.tcl
 check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -format end -group_path_count 5

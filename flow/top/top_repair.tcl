@@ -124,8 +124,20 @@ proc overlaps {a0 a1 b0 b1} {
   return [expr {$a0 < $b1 && $b0 < $a1}]
 }
 
+# A clock buffer keeps its supplies within reach (flow/top/clock_rails.tcl)
+set ::clock_rails_mode procs
+source $::env(TOP_CLOCK_RAILS)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Find free sites in the cell's row, clear of every supply via stack,
-# nearest first
+# nearest first; for a clock buffer, only sites within its supplies' reach
 proc clear_place {inst} {
   global block stacks
   set box [$inst getBBox]
@@ -167,6 +179,10 @@ proc clear_place {inst} {
           set clear 0
           break
         }
+      }
+      if {$clear && [drives_clock $inst] &&
+          [::clock_rails::cell_reach [$inst getMaster] $x $y0] > $::clock_rails::limit} {
+        set clear 0
       }
       if {$clear} {
         return $x
@@ -230,16 +246,15 @@ say "$moved cells moved clear of supply stacks"
 
 # Long wires: repeaters on nets over 90% of the slew limit on the extraction
 # The resizer below reads no wire (it has no placement estimate in this
-# session, EST-0027), and the slew twins read only cell pins, not ports. On
-# top run 14 sign-off read 16 evt_data outputs over the limit, up to 736.9
-# ps at SS: their last driver stood in the spine, 227 um above the pin at
-# the die's south edge, with no repeater on the way. A net whose pins or
-# ports read over 90% of the limit at SS on the timing stage's extraction,
-# and whose farthest load lies more than 40 um from its driver, gets
-# repeaters every 60 um along an L path (first along y, then x) from the
-# driver to that load, and its loads move to the last repeater. The loads
-# must lie within 30 um of the farthest one; a net whose loads spread wider
-# is reported and left.
+# session, EST-0027), and the slew twins read only cell pins, not ports,
+# so neither mends a long wire such as an evt_data output's, whose last
+# driver stands in the spine over 200 um above its pin at the die's south
+# edge. A net whose pins or ports read over 90% of the limit at SS on the
+# timing stage's extraction, and whose farthest load lies more than 40 um
+# from its driver, gets repeaters every 60 um along an L path (first along
+# y, then x) from the driver to that load, and its loads move to the last
+# repeater. The loads must lie within 30 um of the farthest one; a net whose
+# loads spread wider is reported and left.
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set slew_threshold 288.0
 set repeater_spacing [expr {60 * $dbu}]
@@ -476,17 +491,12 @@ if {[llength $new_cells]} {
 check_placement
 
 # Route the touched nets again beside the wiring that stays
-# The router can stop at a kept net that it rips up: with DRT-1231 (a pin
+# The router can stop at a kept net that it rips up, with DRT-1231 (a pin
 # without access point) or DRT-0206 (a net whose wiring no longer reaches
-# one of its pins). Every try of this stage on top run 14 stopped with
-# DRT-1231 in its third pass at desc_capture_data[1218]/SI, whose net it had
-# not touched (in the second try's layout no new or moved cell stands within
-# 2 um of that flop). Routed again in the same session, the second try
-# passed and the third stopped with DRT-0206 at desc_data[728]; the fourth,
-# with the first net's wiring destroyed before the route, converged to no
-# marker and stopped with DRT-0206 at desc_data[728] too. So such a net's
-# wiring goes before the route, in a session of its own: the nets are listed
-# in flow/top/repair_reroute.txt, and the stage's recipe writes one met in a
+# one of its pins), and a second route in the same session can stop again on
+# the first one's partial state. Such a net's wiring therefore goes before
+# the route, in a session of its own: the nets are listed in
+# flow/top/repair_reroute.txt, and the stage's recipe writes one met in a
 # run to top_repair_reroute.txt in the results and starts a new session
 # (three sessions at most).
 proc read_reroute {file} {

@@ -66,6 +66,11 @@ proc read_parasitics {} {
 read_parasitics
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
+# The flow's margins for timing across the hierarchy (constraints/sav_top_margins.sdc)
+if {[info exists ::env(TOP_MARGIN_SDC)] && $::env(TOP_MARGIN_SDC) ne ""} {
+  source $::env(TOP_MARGIN_SDC)
+  say "timed with the margins of $::env(TOP_MARGIN_SDC)"
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -256,3 +261,9 @@ foreach inst [$block getInsts] {
 }
 write_db $output/6_1_fill.odb
 say "wrote $output/6_1_fill.odb"
+
+# No clock buffer may stand out of its supplies' reach (flow/top/clock_rails.tcl)
+if {[info exists ::env(TOP_CLOCK_RAILS)]} {
+  set ::clock_rails_mode check
+  source $::env(TOP_CLOCK_RAILS)
+}
