@@ -5,18 +5,16 @@
 # constraints/sav_top.sdc gives them.
 #
 # The flow times the lanes through their views, where flat timing reads
-# each lane's netlist and parasitics. Two differences follow:
+# each lane's netlist and parasitics, and two differences follow:
 # - Port budgets count from the mean clock arrival at the registers. Across
 #   the hierarchy that mean takes in the lanes' registers, whose leaves the
 #   clock reaches later than the top's, so an input's budget starts later
-#   there: top run 14 read evt_ready's path at +8.5 ps of setup in its own
-#   sign-off and at -7.9 ps (lane run 8) and -8.8 ps (the late change's
-#   lanes) in flat timing at SS.
+#   there: 16.4 ps on top run 14 with lane run 8, 17.3 ps with the late
+#   change's lanes.
 # - A path into a lane ends at the lane's register in flat timing and at
-#   the view's setup arc in the top; the late change's lanes time their own
-#   part of such a path anew. Top run 14 with the late change's lanes read
-#   -4.2 ps in flat timing from the event merge's skid buffer into lane 4's
-#   event register, on a path whose top part its sign-off passed.
+#   the view's setup arc in the top. On top run 14 the path from the event
+#   merge's skid buffer into lane 4's event register read -4.2 ps in flat
+#   timing with the late change's lanes, whose top part sign-off passed.
 # The core clock's data inputs are therefore timed with 40 ps more of their
 # budget used outside, and every check at a lane's clock pin with 30 ps
 # more setup uncertainty.

@@ -2,18 +2,19 @@
 #
 # A cell's current runs along its row's M1 and M2 rails (18 nm wide) to the
 # nearest via stacks of each supply, which stand under the M9 straps every
-# 10 um for each net, fewer where top_post_pdn.tcl took stacks out beside a
-# lane's edge, and none beyond the last strap before a row's end. A rail
-# point between stacks a and b um away is fed as through a rail of
-# a*b/(a+b) um, at most 2.5 um on the regular grid; a point past the last
-# stack is fed through the whole stub. The clock buffers (BUFx24, switching
-# every cycle) draw the largest currents of the top, and top run 14's two
-# leaf buffers under one tap at the east end of a row in the 44 um gap
-# beside lane 5, on a 7.9 um VSS stub, gave the top's worst static drop
-# (2.04% against 2%). Each buffer that drives a clock net is therefore
-# moved, within its own row or the next rows, to the nearest site where
-# both of its rails reach a stack within the limit, and the placement is
-# made legal again. A buffer still out of reach stops the flow.
+# 10 um for each net. A rail point between stacks a and b um away is fed as
+# through a rail of a*b/(a+b) um, at most 2.5 um on the regular grid; a point
+# past the last stack of a segment is fed through the whole stub. The rows of
+# the 44 um gaps end 7.9 um past their last VSS stack at the east and 5.1 um
+# past their last VDD stack at the west, and the spine's rails have spans of
+# up to 20.5 um where top_post_pdn.tcl takes stacks out beside a lane's edge.
+# The clock buffers (BUFx24, switching every cycle) draw the largest
+# currents of the top, and two of them at such a row end gave top run 14's
+# worst static drop (runs/top_run14.rst). Each buffer that drives a clock
+# net is therefore moved, within its own row or the next three, to the
+# nearest free site where both of its rails reach a stack within the limit
+# (TOP_CLOCK_RAIL_REACH, 3.0 um), and the placement is made legal again. A
+# buffer still out of reach stops the flow.
 
 namespace eval ::clock_rails {
   variable block [ord::get_db_block]
