@@ -5,8 +5,8 @@
 # 10 um for each net. A rail point between stacks a and b um away is fed as
 # through a rail of a*b/(a+b) um, at most 2.5 um on the regular grid; a point
 # past the last stack of a segment is fed through the whole stub. The rows of
-# the 44 um gaps end 7.9 um past their last VSS stack at the east and 5.1 um
-# past their last VDD stack at the west, and the spine's rails have spans of
+# the 44 um gaps end 7.9 um past their last VSS stack at the east and 6.0 um
+# before their first VDD stack at the west, and the spine's rails have spans of
 # up to 20.5 um where top_post_pdn.tcl takes stacks out beside a lane's edge.
 # The clock buffers (BUFx24, switching every cycle) draw the largest
 # currents of the top, and two of them at such a row end gave top run 14's
