@@ -174,9 +174,10 @@ proc ::clock_rails::occupied {} {
   return $taken
 }
 
-# The nearest free row site, in this row or up to three rows away, where a
+# The nearest free row site, in this row or up to three rows away (or
+# the given number of rows, and of um along them, for another script), where a
 # cell of this master reaches both supplies within the limit
-proc ::clock_rails::nearest_site {inst taken} {
+proc ::clock_rails::nearest_site {inst taken {rows 3} {along 20.0}} {
   variable block
   variable limit
   set master [$inst getMaster]
@@ -187,10 +188,10 @@ proc ::clock_rails::nearest_site {inst taken} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     set ry [$box yMin]
-    if {abs($ry - $y0) > 3 * [$master getHeight]} continue
+    if {abs($ry - $y0) > $rows * [$master getHeight]} continue
     set site_width [[$row getSite] getWidth]
-    set lo [expr {max([$box xMin], $x0 - [ord::microns_to_dbu 20.0])}]
-    set hi [expr {min([$box xMax] - $width, $x0 + [ord::microns_to_dbu 20.0])}]
+    set lo [expr {max([$box xMin], $x0 - [ord::microns_to_dbu $along])}]
+    set hi [expr {min([$box xMax] - $width, $x0 + [ord::microns_to_dbu $along])}]
     set lo [expr {[$box xMin] + (($lo - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
     set spans {}
     if {[dict exists $taken $ry]} {
@@ -245,9 +246,11 @@ for {set round 0} {$round < 3} {incr round} {
   foreach inst $far {
     set site [::clock_rails::nearest_site $inst $taken]
     if {$site eq ""} continue
+    # The orientation first: setLocation places the box's lower left
+    # corner for the orientation that the cell has then
     lassign $site x y orient
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
     incr clock_rail_moved
   }

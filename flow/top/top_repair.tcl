@@ -244,6 +244,181 @@ foreach marker $markers {
 }
 say "$moved cells moved clear of supply stacks"
 
+# Clock slew: leaf nets split where a register's clock pin nears the limit
+# The specification holds the register clock pins to 60 ps of slew at TT.
+# The tree builder and the repairs after it size the leaf nets on the
+# placement estimate, and on an extraction of the routed top a leaf net
+# whose sinks spread apart can exceed the limit at its far pins. Each leaf net with a register clock pin over 90% of the
+# limit at TT on the timing stage's extraction is split in two. Its sinks
+# fall into two groups (two-means on their locations), the group nearer the
+# driver stays on the net, and the other moves to a copy of the driver, fed
+# from the driver's input net and placed on the nearest free site to the
+# group's centre where both supplies are within reach (flow/top/clock_rails.tcl),
+# within three rows and 20 um of it, or else twelve rows and 30 um.
+# The copy has the driver's master and a lighter load, so the clock arrives
+# at the moved sinks through the same stage as before.
+proc corner_slew {pin corner} {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {![string is double -strict $slew]} {
+        error "top_repair: no slew at the $corner corner for [get_full_name $pin]: $slew"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc centre {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+proc distance {inst point} {
+  lassign [centre [list $inst]] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+set clock_slew_limit 60.0
+set clock_slew_threshold [expr {0.9 * $clock_slew_limit}]
+set clock_pins [get_pins -quiet -hierarchical */CLK]
+if {![llength $clock_pins]} {
+  error "top_repair: no register clock pin found"
+}
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+set slow_clock_nets [dict create]
+foreach pin $clock_pins {
+  set slew [corner_slew $pin typical]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+  if {$slew > $clock_slew_threshold} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_clock_nets $net [expr {max($slew, [dict exists $slow_clock_nets $net] ? [dict get $slow_clock_nets $net] : 0.0)}]
+  }
+}
+say [format "clock slew at TT: worst %.1f ps at %s; %d leaf nets over %.1f ps" $worst_clock_slew $worst_clock_pin \
+  [dict size $slow_clock_nets] $clock_slew_threshold]
+set clock_taken [::clock_rails::occupied]
+set clock_copies 0
+set clock_copy_cells {}
+dict for {net slew} $slow_clock_nets {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+  if {$driver eq "" || [[$driver_inst getMaster] isBlock] || [llength $sinks] < 2} {
+    say [format "clock net %s at %.1f ps: no cell driver or a single sink, left" [$net getName] $slew]
+    continue
+  }
+  set input ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$input eq ""} {
+    say [format "clock net %s at %.1f ps: its driver has no input net, left" [$net getName] $slew]
+    continue
+  }
+  # Two-means from the two sinks farthest apart
+  set a ""
+  set b ""
+  set far -1
+  foreach s $sinks {
+    foreach t $sinks {
+      set d [distance $s [centre [list $t]]]
+      if {$d > $far} {
+        set far $d
+        set a $s
+        set b $t
+      }
+    }
+  }
+  set centres [list [centre [list $a]] [centre [list $b]]]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach s $sinks {
+      set k [expr {[distance $s [lindex $centres 0]] <= [distance $s [lindex $centres 1]] ? 0 : 1}]
+      lset groups $k [concat [lindex $groups $k] [list $s]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+    set centres [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
+  }
+  set stay [expr {[distance $driver_inst [lindex $centres 0]] <= [distance $driver_inst [lindex $centres 1]] ? 0 : 1}]
+  set moving [lindex $groups [expr {1 - $stay}]]
+  if {![llength $moving] || [llength $moving] == [llength $sinks]} {
+    say [format "clock net %s at %.1f ps: its sinks form one group, left" [$net getName] $slew]
+    continue
+  }
+  set master [$driver_inst getMaster]
+  set name top_repair_clock_copy_$clock_copies
+  set copy [odb::dbInst_create $block $master $name]
+  lassign [centre $moving] cx cy
+  $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  set site [::clock_rails::nearest_site $copy $clock_taken]
+  if {$site eq ""} {
+    set site [::clock_rails::nearest_site $copy $clock_taken 12 30.0]
+  }
+  if {$site eq ""} {
+    odb::dbInst_destroy $copy
+    say [format "clock net %s at %.1f ps: no free site within the supplies' reach near its far sinks, left" \
+      [$net getName] $slew]
+    continue
+  }
+  # The orientation first: setLocation places the box's lower left corner
+  # for the orientation that the cell has then
+  lassign $site x y orient
+  $copy setOrient $orient
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  dict lappend clock_taken $y [list $x [expr {$x + [$master getWidth]}]]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $net} {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+  }
+  lappend clock_copy_cells $copy
+  dict set touched $net 1
+  dict set touched $copy_net 1
+  dict set touched $input 1
+  incr clock_copies
+  say [format "clock net %s at %.1f ps: %d of %d sinks moved to %s (%s) at (%.3f, %.3f) um" [$net getName] $slew \
+    [llength $moving] [llength $sinks] $name [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+say "$clock_copies clock leaf nets split"
+
 # Long wires: repeaters on nets over 90% of the slew limit on the extraction
 # The resizer below reads no wire (it has no placement estimate in this
 # session, EST-0027), and the slew twins read only cell pins, not ports,
