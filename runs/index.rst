@@ -504,3 +504,23 @@ diagnosis and the fix.
      - 20,372 to 0 in 8 passes; the repair route 1,270 to 0 in 5 passes; sign-off's router check 0 and the DRC deck clean
      - not read
      - Top run 14
+   * - Top run 15: the clock rail rule, the flow's margins and the setup step (``make top-repair`` on commit 6aaf90b, lane run 8's views)
+     - top
+     - repair stage complete; ``signoff run --only ir`` on the timing stage's layout (VDD 1.91%, VSS 1.51%); no whole sign-off here; a ``make signoff`` of the commit from a clean checkout, run outside this build, failed clock slew at TT (72.971 ps at one register clock pin)
+     - +12.2 (func SS, the setup step's extraction, with the margins)
+     - not read
+     - +10.5 (FF, the setup step's extraction)
+     - 0
+     - 20,066 to 1 in the flow's route; the repair route 1,398 to 0
+     - not read
+     - Top run 15
+   * - Trial top for the clock slew split (commit 6aaf90b to the tree, lane views from the lane's clock-tree database; repair stage of commit b068cfb)
+     - top
+     - detailed route; the new repair stage's clock-net split run on its clock-tree database only (threshold lowered to 25 ps: 5 nets split, placement legal)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 19,467 after the first pass, 4,974 after the second; not finished
+     - not read
+     - Clock slew at TT: leaf clock nets split in the repair stage

@@ -109,3 +109,24 @@ So the binding macros' read path to the pending buffer's clock-gate enables
 misses at SS by 76.5 ps if the SRAM slows as the kit's flops do. Every lane
 figure on a path that starts or ends at an SRAM rests on the typical view
 and is an estimate.
+
+Built again
+-----------
+
+``make lane-timing`` ran again from an empty build folder on commit
+9f70946 (no lane RTL, constraint or lane flow script changed since commit
+4e9eda7), on another new machine with 15 cores, in 1 h 58 min beside a
+trial build of the top. Its figures are lane run 8's: 11,999 markers after
+the flow's first route pass, the timing stage's frozen-lane reading (setup
+-19.7 ps at SS on 32 endpoints, TNS -167.4 ps, hold -1.8 ps at FF), the
+same swaps (151 + 6 + 5 + 4, then the refusal's round), 0 markers after the
+stage's route of 28,027 signal nets, and on its own extraction setup +19.7
+ps at SS and hold +3.6 ps at FF. ``SIGNOFF_JOBS=14 bash
+scripts/signoff_all.sh lane`` (16 min 18 s) ended::
+
+   SIGNOFF PASS sav_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=2.3524e+05 power_mw=37.454 ... setup_slack_ns=0.019739 hold_slack_ns=0.003574
+
+and wrote the same figures to ``runs/signoff.csv``; the refusal's slack
+read 27.1 ps and the SRAM paths at the kit's ratio -76.5 ps at SS, as
+above. The build is lane run 8 again, and the top's runs call it so.

@@ -1,0 +1,96 @@
+Clock slew at TT: leaf clock nets split in the repair stage
+===========================================================
+
+A ``make signoff`` from a clean checkout of commit 6aaf90b (top run 15's
+flow, ``runs/top_run15.rst``), run outside this build, failed the top's
+clock slew limit at TT at both top configurations::
+
+   sav_top:clocks:slew/func/TT: 72.971 ps (at most 60), desc_capture_data[1143]$_DFF_P_/CLK; 1 of 8259 pins over
+   sav_top:clocks:slew/shift/TT: 72.971 ps (at most 60), desc_capture_data[1143]$_DFF_P_/CLK; 1 of 8259 pins over
+
+and the same for ``sav_top_eco``, which reads the same top layout. Top run
+14 had passed this item (``runs/top_run14.rst``).
+
+Cause
+-----
+
+The build folder of that run was not at hand, so its leaf net was not read.
+What the flow does was read instead. The tree builder and the repairs after
+it size the leaf nets on the placement estimate, and no step after the
+route reads clock slew: the slew twins and the repair stage's slew repair
+read signal pins at SS against the 320 ps limit, not register clock pins at
+TT against 60 ps. A trial top, built to its clock tree on commit 6aaf90b
+with lane views written from the lane's clock-tree database (estimated
+parasitics, a build folder of its own), shows how far the estimates lie
+from each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial top, clock-tree database, TT
+     - Worst register clock pin
+     - Worst core-clock leaf
+   * - Placement estimate (the flow's view at the tree)
+     - 65.8 ps, ``u_reg_reset_sync`` on a ``reg_clk`` leaf net 117.6 um long
+     - 36.5 ps (``g_lane[1].u_station.desc_out_data[12]``)
+   * - Global route estimate (the same database routed globally again)
+     - 100.9 ps on the same ``reg_clk`` leaf
+     - 45.7 ps (``u_reg_core.core_rdata[23]``, a leaf of 30 sinks 23.1 um wide)
+
+In the trial, ``desc_capture_data[1143]`` hangs on a leaf of 8 registers
+and a dummy load spread over 27 um in y, whose driver stands about 15 um
+in y from the three capture registers at its south end. The sign-off's 72.971 ps on
+commit 6aaf90b's own build was not reproduced here.
+
+A second fault was found in ``flow/top/clock_rails.tcl`` while testing the
+mend: it set a moved buffer's location before its orientation, and odb
+places the box's lower left corner for the orientation that the cell has at
+that moment, so a buffer moved from an R0 row to an MX row landed one row
+below the site it had chosen and was legalized from there. The orientation
+is now set first (commit b068cfb).
+
+Mend
+----
+
+The repair stage (``flow/top/top_repair.tcl``, commit b068cfb) reads the
+slew at TT of every register clock pin on the timing stage's extraction.
+Each leaf net with a pin over 54 ps (90% of the limit) is split: its sinks
+fall into two groups by two-means on their locations, the group nearer the
+driver stays, and the other moves to a copy of the driver (same master,
+fed from the driver's input net) on the nearest free site to the group's
+centre where both of its rails reach a supply via stack within the clock
+rail rule's 3.0 um (within three rows and 20 um, or else twelve rows and 30
+um). The copy is held in place while the stage legalizes its other new
+cells, and the leaf net, the copy's net and the parent net are routed
+again with the stage's other nets. The setup step at the end of the stage
+checks the clock rail rule again.
+
+Dry run
+-------
+
+The new section was run on the trial top's clock-tree database, with the
+placement estimate for the extraction and the threshold lowered to 25 ps so
+that it acts (a copy of the stage script outside the repository, stopped
+after the section, with the clock rail rule's check and check_placement):
+
+- 5 leaf nets over 25 ps at TT; each split: 7 of 16, 1 of 14, 10 of 29, 7
+  of 12 and 2 of 9 sinks moved to a copy;
+- the copies' nets read 9.8 to 14.5 ps at TT on the placement estimate;
+- check_placement passes with the copies in place, and the clock rail
+  check reads 0 of 732 clock buffers out of reach;
+- before the orientation fix, the first copy overlapped a cell in the row
+  below (check_placement failed, DPL-0005), which is how the fault in
+  ``clock_rails.tcl`` was found.
+
+The trial top was routed at 12 threads on the flow of commit 6aaf90b
+(19,467 markers after the first pass, 4,974 after the second) to run the
+new repair stage on its extraction; the route had not ended when this
+record was written, so the stage has not run on a routed top.
+
+Not shown
+---------
+
+No top laid out on the lane's final views has run the new repair stage,
+and no sign-off run has read the clock slew after it. The items stay open
+(``sav_top:clocks:slew/*``, ``sav_top_eco:clocks:slew/*``) with the
+figure of commit 6aaf90b's build.

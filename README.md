@@ -18,17 +18,29 @@ The design is **not signed off**. The lane is: `make lane-timing` builds lane ru
 final layout, which passes sign-off, though every figure on its SRAM paths
 is an estimate on the SRAM's typical view, and those paths miss setup at SS
 when the SRAM is derated as the kit's own flop moves between corners. The
-top of the current RTL, top run 14, is laid out whole by `make top-repair`
-with no route marker, and its sign-off run ends SIGNOFF FAIL on one item:
-the static drop on VSS reads 2.04% against the 2% limit, at the east end of
-one row in the 44 um gap beside lane 5. Its timing on the lanes' views,
-slew, routing and DRC deck pass; flat timing across the hierarchy misses
-setup at SS by 7.9 ps on one input path (see the open list).
-The late change is not signed off at either level.
+last top layout with a whole sign-off run is top run 14 (`make top-repair`
+on commit 3397b1e): SIGNOFF FAIL on one item, the static drop on VSS (2.04%
+against the 2% limit, at the east end of one row in the 44 um gap beside
+lane 5), with its timing on the lanes' views, slew, clock slew, routing and
+DRC deck passing, and flat timing across the hierarchy missing setup at SS
+by 7.9 ps on one input path (see the open list). The top's flow has changed
+since: clock buffers are kept within reach of the supply via stacks, the
+timing stages keep margins for timing across the hierarchy, and the repair
+stage ends with a setup step (commit 45ff50b); and the repair stage splits
+leaf clock nets whose register clock pins near the clock slew limit at TT
+(commit b068cfb). Top run 15, built by `make top-repair` on commit 6aaf90b
+with the changes of commit 45ff50b, has no whole sign-off run here; a `make
+signoff` of that commit from a clean checkout, run outside this build,
+failed the clock slew limit at TT at one register clock pin of both top
+configurations (72.971 ps against 60 ps at `desc_capture_data[1143]`).
+The split that mends it has not run on a routed top: on a trial top's clock-tree database, with its threshold lowered to 25 ps so that it acts, it split five leaf nets, each copy placed legally and within reach of the supply stacks (`runs/top_clock_slew.rst`). No top of the current flow has been laid out on the lane's
+final views or signed off. The late change is not signed off at either
+level.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
 | `sav_lane`, lane run 8 as `make lane-timing` builds it (commit 4e9eda7; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +19.7 ps at SS, hold +3.6 ps at FF, both on paths that reach an SRAM and so estimates on its typical view; at the kit's corner ratio the SRAM paths miss setup at SS by 76.5 ps (`runs/lane_run8.rst`) |
+| `sav_top` and `sav_top_eco`, top run 15 (`make top-repair` on commit 6aaf90b, lane run 8's views) | not signed off here (`sav_top_eco` not built here) | a `make signoff` of commit 6aaf90b from a clean checkout, run outside this build, failed clocks at both: clock slew at TT 72.971 ps at `desc_capture_data[1143]` (1 of 8,259 register clock pins; `sav_top:clocks`, `sav_top_eco:clocks`); `signoff run --only ir` on the timing stage's layout of this build: VDD 1.91%, VSS 1.51% (`runs/top_run15.rst`) |
 | `sav_top`, top run 14 after its repair stage (RTL of commit 4e9eda7, `make top-repair` on commit 3397b1e; `scripts/signoff_all.sh`'s top steps, configuration of commit af2fe1e) | SIGNOFF FAIL, 27 checks passed | ir: VSS drop 2.04% at the bumps (limit 2%) on one M1 rail beside lane 5 (`sav_top:ir`); lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +8.5 ps at SS, hold +12.3 ps at FF; DRC deck and routing pass (`runs/top_run14.rst`) |
 | `sav_top`, top run 13 (RTL before the register port change; repair stage and slew twins by the flow of commit 65458d8) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF (`runs/top_run13.rst`) |
 | `sav_lane_eco`, the late change routed on lane run 8 (`make -f eco/lane_eco.mk eco-lane` on the sources of commit dcec2e5; sign-off by `scripts/signoff_all.sh`'s eco-phase lane steps, run by hand) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, as on lane run 7 (proved equal by hand with ABC's iprove there); setup +7.7 ps at SS, hold +4.2 ps at FF (estimates: SRAM paths); at the kit's SRAM ratio setup -90.9 ps at SS; 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
@@ -71,16 +83,30 @@ Three scripted stages follow on the routed top, each timed on its own
 extraction in a session of its own, because extraction drops the router's
 patches from the wiring of the session that runs it:
 
-- `make top-timing` swaps 30 cells to LVT (setup +3.0 to +20.2 ps at SS).
-- `make top-repair` puts repeaters on long nets over 90% of the slew limit,
-  gives register inputs under the hold margin a delay cell, repairs slew,
-  moves cells off supply stacks at route markers, and routes the touched
-  nets again beside the wiring that stays, together with the kept nets
-  listed in `flow/top/repair_reroute.txt`, which had stopped its route
-  (DRT-1231, DRT-0206). A route that stops at another kept net has it
+- `make top-timing` swaps cells to their LVT footprint twins for setup (30
+  on top run 14, +3.0 to +20.2 ps at SS).
+- `make top-repair` splits each leaf clock net with a register clock pin
+  over 54 ps of slew at TT (90% of the limit): the sinks far from the
+  driver move to a copy of it, fed from the driver's input net and placed within
+  reach of the supply stacks. It puts repeaters on long nets over 90% of
+  the slew limit, gives register inputs under the hold margin a delay cell,
+  repairs slew, moves cells off supply stacks at route markers, and routes
+  the touched nets again beside the wiring that stays, together with the
+  kept nets listed in `flow/top/repair_reroute.txt`, which had stopped its
+  route (DRT-1231, DRT-0206). A route that stops at another kept net has it
   written to the results, and the stage starts a new session.
 - Its slew step gives the cells that drive a pin over 90% of the slew
-  limit their footprint twin.
+  limit their footprint twin, and its setup step runs the timing stage's
+  swaps again on the repair's own extraction.
+
+From the clock tree on, every buffer that drives a clock net is moved to
+the nearest free site where both of its rails reach a supply via stack
+within 3.0 um of equivalent rail (`flow/top/clock_rails.tcl`), and the
+timing stage and the setup step stop on a clock buffer out of reach. The
+flow's timing, not sign-off's, uses the core clock's data inputs with 40
+ps more of their budgets outside and 30 ps more setup uncertainty at the
+lanes' clock pins (`constraints/sav_top_margins.sdc`), for the difference
+between the top's timing on the lanes' views and flat timing.
 
 On top run 14 the repair stage (commit 3397b1e, 58 min at 12 threads) put
 89 repeaters on 50 nets (the 16 `evt_data` outputs, whose drivers stand
@@ -179,15 +205,30 @@ judge.
 
 Open (the sign-off items with their figures in `signoff/pending`):
 
+- the top's clock slew at TT: one register clock pin at 72.971 ps against
+  60 ps on commit 6aaf90b's build, at both top configurations
+  (`sav_top:clocks`, `sav_top_eco:clocks`); the repair stage's split of
+  such leaf nets has run on a trial top only;
+- no top of the current flow has been laid out on the lane's final views,
+  and none signed off; top run 15 (commit 6aaf90b) has no whole sign-off
+  run here;
 - the top's static drop on VSS: 2.04% against 2% on top run 14, on one M1
   rail at the east end of a row beside lane 5, where a clock tap buffer
-  stands (`sav_top:ir`); VDD reads 1.97%;
+  stood; VDD 1.97%. With the clock rail rule, top run 15's timing stage
+  layout read VSS 1.51% and VDD 1.91% (`signoff run --only ir`), VDD's
+  worst at a buffer that the global route's repair put into the clock
+  trunk, whose net has no clock type, so that the rule does not see it;
+  not read after its repair stage (`sav_top:ir`);
 - flat timing of top run 14 with lane run 8: setup at SS -7.9 ps from
   `evt_ready` to the event output register, where the top's own sign-off
   reads +8.5 ps; in the flat netlist the input budget is counted from a
   gated clock leaf inside lane 4, 744.3 ps after the clock port. With the
   late change's lanes the same path reads -8.8 ps, and a path from the
-  event merge into lane 4's event register -4.2 ps (`flat_timing`);
+  event merge into lane 4's event register -4.2 ps. The flow's margins
+  (commit 45ff50b) aim at this difference; top run 15 has no sign-off
+  parasitics, and on its timing stage's own extraction flat timing read
+  hold at FF -1.2 ps across a lane boundary, before the repair stage's
+  delay cells (`flat_timing`);
 - the top's `lvs` wells item, a `tool:` row, retried on top run 14: sign-off
   names 2,720 n-wells inside the lanes with no tap, where the lane's own run
   passes the same lane GDS, and `scripts/well_taps.py` stands in for it
@@ -234,7 +275,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 15 min 44 s (21 passed, 0 failed) on a clean clone of commit e456846 with an empty HOME, run at the lowest priority on 15 cores beside the late change's flat timing; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
+ends with a line `N passed, N failed`. It took 23 min 1 s (21 passed, 0 failed) on a clean clone of commit b068cfb with an empty HOME, run at the lowest priority on 15 cores beside a trial top's detailed route at 12 threads; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
