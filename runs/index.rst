@@ -516,11 +516,11 @@ diagnosis and the fix.
      - Top run 15
    * - Trial top for the clock slew split (commit 6aaf90b to the tree, lane views from the lane's clock-tree database; repair stage of commit b068cfb)
      - top
-     - detailed route; the new repair stage's clock-net split run on its clock-tree database only (threshold lowered to 25 ps: 5 nets split, placement legal)
+     - timing stage (setup +30.0, hold +5.4 at FF, its extraction); the repair stage of commit b068cfb split 1 clock leaf net (59.5 ps at TT); its route not finished
      - not read
      - not read
      - not read
      - 0
-     - 19,467 after the first pass, 4,974 after the second; not finished
+     - 19,467 to 0 in 14 passes
      - not read
      - Clock slew at TT: leaf clock nets split in the repair stage

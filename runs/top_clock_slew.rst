@@ -82,10 +82,27 @@ after the section, with the clock rail rule's check and check_placement):
   below (check_placement failed, DPL-0005), which is how the fault in
   ``clock_rails.tcl`` was found.
 
-The trial top was routed at 12 threads on the flow of commit 6aaf90b
-(19,467 markers after the first pass, 4,974 after the second) to run the
-new repair stage on its extraction; the route had not ended when this
-record was written, so the stage has not run on a routed top.
+Routed trial
+------------
+
+The trial top was then routed at 12 threads on the flow of commit 6aaf90b
+(19,467 markers after the first pass, 4,974, 4,252 and 184 after the next,
+0 after the fourteenth), given its fill and its timing stage (extracted:
+setup +30.0 ps at SS, hold +5.4 ps at FF with the margins, no swap), and
+the repair stage of commit b068cfb started on it. On the timing stage's
+extraction the stage read::
+
+   top_repair: clock slew at TT: worst 59.5 ps at u_reg_reset_sync.rst_out_n$_DFF_PN0_/CLK; 1 leaf nets over 54.0 ps
+   top_repair: clock net clknet_2_2__leaf_reg_clk at 59.5 ps: 2 of 9 sinks moved to top_repair_clock_copy_0 (BUFx24_ASAP7_75t_L) at (314.442, 2.160) um
+   top_repair: 1 clock leaf nets split
+
+The same section run alone on that extraction (the dry-run copy) placed
+the copy legally; its net read 13.0 ps at TT on the placement estimate,
+and the clock rail check read 0 of 728 buffers out of reach. The stage's
+route of 123 nets, and so its slew after the route, had not ended when
+this record was written; ``signoff run --only clocks`` on the trial's
+timing stage layout (a copy of the configuration outside the repository)
+had not ended either.
 
 Not shown
 ---------

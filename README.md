@@ -33,7 +33,7 @@ with the changes of commit 45ff50b, has no whole sign-off run here; a `make
 signoff` of that commit from a clean checkout, run outside this build,
 failed the clock slew limit at TT at one register clock pin of both top
 configurations (72.971 ps against 60 ps at `desc_capture_data[1143]`).
-The split that mends it has not run on a routed top: on a trial top's clock-tree database, with its threshold lowered to 25 ps so that it acts, it split five leaf nets, each copy placed legally and within reach of the supply stacks (`runs/top_clock_slew.rst`). No top of the current flow has been laid out on the lane's
+The split that mends it has run only on a trial top: on its routed extraction the repair stage found one leaf net over 54 ps at TT (59.5 ps) and split it, and the stage's route had not ended when these figures were taken, so no sign-off run has read clock slew after a split (`runs/top_clock_slew.rst`). No top of the current flow has been laid out on the lane's
 final views or signed off. The late change is not signed off at either
 level.
 
@@ -208,7 +208,8 @@ Open (the sign-off items with their figures in `signoff/pending`):
 - the top's clock slew at TT: one register clock pin at 72.971 ps against
   60 ps on commit 6aaf90b's build, at both top configurations
   (`sav_top:clocks`, `sav_top_eco:clocks`); the repair stage's split of
-  such leaf nets has run on a trial top only;
+  such leaf nets has run on a trial top only, and its result was not read
+  after the route;
 - no top of the current flow has been laid out on the lane's final views,
   and none signed off; top run 15 (commit 6aaf90b) has no whole sign-off
   run here;
