@@ -10,11 +10,15 @@
 # up to 20.5 um where top_post_pdn.tcl takes stacks out beside a lane's edge.
 # The clock buffers (BUFx24, switching every cycle) draw the largest
 # currents of the top, and two of them at such a row end gave top run 14's
-# worst static drop (runs/top_run14.rst). Each buffer that drives a clock
-# net is therefore moved, within its own row or the next three, to the
+# worst static drop (runs/top_run14.rst). Each buffer that drives a net of
+# the clock network (a CLOCK net, or a net that a buffer drives from one)
+# is therefore moved, within its own row or the next three, to the
 # nearest free site where both of its rails reach a stack within the limit
 # (TOP_CLOCK_RAIL_REACH, 3.0 um), and the placement is made legal again. A
-# buffer still out of reach stops the flow.
+# buffer still out of reach stops the flow. The rule runs in the clock
+# tree's stage (flow/top/top_post_cts.tcl) and after the global route's
+# repairs (flow/top/top_post_grt.tcl); the timing stage checks it, and the
+# repair stage places its own clock cells by it and checks it.
 
 namespace eval ::clock_rails {
   variable block [ord::get_db_block]
@@ -106,12 +110,55 @@ proc ::clock_rails::cell_reach {master x y} {
   return [expr {$found == 2 ? $worst : 1e12}]
 }
 
-# The buffers and inverters that drive a clock net
-proc ::clock_rails::clock_drivers {} {
+# The nets of the clock network: every net of CLOCK type, and each net
+# that a buffer, inverter or delay cell drives from one. A repair that puts
+# a buffer into a clock net gives the buffer's new output net no type.
+proc ::clock_rails::clock_nets {} {
   variable block
-  set drivers {}
+  set found [dict create]
+  set queue {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set found $net 1
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        if {[dict exists $found [$out getNet]]} continue
+        dict set found [$out getNet] 1
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Give every net of the clock network the CLOCK type, so that each later
+# stage sees it; returns the number of nets typed here
+proc ::clock_rails::type_clock_nets {} {
+  set typed 0
+  foreach net [clock_nets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr typed
+    }
+  }
+  return $typed
+}
+
+# The buffers and inverters that drive a net of the clock network
+proc ::clock_rails::clock_drivers {} {
+  set drivers {}
+  foreach net [clock_nets] {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -237,6 +284,7 @@ if {$clock_rails_mode eq "check"} {
   return
 }
 
+set clock_rail_typed [::clock_rails::type_clock_nets]
 set clock_rail_moved 0
 set clock_rail_before [llength [::clock_rails::out_of_reach]]
 for {set round 0} {$round < 3} {incr round} {
@@ -249,16 +297,20 @@ for {set round 0} {$round < 3} {incr round} {
     # The orientation first: setLocation places the box's lower left
     # corner for the orientation that the cell has then
     lassign $site x y orient
+    lassign [$inst getLocation] from_x from_y
     $inst setOrient $orient
     $inst setLocation $x $y
     dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
     incr clock_rail_moved
+    puts [format "clock rails: %s (%s) moved from (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
+      [[$inst getMaster] getName] [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   detailed_placement
 }
 set far [::clock_rails::out_of_reach]
-utl::info FLW 986 [format "clock rails: %d of %d clock buffers stood over %.1f um of rail from a supply stack, %d moves, %d left" \
-  $clock_rail_before [llength [::clock_rails::clock_drivers]] [ord::dbu_to_microns $::clock_rails::limit] \
+utl::info FLW 986 [format "clock rails: %d nets typed CLOCK; %d of %d clock buffers stood over %.1f um of rail from a supply stack, %d moves, %d left" \
+  $clock_rail_typed $clock_rail_before [llength [::clock_rails::clock_drivers]] [ord::dbu_to_microns $::clock_rails::limit] \
   $clock_rail_moved [llength $far]]
 if {[llength $far]} {
   utl::error FLW 987 "clock rails: out of reach: [lmap inst [lrange $far 0 9] {$inst getName}]"

@@ -109,6 +109,7 @@ export MAX_ROUTING_LAYER = M7
 # monitor keep-out (M1 to M7). The overflow at the end is in the route's log.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/top_post_grt.tcl
 
 # Stop detailed routing after 20 passes, where the lane's run had left its
 # last 4 markers by pass 5 and spent 59 more passes on them. Leftover

@@ -82,7 +82,8 @@ top-cts: top-place
 	  $(TOP_FLOW) do-cts
 
 top-route: top-cts
-	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) flow/top/top_pre_grt.tcl -- \
+	$(STAGE) top-route build/stamps/top-cts $(TOP_CONFIG) flow/top/top_pre_grt.tcl flow/top/top_post_grt.tcl \
+	  flow/top/clock_rails.tcl -- \
 	  $(TOP_FLOW) do-route
 
 # The routed top with its fill; the final report and GDS are made once,
@@ -105,7 +106,7 @@ top_libs = $(foreach vt,LVT RVT,$(addprefix $(TOP_LIB_DIR)/asap7sc7p5t_,$(subst 
 
 top-timing: top-final
 	$(STAGE) top-timing build/stamps/top-final flow/top/top_timing_eco.tcl flow/scripts/footprint_twins.tcl flow/top/power_layer_rc.tcl \
-	  flow/top/clock_rails.tcl \
+	  flow/top/clock_rails.tcl flow/top/clock_slew.tcl \
 	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_responses.sdc constraints/sav_top_margins.sdc -- \
 	  $(MAKE) top-timing-run
 
@@ -118,6 +119,7 @@ top-timing-run:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_ECO_INPUT=$(TOP_RESULTS) TOP_ECO_OUTPUT=$(TOP_TIMING_RESULTS) \
 	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
 	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
+	  TOP_CLOCK_SLEW=$(CURDIR)/flow/top/clock_slew.tcl \
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
@@ -127,6 +129,7 @@ top-timing-run:
 	  TOP_ECO_SPEF=$(TOP_TIMING_RESULTS)/top_timing_eco.spef \
 	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
 	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
+	  TOP_CLOCK_SLEW=$(CURDIR)/flow/top/clock_slew.tcl \
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_TIMING_RESULTS)/top_timing_eco.tcl \
@@ -145,6 +148,7 @@ TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/sav_top/repair
 top-repair: top-timing
 	$(STAGE) top-repair build/stamps/top-timing flow/top/top_repair.tcl flow/top/repair_reroute.txt \
 	  flow/scripts/slew_twins.tcl flow/scripts/footprint_twins.tcl flow/top/top_timing_eco.tcl flow/top/clock_rails.tcl \
+	  flow/top/clock_slew.tcl \
 	  constraints/sav_top_func.sdc constraints/sav_top.sdc constraints/sav_top_margins.sdc -- \
 	  $(MAKE) top-repair-run
 
@@ -161,6 +165,7 @@ top-repair-run:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_REPAIR_INPUT=$(TOP_TIMING_RESULTS) TOP_REPAIR_OUTPUT=$(TOP_REPAIR_RESULTS) \
 	    TOP_REPAIR_MARKERS=$(TOP_WORK)/reports/asap7/sav_top/base/5_route_drc.rpt TOP_FUNC_SDC=constraints/sav_top_func.sdc \
 	    TOP_REPAIR_REROUTE=$(CURDIR)/flow/top/repair_reroute.txt TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
+	  TOP_CLOCK_SLEW=$(CURDIR)/flow/top/clock_slew.tcl \
 	    SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	    FAST_LIB_FILES="$(call top_libs,FF,fast)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	    openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_repair.tcl \
@@ -214,6 +219,7 @@ top-setup-twins:
 	  TOP_ECO_SPEF=$(TOP_REPAIR_RESULTS)/top_slew_twins.spef \
 	  TOP_FUNC_SDC=constraints/sav_top_func.sdc TOP_MARGIN_SDC=constraints/sav_top_margins.sdc \
 	  FOOTPRINT_TWINS=$(CURDIR)/flow/scripts/footprint_twins.tcl TOP_CLOCK_RAILS=$(CURDIR)/flow/top/clock_rails.tcl \
+	  TOP_CLOCK_SLEW=$(CURDIR)/flow/top/clock_slew.tcl \
 	  SLOW_LIB_FILES="$(call top_libs,SS,slow)" TYPICAL_LIB_FILES="$(call top_libs,TT,typical)" \
 	  FAST_LIB_FILES="$(call top_libs,FF,fast)" \
 	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_REPAIR_RESULTS)/top_setup_twins.tcl \

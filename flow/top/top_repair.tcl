@@ -248,30 +248,19 @@ say "$moved cells moved clear of supply stacks"
 # The specification holds the register clock pins to 60 ps of slew at TT.
 # The tree builder and the repairs after it size the leaf nets on the
 # placement estimate, and on an extraction of the routed top a leaf net
-# whose sinks spread apart can exceed the limit at its far pins. Each leaf net with a register clock pin over 90% of the
-# limit at TT on the timing stage's extraction is split in two. Its sinks
-# fall into two groups (two-means on their locations), the group nearer the
-# driver stays on the net, and the other moves to a copy of the driver, fed
-# from the driver's input net and placed on the nearest free site to the
-# group's centre where both supplies are within reach (flow/top/clock_rails.tcl),
-# within three rows and 20 um of it, or else twelve rows and 30 um.
-# The copy has the driver's master and a lighter load, so the clock arrives
-# at the moved sinks through the same stage as before.
-proc corner_slew {pin corner} {
-  array set keys [list -corner $corner]
-  set scenes [sta::parse_scenes_or_all keys]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach rf {rise fall} {
-      set slew [$vertex slew_scenes_string $rf $scenes max 0 4]
-      if {![string is double -strict $slew]} {
-        error "top_repair: no slew at the $corner corner for [get_full_name $pin]: $slew"
-      }
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
+# whose sinks spread apart can exceed the limit at its far pins. Each leaf
+# net with a register clock pin over 80% of the limit at TT on the timing
+# stage's extraction (flow/top/clock_slew.tcl) is split in two; the 12 ps
+# below the limit are room for the difference between this extraction and
+# sign-off's. Its sinks fall into two groups (two-means on their
+# locations), the group nearer the driver stays on the net, and the other
+# moves to a copy of the driver, fed from the driver's input net and placed
+# on the nearest free site to the group's centre where both supplies are
+# within reach (flow/top/clock_rails.tcl), within three rows and 20 um of
+# it, or else twelve rows and 30 um. The copy has the driver's master and a
+# lighter load, so the clock arrives at the moved sinks through the same
+# stage as before.
+set clock_slew_split 0.8
 proc centre {insts} {
   set sx 0
   set sy 0
@@ -287,28 +276,13 @@ proc distance {inst point} {
   lassign $point px py
   return [expr {abs($x - $px) + abs($y - $py)}]
 }
-set clock_slew_limit 60.0
-set clock_slew_threshold [expr {0.9 * $clock_slew_limit}]
-set clock_pins [get_pins -quiet -hierarchical */CLK]
-if {![llength $clock_pins]} {
-  error "top_repair: no register clock pin found"
-}
-set worst_clock_slew 0.0
-set worst_clock_pin ""
-set slow_clock_nets [dict create]
-foreach pin $clock_pins {
-  set slew [corner_slew $pin typical]
-  if {$slew > $worst_clock_slew} {
-    set worst_clock_slew $slew
-    set worst_clock_pin [get_full_name $pin]
-  }
-  if {$slew > $clock_slew_threshold} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set slow_clock_nets $net [expr {max($slew, [dict exists $slow_clock_nets $net] ? [dict get $slow_clock_nets $net] : 0.0)}]
-  }
-}
-say [format "clock slew at TT: worst %.1f ps at %s; %d leaf nets over %.1f ps" $worst_clock_slew $worst_clock_pin \
-  [dict size $slow_clock_nets] $clock_slew_threshold]
+source $::env(TOP_CLOCK_SLEW)
+set clock_slew_threshold [expr {$clock_slew_split * $::clock_slew::limit}]
+set clock_slew [::clock_slew::read typical $clock_slew_threshold]
+set slow_clock_nets [dict get $clock_slew nets]
+say [format "clock slew at TT: worst %.1f ps at %s; %d of %d pins over %.0f ps; %d leaf nets over %.1f ps" \
+  [dict get $clock_slew worst] [dict get $clock_slew pin] [dict get $clock_slew over] [dict get $clock_slew pins] \
+  $::clock_slew::limit [dict size $slow_clock_nets] $clock_slew_threshold]
 set clock_taken [::clock_rails::occupied]
 set clock_copies 0
 set clock_copy_cells {}
@@ -589,27 +563,74 @@ foreach inst [$block getInsts] {
 }
 say "repair of slew and capacitance: $buffered cells added, $resized resized"
 
-# Hold: delay cells at register inputs
+# A cell that the resizer put into a net of the clock network, or resized
+# there, takes the nearest free site within its supplies' reach
+# (flow/top/clock_rails.tcl) and is held in place while the stage legalizes
+set clock_typed [::clock_rails::type_clock_nets]
+set clock_repair_cells {}
+foreach inst $new_cells {
+  if {[drives_clock $inst]} {
+    lappend clock_repair_cells $inst
+    $inst setPlacementStatus UNPLACED
+  }
+}
+set clock_taken [::clock_rails::occupied]
+foreach inst $clock_repair_cells {
+  set site [::clock_rails::nearest_site $inst $clock_taken]
+  if {$site eq ""} {
+    set site [::clock_rails::nearest_site $inst $clock_taken 12 30.0]
+  }
+  if {$site eq ""} {
+    error "top_repair: no free site within the supplies' reach for the clock cell [$inst getName]"
+  }
+  lassign $site x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend clock_taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+}
+say "resizer in the clock network: $clock_typed nets typed CLOCK, [llength $clock_repair_cells] cells placed within the supplies' reach"
+
+# Hold: delay cells at register and lane inputs
 # Each register input under the margin at FF or TT gets the smallest delay
 # cell that meets it, as long as the endpoint keeps the setup margin at SS.
+# A lane's input is held to a larger margin, since flat timing
+# (scripts/flat_timing.tcl) reads hold at FF up to 7.9 ps worse at a lane
+# input than the top's timing on the lanes' views (runs/top_run15.rst,
+# checks on the timing stage's layout). Where no delay cell
+# gives a lane input that margin and keeps the setup margin, the largest
+# that keeps it is taken, if it gives at least the register margin.
+set lane_hold_margin [expr {[info exists ::env(TOP_REPAIR_LANE_HOLD_MARGIN)] ? $::env(TOP_REPAIR_LANE_HOLD_MARGIN) : 16.0}]
 set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc lane_pin {pin} {
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
 set hold_pins {}
+set hold_seen [dict create]
 foreach corner {fast typical} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {max($hold_margin, $lane_hold_margin)}]] {
     set pin [get_property $path endpoint]
     if {[$pin is_top_level_port]} {
-      say "output [get_full_name $pin] under the hold margin is left to its budget"
+      if {[get_property $path slack] < $hold_margin} {
+        say "output [get_full_name $pin] under the hold margin is left to its budget"
+      }
       continue
     }
-    if {[lsearch -exact $hold_pins $pin] < 0} {
+    set margin [expr {[lane_pin $pin] ? $lane_hold_margin : $hold_margin}]
+    if {[get_property $path slack] < $margin && ![dict exists $hold_seen $pin]} {
+      dict set hold_seen $pin 1
       lappend hold_pins $pin
     }
   }
 }
+set lane_hold_pins 0
 foreach pin $hold_pins {
   set iterm [sta::sta_to_db_pin $pin]
   set register [$iterm getInst]
+  set lane [lane_pin $pin]
+  set margin [expr {$lane ? $lane_hold_margin : $hold_margin}]
   set before [hold_slack $pin]
   set net [$iterm getNet]
   set label [string map {[ _ ] {} . _ $ {} / _ \\ {}} [$register getName]]_[[$iterm getMTerm] getName]
@@ -619,29 +640,46 @@ foreach pin $hold_pins {
   $iterm connect $delayed
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $delayed
-  $inst setLocation {*}[$register getLocation]
+  # Beside the register, or at a lane's pin
+  if {$lane} {
+    set pin_box [$iterm getBBox]
+    $inst setLocation [$pin_box xMin] [$pin_box yMin]
+    incr lane_hold_pins
+  } else {
+    $inst setLocation {*}[$register getLocation]
+  }
   $inst setPlacementStatus PLACED
   set sta_inst [get_cells [$inst getName]]
   set chosen ""
+  set fallback ""
   foreach master $hold_masters {
     replace_cell $sta_inst $master
     set hold [hold_slack $pin]
     set setup [path_slack max slow $pin]
-    if {$hold >= $hold_margin && ($setup eq "" || $setup >= $setup_margin)} {
+    if {$setup ne "" && $setup < $setup_margin} break
+    if {$hold >= $hold_margin} {
+      set fallback $master
+    }
+    if {$hold >= $margin} {
       set chosen $master
       break
     }
   }
+  if {$chosen eq "" && $lane && $fallback ne ""} {
+    set chosen $fallback
+  }
   if {$chosen eq ""} {
     error "top_repair: no delay cell gives [get_full_name $pin] its hold margin and keeps its setup margin"
   }
+  replace_cell $sta_inst $chosen
   lappend new_cells $inst
   dict set touched $net 1
   dict set touched $delayed 1
-  say [format "%s: %s, hold %.1f ps before, %.1f ps after, setup %.1f ps" [get_full_name $pin] $chosen \
-    $before [hold_slack $pin] [path_slack max slow $pin]]
+  say [format "%s: %s, hold %.1f ps before, %.1f ps after (margin %.0f), setup %.1f ps" [get_full_name $pin] $chosen \
+    $before [hold_slack $pin] $margin [path_slack max slow $pin]]
 }
-say "[llength $hold_pins] register inputs under $hold_margin ps of hold at FF or TT"
+say [format "%d inputs under the hold margin at FF or TT: %d of lanes (margin %.0f ps), %d of registers (%.0f ps)" \
+  [llength $hold_pins] $lane_hold_pins $lane_hold_margin [expr {[llength $hold_pins] - $lane_hold_pins}] $hold_margin]
 
 # Legalize the new and resized cells with every other cell held in place
 if {[llength $new_cells]} {
@@ -735,5 +773,13 @@ if {[dict size $touched]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# No clock buffer may stand out of its supplies' reach
+set far [::clock_rails::out_of_reach]
+say [format "clock rails: %d of %d clock buffers over %.1f um of rail from a supply stack" [llength $far] \
+  [llength [::clock_rails::clock_drivers]] [ord::dbu_to_microns $::clock_rails::limit]]
+if {[llength $far]} {
+  error "top_repair: clock buffers out of their supplies' reach: [lmap inst [lrange $far 0 9] {$inst getName}]"
+}
 write_db $output/6_1_fill.odb
 say "wrote $output/6_1_fill.odb"

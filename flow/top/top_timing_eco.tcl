@@ -267,3 +267,20 @@ if {[info exists ::env(TOP_CLOCK_RAILS)]} {
   set ::clock_rails_mode check
   source $::env(TOP_CLOCK_RAILS)
 }
+
+# Register clock-pin slew at TT on this extraction (flow/top/clock_slew.tcl):
+# on the timing stage, before the repair stage splits the slow leaf nets;
+# on the repair stage's setup twins, after its route
+if {[info exists ::env(TOP_CLOCK_SLEW)]} {
+  source $::env(TOP_CLOCK_SLEW)
+  set clock_slew [::clock_slew::read typical $::clock_slew::limit]
+  say [format "register clock pins at TT: worst %.1f ps at %s; %d of %d over %.0f ps" [dict get $clock_slew worst] \
+    [dict get $clock_slew pin] [dict get $clock_slew over] [dict get $clock_slew pins] $::clock_slew::limit]
+  dict for {net slew} [dict get $clock_slew nets] {
+    say [format "clock net %s: %.1f ps at TT" [$net getName] $slew]
+  }
+  if {[dict get $clock_slew over]} {
+    utl::warn FLW 990 [format "%d register clock pins over %.0f ps of slew at TT" [dict get $clock_slew over] \
+      $::clock_slew::limit]
+  }
+}
