@@ -524,3 +524,13 @@ diagnosis and the fix.
      - 19,467 to 0 in 14 passes
      - not read
      - Clock slew at TT: leaf clock nets split in the repair stage
+   * - Second trial top (commit feb9439, lane views from the clock-tree database of that commit's lane build)
+     - top
+     - global route with the clock rail rule after its repairs (0 of 727 clock buffers out of reach, 0 nets typed); the repair stage's script on the global-route database with placement parasitics; detailed route not finished
+     - not read
+     - not read
+     - not read
+     - not read
+     - 20,700 after the first pass; not finished
+     - not read
+     - Clock slew at TT: leaf clock nets split in the repair stage

@@ -130,3 +130,12 @@ scripts/signoff_all.sh lane`` (16 min 18 s) ended::
 and wrote the same figures to ``runs/signoff.csv``; the refusal's slack
 read 27.1 ps and the SRAM paths at the kit's ratio -76.5 ps at SS, as
 above. The build is lane run 8 again, and the top's runs call it so.
+
+A third build, on commit feb9439 (no lane input changed), on a machine of
+15 cores at 2.0 GHz, reproduced the flow's detailed route marker for
+marker (11,999 after the first pass, 2,010, 1,567, 71, 11, 10, 10, and 0
+after the eighth), but took 2 h 13 min for that route alone at its 8
+threads. ``make lane-timing`` was stopped at the start of its timing stage
+(synthesis 20:02, stop 22:39), so that the cores and memory went to a
+trial top's detailed route (``runs/top_clock_slew.rst``, Second trial);
+this build has no timing stage and no sign-off run.

@@ -111,3 +111,41 @@ No top laid out on the lane's final views has run the new repair stage,
 and no sign-off run has read the clock slew after it. The items stay open
 (``sav_top:clocks:slew/*``, ``sav_top_eco:clocks:slew/*``) with the
 figure of commit 6aaf90b's build.
+
+Second trial (commit feb9439)
+-----------------------------
+
+Commit feb9439 changed the flow after the first trial: the clock rail rule
+covers every net of the clock network (the clock nets, and each net that a
+buffer, inverter or delay cell drives from one, which it gives the CLOCK
+type) and runs again after the global route's repairs
+(``flow/top/top_post_grt.tcl``); the repair stage places the clock cells
+that its resizer adds or resizes within the rule's reach, ends with the
+rule's check, splits leaf nets over 48 ps (80% of the limit, not 90%),
+and gives lane inputs under 16 ps of hold a delay cell at the lane's pin;
+the timing stage and the repair stage's setup step report the register
+clock pins' slew at TT on their extractions (``flow/top/clock_slew.tcl``).
+
+A second trial top was built on that flow, in a build folder of its own,
+on lane views written from the clock-tree database of the lane build of
+that commit (``runs/lane_run8.rst``, third build), with 6 threads to its
+global route beside the lane's detailed route:
+
+- clock tree's stage: the rule typed 0 nets and moved 75 of 627 clock
+  buffers before the balance, 43 of 727 after it and 0 after the repairs
+  (each move now logged);
+- after the global route's repairs (the new hook): 0 nets typed CLOCK and
+  0 of 727 buffers out of reach, so on this trial the global route's
+  repair put no buffer into a clock net;
+- the repair stage's script, run on the trial's global-route database
+  with placement parasitics in place of the extraction and with its
+  route left out (a copy outside the repository; its resizer stops on
+  that estimate with EST-0104 and was skipped, and a register input that
+  no delay cell served on the estimate was let through): clock slew at TT
+  worst 65.8 ps at ``u_reg_reset_sync`` (2 of 8,259 pins over 60 ps), one
+  ``reg_clk`` leaf over 48 ps split (2 of 9 sinks to a copy at (314.442,
+  2.160) um); 676 lane inputs and 204 register inputs under their hold
+  margins on that estimate, each lane input's delay cell within 4.2 um of
+  its pin; the closing clock rail check read 0 of 728 buffers out of
+  reach. These counts come from the placement estimate, not from an
+  extraction.

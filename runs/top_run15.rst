@@ -173,5 +173,7 @@ list did not cover, the clock slew of one register clock pin at TT::
 and the same two lines for ``sav_top_eco``, which reads the same top
 layout. The flow sized the top's leaf clock nets only on the placement
 estimate; nothing in it read clock slew on an extraction of the routed top.
-Top run 16 (``runs/top_run16.rst``) lays the top out again with the repair
-stage's split of such leaf nets.
+The repair stage's split of such leaf nets (commit b068cfb) and the
+changes of commit feb9439 have been tried only on trial tops
+(``runs/top_clock_slew.rst``); no top of that flow has been laid out on
+the lane's final views.

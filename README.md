@@ -26,16 +26,22 @@ DRC deck passing, and flat timing across the hierarchy missing setup at SS
 by 7.9 ps on one input path (see the open list). The top's flow has changed
 since: clock buffers are kept within reach of the supply via stacks, the
 timing stages keep margins for timing across the hierarchy, and the repair
-stage ends with a setup step (commit 45ff50b); and the repair stage splits
+stage ends with a setup step (commit 45ff50b); the repair stage splits
 leaf clock nets whose register clock pins near the clock slew limit at TT
-(commit b068cfb). Top run 15, built by `make top-repair` on commit 6aaf90b
-with the changes of commit 45ff50b, has no whole sign-off run here; a `make
-signoff` of that commit from a clean checkout, run outside this build,
-failed the clock slew limit at TT at one register clock pin of both top
-configurations (72.971 ps against 60 ps at `desc_capture_data[1143]`).
-The split that mends it has run only on a trial top: on its routed extraction the repair stage found one leaf net over 54 ps at TT (59.5 ps) and split it, and the stage's route had not ended when these figures were taken, so no sign-off run has read clock slew after a split (`runs/top_clock_slew.rst`). No top of the current flow has been laid out on the lane's
-final views or signed off. The late change is not signed off at either
-level.
+(commit b068cfb); and the clock rail rule covers every net of the clock
+network and runs again after the global route's repairs, the split acts
+from 48 ps, lane inputs get hold delay cells up to a 16 ps margin, and the
+timing stage and the repair stage's setup step report the registers'
+clock slew at TT (commit feb9439). Top run 15, built by `make top-repair`
+on commit 6aaf90b with the changes of commit 45ff50b, has no whole
+sign-off run here; a `make signoff` of that commit from a clean checkout,
+run outside this build, failed the clock slew limit at TT at one register
+clock pin of both top configurations (72.971 ps against 60 ps at
+`desc_capture_data[1143]`). No top of the flow of commit b068cfb or
+feb9439 has been laid out on the lane's final views, and none signed off:
+those changes have run only on trial tops built on lane views from the
+lane's clock-tree database (`runs/top_clock_slew.rst`). The late change is
+not signed off at either level.
 
 | Configuration | Verdict | Open or failed |
 |---|---|---|
@@ -86,23 +92,31 @@ patches from the wiring of the session that runs it:
 - `make top-timing` swaps cells to their LVT footprint twins for setup (30
   on top run 14, +3.0 to +20.2 ps at SS).
 - `make top-repair` splits each leaf clock net with a register clock pin
-  over 54 ps of slew at TT (90% of the limit): the sinks far from the
-  driver move to a copy of it, fed from the driver's input net and placed within
-  reach of the supply stacks. It puts repeaters on long nets over 90% of
-  the slew limit, gives register inputs under the hold margin a delay cell,
-  repairs slew, moves cells off supply stacks at route markers, and routes
-  the touched nets again beside the wiring that stays, together with the
-  kept nets listed in `flow/top/repair_reroute.txt`, which had stopped its
-  route (DRT-1231, DRT-0206). A route that stops at another kept net has it
-  written to the results, and the stage starts a new session.
+  over 48 ps of slew at TT (80% of the limit) on the timing stage's
+  extraction: the sinks far from the driver move to a copy of it, fed
+  from the driver's input net and placed within reach of the supply
+  stacks. It puts repeaters on long nets over 90% of the slew limit,
+  gives register inputs under 8 ps and lane inputs under 16 ps of hold at
+  FF or TT a delay cell, repairs slew, moves cells off supply stacks at
+  route markers, and routes the touched nets again beside the wiring that
+  stays, together with the kept nets listed in
+  `flow/top/repair_reroute.txt`, which had stopped its route (DRT-1231,
+  DRT-0206). A route that stops at another kept net has it written to the
+  results, and the stage starts a new session.
 - Its slew step gives the cells that drive a pin over 90% of the slew
   limit their footprint twin, and its setup step runs the timing stage's
-  swaps again on the repair's own extraction.
+  swaps again on the repair's own extraction and reads the register clock
+  pins' slew at TT there (`flow/top/clock_slew.tcl`).
 
-From the clock tree on, every buffer that drives a clock net is moved to
-the nearest free site where both of its rails reach a supply via stack
-within 3.0 um of equivalent rail (`flow/top/clock_rails.tcl`), and the
-timing stage and the setup step stop on a clock buffer out of reach. The
+From the clock tree on, every buffer that drives a net of the clock
+network (a clock net, or a net that a buffer drives from one, as when a
+repair puts a buffer into a clock net) is moved to the nearest free site
+where both of its rails reach a supply via stack within 3.0 um of
+equivalent rail (`flow/top/clock_rails.tcl`): in the clock tree's stage
+and again after the global route's repairs (`flow/top/top_post_grt.tcl`).
+The repair stage places its own clock cells by the same rule, and the
+timing stage, the repair stage and its setup step stop on a clock buffer
+out of reach. The
 flow's timing, not sign-off's, uses the core clock's data inputs with 40
 ps more of their budgets outside and 30 ps more setup uncertainty at the
 lanes' clock pins (`constraints/sav_top_margins.sdc`), for the difference
@@ -208,18 +222,21 @@ Open (the sign-off items with their figures in `signoff/pending`):
 - the top's clock slew at TT: one register clock pin at 72.971 ps against
   60 ps on commit 6aaf90b's build, at both top configurations
   (`sav_top:clocks`, `sav_top_eco:clocks`); the repair stage's split of
-  such leaf nets has run on a trial top only, and its result was not read
-  after the route;
-- no top of the current flow has been laid out on the lane's final views,
-  and none signed off; top run 15 (commit 6aaf90b) has no whole sign-off
-  run here;
+  such leaf nets has run only on trial tops, no sign-off run has read clock
+  slew after it, and the difference between the flow's extraction and
+  sign-off's at the clock pins, for which the split's threshold leaves 12
+  ps, has not been measured;
+- no top of the current flow (commit feb9439) has been laid out on the
+  lane's final views, and none signed off; top run 15 (commit 6aaf90b) has
+  no whole sign-off run here;
 - the top's static drop on VSS: 2.04% against 2% on top run 14, on one M1
   rail at the east end of a row beside lane 5, where a clock tap buffer
   stood; VDD 1.97%. With the clock rail rule, top run 15's timing stage
   layout read VSS 1.51% and VDD 1.91% (`signoff run --only ir`), VDD's
   worst at a buffer that the global route's repair put into the clock
-  trunk, whose net has no clock type, so that the rule does not see it;
-  not read after its repair stage (`sav_top:ir`);
+  trunk, whose net had no clock type. The rule now covers such buffers and
+  runs after the global route's repairs (commit feb9439); no layout of
+  that flow has been read for drop (`sav_top:ir`);
 - flat timing of top run 14 with lane run 8: setup at SS -7.9 ps from
   `evt_ready` to the event output register, where the top's own sign-off
   reads +8.5 ps; in the flat netlist the input budget is counted from a
@@ -228,8 +245,10 @@ Open (the sign-off items with their figures in `signoff/pending`):
   event merge into lane 4's event register -4.2 ps. The flow's margins
   (commit 45ff50b) aim at this difference; top run 15 has no sign-off
   parasitics, and on its timing stage's own extraction flat timing read
-  hold at FF -1.2 ps across a lane boundary, before the repair stage's
-  delay cells (`flat_timing`);
+  setup +12.2 ps at SS and hold -1.2 ps at FF across a lane boundary,
+  before the repair stage's delay cells, which now serve lane inputs up
+  to 16 ps of hold (commit feb9439); flat timing has not run on a layout
+  of that flow (`flat_timing`);
 - the top's `lvs` wells item, a `tool:` row, retried on top run 14: sign-off
   names 2,720 n-wells inside the lanes with no tap, where the lane's own run
   passes the same lane GDS, and `scripts/well_taps.py` stands in for it
@@ -276,7 +295,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 23 min 1 s (21 passed, 0 failed) on a clean clone of commit b068cfb with an empty HOME, run at the lowest priority on 15 cores beside a trial top's detailed route at 12 threads; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
+ends with a line `N passed, N failed`. It took 26 min 55 s (21 passed, 0 failed) on a clean clone of commit feb9439 with an empty HOME, run at the lowest priority on 15 cores at 2.0 GHz beside the lane's detailed route at 8 threads; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents and the open list, which CI does not run.
 
 | Make target | What it builds |
 |---|---|
@@ -306,7 +325,10 @@ checkout it also builds the lane (lane run 8 took 1 h 51 min to its final
 layout on 15 cores, and 13 minutes of sign-off), the top (top run 14 took
 about 2 h 10 min to its timing stage, and 58 minutes for its repair stage)
 and the late change's lane layout (about 1 h 25 min at 3 threads beside the
-top). Its last phase, `scripts/signoff_all.sh eco`, builds the late change
+top). On a machine of 15 cores at 2.0 GHz the lane's detailed route alone
+took 2 h 13 min at its 8 threads, and a trial top's first route pass 35
+minutes at 12 threads, so that a whole run there takes well over eight
+hours. Its last phase, `scripts/signoff_all.sh eco`, builds the late change
 (`make -f eco/eco.mk eco-src`, `make -f eco/lane_eco.mk eco-lane`, `make -f
 eco/top_eco.mk eco-top`) and signs off both ECO configurations.
 
