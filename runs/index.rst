@@ -526,11 +526,11 @@ diagnosis and the fix.
      - Clock slew at TT: leaf clock nets split in the repair stage
    * - Second trial top (commit feb9439, lane views from the clock-tree database of that commit's lane build)
      - top
-     - global route with the clock rail rule after its repairs (0 of 727 clock buffers out of reach, 0 nets typed); the repair stage's script on the global-route database with placement parasitics; detailed route not finished
+     - timing stage (clock slew at TT 59.5 ps worst, 0 of 727 clock buffers out of the rail rule's reach); ``signoff run --only ir`` on its layout (VDD 1.95%, VSS 1.52%); repair stage started (1 leaf split, 100 nets to route), not finished
+     - -47.3 (func SS, the timing stage's extraction, with the margins; lane 4's evt_ready on lane views from the clock-tree database)
      - not read
-     - not read
-     - not read
-     - not read
-     - 20,700 after the first pass; not finished
+     - +8.9 (FF, the timing stage's extraction)
+     - 0
+     - 20,700 to 0 in 8 passes
      - not read
      - Clock slew at TT: leaf clock nets split in the repair stage

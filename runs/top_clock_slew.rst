@@ -149,3 +149,81 @@ global route beside the lane's detailed route:
   its pin; the closing clock rail check read 0 of 728 buffers out of
   reach. These counts come from the placement estimate, not from an
   extraction.
+
+The leaf that failed sign-off on commit 6aaf90b's build, read on the
+second trial's global-route database (placement estimate, TT, a throwaway
+OpenROAD script outside the repository): ``desc_capture_data[1143]``
+hangs on ``clknet_leaf_12_clock_tap_net_19``, 9 sinks over x 55.6 to
+66.5 um and y 217.9 to 244.6 um, driven by the BUFx24
+``clkbuf_leaf_12_clock_tap_net_19``, which the clock rail rule moved
+before the balance from (60.048, 234.630) to (65.610, 234.630) um, 5.6 um
+east in its row and still inside the sinks' span in x. Its worst sink
+reads 22.0 ps on the placement estimate, against the 72.971 ps that
+sign-off read on the routed top of commit 6aaf90b; the same kind of gap
+(65.8 ps on the placement estimate, 100.9 ps on a global-route estimate)
+was read on the first trial's ``reg_clk`` leaf.
+
+Second trial, routed
+--------------------
+
+With the lane's build stopped (``runs/lane_run8.rst``), the second trial
+was routed at 12 threads: 20,700 markers after the first pass, then 5,135,
+4,037, 185, 32, 15, 15 and 0 after the eighth, in 1 h 42 min (25.0 GB at
+its peak); its global route had taken 26 min and its clock tree 12 min at
+6 threads. ``make top-timing-run TOP_THREADS=8`` (the timing stage, run
+directly) then read on its extraction::
+
+   top_timing_eco: routed top, extracted: setup SS -47.3 ps (9 endpoints), hold FF 8.9 ps (0), hold TT 17.4 ps (0), hold SS 27.9 ps (0)
+   top_timing_eco: 15 cells swapped within their footprint (15 for setup, 0 for hold), 15 of them from RVT to LVT
+   [INFO FLW-0988] clock rails: 0 of 727 clock buffers stand over 3.0 um of rail from a supply stack
+   top_timing_eco: register clock pins at TT: worst 59.5 ps at u_reg_reset_sync.rst_out_n$_DFF_PN0_/CLK; 0 of 8259 over 60 ps
+
+The setup miss is at lane 4's ``evt_ready`` pin with the flow's margins,
+on lane views from the clock-tree database, so it says nothing of the
+final lane. The repair stage (``make top-repair-run TOP_THREADS=6``, run
+directly) read the same 59.5 ps, split that ``reg_clk`` leaf (2 of 9
+sinks to a copy at (314.442, 2.160) um), put 62 repeaters on 45 nets over
+288 ps at SS (13 more with loads over 30 um apart were left), and found 0
+lane inputs under 16 ps and 3 register inputs under 8 ps of hold at FF or
+TT; its resizer added no cell, so no clock cell had to be placed by the
+rule. It then routed 100 nets again.
+
+``signoff run --only ir`` on the timing stage's layout (a copy of
+``signoff/sav_top.toml`` that names it, outside the repository; 23 min 49
+s at 4 cores)::
+
+   PASS  ir  2 of 2 items passed, 1429 s
+     drop/VDD: 1.9467 % (at most 2), 13.6 mV at wire54986 (315.468, 177.39)
+     drop/VSS: 1.5237 % (at most 2), 10.7 mV at clkbuf_1_1__f_clock_tap_net_11 (39.906, 240.84)
+
+VDD's worst node is where top run 15's was (its ``wire55043`` stood at the
+same point). There ``clock_repeater_76`` (BUFx24, at y 14.85 um) drives
+the core clock's trunk 162 um north to ``clock_repeater_77`` (BUFx24, at
+(314.388, 177.120) um), and the global route's repair put the BUFx12f
+``wire54986`` on that net at its far end, beside ``clock_repeater_77``,
+in the same row. Its output net has the CLOCK type here (the resizer gave
+it; the rule typed no net), and the rule found both buffers within its
+reach. The node's drop comes from two clock buffers, the trunk's BUFx24
+and the repair's BUFx12f, side by side within reach of the stacks, not
+from a buffer that the rule missed; the statement of top run 15's record
+that the buffer's net had no clock type was not read on that run's
+database. The trunk segment's length (162 um, against the tree's spacing
+of 120 um) is what makes the repair buffer it; that is not mended.
+
+``signoff run --only clocks`` on the trial's routed layout before the
+timing stage (``6_1_fill.odb``; the timing stage swaps no clock cell; a
+copy of the configuration outside the repository, 54 min at 2 cores)::
+
+   PASS  clocks  16 of 16 items passed, 3243 s
+     slew/func/TT: 59.47 ps (at most 60), u_reg_reset_sync.rst_out_n$_DFF_PN0_/CLK; 0 of 8259 pins over
+     slew/shift/TT: 59.47 ps (at most 60), u_reg_reset_sync.rst_out_n$_DFF_PN0_/CLK; 0 of 8259 pins over
+     port_skew/func/SS/core_clk: 0.017927 ns (at most 0.056)
+
+Sign-off's extraction of this layout has the size of the flow's to the
+byte (124,009,819 bytes), and at the worst pin the flow read 59.5 ps and
+sign-off 59.47 ps, so the split's threshold of 48 ps leaves its 12 ps for
+the repair stage's own route rather than for a difference in extraction.
+This layout passes without the split; the split's effect after the repair
+stage's route was not read, since that route (100 nets, 25 GB) had not
+ended when this record was written. ``desc_capture_data[1143]`` is not
+the worst pin here, so it reads under 59.47 ps on this trial.

@@ -143,6 +143,10 @@ not move:
   BUFx12f that the global route's repair put into the clock trunk between
   two repeaters in the channel between lanes 5 and 6; the resizer gives
   its output net no clock type, so the clock rail rule does not see it.
+  That was inferred, not read on this run's database: on the second trial
+  top of commit feb9439 the buffer at the same point has a CLOCK net and
+  stands within the rule's reach (``runs/top_clock_slew.rst``, Second
+  trial, routed).
 - flat timing (``scripts/flat_timing.tcl``, func mode) with the timing
   stage's own extraction for the top, a netlist written from its database,
   and lane run 8's sign-off netlist and parasitics: setup at SS +12.2 ps

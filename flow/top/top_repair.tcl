@@ -250,9 +250,11 @@ say "$moved cells moved clear of supply stacks"
 # placement estimate, and on an extraction of the routed top a leaf net
 # whose sinks spread apart can exceed the limit at its far pins. Each leaf
 # net with a register clock pin over 80% of the limit at TT on the timing
-# stage's extraction (flow/top/clock_slew.tcl) is split in two; the 12 ps
-# below the limit are room for the difference between this extraction and
-# sign-off's. Its sinks fall into two groups (two-means on their
+# stage's extraction (flow/top/clock_slew.tcl) is split in two. This
+# extraction and sign-off's read the same slew at a clock pin (59.5 and
+# 59.47 ps at the worst pin of a trial top, runs/top_clock_slew.rst); the
+# 12 ps below the limit are room for this stage's own route, which routes
+# the split nets and their parents again. Its sinks fall into two groups (two-means on their
 # locations), the group nearer the driver stays on the net, and the other
 # moves to a copy of the driver, fed from the driver's input net and placed
 # on the nearest free site to the group's centre where both supplies are

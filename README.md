@@ -40,7 +40,10 @@ clock pin of both top configurations (72.971 ps against 60 ps at
 `desc_capture_data[1143]`). No top of the flow of commit b068cfb or
 feb9439 has been laid out on the lane's final views, and none signed off:
 those changes have run only on trial tops built on lane views from the
-lane's clock-tree database (`runs/top_clock_slew.rst`). The late change is
+lane's clock-tree database (`runs/top_clock_slew.rst`). On the second trial
+(commit feb9439, routed, before its repair stage), `signoff run --only
+clocks` passed with 59.47 ps of clock slew at TT and `--only ir` with VDD
+1.95% and VSS 1.52%; its repair stage did not finish. The late change is
 not signed off at either level.
 
 | Configuration | Verdict | Open or failed |
@@ -222,21 +225,25 @@ Open (the sign-off items with their figures in `signoff/pending`):
 - the top's clock slew at TT: one register clock pin at 72.971 ps against
   60 ps on commit 6aaf90b's build, at both top configurations
   (`sav_top:clocks`, `sav_top_eco:clocks`); the repair stage's split of
-  such leaf nets has run only on trial tops, no sign-off run has read clock
-  slew after it, and the difference between the flow's extraction and
-  sign-off's at the clock pins, for which the split's threshold leaves 12
-  ps, has not been measured;
+  such leaf nets has run only on trial tops, and no sign-off run has read
+  clock slew after it. On the second trial top of commit feb9439, routed
+  and before its repair stage, sign-off's clocks check passed (59.47 ps at
+  `u_reg_reset_sync`, where the flow read 59.5 ps; `runs/top_clock_slew.rst`);
 - no top of the current flow (commit feb9439) has been laid out on the
   lane's final views, and none signed off; top run 15 (commit 6aaf90b) has
   no whole sign-off run here;
-- the top's static drop on VSS: 2.04% against 2% on top run 14, on one M1
+- the top's static drop: VSS 2.04% against 2% on top run 14, on one M1
   rail at the east end of a row beside lane 5, where a clock tap buffer
   stood; VDD 1.97%. With the clock rail rule, top run 15's timing stage
-  layout read VSS 1.51% and VDD 1.91% (`signoff run --only ir`), VDD's
-  worst at a buffer that the global route's repair put into the clock
-  trunk, whose net had no clock type. The rule now covers such buffers and
-  runs after the global route's repairs (commit feb9439); no layout of
-  that flow has been read for drop (`sav_top:ir`);
+  layout read VSS 1.51% and VDD 1.91% (`signoff run --only ir`), and the
+  second trial top of commit feb9439 (lane views from the lane's
+  clock-tree database) VSS 1.52% and VDD 1.95%. VDD's worst node on both
+  is where the core clock's trunk runs 162 um between two repeaters and
+  the global route's repair puts a BUFx12f at the far end, beside the
+  second repeater: two clock buffers side by side, both within the rule's
+  reach (`runs/top_clock_slew.rst`). That trunk segment is not mended, and
+  no repair-stage layout of the current flow has been read for drop
+  (`sav_top:ir`);
 - flat timing of top run 14 with lane run 8: setup at SS -7.9 ps from
   `evt_ready` to the event output register, where the top's own sign-off
   reads +8.5 ps; in the flat netlist the input budget is counted from a
