@@ -211,7 +211,7 @@ database. The trunk segment's length (162 um, against the tree's spacing
 of 120 um) is what makes the repair buffer it; that is not mended.
 
 ``signoff run --only clocks`` on the trial's routed layout before the
-timing stage (``6_1_fill.odb``; the timing stage swaps no clock cell; a
+timing stage (``6_1_fill.odb``; the timing stage swaps only cells of data paths; a
 copy of the configuration outside the repository, 54 min at 2 cores)::
 
    PASS  clocks  16 of 16 items passed, 3243 s
