@@ -50,6 +50,7 @@ not signed off at either level.
 |---|---|---|
 | `sav_lane`, lane run 8 as `make lane-timing` builds it (commit 4e9eda7; `scripts/signoff_all.sh lane`) | SIGNOFF PASS, 28 checks passed | none; setup +19.7 ps at SS, hold +3.6 ps at FF, both on paths that reach an SRAM and so estimates on its typical view; at the kit's corner ratio the SRAM paths miss setup at SS by 76.5 ps (`runs/lane_run8.rst`) |
 | `sav_top` and `sav_top_eco`, top run 15 (`make top-repair` on commit 6aaf90b, lane run 8's views) | not signed off here (`sav_top_eco` not built here) | a `make signoff` of commit 6aaf90b from a clean checkout, run outside this build, failed clocks at both: clock slew at TT 72.971 ps at `desc_capture_data[1143]` (1 of 8,259 register clock pins; `sav_top:clocks`, `sav_top_eco:clocks`); `signoff run --only ir` on the timing stage's layout of this build: VDD 1.91%, VSS 1.51% (`runs/top_run15.rst`) |
+| `sav_top`, second trial top (flow of commit feb9439 on lane views from the lane's clock-tree database, so not the design's layout; routed, timing stage, repair stage not finished) | not signed off (`signoff run --only clocks` on the routed layout, `--only ir` on the timing stage's) | clocks PASS: clock slew at TT 59.47 ps at `u_reg_reset_sync`; ir PASS: VDD 1.9467%, VSS 1.5237%; the flow's own extraction read setup -47.3 ps at SS with its margins at lane 4's `evt_ready`, a lane view that is not the final lane's (`runs/top_clock_slew.rst`) |
 | `sav_top`, top run 14 after its repair stage (RTL of commit 4e9eda7, `make top-repair` on commit 3397b1e; `scripts/signoff_all.sh`'s top steps, configuration of commit af2fe1e) | SIGNOFF FAIL, 27 checks passed | ir: VSS drop 2.04% at the bumps (limit 2%) on one M1 rail beside lane 5 (`sav_top:ir`); lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +8.5 ps at SS, hold +12.3 ps at FF; DRC deck and routing pass (`runs/top_run14.rst`) |
 | `sav_top`, top run 13 (RTL before the register port change; repair stage and slew twins by the flow of commit 65458d8) | SIGNOFF OPEN, 28 checks passed | lvs: the wells item, a `tool:` row (2,720 n-wells inside the lanes); setup +20.4 ps at SS, hold +7.6 ps at FF (`runs/top_run13.rst`) |
 | `sav_lane_eco`, the late change routed on lane run 8 (`make -f eco/lane_eco.mk eco-lane` on the sources of commit dcec2e5; sign-off by `scripts/signoff_all.sh`'s eco-phase lane steps, run by hand) | SIGNOFF OPEN, 28 checks passed | equiv: 11 registers and 11 macro inputs undecided, as on lane run 7 (proved equal by hand with ABC's iprove there); setup +7.7 ps at SS, hold +4.2 ps at FF (estimates: SRAM paths); at the kit's SRAM ratio setup -90.9 ps at SS; 0 of 30,367 frozen cells moved (`runs/lane_eco.rst`) |
