@@ -303,7 +303,7 @@ It checks the lock, runs the design and bench checks, coverage and the
 mutants at both levels in the background, takes the lane through global
 placement, runs `signoff --early` at both levels, the project's floorplan,
 scan and SLVT checks, the four-state simulation and the bad-input cases, and
-ends with a line `N passed, N failed`. It took 26 min 55 s (21 passed, 0 failed) on a clean clone of commit feb9439 with an empty HOME, run at the lowest priority on 15 cores at 2.0 GHz beside the lane's detailed route at 8 threads; most of it is the two mutant runs, which take four jobs each. The later commits change records, documents, the open list and one comment of the repair stage's script, which CI does not run.
+ends with a line `N passed, N failed`. It took about 20 minutes (21 passed, 0 failed) on a clean clone of commit 4a6c35f with an empty HOME, on 15 cores at 2.0 GHz with nothing else running, and 26 min 55 s on commit feb9439 at the lowest priority beside the lane's detailed route; most of it is the two mutant runs, which take four jobs each. The later commits change the README only.
 
 | Make target | What it builds |
 |---|---|
